@@ -1,0 +1,512 @@
+Interface of the invalidation hub
+=================================
+
+The hub ``ivh`` is the ordering point of one socket. Sixteen agents send
+requests, the hub places one operation per ``fclk`` cycle on the snooped bus,
+every agent answers each snoop with a partial response, and the hub broadcasts
+the combined response. Operations of the other socket arrive over the link and
+are snooped here as source 16. This note gives what is seen at the ports and in
+the configuration registers, fully enough to verify the hub from outside.
+
+Cycle numbers below are ``fclk`` cycles. "On the pins in cycle t" means that
+the hub drives the value from the rising edge that starts cycle t, and an input
+"in cycle t" is sampled at the rising edge that ends cycle t.
+
+Ports
+-----
+
+Agent ``NN`` is ``00`` to ``15``. Agents 0 to 11 are cluster ports, 12 to 15 the
+memory home agents. Quadrant ``Q`` is one of ``nw``, ``sw``, ``ne``, ``se``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``fclk``
+     - in
+     - 1
+     -
+     - fabric clock, 900 MHz
+   * - ``lclk``
+     - in
+     - 1
+     -
+     - link clock, 1,000 MHz, asynchronous to ``fclk``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``frst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``fclk`` domain, active low
+   * - ``lrst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``lclk`` domain, active low
+   * - ``reqNN_valid``
+     - in
+     - 1
+     - fclk
+     - request word valid
+   * - ``reqNN_data``
+     - in
+     - 80
+     - fclk
+     - request word
+   * - ``reqNN_ready``
+     - out
+     - 1
+     - fclk
+     - the hub accepts a word in this cycle
+   * - ``prspNN_valid``
+     - in
+     - 1
+     - fclk
+     - partial response valid
+   * - ``prspNN_retry``
+     - in
+     - 1
+     - fclk
+     - 1 for retry, 0 for done
+   * - ``snp_Q_valid``
+     - out
+     - 1
+     - fclk
+     - bus operation valid
+   * - ``snp_Q_data``
+     - out
+     - 66
+     - fclk
+     - bus operation
+   * - ``crsp_Q_valid``
+     - out
+     - 1
+     - fclk
+     - combined response valid
+   * - ``crsp_Q_data``
+     - out
+     - 16
+     - fclk
+     - combined response
+   * - ``lnk_rx_op_valid``, ``lnk_rx_op_data``
+     - in
+     - 1, 64
+     - lclk
+     - operation of the remote socket
+   * - ``lnk_rx_op_ready``
+     - out
+     - 1
+     - lclk
+     -
+   * - ``lnk_rx_rsp_valid``, ``lnk_rx_rsp_data``
+     - in
+     - 1, 64
+     - lclk
+     - response or control message from the remote socket
+   * - ``lnk_rx_rsp_ready``
+     - out
+     - 1
+     - lclk
+     -
+   * - ``lnk_tx_op_valid``, ``lnk_tx_op_data``
+     - out
+     - 1, 64
+     - lclk
+     - global operation of this socket
+   * - ``lnk_tx_op_ready``
+     - in
+     - 1
+     - lclk
+     -
+   * - ``lnk_tx_rsp_valid``, ``lnk_tx_rsp_data``
+     - out
+     - 1, 64
+     - lclk
+     - response or control message to the remote socket
+   * - ``lnk_tx_rsp_ready``
+     - in
+     - 1
+     - lclk
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test: ``scan_clk`` clocks every flop, resets bypass their synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 1 in shift
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - chain outputs, held at 0 while ``test_mode`` is 0
+
+Every port is a plain valid/ready handshake: a word moves on a rising edge at
+which both ``valid`` and ``ready`` are 1. The hub never makes an outgoing
+``valid`` depend on the same cycle's ``ready``, and keeps the word stable until
+it moves. The snoop and combined-response copies have no ready: agents must
+take them.
+
+All four quadrant copies of a bus or combined-response word are equal and on
+the pins in the same cycle.
+
+Formats
+-------
+
+Request word (``reqNN_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - command
+   * - 14:5
+     - tag
+   * - 54:15
+     - line address
+   * - 62:55
+     - register index (configuration only)
+   * - 63
+     - write flag (configuration only)
+   * - 79:64
+     - write data (configuration only)
+
+Command ``5'h1F`` is a configuration packet. Every other command is a snoop
+operation, and the hub reads only one bit of it: with bit 4 set the operation
+is global and must also be snooped in the remote socket. The operand bits
+(79:55) are ignored for snoop operations.
+
+Bus operation (``snp_Q_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - kind: 0 snoop, 1 configuration return, 2 remote completion
+   * - 6:2
+     - command
+   * - 11:7
+     - source: agent 0 to 15, or 16 for the link
+   * - 21:12
+     - tag
+   * - 61:22
+     - line address
+   * - 65:62
+     - retry count
+
+A configuration return carries the register's value in line address bits 15:0
+(bits 37:22 of the word) and zeros above. A remote completion carries the
+source and tag of the global operation that it completes, command and retry
+count zero, and line address bit 0 set when the remote side did not complete
+the operation (the agent must then issue it again).
+
+Combined response (``crsp_Q_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - retry
+   * - 5:1
+     - source
+   * - 15:6
+     - tag
+
+Link operation word (``lnk_tx_op_data``, ``lnk_rx_op_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - line address
+   * - 44:40
+     - command
+   * - 54:45
+     - tag
+   * - 63:55
+     - 0
+
+Link response word (``lnk_tx_rsp_data``, ``lnk_rx_rsp_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - tag, as received in the operation
+   * - 10
+     - retry: the operation was not completed and must be issued again
+   * - 12:11
+     - message: 0 completion, 1 flush request, 2 flush acknowledge
+   * - 63:13
+     - 0
+
+Outgoing link operations carry the index of the hub's table of outstanding
+global operations in tag bits 5:0 and the table epoch in bit 6, with bits 9:7
+zero. An incoming operation is snooped with tag bits 9:7 replaced by the
+receiving hub's link generation, and the response returns tag bits 6:0 as
+received.
+
+Normal operation
+----------------
+
+Requests
+~~~~~~~~
+
+An agent may send while ``reqNN_ready`` is 1. The hub keeps each agent's words
+in an ingress queue of ``INGRESS_DEPTH`` entries (2 to 6, 4 in this design) and
+places them on the bus in arrival order, unless a credit is missing (below).
+``reqNN_ready`` never depends on ``reqNN_valid``. A single agent with no
+competition streams one word per cycle at every queue depth.
+
+Bus slots
+~~~~~~~~~
+
+Every cycle carries at most one operation, on all four ``snp_Q`` copies. The
+arbiter chooses among 22 requesters: 16 ingress queues, 4 replay queues, the
+link's operations and the link's responses (remote completions). Each
+requester's head has a level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requester
+     - level
+   * - remote completion
+     - 4
+   * - replay queue head
+     - min(3, 1 + retry count / step), then ageing
+   * - ingress queue head, link operation
+     - 0, then ageing
+
+The step is ``RETRY_STEP`` (1 to 7, 0 reads as 1). A head that has waited
+``AGE_STEP`` cycles at its level without a grant rises one level, up to 3. The
+arbiter serves the highest level and rotates within it: after a grant to
+requester i, the search at that level starts at i + 1. Every head is therefore
+served in bounded time.
+
+Partial and combined responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every agent whose bit is set in ``AGENT_MASK`` must answer each snoop slot
+(kind 0) with ``prspNN_valid`` = 1 exactly 8 cycles after the slot was on the
+``snp`` pins (``PRESP_WINDOW``). The combined response is retry if any masked
+agent answers retry or fails to answer, and done otherwise. It is on the
+``crsp`` pins 3 cycles after the partial responses, carrying the slot's source
+and tag. Configuration returns and remote completions get no partial and no
+combined response.
+
+A partial response that arrives in a cycle for which no snoop slot is due, or
+from an agent outside the mask, is ignored and counted in
+``UNEXPECTED_COUNT``. A missing partial response from a masked agent is counted
+in ``MISSING_COUNT``.
+
+Retries
+~~~~~~~
+
+A retried operation goes to the replay queue named by line address bits 1:0,
+with its retry count raised by one and held at 15. It comes back on the bus
+with the same command, source, tag and address. If its queue holds nothing
+older and no head at its level or above competes, it is on the ``snp`` pins 6
+cycles after its partial responses, and in every case within 7 cycles when its
+queue is otherwise empty. Retries of one line stay in order among themselves.
+
+The order that the hub defines is the order in which operations are placed and
+combined as done. Once an older operation of an agent is retried, a younger one
+of the same agent can be done first. An agent that needs one operation ordered
+after another holds the younger until the older's done combined response.
+
+Credits
+~~~~~~~
+
+The hub never drops an operation for lack of space. At its first grant an
+operation takes a credit in the replay queue that its address selects (128 per
+queue); a global operation also takes an entry of the table of outstanding
+global operations (64 entries), and an operation from the link takes a slot of
+the outbound response FIFO (62 of 64 slots; two are kept for flush messages).
+The operation holds these through every retry. A replay credit returns at the
+done combined response, a table entry at the remote completion, and a response
+slot when the link side has sent that response. A head whose credit is missing
+waits; a replay head never needs a new credit.
+
+Global operations
+~~~~~~~~~~~~~~~~~
+
+A global operation that is combined as done in this socket is sent over
+``lnk_tx_op`` with its table index as tag. The remote hub snoops it as source
+16 and answers over its ``lnk_tx_rsp`` once its own combined response is done.
+This hub then places a remote completion (kind 2) carrying the original source
+and tag, and frees the table entry. With ``LINK_CTRL.enable`` at 0 the hub is
+alone: a global operation gets its remote completion, not marked retry, right
+after its done combined response, and nothing is sent.
+
+Operations of the remote socket
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word on ``lnk_rx_op`` is snooped as source 16 with its tag. Agents answer it
+like any snoop. Once it is combined as done the hub sends a completion word
+with the same tag bits 6:0 over ``lnk_tx_rsp``. Responses never wait for
+operations, so the link cannot deadlock on itself.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet takes a bus slot like an operation and uses no credit.
+A write takes effect in its slot and returns the register's new value. A read
+returns the register's value. The return is a bus operation of kind 1 with the
+requester's source and tag. Registers that are not listed read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - bits
+     - reset
+     - access
+     - meaning
+   * - 0x00
+     - ``IDENT``
+     - 15:0
+     - 0x1A07
+     - read
+     - identification
+   * - 0x01
+     - ``RETRY_STEP``
+     - 2:0
+     - 1
+     - read, write
+     - retries per level of a replay head; 0 acts as 1
+   * - 0x02
+     - ``AGE_STEP``
+     - 7:0
+     - 64
+     - read, write
+     - cycles at one level before a head rises; values under 32 act as 32
+   * - 0x03
+     - ``AGENT_MASK``
+     - 15:0
+     - 0xFFFF
+     - read, write
+     - agents that must answer snoops
+   * - 0x04
+     - ``LINK_CTRL``
+     - 1:0
+     - 0
+     - read, write
+     - bit 0 enable, bit 1 socket identity
+   * - 0x05
+     - ``MISSING_COUNT``
+     - 15:0
+     - 0
+     - read, write clears
+     - missing partial responses, held at 0xFFFF
+   * - 0x06
+     - ``UNEXPECTED_COUNT``
+     - 15:0
+     - 0
+     - read, write clears
+     - unexpected partial responses, held at 0xFFFF
+   * - 0x07
+     - ``RETRY_COUNT``
+     - 15:0
+     - 0
+     - read, write clears
+     - snoops combined as retry, held at 0xFFFF
+   * - 0x08
+     - ``SNOOP_COUNT``
+     - 15:0
+     - 0
+     - read, write clears
+     - snoop slots placed, wrapping
+   * - 0x09
+     - ``LINK_STATUS``
+     - 2:0
+     - 0
+     - read
+     - bit 0 link up, bit 1 flush in progress, bit 2 lclk domain in reset
+
+Link flush
+~~~~~~~~~~
+
+The link carries a session. It starts when ``LINK_CTRL.enable`` rises, and
+again after a reset of either clock domain while enabled. At each start the
+hub sends a flush request on ``lnk_tx_rsp``, discards every incoming completion
+until the remote hub's flush acknowledge arrives, and grants no new global
+operation meanwhile. A hub that receives a flush request answers every entry of
+its table with a remote completion marked retry, flips its table epoch, raises
+its link generation, and sends the acknowledge. Incoming completions whose tag
+epoch or index does not match a live table entry are dropped, and so are the
+responses to operations received before the last flush request.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two agents request one line in the same cycle
+     - order free: the arbiter places both, in rotation order; agents resolve ownership from the bus order and their partial responses
+   * - a retried operation and a younger operation of the same agent on one line
+     - order free between them; the agent must hold the younger until the older is done if it needs the order
+   * - two retries on one line
+     - they replay in the order in which they were retried
+   * - a configuration write, then a read of the same register, by one agent
+     - the read returns the written value
+   * - configuration write and read by two agents
+     - the bus order decides; a read placed after the write's slot sees the new value
+   * - ``AGENT_MASK`` written while snoops are in flight
+     - a snoop placed after the write's slot is combined with the new mask; one already in flight may be combined with either
+   * - a local global operation and a remote operation on one line
+     - the line's winning socket is the one whose ``LINK_CTRL`` socket identity equals line address bit 2. An agent of the winning socket with its own request pending answers retry to the remote operation; an agent of the other socket with a request pending answers done and retries its own request
+   * - ``lrst_n`` asserted while global operations are outstanding
+     - every table entry is answered with a remote completion marked retry; a global operation combined as done during the reset is answered the same way, and nothing is sent
+   * - ``frst_n`` asserted in mid-traffic
+     - all fclk state is cleared, including the table; agents on ``fclk`` are expected to be reset with the hub
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer
+of their own domain. No port accepts a transfer while the logic behind it is in
+reset: ``reqNN_ready`` is 0 while ``frst_n`` or its synchronizer is low, and
+``lnk_rx_op_ready`` and ``lnk_rx_rsp_ready`` are 0 while either reset or its
+synchronizer in the ``lclk`` domain is low, and until the ``lclk`` side of the
+link has emptied its FIFOs. Outgoing ``valid`` outputs are 0 in reset.
+
+- A reset of ``fclk`` alone clears the arbiter, the ingress, replay and bus
+  state, the table and the ``fclk`` sides of the link FIFOs. The ``lclk`` side
+  sees it through a synchronizer and empties its FIFOs.
+- A reset of ``lclk`` alone empties the four link FIFOs. The ``fclk`` side grants
+  no first grant of a global or link operation, lets replay heads run, drops the
+  link writes of operations that pass R meanwhile (returning their credits),
+  and answers every table entry with a remote completion marked retry.
+- The first cycle after a reset ends, with ``ready`` at 1, accepts a transfer.
