@@ -1,0 +1,246 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and the
+plan alone. Each finding is a concrete case that the plan got wrong, and each
+changed the plan as stated in the fix column. Findings O1 to O5 concern
+ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the
+budgets. R1 to R6 come from a second review of the plan, which covered the
+link, the resets and the replay bypass.
+
+Bench runs are named by their ``+test`` plusarg. None of the tests or runs
+below has been run yet. Their results will be recorded in ``runs/`` as they
+come.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The dequeue in A moves the queue head before B reads the payload.
+       Agent 5's X is granted in cycle 10, Y becomes the head, and B puts Y on
+       the bus, so X is lost and the queue slips by one.
+     - high
+     - A registers the granted requester and entry index, and B reads the
+       entry by that index. It cannot be rewritten before B. Replay and link
+       heads keep head and next in flops.
+     - ``+test=stream``: one agent streams distinct operations back to back,
+       and each appears once, in order, on all four copies. Not run yet.
+   * - O2
+     - A global operation of agent 3 is snooped remotely as source 16 and
+       retried there. Its replay entry has no room for "3", so the remote
+       completion returns to the wrong agent or to none.
+     - high
+     - A 64-entry table of outstanding global operations (source, tag) in the
+       sending hub. The link tag carries the table index, and the completion
+       reads source and tag back.
+     - ``+test=global_table``: equal tags from several agents, some retried
+       remotely, each completion naming the right source and tag.
+       ``make model``, message model. Not run yet.
+   * - O3
+     - Agent 3 queues A, then B. A is retried and B is done, so B completes
+       before A, against the order of the ingress queue.
+     - high
+     - The defined order is the order of done placements. An agent that needs
+       A before B holds B until A's done response. Retries of one line stay in
+       order in one replay queue.
+     - Rule in the interface note, Retries. ``make model`` checks order with
+       this agent rule. ``+test=replay_order`` with A retried and B done. Not
+       run yet.
+   * - O4
+     - At ``INGRESS_DEPTH`` 2 one agent alone gets 2/3 or 1/2 of the slots,
+       because its ready loop spans three cycles.
+     - medium
+     - The port register holds a word while the queue is full, and ``ready``
+       is computed from the same cycle's dequeue.
+     - ``make depth``: ``+test=stream`` at depths 2 and 6, 1.0 operation per
+       cycle required. Not run yet.
+   * - O5
+     - A retried global operation at the head of replay queue 1 waits for an
+       outbound credit, and everything behind it waits far past 7 cycles.
+       With credits returned on leaving, 129 writes can meet 128 slots.
+     - high
+     - Credits are taken at the first grant and held through every retry
+       until done or sent. Replay heads need no credit.
+     - ``+test=link_stall``: outbound link held not ready while global
+       operations retry, with no loss, no overflow, and the queue behind
+       moving. ``make model``, pipeline model. Not run yet.
+   * - L1
+     - Circulating retries at level 1 and above take every slot. Ingress heads
+       and link responses never win, so a remote completion waits for good
+       while its agent keeps retrying (livelock).
+     - high
+     - Remote completions at level 4. Every head rises one level after
+       ``AGE_STEP`` cycles (at least 32), up to 3.
+     - ``make model``, pipeline model with the property that every head is
+       served. ``+test=livelock``: a retry storm on one line while a writeback
+       and a remote completion wait. Not run yet.
+   * - L2
+     - A 4-bit retry count wraps from 15 to 0 and drops its head from level 3
+       to 1. Steps of 8 to 15 never reach level 3, and step 0 is undefined.
+     - high
+     - The count saturates at 15. The step runs from 1 to 7, 0 reads as 1, and
+       the level is min(3, 1 + count / step).
+     - ``+test=escalation``: one operation retried 20 times at step 7 and at
+       step 1, level and bus order checked against the model. Not run yet.
+   * - L3
+     - The outbound operation FIFO fills during a long remote stall. A retried
+       global operation at a replay head waits for a credit, its queue fills
+       behind it, and no credit can return (deadlock).
+     - high
+     - As for O5, with the table credit of R2.
+     - ``+test=link_stall``: ``lnk_tx_op_ready`` low for 2,000 cycles under
+       retries, then released, and every operation completes. Not run yet.
+   * - L4
+     - An ``lclk`` reset alone returns every link credit while 13 link
+       operations still hold theirs, so 77 responses meet 64 slots. Remote
+       completions of global operations sent before the reset are lost.
+     - high
+     - Credit holders in flight keep their credits and return them as they
+       pass R, with their link writes dropped. Every table entry gets a remote
+       completion marked retry.
+     - ``+test=reset_lclk``: ``lrst_n`` pulsed in mid-traffic with credits in
+       flight, no overflow, retry completions, first access after the reset
+       accepted. Not run yet.
+   * - L5
+     - ``frst_n`` falls mid-cycle while ``req03_valid`` is high. The registered
+       ``ready`` still reads 1, the agent counts the transfer, and the
+       synchronously reset port register drops it. The link port stays ready
+       for 2 to 3 ``lclk`` cycles after an ``fclk`` reset.
+     - high
+     - Each ``ready`` is its register ANDed with the asynchronously asserted
+       output of the reset synchronizer of every domain behind the port.
+       Outbound valids are low in reset.
+     - ``+test=reset_fclk`` and ``+test=reset_lclk``: each reset alone at
+       random phases in mid-traffic. Four-state Icarus reset run. Not run yet.
+   * - B1
+     - Four link macros in one column stand 112 um tall in a core of about
+       115 um. They cut through the ingress bands and wall the east quadrant
+       registers off on M1 to M4.
+     - high
+     - Link macros in two columns of two (56 um) with pins facing a shared
+       channel. Replay macros in one row as two facing pairs (33.6 um).
+     - Floorplan run record in ``runs/`` with a placement picture. Floorplan
+       check script: macro positions, orientation, channels of 14 um or
+       abutted. Not run yet.
+   * - B2
+     - Counted from the partial responses, a retry into an empty queue takes
+       8 cycles (bound 7), and a queue with one head register issues only two
+       operations in three cycles.
+     - high
+     - The retry bypasses the SRAM into the empty head in R. Head and next are
+       flops, and the SRAM is read whenever next is free. Latencies count from
+       the ``prsp`` pins.
+     - ``FIGURE replay_latency_cycles`` at most 7 in ``+test=workload`` and
+       ``+test=replay_order``, which also drains one queue at one operation
+       per cycle. Not run yet.
+   * - B3
+     - Hold repair on the 632 SRAM inputs (50 ps hold in a typical-only
+       view), on scan shift paths and on the 0 ps link inputs uses about 89%
+       of the 8% budget before any functional path.
+     - medium
+     - Write masks tied high, ``HB`` delay cells allowed, each SRAM clock pin
+       on its launch flops' leaf, chains ordered after the tree, and hold area
+       budgeted by source in the specification.
+     - Hold-buffer share script on the routed netlist, by source, at every
+       full run. Not run yet.
+   * - B4
+     - The grant loop reads head state in the edge bands and dequeues back
+       there. With 220 um of wire and 23 logic levels it is 92 ps short at SS
+       in LVT.
+     - medium
+     - The arbiter keeps a local copy of occupancy, level, queue select and
+       global flag, updated by the grant and by registered enqueue pulses. The
+       dequeue goes back registered.
+     - Placed timing of the grant loop at SS, in a ``runs/`` record with the
+       worst arbiter path. ``make depth`` at depth 2. Not run yet.
+   * - B5
+     - Clock insertion at SS with a mux and an ICG stage in LVT is about
+       381 ps, over 350.
+     - medium
+     - Insertion budgeted by stage, clock wires on M5 and above. Flops stay
+       LVT, and clock buffers, muxes and ICGs may be SLVT.
+     - Skew and insertion script per domain at SS after clock tree synthesis
+       and after routing. SLVT share script. Not run yet.
+   * - R1
+     - Agents of both sockets have global operations pending on one line. If
+       both answer retry to the remote operation, both retry for good. If both
+       answer done, each socket takes the line.
+     - high
+     - Line address bit 2 names the winning socket (``LINK_CTRL`` bit 1 is the
+       identity). A requester pending in that socket answers retry, one in the
+       other answers done and retries its own. This is an agent rule, and the
+       hub is unchanged.
+     - ``make model``, message model with two sockets. ``+test=link`` with
+       bench agents that follow the rule. Not run yet.
+   * - R2
+     - A global operation's outbound credit returned at its link write, while
+       its table entry stayed busy until the remote completion. With 64
+       entries outstanding, a new global operation found no entry at R, where
+       nothing can wait. A response slot returned at the write likewise let
+       responses overfill the FIFO.
+     - high
+     - A global operation reserves a table credit at its first grant and holds
+       it until its remote completion. The arbiter counts these credits and the
+       link unit returns them. Response slots return when the ``lclk`` side has
+       read the entry.
+     - ``+test=global_table``: the table full while the remote side answers
+       slowly. ``+test=link_stall``. Not run yet.
+   * - R3
+     - After a reset of one hub, the other hub's table holds entries that the
+       reset hub has forgotten, and their agents wait for good. A late
+       completion of an old entry can also complete another operation that
+       reuses its index.
+     - high
+     - A flush request and acknowledge at every session start. The receiver
+       answers its table with retry completions, flips its epoch (tag bit 6)
+       and raises its link generation (tag bits 9:7 of received operations).
+       Stale completions and responses are dropped.
+     - ``+test=reset_fclk``, ``+test=reset_lclk``, ``+test=link`` with the
+       enable rising. ``make model``, message model. Not run yet.
+   * - R4
+     - An ``lclk`` reset stopped every grant of a global operation, so a
+       retried one at a replay head stopped its queue and the retries behind it
+       missed the 7-cycle bound. A global operation done while the link was
+       down had no completion, and its agent waited for good.
+     - high
+     - Only first grants of global and link operations are blocked, and replay
+       heads keep running. A global operation combined as done while the link
+       is down gets a remote completion marked retry.
+     - ``+test=reset_lclk``. Not run yet.
+   * - R5
+     - The ``lnk_rx`` ready outputs followed the reset synchronizers alone.
+       After an ``fclk`` reset they rose while the ``lclk`` side was still
+       emptying its FIFOs, and a word accepted then was lost.
+     - high
+     - An ``lclk``-domain synchronizer, asserted asynchronously by ``frst_n``
+       and ``lrst_n``, gates these outputs and is released only after the
+       ``lclk`` side has left its emptying state.
+     - ``+test=reset_fclk`` and ``+test=reset_lclk``, first access after each
+       reset. Four-state Icarus reset run. Not run yet.
+   * - R6
+     - Two retries to one queue arrive a cycle apart. The first bypasses into
+       the empty head, but the second finds it occupied, goes through the SRAM
+       and is on the ``snp`` pins 8 cycles after its partial responses.
+     - high
+     - A retried entry bypasses into whichever of head and next is free or
+       being freed, while no older entry is in the SRAM or being read from
+       it. The second retry then takes 6 cycles, or 7 after one lost grant.
+     - ``+test=replay_order``: back-to-back retries to one queue, checking
+       order and ``FIGURE replay_latency_cycles``. Not run yet.
+
+Not adopted
+-----------
+
+With L1 it was suggested that a replay head start at the ingress level. We
+kept level 1. At level 0 a replay head competes in rotation with up to 21 other
+heads, so the 7-cycle replay bound would fail under ordinary ingress load.
+Ageing and the level-4 remote completions remove the starvation instead.

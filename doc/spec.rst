@@ -1,0 +1,752 @@
+Specification of the invalidation hub
+=====================================
+
+The hub ``ivh`` is the single ordering point for invalidation and ownership
+traffic in one server socket. Sixteen agents (clusters 0 to 11, home agents 12
+to 15) and the inter-socket link feed one arbiter, which places one operation
+per ``fclk`` cycle on the snooped bus. The bus leaves the hub as four registered
+copies, one per die quadrant. Every agent answers each snoop with a partial
+response of done or retry a fixed window later, and the hub combines these and
+broadcasts the combined response. Retried operations wait in four replay queues
+on two-port SRAMs and come back at a raised priority. Operations and responses
+of the other socket cross to and from the link through four two-clock SRAM
+FIFOs on ``lclk``.
+
+We implement the hub as one flat level in ASAP7 with eight macros, ``fclk`` at
+1.111 ns (900 MHz), ``lclk`` at 1.000 ns and ``scan_clk`` at 10 ns. There is no
+hierarchy, so timing needs no budgets between levels and the whole IR-drop
+limit of the specification (3% per rail) belongs to this level. The hub must
+place one snoop per cycle at every ``INGRESS_DEPTH`` from 2 to 6.
+
+Ports, word formats, levels and registers are specified in the interface note,
+*Interface of the invalidation hub*, and are not repeated here. The finding ids
+in parentheses (O1, L4, R6) refer to the table in *Design review*.
+
+Every size, delay and area in this note is a planning estimate until a run
+measures it. Runs that measure them are recorded in ``runs/``.
+
+Floorplan and clocking
+----------------------
+
+Floorplan
+~~~~~~~~~
+
+The core is a rectangle 1.2 wide to 1 high, sized for 54% utilization
+(standard cells and macros over the core) at the trial netlist, and fixed at
+RTL freeze. Its size is derived under `Sizes and margins`_.
+
+- Agents 0 to 7 sit on the north edge and agents 8 to 15 on the south edge,
+  west to east. Each agent's request and partial-response pins are placed
+  together, and its ingress queue fills a band behind them.
+- On the west edge, ``snp_nw`` and ``crsp_nw`` take the upper half and
+  ``snp_sw`` and ``crsp_sw`` the lower half. ``fclk``, ``scan_clk``,
+  ``test_mode``, ``scan_en``, ``frst_n`` and the scan ports sit between them.
+- On the east edge, ``snp_ne`` and ``crsp_ne`` are at the top and ``snp_se``
+  and ``crsp_se`` at the bottom. The link port, ``lclk`` and ``lrst_n`` are in
+  the middle.
+- The arbiter, the central bus register, the in-flight record and the
+  combination logic are placed in the centre.
+- The four replay macros (``fakeregfile_128x64``, 8.36 by 33.6 um, every pin
+  on one long side) stand in one row across the centre, west of the link
+  columns. They form two facing pairs, one macro of each pair mirrored, so
+  that each pair's pins share one channel. The row is only 33.6 um tall, so
+  the ingress bands keep their depth at every ``INGRESS_DEPTH``.
+- The four link macros (``fakeregfile_64x64``, 8.36 by 28 um) stand near the
+  east edge in two columns of two, 56 um tall and centred on the link port.
+  Their pins face a shared channel that holds the logic of both FIFO sides. A
+  single column would be 112 um tall, nearly the whole core height (B1).
+- Macros abut or keep channels of at least 14 um, because narrower channels
+  get no tap cells.
+- Edge registers are placed against their pins: the ``snp`` and ``crsp``
+  quadrant registers, the partial-response capture, the request port and
+  ``ready`` registers, and the link port registers. The snoop budgets leave
+  389 ps inside the block, so nothing else fits between these registers and
+  the pins.
+
+Signals route on M1 to M7. The power grid uses the M1 and M2 rails and straps
+up to M9, and it is fed at modelled bump sites rather than along every top
+strap. The static IR-drop analysis takes 1.2 mW per replay macro and 0.8 mW
+per link macro.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - enters
+     - drives
+   * - ``fclk``
+     - 1.111 ns
+     - west edge
+     - everything except the ``lclk`` side of the link
+   * - ``lclk``
+     - 1.000 ns
+     - east edge
+     - link port registers, ``lclk`` sides of the four FIFOs, link ready
+       synchronizer
+   * - ``scan_clk``
+     - 10 ns
+     - west edge
+     - every flop in shift
+
+``fclk`` and ``lclk`` are asynchronous and cross only through the link FIFOs
+and ``ivh_sync``. An ``ivh_clock_mux`` at the root of each tree selects
+``scan_clk`` when ``test_mode`` is 1, and no generated clocks are declared.
+The ``func`` mode sets ``test_mode`` and ``scan_en`` to 0 and times ``fclk`` and
+``lclk``. The ``shift`` mode sets both to 1 and times ``scan_clk`` alone. Each
+mode's case analysis leaves exactly one clock through each mux.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - work
+   * - I0
+     - north or south edge
+     - request word into the port register
+   * - I1
+     - ingress band
+     - queue write, registered enqueue pulse to the arbiter's local copy
+   * - A
+     - centre
+     - grant: level maximum, rotating pick, pointer update, dequeue in the
+       local copy, granted requester and entry index registered
+   * - B
+     - centre
+     - payload read by the registered index into the central bus register,
+       dequeue sent back to the band registered
+   * - Q
+     - west and east edges
+     - four quadrant registers, on the ``snp`` pins in the next cycle
+   * - P0
+     - north or south edge
+     - partial responses captured, ``PRESP_WINDOW`` = 8 cycles after the snoop
+       was on the pins
+   * - P1
+     - centre
+     - combination with the in-flight record and ``AGENT_MASK``
+   * - R
+     - west and east edges, centre
+     - four ``crsp`` registers, and a retried entry written into its replay
+       queue
+
+A stage is the cycle at whose end its registers load. The grant loop (level
+maximum, rotating pick, pointer update) closes in A. The arbiter reads only its
+local copy of each requester's occupancy, level, replay-queue select and global
+flag, because a loop through the edge bands does not fit in one cycle at SS
+(B4). The payload is read in B by the index that A registered. The entry
+cannot be rewritten before B, so a dequeue in A never shifts the wrong word
+onto the bus (O1).
+
+The in-flight record keeps each slot from the central bus register until its
+combination, which is 11 slots. A retried entry leaves P1 with its retry count
+raised by one and held at 15.
+
+Latencies
+~~~~~~~~~
+
+Both latencies are counted from the cycle in which the partial responses are
+on the ``prsp`` pins. The table follows operation X, granted in cycle 0, and
+operation Y, granted in cycle 1. Both are retried and both map to the same
+replay queue, which is otherwise empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - X
+     - Y, bypass
+     - Y, through the SRAM
+   * - grant (A)
+     - 0
+     - 1
+     - 1
+   * - on the ``snp`` pins
+     - 3
+     - 4
+     - 4
+   * - partial responses on the ``prsp`` pins (P0)
+     - 11
+     - 12
+     - 12
+   * - combination (P1)
+     - 12
+     - 13
+     - 13
+   * - ``crsp`` registers and replay write (R)
+     - 13
+     - 14
+     - 14
+   * - on the ``crsp`` pins
+     - 14
+     - 15
+     - 15
+   * - SRAM read
+     -
+     -
+     - 15
+   * - entry in the head flops at the end of
+     - 13
+     - 14
+     - 16
+   * - replay grant (A)
+     - 14
+     - 15
+     - 17
+   * - replay on the ``snp`` pins
+     - 17
+     - 18
+     - 20
+   * - cycles after its partial responses
+     - 6
+     - 6
+     - 8
+
+The combined response is on the pins 3 cycles after the partial responses
+(bound 4). X bypasses the SRAM into the empty head and is back on the bus
+6 cycles after its partial responses (bound 7).
+
+Y reaches R in the cycle in which X's replay grant frees the head. A retried
+entry bypasses the SRAM into whichever of the head and next flops is free or
+being freed, whenever no older entry of its queue is in the SRAM or being read
+from it (R6). Y is therefore granted one cycle after X and is on the pins 6
+cycles after its own partial responses if it wins that grant, or 7 if one head
+at its level or above wins first. Through the SRAM it would take 8. The
+condition on older entries keeps each queue in order.
+
+The bound of 7 holds while at most one other head at the retry's level or
+above competes for its grant. More remote completions or replay heads at
+higher levels can delay it further, and the bench reports the worst case seen.
+
+Each replay queue keeps its head and next entries in flops and reads the SRAM
+whenever next is free, so one queue alone issues one operation per cycle (B2).
+
+Ready loop
+~~~~~~~~~~
+
+The ready loop of one agent (grant, dequeue, ``ready`` register, transfer,
+port register, queue write, next grant) spans three cycles. The port register
+holds a word while the queue is full, and ``ready`` is computed from the same
+cycle's dequeue. One agent alone therefore streams one word per cycle at every
+depth from 2 to 6 (O4).
+
+Formats and levels
+------------------
+
+The request word, bus operation, combined response, link words and levels are
+given in the interface note. A replay entry fills the 64-bit SRAM word exactly
+with line address (40), command (5), source (5), tag (10) and retry count (4).
+An operation of the link is stored as source 16 with the link generation in tag
+bits 9:7.
+
+The levels were chosen for these reasons:
+
+- Remote completions sit at level 4, above every operation, because they
+  depend on nothing and the other socket's agents wait for them (L1).
+- A replay head starts at level 1, so that a retry beats the ingress heads and
+  the replay bound holds under full ingress load.
+- The retry count saturates at 15 and ``RETRY_STEP`` runs from 1 to 7, so every
+  replay head reaches level 3 and none falls back (L2).
+- ``AGE_STEP`` is at least 32 cycles, longer than any wait at one level under
+  rotation among 22 requesters, so ageing raises only heads held back by
+  higher levels.
+
+Credits
+-------
+
+Nothing stalls after a grant, so every resource that an operation needs later
+is reserved at its first grant. The arbiter counts the credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit
+     - count
+     - taken at the first grant of
+     - returned
+   * - replay queue slot
+     - 128 per queue
+     - every snoop operation, in the queue that line address bits 1:0 select
+     - at its done combined response
+   * - outstanding table entry
+     - 64
+     - a global operation
+     - by the link unit, at its remote completion
+   * - outbound response FIFO slot
+     - 62 of 64
+     - an operation from the link
+     - when the ``lclk`` side has read the response
+
+- An operation holds its credits through every retry. A replay head never
+  needs a new credit, so retries always find room and a stalled link never
+  stops a replay queue (O5, L3).
+- Configuration packets and remote completions take no credit.
+- The two response slots left over are kept for the flush request and the
+  flush acknowledge.
+- The outbound operation FIFO (64 words) needs no credit of its own, because
+  every word in it belongs to a live table entry. A flush breaks this, since
+  it frees entries whose words may still wait in the FIFO. The link unit
+  therefore returns the table credit of an entry answered by a flush only after
+  its word, if one was written, has been read by the ``lclk`` side.
+- A response slot comes back about 20 cycles after the first grant (R, the
+  FIFO write, the ``lclk`` read and the Gray pointer on its way back), so 62
+  slots let link operations alone run at one per cycle.
+
+Order
+-----
+
+The order that the hub defines is the order in which operations are placed on
+the bus and combined as done. Ingress queues issue in arrival order, but once
+an older operation is retried a younger one of the same agent can be done
+first (O3). An agent that needs one operation ordered before another holds the
+younger until the older's done combined response. Retries of one line go to
+one replay queue and replay in the order in which they were retried.
+
+Global operations and the link
+------------------------------
+
+A global operation is one whose command has bit 4 set. When it is combined as
+done here, the hub writes it into the outbound operation FIFO with its table
+index (tag bits 5:0) and the table epoch (tag bit 6). The remote hub snoops it
+as source 16 and returns a completion once its own combined response is done.
+This hub reads source and tag back from the table, places a remote completion,
+and frees the entry (O2). Responses never wait for operations in either
+socket, so the link cannot deadlock on itself.
+
+The following rules came from the second review.
+
+- **Both sockets on one line (R1).** Line address bit 2 names the winning
+  socket, compared with ``LINK_CTRL`` bit 1. A requester pending in the
+  winning socket answers retry to the remote operation. One in the other
+  socket answers done and retries its own request. This is an agent rule, and
+  the hub does nothing special.
+- **Table credit (R2).** A global operation reserves a table credit at its
+  first grant and holds it until its remote completion. The table entry itself
+  is written when the operation is sent.
+- **Flush (R3).** The link runs a session that starts when
+  ``LINK_CTRL.enable`` rises and again after a reset of either domain while
+  enabled. At the start the hub sends a flush request, discards incoming
+  completions until the acknowledge, and makes no first grant of a global
+  operation. The receiving hub answers every table entry with a remote
+  completion marked retry, flips its epoch, raises its link generation and
+  sends the acknowledge. Completions whose epoch or index matches no live entry
+  are dropped, and so are responses to operations received before the last
+  flush request.
+- **Link down (R4).** The link counts as down from a reset of either domain,
+  or from a rising enable, until the acknowledge arrives. A global operation
+  combined as done while the link is down is not sent. It gets a remote
+  completion marked retry at once. With ``LINK_CTRL.enable`` at 0 the hub is
+  alone, and the completion is not marked retry.
+
+We read "the last flush request" as one sent or received. The starting hub
+also raises its generation, so that responses to operations that it received
+before its own ``lclk`` reset are dropped. Its partner has answered those
+entries already, and with a one-bit epoch a second flush would otherwise let a
+stale response match a reused entry.
+
+The generation has 3 bits. A remote operation that stays in a replay queue
+across eight flushes can carry a current generation again. Eight resets or
+enable changes during one operation's retries are not a case we design for.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through its own
+``ivh_reset_sync``. Apart from these and the link ready synchronizer, every
+flop has a synchronous reset, because the ASAP7 scan flop has no asynchronous
+one. In test mode the reset pin bypasses the synchronizer.
+
+No port accepts a transfer while the logic behind it is in reset (L5). Each
+``ready`` output is its register ANDed with the asynchronously asserted output
+of the reset synchronizer of every domain behind the port. ``lnk_rx_op_ready``
+and ``lnk_rx_rsp_ready`` are gated by a synchronizer in the ``lclk`` domain that
+either reset asserts asynchronously. It is released only after the ``lclk``
+side of the link FIFOs has left its emptying state (R5). Outbound ``valid``
+outputs are low in reset. The first cycle after a reset ends, with ``ready`` at
+1, accepts a transfer.
+
+A reset of ``fclk`` alone has these effects:
+
+- The ingress, arbiter, replay, bus, combine and configuration state, the
+  table and the ``fclk`` sides of the four FIFOs are cleared.
+- ``reqNN_ready`` and both ``lnk_rx`` ready outputs are held at 0.
+- The ``lclk`` side learns of the reset through a synchronizer and empties
+  its FIFOs.
+- ``LINK_CTRL`` returns to 0, so no flush starts until software enables the
+  link again.
+
+A reset of ``lclk`` alone has these effects:
+
+- The four link FIFOs are emptied and the ``lnk_rx`` ready outputs are held
+  at 0. The emptying counts as reading, so response slots return.
+- First grants of global and link operations are blocked, while replay heads
+  keep running (R4).
+- Operations that pass R meanwhile have their link writes dropped and their
+  credits returned.
+- Every table entry is answered with a remote completion marked retry (L4).
+- ``LINK_STATUS`` bit 2 is set until the ``lclk`` side is out of reset. A flush
+  then runs if the link is enabled.
+
+Ingress traffic continues throughout an ``lclk`` reset, and ``reqNN_ready`` is
+not affected.
+
+Clock trees
+-----------
+
+Skew must stay within 80 ps per domain and insertion at most 350 ps at SS.
+Clock wires are routed on M5 and above. Flops stay LVT, and clock buffers, muxes
+and ICGs may be SLVT. With every stage in LVT the insertion would be about
+381 ps (B5), so we budget it by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - at SS (ps)
+   * - mux at the pin
+     - ``ivh_clock_mux``, SLVT
+     - 35
+   * - trunk
+     - three SLVT buffer levels
+     - 130
+   * - clock gate
+     - ``ICGx1``, SLVT
+     - 50
+   * - leaf
+     - two SLVT buffer levels
+     - 90
+   * - total
+     -
+     - 305
+
+The ``lclk`` tree carries about 660 flops and four macro clock pins, so it needs
+fewer levels. The clock cells (about 600) are the only SLVT cells planned,
+which keeps the SLVT share near 1% of cells, against the specification's 28%.
+
+Each SRAM clock pin hangs on the leaf of the flops that launch into it. A
+replay macro's ``wclk`` shares the leaf of its write data, address and enable
+registers, and its ``rclk`` that of its read address registers. A link macro's
+write clock sits on the writing domain's leaf and its read clock on the
+reading domain's. The macro inputs need 50 ps of hold in a typical-only view,
+and a shared leaf keeps the skew against them near 10 ps. Port registers are
+held within 30 ps of the mean clock arrival, which the port budgets below
+assume.
+
+Scan
+----
+
+Every flop except those of the reset and link ready synchronizers is an
+``SDFH`` scan flop. There are 16 chains of balanced length, about 707 flops
+each at depth 4, so one load takes about 7.1 us at 100 MHz. Every clock gate is
+an ``ICGx1`` whose test enable is ``scan_en``, and ``scan_out`` is gated by
+``test_mode`` so that it stays at 0 in ``func``.
+
+- The ``lclk`` domain holds about 660 flops, close to one chain's length.
+  One chain takes all of them and is filled up with ``fclk`` flops, and the
+  other 15 chains hold ``fclk`` flops only. That is the one place where a
+  chain passes between the trees, and it has a lockup latch.
+- A lockup latch (``DLLx1``) is clocked by the tree it leaves and passes data
+  half a ``scan_clk`` period after the edge, so the insertion difference
+  between the trees cannot break shift hold.
+- Chains are ordered after the clock tree, by leaf cluster and then by
+  location, so that shift hold is met mostly by clock-to-output.
+
+Sizes and margins
+-----------------
+
+Flops and cells
+~~~~~~~~~~~~~~~
+
+The flop count follows from the storage of each unit at ``INGRESS_DEPTH`` 4.
+The cell count assumes 3 cells per flop in storage units (flop, read
+multiplexer, enable) and 8 in control units. The bus adds about 960 cells for
+the 22-way payload multiplexer over 80 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - flops
+     - held in flops
+     - cells
+   * - ``ivh_ingress``
+     - 16
+     - 6,576
+     - port register 81, four entries of 80, pointers and ``ready`` 10, each
+     - 19,700
+   * - ``ivh_arbiter``
+     - 1
+     - 383
+     - local copies 141, age counters 21 x 8, level pointers 20, credits 45,
+       grant 9
+     - 3,100
+   * - ``ivh_bus``
+     - 1
+     - 1,085
+     - central register 67, quadrant registers 4 x 67, in-flight record
+       11 x 68, configuration 2
+     - 4,200
+   * - ``ivh_combine``
+     - 1
+     - 170
+     - partial-response capture 32, result with retry entry 66, ``crsp``
+       registers 4 x 17, events 4
+     - 1,400
+   * - ``ivh_replay``
+     - 4
+     - 944
+     - head and next 130, SRAM input registers 80, pointers 22, read state 4,
+       each
+     - 2,800
+   * - ``ivh_link``
+     - 1
+     - 2,060
+     - FIFO registers 4 x 185, port registers 262, table 64 x 16, session 34
+     - 6,200
+   * - ``ivh_cfg``
+     - 1
+     - 95
+     - settings 29, counters 4 x 16, status 2
+     - 800
+   * - synchronizers
+     -
+     - 6
+     - reset and link ready, not scanned
+     -
+   * - total
+     -
+     - 11,319
+     -
+     - 38,200
+
+To the netlist's 38,200 cells, placement adds about 3,600 tap and end cells
+(a tap every 25 um in each of 452 rows) and about 2,000 repair and clock buffers. Hold
+repair adds about 3,000 more. That is about 46,800 cells at depth 4, within
+3% of the planned 48,000. The flop count is 7% above the first estimate of
+10,600, mostly in the in-flight record and the table.
+
+Each step of ``INGRESS_DEPTH`` moves 16 x 80 = 1,280 flops, about 3,840 cells
+and about 700 um2. The trial synthesis sets the depth whose count comes nearest
+to 48,000 and fixes the core at 54% for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - flops
+     - cells, routed
+     - cell area (um2)
+     - utilization of the depth-4 core
+   * - 2
+     - 8,760
+     - 39,100
+     - 6,100
+     - 46%
+   * - 3
+     - 10,040
+     - 43,000
+     - 6,800
+     - 50%
+   * - 4
+     - 11,320
+     - 46,800
+     - 7,500
+     - 54%
+   * - 5
+     - 12,600
+     - 50,600
+     - 8,200
+     - 58%
+   * - 6
+     - 13,880
+     - 54,500
+     - 8,900
+     - 62%
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+At depth 4 the flops take 11,300 x 0.3645 = 4,120 um2 (``SDFHx1``), the other
+logic about 26,900 x 0.09 = 2,420 um2, and taps and buffers about 260 um2.
+That is 6,800 um2 before hold repair, and about 7,350 um2 with the hold budget
+below. We carry 7,500 um2.
+
+The macros take 4 x 8.36 x 33.6 + 4 x 8.36 x 28 = 2,060 um2. The core is
+(7,500 + 2,060) / 0.54 = 17,700 um2, and at 1.2:1 that is about 146 by
+122 um, or 452 rows of 0.27 um.
+
+The replay row is two pairs of 8.36 + 14 + 8.36 = 30.7 um with a 14 um gap,
+about 75 um wide. The link columns with their shared channel are about 37 um
+wide at the east edge. Centred in the remaining 109 um, the row keeps about
+17 um on either side.
+
+Ingress bands
+~~~~~~~~~~~~~
+
+One ingress unit at depth 4 holds 411 flops and about 820 other cells, so
+411 x 0.3645 + 820 x 0.09 = 224 um2. Eight of them share 146 um of edge, which
+is 12.3 um of rows at full density and about 20 um at a band density of 60%.
+At depth 6 the unit grows to 311 um2 and the band to about 30 um, and at
+depth 2 it shrinks to about 13 um.
+
+Height at depth 4 is shared as two bands of 20 um, the replay row of 33.6 um
+and 48 um for the centre logic and the channels around the row. At depth 6 the
+centre keeps 28 um.
+
+Snoop port timing
+~~~~~~~~~~~~~~~~~
+
+The snoop interface takes 722 ps of the 1,111 ps period outside the block,
+which leaves 389 ps inside. Port budgets count from the mean clock arrival at
+the port registers. Cell delays below are for LVT at SS, with the 5% late
+derate applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (ps)
+     - ``snp`` and ``crsp`` out
+     - ``prsp`` in
+   * - inside the block
+     - 389
+     - 389
+   * - setup uncertainty
+     - 33
+     - 33
+   * - register offset from the mean arrival
+     - 30
+     - 30
+   * - clock to output of ``SDFHx1``
+     - 84
+     -
+   * - port buffer at 5 fF
+     - 37
+     - 30
+   * - setup of ``SDFHx1``
+     -
+     - 25
+   * - left for the wire
+     - 205
+     - 271
+
+The margin holds only with the registers against their pins and no logic
+between register and pin. The partial responses are combined in P1, one cycle
+after the capture.
+
+At FF the partial-response inputs arrive at least 60 + 14 = 74 ps after the
+mean clock edge, while the capture register needs its hold (10 ps), the hold
+uncertainty (10 ps) and up to 30 ps of late offset, 50 ps in all. These ports
+need no hold buffers, and one ``HB4xp67`` added where a register lands late
+(about 66 ps at SS) still leaves over 200 ps.
+
+Request and link ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (ps)
+     - period
+     - inside
+     - left for the wire
+     - hold at FF
+   * - ``reqNN_valid``, ``reqNN_data`` in
+     - 1,111
+     - 556
+     - 400, after the port register's hold multiplexer (35)
+     - 60 ps minimum, no repair
+   * - ``reqNN_ready`` out
+     - 1,111
+     - 556
+     - 340, after the reset AND (32)
+     -
+   * - ``lnk_*`` in
+     - 1,000
+     - 600
+     - 485, or 419 with one hold cell
+     - 0 ps minimum, one ``HB4xp67`` each
+   * - ``lnk_*`` out
+     - 1,000
+     - 600
+     - 419, or 387 for the gated ``ready``
+     -
+
+Inputs lose the uncertainty (33 or 30 ps), the register offset (30), the port
+buffer (30) and the setup (25). Outputs lose the uncertainty, the offset, the
+clock to output (84) and the port buffer (37). The link inputs have no minimum
+delay, so each of the 132 needs about 36 ps of hold delay at FF.
+
+Hold-buffer budget
+~~~~~~~~~~~~~~~~~~
+
+Hold buffers must stay under 8% of standard-cell area on the routed netlist.
+Against the 6,800 um2 before repair that is 544 um2, and we budget 550 um2 by
+source. The cell areas are those of the kit's ``HB`` delay cells, whose
+delays at FF are 14 to 38 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - paths
+     - delay to add at FF
+     - repair
+     - area (um2)
+   * - SRAM inputs, write masks tied high
+     - 632
+     - about 33 ps
+     - one ``HB4xp67``
+     - 65
+   * - scan shift between leaf clusters
+     - about 500
+     - up to 25 ps
+     - one ``HB3xp67``
+     - 45
+   * - link inputs at 0 ps
+     - 132
+     - about 36 ps
+     - one or two ``HB4xp67``
+     - 30
+   * - request and partial-response inputs at 60 ps
+     - 1,328
+     - none within 30 ps of the mean
+     - for late registers only
+     - 20
+   * - other paths
+     - short paths with skew (synchronizers, head and next moves, record)
+     -
+     -
+     - 250
+   * - reserve
+     -
+     -
+     -
+     - 140
+   * - total
+     -
+     -
+     -
+     - 550
+
+The SRAM figure rests on the leaf rule above. A launch flop gives 37 ps of
+clock to output at FF against 50 ps of macro hold, 10 ps of uncertainty and
+10 ps of skew. Without the shared leaf the skew could reach 80 ps, and each
+input would need about three ``HB4xp67``. Repair at that skew, with untreated
+scan and link paths, would have used about 89% of the budget before any
+functional path (B3).
+Scan shift needs repair only where a chain passes between leaf clusters,
+because chains are ordered after the tree. The lockup latches are not counted
+as hold buffers.
+
+The hold-buffer share script reports the routed figure by these sources.
+
+.. include:: spec_protocol.rst
