@@ -18,15 +18,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fclk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "lclk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "fclk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "lclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "frst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "frst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ivh_tb",
-    "files": ["model/ivh_ref.sv", "tb/ivh_tb.sv"],
+    "files": [
+      "model/ivh_ref.sv",
+      "tb/ivh_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,9 +73,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/ivh_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/ivh_func.sdc", "constraints/ivh_shift.sdc"]},
-  "goal": {"figure": "bench_snoop_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ivh_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_snoop_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,21 @@
+source flow/setup.tcl
+
+# The same SDC serves after the clock tree, with propagated clocks and reference pins.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+if {$::env(MODE) eq "func"} {
+  # Every endpoint must be constrained in the functional mode. In shift the ICGs, held open by
+  # scan_en, pass no edge in OpenSTA, so their registers are left to sign-off there.
+  # check_setup returns 1 when it finds nothing.
+  set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+  if {!$clean} {
+    utl::error FLW 30 "check_setup found unconstrained or unclocked endpoints in func"
+  }
+  puts "constraints: func clean"
+} else {
+  puts "constraints: $::env(MODE) read"
+}

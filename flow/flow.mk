@@ -1,0 +1,195 @@
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_VTS := L R
+
+SS_LIBS := $(foreach vt,$(FLOW_VTS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# DFFHQx4 has no scan twin. The fractional-drive cells stay out, as in the platform.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# SETTINGS
+# Threads are pinned so that every run repeats exactly.
+FLOW_THREADS := 6
+SYNTH_PERIOD := 1111
+# Empty keeps the RTL's own parameters. The depth study sets INGRESS_DEPTH here.
+SYNTH_PARAMS :=
+CORE_UTILIZATION := 0.54
+DIE_ASPECT := 1.2
+PLACE_DENSITY := 0.65
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M5-M7
+FLOW_SDC := constraints/ivh_func.sdc
+
+IVH_BUILD := build/ivh
+IVH_LOGS := $(IVH_BUILD)/logs
+IVH_REPORTS := $(IVH_BUILD)/reports
+PLACED_DB := $(IVH_BUILD)/3_3_dplace.odb
+FLOW_SCRATCH := build/flow-scratch
+SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
+
+export PLATFORM_DIR FLOW_HOME DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS
+
+# Every stage runs with the slow libraries and its own inputs named in the environment.
+FLOW_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) PLACE_DENSITY=$(PLACE_DENSITY)
+OPENROAD := openroad -exit -no_splash -threads $(FLOW_THREADS)
+OPENROAD_PYTHON := openroad -python -exit -threads $(FLOW_THREADS)
+
+# A stage is redone when the content of its inputs or settings changes, never for a newer date:
+# the stamp is rewritten only when the hash differs.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
+# Run a stage into its log, and show the log's end when it fails.
+define run_stage
+	@mkdir -p $(IVH_LOGS) $(IVH_REPORTS)
+	@echo "flow: $(notdir $@)"
+	@start=$$(date +%s); \
+	( $(2) ) > $(IVH_LOGS)/$(1).log 2>&1 || { tail -40 $(IVH_LOGS)/$(1).log; exit 1; }; \
+	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
+endef
+
+.PHONY: synth floorplan place place-report place-image place-ci check-constraints check-floorplan check-floorplan-fails depth-study flow-stamp-force
+
+flow-stamp-force:
+
+# SYNTHESIS
+$(IVH_BUILD)/1_synth.stamp: flow-stamp-force
+	$(call write_stamp,$(SYNTH_RTL) flow/synth.tcl,$(SYNTH_PERIOD) $(SYNTH_PARAMS) $(DONT_USE_CELLS) $(SS_LIBS))
+
+$(IVH_BUILD)/1_synth.v: $(IVH_BUILD)/1_synth.stamp
+	$(call run_stage,1_synth,SYNTH_NETLIST=$@ SYNTH_REPORTS=$(IVH_REPORTS) SYNTH_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  DFF_LIB=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS) SDF* ICG*" RTL_FILES="$(SYNTH_RTL)" SYNTH_PERIOD=$(SYNTH_PERIOD) \
+	  SYNTH_PARAMS="$(SYNTH_PARAMS)" yosys -c flow/synth.tcl)
+	@grep -m1 "cells$$" $(IVH_REPORTS)/synth_stat.txt
+
+synth: $(IVH_BUILD)/1_synth.v
+
+# FLOORPLAN, SCAN AND POWER GRID
+$(IVH_BUILD)/2_1_floorplan.stamp: flow-stamp-force
+	$(call write_stamp,flow/floorplan.py,$(CORE_UTILIZATION) $(DIE_ASPECT) $(LEF_FILES))
+
+$(IVH_BUILD)/2_1_floorplan.odb: $(IVH_BUILD)/1_synth.v $(IVH_BUILD)/2_1_floorplan.stamp
+	$(call run_stage,2_1_floorplan,NETLIST=$< OUTPUT_DB=$@ LEF_FILES="$(LEF_FILES)" \
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) $(OPENROAD_PYTHON) flow/floorplan.py)
+
+$(IVH_BUILD)/2_2_scan.stamp: flow-stamp-force
+	$(call write_stamp,flow/scan_swap.py,)
+
+$(IVH_BUILD)/2_2_scan.odb: $(IVH_BUILD)/2_1_floorplan.odb $(IVH_BUILD)/2_2_scan.stamp
+	$(call run_stage,2_2_scan,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scan_swap.py)
+
+$(IVH_BUILD)/2_3_pdn.stamp: flow-stamp-force
+	$(call write_stamp,flow/pdn.tcl flow/setup.tcl,$(SS_LIBS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(IVH_BUILD)/2_3_pdn.odb: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/2_3_pdn.stamp
+	$(call run_stage,2_3_pdn,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/pdn.tcl)
+
+floorplan: $(IVH_BUILD)/2_3_pdn.odb
+
+# PLACEMENT
+PLACE_INPUTS := flow/setup.tcl $(FLOW_SDC_FILES)
+
+$(IVH_BUILD)/3_1_gplace.stamp: flow-stamp-force
+	$(call write_stamp,flow/global_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DENSITY) $(FLOW_THREADS))
+
+$(IVH_BUILD)/3_1_gplace.odb: $(IVH_BUILD)/2_3_pdn.odb $(IVH_BUILD)/3_1_gplace.stamp
+	$(call run_stage,3_1_gplace,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/global_place.tcl)
+
+$(IVH_BUILD)/3_2_repair.stamp: flow-stamp-force
+	$(call write_stamp,flow/repair.tcl $(PLACE_INPUTS),$(SS_LIBS) $(FLOW_THREADS))
+
+$(IVH_BUILD)/3_2_repair.odb: $(IVH_BUILD)/3_1_gplace.odb $(IVH_BUILD)/3_2_repair.stamp
+	$(call run_stage,3_2_repair,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/repair.tcl)
+
+$(IVH_BUILD)/3_3_dplace.stamp: flow-stamp-force
+	$(call write_stamp,flow/detail_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(FLOW_THREADS))
+
+$(IVH_BUILD)/3_3_dplace.odb: $(IVH_BUILD)/3_2_repair.odb $(IVH_BUILD)/3_3_dplace.stamp
+	$(call run_stage,3_3_dplace,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/detail_place.tcl)
+
+$(IVH_REPORTS)/3_place_timing.rpt: $(IVH_BUILD)/3_3_dplace.odb flow/report_place.tcl
+	$(call run_stage,3_report,INPUT_DB=$< REPORT=$@ ARBITER_CELLS='u_arbiter.*' $(FLOW_ENV) $(OPENROAD) flow/report_place.tcl)
+	@grep "^clock" $@
+
+place: $(IVH_BUILD)/3_3_dplace.odb
+
+place-report: $(IVH_REPORTS)/3_place_timing.rpt
+
+# CHECKS
+# Both modes are read on the placed database. Every name must match, and in func every endpoint
+# must be constrained.
+check-constraints: $(IVH_BUILD)/3_3_dplace.odb
+	$(call run_stage,check_func,INPUT_DB=$< MODE=func SDC_FILE=constraints/ivh_func.sdc \
+	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
+	$(call run_stage,check_shift,INPUT_DB=$< MODE=shift SDC_FILE=constraints/ivh_shift.sdc \
+	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
+	$(call run_stage,check_func_tree,INPUT_DB=$< MODE=func SDC_FILE=constraints/ivh_func.sdc CLOCK_TREE_BUILT=1 \
+	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
+	$(call run_stage,check_shift_tree,INPUT_DB=$< MODE=shift SDC_FILE=constraints/ivh_shift.sdc CLOCK_TREE_BUILT=1 \
+	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
+	@! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)" $(IVH_LOGS)/check_*.log
+	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func.log
+	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func_tree.log
+	@grep -q "^constraints: shift read" $(IVH_LOGS)/check_shift.log
+	@grep -q "^constraints: shift read" $(IVH_LOGS)/check_shift_tree.log
+
+FLOORPLAN_CHECK := $(OPENROAD_PYTHON) scripts/check_floorplan.py
+
+check-floorplan: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/3_3_dplace.odb
+	FLOORPLAN_DB=$(IVH_BUILD)/2_2_scan.odb PLACED_DB=$(IVH_BUILD)/3_3_dplace.odb \
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) $(FLOORPLAN_CHECK)
+
+# The check must fail on a placed database with planted faults, each of which it must name.
+check-floorplan-fails: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/3_3_dplace.odb
+	@mkdir -p $(FLOW_SCRATCH)
+	INPUT_DB=$(IVH_BUILD)/3_3_dplace.odb OUTPUT_DB=$(FLOW_SCRATCH)/bad_placed.odb \
+	  $(OPENROAD_PYTHON) tests/cases/floorplan_faults.py
+	@if FLOORPLAN_DB=$(IVH_BUILD)/2_2_scan.odb PLACED_DB=$(FLOW_SCRATCH)/bad_placed.odb \
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) \
+	  $(FLOORPLAN_CHECK) > $(FLOW_SCRATCH)/bad_placed.log 2>&1; then \
+	  echo "check-floorplan-fails: the check passed a faulty database"; exit 1; fi
+	@for fault in overlap orientation pin_side agent_order scan_flop supply; do \
+	  grep -q "FAIL $$fault" $(FLOW_SCRATCH)/bad_placed.log || \
+	  { echo "check-floorplan-fails: fault $$fault not reported"; cat $(FLOW_SCRATCH)/bad_placed.log; exit 1; }; done
+	@echo "check-floorplan-fails: every planted fault was reported"
+
+# CI runs the flow through placement and its constraint checks, then signoff --early on PLACED_DB.
+place-ci: $(PLACED_DB) check-constraints
+
+# INGRESS DEPTH
+# Trial synthesis at every allowed depth, to choose the one nearest the planned cell count.
+STUDY_DEPTHS := 2 3 4 5 6
+
+$(FLOW_SCRATCH)/depth_%/1_synth.v: $(SYNTH_RTL) flow/synth.tcl
+	@mkdir -p $(@D)
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  DFF_LIB=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS) SDF* ICG*" RTL_FILES="$(SYNTH_RTL)" SYNTH_PERIOD=$(SYNTH_PERIOD) \
+	  SYNTH_PARAMS="INGRESS_DEPTH=$*" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+depth-study: $(foreach depth,$(STUDY_DEPTHS),$(FLOW_SCRATCH)/depth_$(depth)/1_synth.v)
+	@for depth in $(STUDY_DEPTHS); do \
+	  printf "depth %s: " $$depth; grep -m1 "cells$$" $(FLOW_SCRATCH)/depth_$$depth/synth_stat.txt; \
+	  grep -m1 "DFFHQN" $(FLOW_SCRATCH)/depth_$$depth/synth_stat.txt; done
+
+# PICTURE
+# A small picture of the placed layout for the run records.
+place-image: $(IVH_BUILD)/3_3_dplace.odb
+	@mkdir -p $(IVH_REPORTS)
+	INPUT_DB=$< IMAGE=$(IVH_REPORTS)/3_3_dplace.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads 1 flow/save_image.tcl > $(IVH_LOGS)/place_image.log 2>&1

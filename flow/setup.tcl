@@ -1,0 +1,22 @@
+read_db $::env(INPUT_DB)
+
+# LIBRARIES
+# Timing and repair use the slow corner. The SRAMs have only their typical view, which the SDC derates.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach library $::env(LIB_FILES) {
+  read_liberty $library
+}
+
+# CELLS
+# DFFHQx4 has no scan twin. The fractional-drive cells stay out of logic repair, as in synthesis.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the drop analysis. These are the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+# Clock wires go on M5 and above, whose resistance is far below the platform's clock estimate.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

@@ -1,0 +1,66 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, with its record.
+Timing is at SS (0.63 V, 100 C) with the 5% derates and the SDC's
+uncertainties. Before the clock tree, clocks are ideal and parasitics are
+estimated from placement. Figures that rest on the SRAMs' typical-only view
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - fclk WNS / TNS (ps)
+     - lclk WNS / TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, depths 2 to 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,639 to 7,134
+     - ``synth_depth.rst``
+   * - first floorplan, 16 um replay channels
+     - floorplan, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``place_first.rst``
+   * - placement 1
+     - detailed placement
+     - -4.5 / -20.1
+     - +104.5 / 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``place_first.rst``
+   * - placement 2
+     - detailed placement
+     - +0.3 / 0
+     - +106.4 / 0
+     - not run
+     - not run
+     - not run
+     - 7,048
+     - ``place_first.rst``
+   * - placement at depth 5
+     - detailed placement
+     - -8.7 / -81.8
+     - +135.8 / 0
+     - not run
+     - not run
+     - not run
+     - 7,671
+     - ``synth_depth.rst``
