@@ -279,7 +279,7 @@ Requests
 ~~~~~~~~
 
 An agent may send while ``reqNN_ready`` is 1. The hub keeps each agent's words
-in an ingress queue of ``INGRESS_DEPTH`` entries (2 to 6, 4 in this design) and
+in an ingress queue of ``INGRESS_DEPTH`` entries (2 to 6, 5 in this design) and
 places them on the bus in arrival order, unless a credit is missing (below).
 ``reqNN_ready`` never depends on ``reqNN_valid``. A single agent with no
 competition streams one word per cycle at every queue depth.
@@ -307,8 +307,14 @@ requester's head has a level:
 The step is ``RETRY_STEP`` (1 to 7, 0 reads as 1). A head that has waited
 ``AGE_STEP`` cycles at its level without a grant rises one level, up to 3. The
 arbiter serves the highest level and rotates within it: after a grant to
-requester i, the search at that level starts at i + 1. Every head is therefore
-served in bounded time.
+requester i, the search at that level starts at i + 1.
+
+A retried operation that went straight into an otherwise empty replay queue is
+granted ahead of remote completions, link operations and ingress heads in its
+first two cycles at the head, unless a replay head of a higher level competes.
+This keeps the replay latency bound under load. The boost is suspended while
+any head, or a remote completion, has waited a full ``AGE_STEP`` at the top of
+its range, so every head is still served in bounded time.
 
 Partial and combined responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

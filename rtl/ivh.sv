@@ -1,6 +1,6 @@
 // Ordered invalidation hub of one socket.
 module ivh #(
-  parameter int INGRESS_DEPTH = 4
+  parameter int INGRESS_DEPTH = 5
 ) (
   // CLOCKS AND RESETS
   input  logic        fclk,
@@ -265,6 +265,7 @@ module ivh #(
   logic [15:0][1:0] ingress_queue;
   logic [15:0][79:0] ingress_head;
   logic [3:0]       replay_push;
+  logic [3:0]       replay_bypass;
   logic [3:0][1:0]  replay_level;
   logic [3:0][63:0] replay_head;
   logic [3:0]       handoff_valid;
@@ -363,6 +364,7 @@ module ivh #(
     .ingress_config         (ingress_config),
     .ingress_queue          (ingress_queue),
     .replay_push            (replay_push),
+    .replay_bypass          (replay_bypass),
     .replay_level           (replay_level),
     .link_op_push           (rx_op_push),
     .completion_push        (completion_push),
@@ -454,6 +456,7 @@ module ivh #(
       .pop           (grant[16+q]),
       .head_entry    (replay_head[q]),
       .push          (replay_push[q]),
+      .push_bypass   (replay_bypass[q]),
       .push_level    (replay_level[q])
     );
   end

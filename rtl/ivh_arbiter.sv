@@ -13,6 +13,7 @@ module ivh_arbiter #(
 
   // REPLAY HEADS
   input  logic [3:0]       replay_push,            // a new entry is in the replay flops
+  input  logic [3:0]       replay_bypass,          // it came by the bypass, not from the SRAM
   input  logic [3:0][1:0]  replay_level,           // its base level, 1 to 3
 
   // LINK
@@ -168,13 +169,18 @@ module ivh_arbiter #(
   logic [3:0]              replay_head_valid;
   logic [3:0][3:0]         replay_level_now;
   logic [3:0][3:0]         push_level;
+  logic [3:0]              replay_fresh;            // head came by the bypass, first cycle at the head
+  logic [3:0]              replay_first;
+  logic [3:0]              replay_second;
 
   for (genvar q = 0; q < 4; q++) begin : g_replay
     logic [1:0][3:0] behind_level;
+    logic [1:0]      behind_bypass;
     logic [1:0]      behind_count;
     logic            behind_push;
     logic            behind_pop;
     logic [3:0]      next_base;
+    logic            next_fresh;
     localparam int R = 16 + q;
 
     assign push_level[q] = 4'b0001 << replay_level[q];
@@ -203,15 +209,32 @@ module ivh_arbiter #(
     always_ff @(posedge clk) begin
       if (behind_pop) begin
         behind_level[0] <= (behind_count == 2'd2) ? behind_level[1] : push_level[q];
+        behind_bypass[0] <= (behind_count == 2'd2) ? behind_bypass[1] : replay_bypass[q];
       end else if (behind_push & (behind_count == 2'd0)) begin
         behind_level[0] <= push_level[q];
+        behind_bypass[0] <= replay_bypass[q];
       end
       if (behind_push & (behind_pop ? (behind_count == 2'd2) : (behind_count == 2'd1))) begin
         behind_level[1] <= push_level[q];
+        behind_bypass[1] <= replay_bypass[q];
       end
     end
 
     assign next_base = (behind_count != 2'd0) ? behind_level[0] : push_level[q];
+    assign next_fresh = (behind_count != 2'd0) ? behind_bypass[0] : (replay_push[q] & replay_bypass[q]);
+
+    // Boost window
+    assign replay_first[q] = replay_fresh[q] | (replay_push[q] & replay_bypass[q] & ~replay_head_valid[q]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        replay_fresh[q] <= 1'b0;
+        replay_second[q] <= 1'b0;
+      end else begin
+        replay_fresh[q] <= granted[R] & replay_head_valid[q] & next_fresh;
+        replay_second[q] <= replay_first[q] & ~granted[R];
+      end
+    end
 
     assign age_waiting_head[R] = replay_head_valid[q];
     assign age_restart[R] = granted[R] | ~replay_head_valid[q];
@@ -244,6 +267,8 @@ module ivh_arbiter #(
 
   // AGEING
   // A head that waits AGE_STEP cycles at one level rises by one, up to 3.
+  logic [20:0] age_starved;                          // a full step at level 3, eligible at its end
+
   for (genvar r = 0; r < 21; r++) begin : g_age
     logic [7:0] age_count;
     logic [7:0] count_waited;
@@ -267,6 +292,16 @@ module ivh_arbiter #(
         age_level[r] <= level_waited;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        age_starved[r] <= 1'b0;
+      end else if (age_restart[r]) begin
+        age_starved[r] <= 1'b0;
+      end else if (rise & age_level[r][3] & eligible[r]) begin
+        age_starved[r] <= 1'b1;
+      end
+    end
   end
 
   // REMOTE COMPLETIONS
@@ -284,6 +319,64 @@ module ivh_arbiter #(
     end
   end
 
+  // A waiting completion counts as a level-3 head for the starvation flag.
+  logic [7:0] completion_wait;
+  logic       completion_starved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completion_wait <= 8'd0;
+      completion_starved <= 1'b0;
+    end else if (granted[COMPLETION] | (completion_count == 2'd0)) begin
+      completion_wait <= 8'd0;
+      completion_starved <= 1'b0;
+    end else if (completion_wait == age_last) begin
+      completion_starved <= 1'b1;
+    end else begin
+      completion_wait <= completion_wait + 8'd1;
+    end
+  end
+
+  // REPLAY BOOST
+  // A replay head that came by the bypass wins its first two cycles at the head, over
+  // remote completions too, unless a replay head of a higher level waits or some head has
+  // starved a full age step at level 3. Every term is registered to keep the loop short.
+  logic       starving;
+  logic [3:0] replay_above;
+  logic [3:0] boost;
+  logic [3:0] boost_pick;
+  logic       boost_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starving <= 1'b0;
+    end else begin
+      starving <= (|age_starved) | completion_starved;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_boost
+    logic [3:0] higher;
+    logic [3:0] other_higher;
+    localparam int R = 16 + q;
+
+    assign higher = {|head_level[R][2:0], |head_level[R][1:0], head_level[R][0], 1'b0};
+
+    for (genvar p = 0; p < 4; p++) begin : g_other
+      if (p == q) begin : g_self
+        assign other_higher[p] = 1'b0;
+      end else begin : g_peer
+        assign other_higher[p] = head_present[16+p] & (|(head_level[16+p] & higher));
+      end
+    end
+
+    assign replay_above[q] = |other_higher;
+    assign boost[q] = (replay_first[q] | replay_second[q]) & ~replay_above[q] & ~starving;
+  end
+
+  assign boost_pick = boost & (~boost + 4'd1);
+  assign boost_any = |boost;
+
   // LEVEL MAXIMUM
   logic [3:0][20:0] level_request;
   logic [3:0]       level_any;
@@ -299,10 +392,13 @@ module ivh_arbiter #(
   end
 
   // A remote completion sits at level 4 and beats every other head.
-  assign level_select[3] = level_any[3] & ~eligible[COMPLETION];
-  assign level_select[2] = level_any[2] & ~level_any[3] & ~eligible[COMPLETION];
-  assign level_select[1] = level_any[1] & ~level_any[3] & ~level_any[2] & ~eligible[COMPLETION];
-  assign level_select[0] = level_any[0] & ~level_any[3] & ~level_any[2] & ~level_any[1] & ~eligible[COMPLETION];
+  logic             overruled;
+
+  assign overruled = boost_any | eligible[COMPLETION];
+  assign level_select[3] = level_any[3] & ~overruled;
+  assign level_select[2] = level_any[2] & ~level_any[3] & ~overruled;
+  assign level_select[1] = level_any[1] & ~level_any[3] & ~level_any[2] & ~overruled;
+  assign level_select[0] = level_any[0] & ~level_any[3] & ~level_any[2] & ~level_any[1] & ~overruled;
 
   // ROTATING PICK
   // Each level keeps the last requester it granted, one-hot, and its search starts
@@ -346,7 +442,7 @@ module ivh_arbiter #(
     end
   end
 
-  assign granted = {eligible[COMPLETION], pick_any_level};
+  assign granted = {eligible[COMPLETION] & ~boost_any, pick_any_level | {1'b0, boost_pick, 16'd0}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -13,6 +13,7 @@ module ivh_replay (
   input  logic        pop,                   // registered grant, in B
   output logic [63:0] head_entry,
   output logic        push,                  // an entry entered the flops
+  output logic        push_bypass,           // it came by the bypass, not from the SRAM
   output logic [1:0]  push_level             // its base level, 1 to 3
 );
 
@@ -123,9 +124,11 @@ module ivh_replay (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push <= 1'b0;
+      push_bypass <= 1'b0;
       push_level <= 2'd1;
     end else begin
       push <= arrive;
+      push_bypass <= bypass;
       if ({1'b0, arriving_count} < {2'd0, step}) begin
         push_level <= 2'd1;
       end else if ({1'b0, arriving_count} < double_step) begin
