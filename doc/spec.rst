@@ -250,6 +250,12 @@ The levels were chosen for these reasons:
 
 - Remote completions sit at level 4, above every operation, because they
   depend on nothing and the other socket's agents wait for them (L1).
+- A retry that went straight into an empty replay queue wins its first two
+  cycles at the head over remote completions, link operations and ingress
+  heads, and loses only to a replay head of a higher level. Without this boost
+  the sustained workload measured a replay latency of 9 cycles. The boost is
+  suspended while a head or a remote completion has waited a full ``AGE_STEP``
+  at the top of its range, so a storm of retries cannot starve them (L1).
 - A replay head starts at level 1, so that a retry beats the ingress heads and
   the replay bound holds under full ingress load.
 - The retry count saturates at 15 and ``RETRY_STEP`` runs from 1 to 7, so every
@@ -536,7 +542,10 @@ repair adds about 3,000 more. That is about 46,800 cells at depth 4, within
 
 Each step of ``INGRESS_DEPTH`` moves 16 x 80 = 1,280 flops, about 3,840 cells
 and about 700 um2. The trial synthesis sets the depth whose count comes nearest
-to 48,000 and fixes the core at 54% for it.
+to 48,000 and fixes the core at 54% for it. The first synthesis and placements measured
+42,453 placed cells at depth 4 and 43,671 at depth 5, before the clock tree
+and hold repair, so depth 5 comes nearest and is the design's setting (run
+record "First synthesis and the ingress depth").
 
 .. list-table::
    :header-rows: 1

@@ -191,5 +191,6 @@ depth-study: $(foreach depth,$(STUDY_DEPTHS),$(FLOW_SCRATCH)/depth_$(depth)/1_sy
 # A small picture of the placed layout for the run records.
 place-image: $(IVH_BUILD)/3_3_dplace.odb
 	@mkdir -p $(IVH_REPORTS)
-	INPUT_DB=$< IMAGE=$(IVH_REPORTS)/3_3_dplace.png QT_QPA_PLATFORM=offscreen \
+	INPUT_DB=$< IMAGE=$(IVH_REPORTS)/3_3_dplace_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads 1 flow/save_image.tcl > $(IVH_LOGS)/place_image.log 2>&1
+	convert $(IVH_REPORTS)/3_3_dplace_full.png -resize 520x -colors 32 PNG8:$(IVH_REPORTS)/3_3_dplace.png

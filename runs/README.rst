@@ -64,3 +64,12 @@ are estimates.
      - not run
      - 7,671
      - ``synth_depth.rst``
+   * - placement at depth 5 with the replay boost
+     - detailed placement
+     - -4.0 / -5.8
+     - +104.6 / 0
+     - not run
+     - not run
+     - not run
+     - 7,731
+     - ``place_depth5.rst``

@@ -97,9 +97,9 @@ under). Depth 5 stays the nearer one unless the tree and hold repair add more
 than about 4,900 cells together, against the specification's 3,400. Depth 6
 synthesizes 5,400 cells above depth 5 and would land near 52,500.
 
-Depth 5 therefore comes nearest to 48,000 placed cells. The RTL still holds
-depth 4, and the floorplan follows whatever depth the netlist has: at depth 5
-the core grows to 145.9 by 121.0 um at 54%.
+Depth 5 therefore comes nearest to 48,000 placed cells, and the RTL's
+``INGRESS_DEPTH`` was set to 5 after this run. The floorplan follows the
+netlist: at depth 5 the core grows to 145.9 by 121.0 um at 54%.
 
 Not checked
 -----------
