@@ -351,11 +351,15 @@ The following rules came from the second review.
   completion marked retry at once. With ``LINK_CTRL.enable`` at 0 the hub is
   alone, and the completion is not marked retry.
 
-We read "the last flush request" as one sent or received. The starting hub
-also raises its generation, so that responses to operations that it received
-before its own ``lclk`` reset are dropped. Its partner has answered those
-entries already, and with a one-bit epoch a second flush would otherwise let a
-stale response match a reused entry.
+The generation is raised only by a flush request that this hub receives. An
+operation keeps the generation in force when it arrived at ``lnk_rx_op``, even
+if the fclk side reads it after a later flush request, because the lclk side
+counts flush requests at the port and stores the count with every operation.
+The starting hub does not raise its own generation. Responses to operations it
+received before its own reset still carry its partner's old epoch, which the
+partner flipped when it took the flush request, so the partner drops them.
+The epoch also flips at the hub's own session start when an operation went out
+under the current epoch, so that two flushes cannot bring a stale epoch back.
 
 The generation has 3 bits. A remote operation that stays in a replay queue
 across eight flushes can carry a current generation again. Eight resets or

@@ -216,6 +216,8 @@ module ivh_link (
   logic        rx_rsp_read;
   logic [6:0]  rx_rsp_rptr;
   logic [63:0] rx_rsp_ram_data;
+  logic [2:0]  rx_flush_count;       // flush requests taken at the port, wrapping
+  logic [2:0]  rx_flush_count_next;
   logic        tx_op_write;
   logic [6:0]  tx_op_wptr;
   logic [54:0] tx_op_word;
@@ -233,7 +235,7 @@ module ivh_link (
     .write_clock   (lclk),
     .write_enable  (rx_op_write),
     .write_address (rx_op_wptr[5:0]),
-    .write_data    ({12'd0, rx_op_word_q}),
+    .write_data    ({9'd0, rx_flush_count, rx_op_word_q}),
     .read_clock    (fclk),
     .read_enable   (rx_op_read),
     .read_address  (rx_op_rptr[5:0]),
@@ -244,7 +246,7 @@ module ivh_link (
     .write_clock   (lclk),
     .write_enable  (rx_rsp_write),
     .write_address (rx_rsp_wptr[5:0]),
-    .write_data    ({51'd0, rx_rsp_word_q}),
+    .write_data    ({48'd0, rx_flush_count_next, rx_rsp_word_q}),
     .read_clock    (fclk),
     .read_enable   (rx_rsp_read),
     .read_address  (rx_rsp_rptr[5:0]),
@@ -274,10 +276,11 @@ module ivh_link (
   );
 
   // Reserved bits of the link words, and the received tag bits 9:7 that the
-  // link generation replaces, are neither stored nor read.
+  // link generation replaces, are neither stored nor read. The inbound FIFOs
+  // use spare bits of their words for the flush request count.
   logic unused_reserved;
-  assign unused_reserved = ^{lnk_rx_op_data[63:52], lnk_rx_rsp_data[63:13], rx_op_ram_data[63:52],
-                             rx_rsp_ram_data[63:13], tx_op_ram_data[63:55], tx_rsp_ram_data[63:13]};
+  assign unused_reserved = ^{lnk_rx_op_data[63:52], lnk_rx_rsp_data[63:13], rx_op_ram_data[63:55],
+                             rx_rsp_ram_data[63:16], tx_op_ram_data[63:55], tx_rsp_ram_data[63:13]};
 
   // INBOUND OPERATION PORT
   // Ready is held one slot short of full, so it never needs this cycle's transfer.
@@ -317,6 +320,12 @@ module ivh_link (
   assign rx_rsp_wptr_next = rx_rsp_wptr + 7'(rx_rsp_valid_q);
   assign rx_rsp_fill = rx_rsp_wptr_next - from_gray(rx_rsp_rptr_gray_sync);
 
+  // Inbound words carry the count of flush requests taken before them, a
+  // request counting itself, so an operation taken in the same cycle as a
+  // request is older than it. The count wraps like the generation, and only
+  // differences of counts are used.
+  assign rx_flush_count_next = rx_flush_count + 3'(rx_rsp_valid_q & (rx_rsp_word_q[12:11] == FLUSH_REQUEST));
+
   always_ff @(posedge lclk) begin
     rx_rsp_word_q <= lnk_rx_rsp_data[12:0];
     if (!lclk_side_rst_n) begin
@@ -324,11 +333,13 @@ module ivh_link (
       rx_rsp_ready_q <= 1'b0;
       rx_rsp_wptr <= 7'd0;
       rx_rsp_wptr_gray <= 7'd0;
+      rx_flush_count <= 3'd0;
     end else begin
       rx_rsp_valid_q <= lnk_rx_rsp_valid & lnk_rx_rsp_ready;
       rx_rsp_ready_q <= (rx_rsp_fill <= 7'd62);
       rx_rsp_wptr <= rx_rsp_wptr_next;
       rx_rsp_wptr_gray <= to_gray(rx_rsp_wptr_next);
+      rx_flush_count <= rx_flush_count_next;
     end
   end
 
@@ -492,6 +503,7 @@ module ivh_link (
   logic       epoch_q;
   logic       epoch_used_q;          // an operation went out under this epoch
   logic [2:0] generation_q;
+  logic [2:0] flush_count_q;         // count carried by the last flush request read
   logic       drain_pending_q;       // outbound operations may still hold answered entries
   logic       link_up_q;
 
@@ -529,8 +541,10 @@ module ivh_link (
   assign rx_op_empty = (rx_op_rptr == from_gray(rx_op_wptr_gray_sync));
   assign rx_op_occupied = 2'(rx_op_head_valid) + 2'(rx_op_next_valid) + 2'(rx_op_read_q);
   assign rx_op_read = ~rx_op_empty & ~in_reset & ({1'b0, rx_op_occupied} < (3'd2 + 3'(rx_op_pop)));
-  // The link generation is stamped as the word leaves the FIFO.
-  assign rx_op_read_word = {generation_q, rx_op_ram_data[51:0]};
+  // The link generation is stamped as the word leaves the FIFO, corrected by
+  // the flush requests between the operation and the last request read,
+  // because the two inbound FIFOs are read independently.
+  assign rx_op_read_word = {generation_q + rx_op_ram_data[54:52] - flush_count_q, rx_op_ram_data[51:0]};
   assign rx_op_push = rx_op_read_q;
 
   assign rx_op_address = rx_op_head[39:0];
@@ -575,8 +589,8 @@ module ivh_link (
   logic        rx_rsp_read_q;
   logic        rx_rsp_head_valid;
   logic        rx_rsp_next_valid;
-  logic [12:0] rx_rsp_head;
-  logic [12:0] rx_rsp_next;
+  logic [15:0] rx_rsp_head;
+  logic [15:0] rx_rsp_next;
   logic [1:0]  rx_rsp_occupied;
   logic [1:0]  rx_rsp_message;
   logic        rx_rsp_pop;
@@ -601,6 +615,7 @@ module ivh_link (
       rx_rsp_read_q <= 1'b0;
       rx_rsp_head_valid <= 1'b0;
       rx_rsp_next_valid <= 1'b0;
+      flush_count_q <= 3'd0;
     end else begin
       rx_rsp_rptr <= rx_rsp_rptr + 7'(rx_rsp_read);
       rx_rsp_rptr_gray <= to_gray(rx_rsp_rptr + 7'(rx_rsp_read));
@@ -608,15 +623,18 @@ module ivh_link (
       rx_rsp_head_valid <= (rx_rsp_head_valid & ~rx_rsp_pop) | rx_rsp_next_valid | rx_rsp_read_q;
       rx_rsp_next_valid <= (rx_rsp_head_valid & ~rx_rsp_pop & rx_rsp_next_valid)
                          | (((rx_rsp_head_valid & ~rx_rsp_pop) | rx_rsp_next_valid) & rx_rsp_read_q);
+      if (flush_request_seen) begin
+        flush_count_q <= rx_rsp_head[15:13];
+      end
     end
   end
 
   always_ff @(posedge fclk) begin
     if (~rx_rsp_head_valid | rx_rsp_pop) begin
-      rx_rsp_head <= rx_rsp_next_valid ? rx_rsp_next : rx_rsp_ram_data[12:0];
+      rx_rsp_head <= rx_rsp_next_valid ? rx_rsp_next : rx_rsp_ram_data[15:0];
     end
     if (rx_rsp_read_q & ((rx_rsp_head_valid & ~rx_rsp_pop) | rx_rsp_next_valid)) begin
-      rx_rsp_next <= rx_rsp_ram_data[12:0];
+      rx_rsp_next <= rx_rsp_ram_data[15:0];
     end
   end
 
