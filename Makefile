@@ -27,7 +27,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
 early: $(PLACED_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DB)
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)

@@ -8,9 +8,10 @@ ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the
 budgets. R1 to R6 come from a second review of the plan, which covered the
 link, the resets and the replay bypass.
 
-Bench runs are named by their ``+test`` plusarg. None of the tests or runs
-below has been run yet. Their results will be recorded in ``runs/`` as they
-come.
+Bench runs are named by their ``+test`` plusarg. "Passes" means that the run
+passes in the testbench check of the sign-off command (``make check-design``)
+on the commit that carries this table. Physical runs are recorded in
+``runs/``.
 
 Findings
 --------
@@ -33,7 +34,7 @@ Findings
        entry by that index. It cannot be rewritten before B. Replay and link
        heads keep head and next in flops.
      - ``+test=stream``: one agent streams distinct operations back to back,
-       and each appears once, in order, on all four copies. Not run yet.
+       and each appears once, in order, on all four copies. Passes.
    * - O2
      - A global operation of agent 3 is snooped remotely as source 16 and
        retried there. Its replay entry has no room for "3", so the remote
@@ -44,7 +45,7 @@ Findings
        reads source and tag back.
      - ``+test=global_table``: equal tags from several agents, some retried
        remotely, each completion naming the right source and tag.
-       ``make model``, message model. Not run yet.
+       ``make model``, message model. The testbench run passes. ``make model`` has not run to completion yet.
    * - O3
      - Agent 3 queues A, then B. A is retried and B is done, so B completes
        before A, against the order of the ingress queue.
@@ -53,8 +54,7 @@ Findings
        A before B holds B until A's done response. Retries of one line stay in
        order in one replay queue.
      - Rule in the interface note, Retries. ``make model`` checks order with
-       this agent rule. ``+test=replay_order`` with A retried and B done. Not
-       run yet.
+       this agent rule. ``+test=replay_order`` with A retried and B done. The testbench run passes. ``make model`` has not run to completion yet.
    * - O4
      - At ``INGRESS_DEPTH`` 2 one agent alone gets 2/3 or 1/2 of the slots,
        because its ready loop spans three cycles.
@@ -62,7 +62,7 @@ Findings
      - The port register holds a word while the queue is full, and ``ready``
        is computed from the same cycle's dequeue.
      - ``make depth``: ``+test=stream`` at depths 2 and 6, 1.0 operation per
-       cycle required. Not run yet.
+       cycle required. 1.000 at depths 2 and 6.
    * - O5
      - A retried global operation at the head of replay queue 1 waits for an
        outbound credit, and everything behind it waits far past 7 cycles.
@@ -72,7 +72,7 @@ Findings
        until done or sent. Replay heads need no credit.
      - ``+test=link_stall``: outbound link held not ready while global
        operations retry, with no loss, no overflow, and the queue behind
-       moving. ``make model``, pipeline model. Not run yet.
+       moving. ``make model``, pipeline model. The testbench run passes. ``make model`` has not run to completion yet.
    * - L1
      - Circulating retries at level 1 and above take every slot. Ingress heads
        and link responses never win, so a remote completion waits for good
@@ -82,7 +82,7 @@ Findings
        ``AGE_STEP`` cycles (at least 32), up to 3.
      - ``make model``, pipeline model with the property that every head is
        served. ``+test=livelock``: a retry storm on one line while a writeback
-       and a remote completion wait. Not run yet.
+       and a remote completion wait. The testbench run passes. ``make model`` has not run to completion yet.
    * - L2
      - A 4-bit retry count wraps from 15 to 0 and drops its head from level 3
        to 1. Steps of 8 to 15 never reach level 3, and step 0 is undefined.
@@ -90,7 +90,7 @@ Findings
      - The count saturates at 15. The step runs from 1 to 7, 0 reads as 1, and
        the level is min(3, 1 + count / step).
      - ``+test=escalation``: one operation retried 20 times at step 7 and at
-       step 1, level and bus order checked against the model. Not run yet.
+       step 1, level and bus order checked against the model. Passes.
    * - L3
      - The outbound operation FIFO fills during a long remote stall. A retried
        global operation at a replay head waits for a credit, its queue fills
@@ -98,7 +98,7 @@ Findings
      - high
      - As for O5, with the table credit of R2.
      - ``+test=link_stall``: ``lnk_tx_op_ready`` low for 2,000 cycles under
-       retries, then released, and every operation completes. Not run yet.
+       retries, then released, and every operation completes. Passes.
    * - L4
      - An ``lclk`` reset alone returns every link credit while 13 link
        operations still hold theirs, so 77 responses meet 64 slots. Remote
@@ -109,7 +109,7 @@ Findings
        completion marked retry.
      - ``+test=reset_lclk``: ``lrst_n`` pulsed in mid-traffic with credits in
        flight, no overflow, retry completions, first access after the reset
-       accepted. Not run yet.
+       accepted. Passes.
    * - L5
      - ``frst_n`` falls mid-cycle while ``req03_valid`` is high. The registered
        ``ready`` still reads 1, the agent counts the transfer, and the
@@ -120,7 +120,8 @@ Findings
        output of the reset synchronizer of every domain behind the port.
        Outbound valids are low in reset.
      - ``+test=reset_fclk`` and ``+test=reset_lclk``: each reset alone at
-       random phases in mid-traffic. Four-state Icarus reset run. Not run yet.
+       random phases in mid-traffic. Both pass. The four-state Icarus reset
+       run is not written yet.
    * - B1
      - Four link macros in one column stand 112 um tall in a core of about
        115 um. They cut through the ingress bands and wall the east quadrant
@@ -130,7 +131,8 @@ Findings
        channel. Replay macros in one row as two facing pairs (33.6 um).
      - Floorplan run record in ``runs/`` with a placement picture. Floorplan
        check script: macro positions, orientation, channels of 14 um or
-       abutted. Not run yet.
+       abutted. Both done at placement (run record "Placement at depth 5 with
+       the replay boost"), and the check passes.
    * - B2
      - Counted from the partial responses, a retry into an empty queue takes
        8 cycles (bound 7), and a queue with one head register issues only two
@@ -141,7 +143,9 @@ Findings
        the ``prsp`` pins.
      - ``FIGURE replay_latency_cycles`` at most 7 in ``+test=workload`` and
        ``+test=replay_order``, which also drains one queue at one operation
-       per cycle. Not run yet.
+       per cycle. The workload gives 6 and the replay-order run 6, after the
+       replay boost of the specification's level rules (the workload gave 9
+       before it).
    * - B3
      - Hold repair on the 632 SRAM inputs (50 ps hold in a typical-only
        view), on scan shift paths and on the 0 ps link inputs uses about 89%
@@ -151,7 +155,7 @@ Findings
        on its launch flops' leaf, chains ordered after the tree, and hold area
        budgeted by source in the specification.
      - Hold-buffer share script on the routed netlist, by source, at every
-       full run. Not run yet.
+       full run. Not run yet, because no routed netlist exists yet.
    * - B4
      - The grant loop reads head state in the edge bands and dequeues back
        there. With 220 um of wire and 23 logic levels it is 92 ps short at SS
@@ -161,7 +165,9 @@ Findings
        global flag, updated by the grant and by registered enqueue pulses. The
        dequeue goes back registered.
      - Placed timing of the grant loop at SS, in a ``runs/`` record with the
-       worst arbiter path. ``make depth`` at depth 2. Not run yet.
+       worst arbiter path. ``make depth`` at depth 2. Placed WNS of the grant
+       loop -4.0 ps at SS with ideal clocks (run record "Placement at depth 5
+       with the replay boost"), and depth 2 streams at 1.000.
    * - B5
      - Clock insertion at SS with a mux and an ICG stage in LVT is about
        381 ps, over 350.
@@ -169,7 +175,8 @@ Findings
      - Insertion budgeted by stage, clock wires on M5 and above. Flops stay
        LVT, and clock buffers, muxes and ICGs may be SLVT.
      - Skew and insertion script per domain at SS after clock tree synthesis
-       and after routing. SLVT share script. Not run yet.
+       and after routing. SLVT share script. Not run yet, because no clock tree
+       exists yet.
    * - R1
      - Agents of both sockets have global operations pending on one line. If
        both answer retry to the remote operation, both retry for good. If both
@@ -180,7 +187,7 @@ Findings
        other answers done and retries its own. This is an agent rule, and the
        hub is unchanged.
      - ``make model``, message model with two sockets. ``+test=link`` with
-       bench agents that follow the rule. Not run yet.
+       bench agents that follow the rule. The testbench run passes. ``make model`` has not run to completion yet.
    * - R2
      - A global operation's outbound credit returned at its link write, while
        its table entry stayed busy until the remote completion. With 64
@@ -193,7 +200,7 @@ Findings
        link unit returns them. Response slots return when the ``lclk`` side has
        read the entry.
      - ``+test=global_table``: the table full while the remote side answers
-       slowly. ``+test=link_stall``. Not run yet.
+       slowly. ``+test=link_stall``. Both pass.
    * - R3
      - After a reset of one hub, the other hub's table holds entries that the
        reset hub has forgotten, and their agents wait for good. A late
@@ -205,7 +212,7 @@ Findings
        and raises its link generation (tag bits 9:7 of received operations).
        Stale completions and responses are dropped.
      - ``+test=reset_fclk``, ``+test=reset_lclk``, ``+test=link`` with the
-       enable rising. ``make model``, message model. Not run yet.
+       enable rising. ``make model``, message model. The testbench run passes. ``make model`` has not run to completion yet.
    * - R4
      - An ``lclk`` reset stopped every grant of a global operation, so a
        retried one at a replay head stopped its queue and the retries behind it
@@ -215,7 +222,7 @@ Findings
      - Only first grants of global and link operations are blocked, and replay
        heads keep running. A global operation combined as done while the link
        is down gets a remote completion marked retry.
-     - ``+test=reset_lclk``. Not run yet.
+     - ``+test=reset_lclk``. Passes.
    * - R5
      - The ``lnk_rx`` ready outputs followed the reset synchronizers alone.
        After an ``fclk`` reset they rose while the ``lclk`` side was still
@@ -225,7 +232,7 @@ Findings
        and ``lrst_n``, gates these outputs and is released only after the
        ``lclk`` side has left its emptying state.
      - ``+test=reset_fclk`` and ``+test=reset_lclk``, first access after each
-       reset. Four-state Icarus reset run. Not run yet.
+       reset. Both pass. The four-state Icarus reset run is not written yet.
    * - R6
      - Two retries to one queue arrive a cycle apart. The first bypasses into
        the empty head, but the second finds it occupied, goes through the SRAM
@@ -235,7 +242,7 @@ Findings
        being freed, while no older entry is in the SRAM or being read from
        it. The second retry then takes 6 cycles, or 7 after one lost grant.
      - ``+test=replay_order``: back-to-back retries to one queue, checking
-       order and ``FIGURE replay_latency_cycles``. Not run yet.
+       order and ``FIGURE replay_latency_cycles``. Passes, with 6 cycles.
 
 Not adopted
 -----------
