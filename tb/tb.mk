@@ -11,7 +11,7 @@ TB_RTL_BELOW_TOP := $(filter-out rtl/ivh.sv,$(TB_RTL))
 # Verilator keeps only the cells that are used.
 TB_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 
-TB_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module $(TB_TOP)
+TB_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module $(TB_TOP)
 
 .PHONY: sim depth
 
