@@ -169,7 +169,8 @@ check-floorplan-fails: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/3_3_dplace.odb
 	@echo "check-floorplan-fails: every planted fault was reported"
 
 # CI runs the flow through placement and its constraint checks, then signoff --early on PLACED_DB.
-place-ci: $(PLACED_DB) check-constraints
+place-ci: $(PLACED_DB) check-constraints place-report
+	@head -3 $(IVH_REPORTS)/3_place_timing.rpt
 
 # INGRESS DEPTH
 # Trial synthesis at every allowed depth, to choose the one nearest the planned cell count.
