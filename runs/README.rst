@@ -73,3 +73,12 @@ are estimates.
      - not run
      - 7,731
      - ``place_depth5.rst``
+   * - placement at depth 5 after the link generation fix
+     - detailed placement
+     - -2.3 / -4.2
+     - +105.4 / 0
+     - not run
+     - not run
+     - not run
+     - 7,727
+     - ``place_depth5.rst``

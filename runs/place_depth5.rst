@@ -40,8 +40,15 @@ Timing
      - -4.0 / -5.8
      - 3
      - +104.6 / 0
+   * - depth 5, after the link generation fix (``make place-ci``)
+     - -2.3 / -4.2
+     - 3
+     - +105.4 / 0
 
-The stage target (-56 ps on ``fclk``, -50 ps on ``lclk``) is met. All three
+The last run was made on the RTL with the link generation fix, which adds
+12 flops (41,449 cells after synthesis, 43,992 placed without taps, core
+146.3 by 121.2 um at 54.00%). The stage target (-56 ps on ``fclk``, -50 ps on
+``lclk``) is met in both runs. All three
 failing endpoints are in the arbiter. The grant loop's worst path (finding B4)
 starts at the registered link grant and ends in an ingress copy, 20 cells deep::
 
