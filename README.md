@@ -22,29 +22,33 @@ edge, agent ports on the north and south edges.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run | see note 1 |
-| combined response after partial responses | at most 4 cycles | 3 | testbench, workload run | see note 1 |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench, workload run | see note 1 |
-| cells as placed | about 48,000 | 44,068 before the clock tree and hold repair | `runs/place_depth5.rst` | 63f3def |
-| placed timing at SS, fclk (stage target) | WNS no worse than -56 ps | -4.0 ps, 3 endpoints | `runs/place_depth5.rst` | 63f3def |
-| placed timing at SS, lclk (stage target) | WNS no worse than -50 ps | +104.6 ps | `runs/place_depth5.rst` | 63f3def |
-| floorplan | 1.2:1, 54% | 1.200, 53.97%, core 146.3 x 121.2 um | `runs/place_depth5.rst` | 63f3def |
+| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run | 2e5a07a |
+| combined response after partial responses | at most 4 cycles | 3 | testbench, workload run | 2e5a07a |
+| replay latency after partial responses | at most 7 cycles | 6 | testbench, workload run | 2e5a07a |
+| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
+| mutants caught | 85%, and 70% in control logic | 26 of 30, 19 of 20 | `make mutants` | 2e5a07a |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.1% (not yet in CI) | testbench, all runs | 883824b |
+| cells as placed | about 48,000 | 43,992 before the clock tree and hold repair, at `INGRESS_DEPTH` 5 | `runs/place_depth5.rst` | 96cd9f2 |
+| placed timing at SS, fclk (stage target) | WNS no worse than -56 ps | -2.3 ps, 3 endpoints | `runs/place_depth5.rst` | 96cd9f2 |
+| placed timing at SS, lclk (stage target) | WNS no worse than -50 ps | +105.4 ps | `runs/place_depth5.rst` | 96cd9f2 |
+| floorplan | 1.2:1, 54% | 1.200, 54.00%, core 146.3 x 121.2 um | `runs/place_depth5.rst` | 96cd9f2 |
 | setup and hold at SS, FF, TT, both modes | met | not run yet | | |
 | hold buffers | under 8% of cell area | not run yet | | |
 | clock skew and insertion | 80 ps, 350 ps | not run yet | | |
-| SLVT share | at most 28% | 0% at placement | `runs/place_depth5.rst` | 63f3def |
+| SLVT share | at most 28% | 0% at placement | `runs/place_depth5.rst` | 96cd9f2 |
 | static IR drop | at most 3% per rail | not run yet | | |
 
-Note 1: the testbench figures come from `signoff run signoff/ivh.toml --only
-bench` on the commit that carries this README; CI repeats them at every
-landing.
+The testbench figures are printed by `signoff run signoff/ivh.toml --only
+bench`, which CI repeats at every landing. The placed figures come from the
+flow's own timing report at SS with ideal clocks.
 
 ## Status
 
 The design is not signed off. It has been taken through detailed placement at
 full size; clock trees, scan stitching, routing, GDS and the full sign-off run
-have not been run yet. Every open item stands in `signoff/pending` with its
-figure or reason.
+have not been run yet. The two Murphi protocol models are not in the repository
+yet, and five mutants survive the testbench. Every open item stands in
+`signoff/pending` with its figure or reason.
 
 ## Using the repository
 
@@ -58,7 +62,6 @@ database with planted faults, which must fail).
 |---|---|
 | `make sim` | every testbench run in Verilator |
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
-| `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
 | `make synth`, `make place` | the flow stages, each saving its database under `build/ivh/` |
 | `make early` | constraints and taps judged on the placed database |
 | `make check-floorplan` | own check of the placed design against the floorplan and scan targets |
@@ -66,7 +69,7 @@ database with planted faults, which must fail).
 
 Required tools: the `signoff` command (the project's sign-off, installed on the
 machine), OpenROAD, Yosys with `read_slang`, Verilator, Python 3, ImageMagick
-for the layout picture, and `rumur` for the protocol models. The ASAP7 platform
+for the layout picture. The ASAP7 platform
 is read from `$FLOW_HOME/platforms/asap7`; no kit file is kept here.
 
 `build/` is not part of the repository. Every stage is rebuilt by make when the
