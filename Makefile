@@ -15,7 +15,6 @@ help:
 	@echo "make ci        checks run on every landing"
 	@echo "make sim       testbench runs in Verilator"
 	@echo "make depth     single-agent streaming at INGRESS_DEPTH 2 and 6"
-	@echo "make model     Murphi protocol models"
 	@echo "make place     flow through detailed placement"
 	@echo "make signoff   every sign-off check on the built design"
 
