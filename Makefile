@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/ivh.toml
 
 include flow/flow.mk
 include tb/tb.mk
--include model/model.mk
+include model/model.mk
 
 .PHONY: help ci check-design mutants early signoff
 

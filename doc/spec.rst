@@ -762,11 +762,4 @@ as hold buffers.
 
 The hold-buffer share script reports the routed figure by these sources.
 
-Protocol models
----------------
-
-The message protocol and the arbitration and replay pipeline are to be checked
-by two Murphi models under ``model/``, run by ``make model`` outside CI. The
-models are not in the repository yet, so nothing in this specification rests
-on a model result, and the bench cases that their counterexamples would give
-do not exist yet.
+.. include:: spec_protocol.rst

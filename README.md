@@ -46,8 +46,9 @@ flow's own timing report at SS with ideal clocks.
 
 The design is not signed off. It has been taken through detailed placement at
 full size; clock trees, scan stitching, routing, GDS and the full sign-off run
-have not been run yet. The two Murphi protocol models are not in the repository
-yet, and five mutants survive the testbench. Every open item stands in
+have not been run yet. The Murphi protocol models run, but found seven faults in the link flush as
+specified, which are not yet resolved in the interface note or checked
+against the RTL. Five mutants survive the testbench. Every open item stands in
 `signoff/pending` with its figure or reason.
 
 ## Using the repository
@@ -62,6 +63,7 @@ database with planted faults, which must fail).
 |---|---|
 | `make sim` | every testbench run in Verilator |
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
+| `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `make place` | the flow stages, each saving its database under `build/ivh/` |
 | `make early` | constraints and taps judged on the placed database |
 | `make check-floorplan` | own check of the placed design against the floorplan and scan targets |
