@@ -258,18 +258,32 @@ Link response word (``lnk_tx_rsp_data``, ``lnk_rx_rsp_data``):
    * - bits
      - field
    * - 9:0
-     - tag, as received in the operation
+     - completion: tag, as received in the operation, with bits 9:8 zero
    * - 10
-     - retry: the operation was not completed and must be issued again
+     - completion: retry, the operation was not completed and must be issued again
    * - 12:11
      - message: 0 completion, 1 flush request, 2 flush acknowledge
    * - 63:13
      - 0
 
+In flush messages the low bits carry the session fields instead of a tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - session number: of the request, or of the request that an acknowledge answers
+   * - 4
+     - restart: the request starts a session of its sender (0 in acknowledges)
+   * - 10:5
+     - 0
+
 Outgoing link operations carry the index of the hub's table of outstanding
-global operations in tag bits 5:0 and the table epoch in bit 6, with bits 9:7
-zero. An incoming operation is snooped with tag bits 9:7 replaced by the
-receiving hub's link generation, and the response returns tag bits 6:0 as
+global operations in tag bits 5:0 and the table epoch in bits 7:6, with bits
+9:8 zero. An incoming operation is snooped with tag bits 9:8 replaced by the
+receiving hub's link generation, and its completion returns tag bits 7:0 as
 received.
 
 Normal operation
@@ -354,7 +368,8 @@ The hub never drops an operation for lack of space. At its first grant an
 operation takes a credit in the replay queue that its address selects (128 per
 queue); a global operation also takes an entry of the table of outstanding
 global operations (64 entries), and an operation from the link takes a slot of
-the outbound response FIFO (62 of 64 slots; two are kept for flush messages).
+the outbound response FIFO (62 of its 64 slots, as flush messages do not pass
+through it).
 The operation holds these through every retry. A replay credit returns at the
 done combined response, a table entry at the remote completion, and a response
 slot when the link side has sent that response. A head whose credit is missing
@@ -376,7 +391,7 @@ Operations of the remote socket
 
 A word on ``lnk_rx_op`` is snooped as source 16 with its tag. Agents answer it
 like any snoop. Once it is combined as done the hub sends a completion word
-with the same tag bits 6:0 over ``lnk_tx_rsp``. Responses never wait for
+with the same tag bits 7:0 over ``lnk_tx_rsp``. Responses never wait for
 operations, so the link cannot deadlock on itself.
 
 Configuration
@@ -456,20 +471,106 @@ writes.
      - 2:0
      - 0
      - read
-     - bit 0 link up, bit 1 flush in progress, bit 2 lclk domain in reset
+     - bit 0 link up, bit 1 flushing (own latest request not yet acknowledged), bit 2 lclk domain in reset
 
 Link flush
 ~~~~~~~~~~
 
-The link carries a session. It starts when ``LINK_CTRL.enable`` rises, and
-again after a reset of either clock domain while enabled. At each start the
-hub sends a flush request on ``lnk_tx_rsp``, discards every incoming completion
-until the remote hub's flush acknowledge arrives, and grants no new global
-operation meanwhile. A hub that receives a flush request answers every entry of
-its table with a remote completion marked retry, flips its table epoch, raises
-its link generation, and sends the acknowledge. Incoming completions whose tag
-epoch or index does not match a live table entry are dropped, and so are the
-responses to operations received before the last flush request.
+The link carries a session. A session starts when ``LINK_CTRL.enable`` rises,
+and again when a reset of either clock domain ends while the link is enabled.
+At each start the hub answers every entry of its table with a remote completion
+marked retry and sends a flush request with the restart flag set. Until the
+remote hub acknowledges that request the hub is flushing (``LINK_STATUS``
+bit 1). While flushing it discards every incoming completion and makes no first
+grant of a global operation. Operations from the link are still granted. After
+a session start, global operations also wait until the outbound operation FIFO
+has sent every word written before the start.
+
+A global operation that is combined done while its hub is flushing, while the
+``lclk`` domain is in reset, or in the cycle in which the hub takes a flush
+request, is not sent. It gets a remote completion marked retry after its done
+combined response.
+
+Session numbers
+^^^^^^^^^^^^^^^
+
+Every flush request carries a 4-bit session number, and every acknowledge
+carries the number of the request it answers (bits 3:0 of the response word).
+A hub gives each new request the next number, modulo 16, whether the request
+starts a session or repeats one. It ends its flush only on the acknowledge
+whose number equals that of its latest request, and drops every other
+acknowledge.
+
+The session number has no reset, so neither ``frst_n`` nor ``lrst_n`` changes
+it. Its power-on value is undefined and does not matter, because numbers are
+only compared for equality with numbers that the same hub sent. A four-state
+simulation sees it unknown from power-on, so a testbench that enables the link
+there must first deposit a value in it.
+
+The number wraps after 16 requests. An acknowledge of an older request that is
+still in the remote hub or on the link is taken for the latest one if exactly a
+multiple of 16 requests were made in between. We rely on fewer than 16 session
+starts and repeats of one hub while such an acknowledge is on its way. No width
+is enough without a bound on resets.
+
+Taking a flush request
+^^^^^^^^^^^^^^^^^^^^^^
+
+A hub takes the flush requests of the remote hub in arrival order. In the step
+that takes one it:
+
+- answers every live table entry with a remote completion marked retry;
+- drops the global operations still queued in its outbound operation FIFO,
+  whose table entries are among those answered;
+- drops the completions still queued in its outbound response FIFO, whose
+  response slots return as credits;
+- advances its table epoch (if an operation went out under the current value)
+  and its link generation;
+- queues the acknowledge with the number of the request;
+- makes a new flush request of its own, with the restart flag clear, if it is
+  flushing itself and the request has the restart flag set.
+
+A word already presented on ``lnk_tx_op`` or ``lnk_tx_rsp`` must stay stable
+until it moves, so at most one word per port escapes the drop and is sent
+ahead of the acknowledge. The remote hub discards such a completion because it
+is still flushing, and the epoch keeps such an operation's completion from
+matching a later entry. The repeated request recovers an acknowledge that a
+reset of the remote hub destroyed, and the restart flag keeps two flushing hubs
+from repeating their requests to each other for good.
+
+Flush messages are sent from registers of their own, never through the
+outbound response FIFO. They go ahead of any completion waiting in the FIFO,
+the acknowledge first, so the acknowledge is ahead of every completion queued
+after the step that took its request. A new request replaces one not yet sent
+and keeps its restart flag if that one had it set. A new acknowledge replaces
+one not yet sent. A reset of the ``lclk`` domain clears both registers.
+
+Generation and epoch
+^^^^^^^^^^^^^^^^^^^^
+
+The link generation (2 bits, cleared by ``frst_n``) counts the flush requests
+that the hub has taken. An incoming operation takes its generation in port
+arrival order: it counts every flush request accepted on ``lnk_rx_rsp`` before
+it, and an operation accepted at the same ``lclk`` edge as a request counts as
+older than the request. The operation is snooped with that generation in tag
+bits 9:8, and its completion is sent only if the generation still equals the
+hub's own when the operation is combined done. Completions of operations
+received before the latest flush request are therefore dropped, and their
+response slots return as credits.
+
+The table epoch (2 bits, cleared by ``frst_n``) advances by one at each session
+start and at each flush request taken, unless no operation went out under its
+current value. An incoming completion is taken only if the hub is not
+flushing, its tag bits 9:8 are zero, bits 5:0 name a table entry whose
+operation was sent and not yet answered, and bits 7:6 equal the epoch that the
+entry was sent with. Every other completion is dropped.
+
+Both counters wrap after four steps. A completion that is four epoch steps late
+can match a reused entry, and an operation that stays in the hub while the
+remote hub makes four requests gets the current generation again. We rely on
+fewer than four session starts of either hub while a completion or operation
+of an earlier session is still queued or on the link. As with the session
+number, no width is enough without a bound on resets.
 
 Where requests meet
 -------------------
@@ -494,9 +595,15 @@ Where requests meet
    * - a local global operation and a remote operation on one line
      - the line's winning socket is the one whose ``LINK_CTRL`` socket identity equals line address bit 2. An agent of the winning socket with its own request pending answers retry to the remote operation; an agent of the other socket with a request pending answers done and retries its own request
    * - ``lrst_n`` asserted while global operations are outstanding
-     - every table entry is answered with a remote completion marked retry; a global operation combined as done during the reset is answered the same way, and nothing is sent
+     - every table entry is answered with a remote completion marked retry; a global operation combined as done during the reset or the flush that follows is answered the same way, and nothing is sent
+   * - ``lrst_n`` asserted while an acknowledge is owed to the remote hub
+     - the acknowledge is lost with the link FIFOs and flush registers; the request that starts the new session carries the restart flag, so the remote hub, if still flushing, sends its request again and gets its acknowledge
    * - ``frst_n`` asserted in mid-traffic
-     - all fclk state is cleared, including the table; agents on ``fclk`` are expected to be reset with the hub
+     - all fclk state is cleared, including the table, epoch and generation, but not the session number; agents on ``fclk`` are expected to be reset with the hub
+   * - ``frst_n`` asserted after a flush request left and before its acknowledge arrived
+     - the new session's request has the next session number, so the late acknowledge of the earlier request is dropped and the flush ends only on the new one
+   * - flush requests of both hubs cross on the link
+     - each hub takes the other's request while flushing; a request with the restart flag makes it send its own request again, a repeated one does not
 
 Resets
 ------
@@ -511,8 +618,10 @@ link has emptied its FIFOs. Outgoing ``valid`` outputs are 0 in reset.
 - A reset of ``fclk`` alone clears the arbiter, the ingress, replay and bus
   state, the table and the ``fclk`` sides of the link FIFOs. The ``lclk`` side
   sees it through a synchronizer and empties its FIFOs.
-- A reset of ``lclk`` alone empties the four link FIFOs. The ``fclk`` side grants
-  no first grant of a global or link operation, lets replay heads run, drops the
-  link writes of operations that pass R meanwhile (returning their credits),
-  and answers every table entry with a remote completion marked retry.
+- A reset of ``lclk`` alone empties the four link FIFOs and the flush message
+  registers. The ``fclk`` side grants no first grant of a global or link
+  operation, lets replay heads run, drops the link writes of operations that
+  pass R meanwhile (returning their credits), and answers every table entry
+  with a remote completion marked retry.
+- Neither reset changes the session number (see Link flush).
 - The first cycle after a reset ends, with ``ready`` at 1, accepts a transfer.

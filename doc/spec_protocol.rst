@@ -190,11 +190,11 @@ plan, and the models use the choice given here.
 - The replay SRAM read takes one cycle, and the arbiter sees the replay head
   flops without a registered copy.
 
-The flush exchange of *Interface of the invalidation hub*, section Link flush,
-fails in the message model in several ways (F1 to F7 below). We found a set of
-rules that passes, and the model checks with them. None of them is in the
-interface specification yet, so the link unit cannot be written from it alone
-until it settles them:
+The flush exchange as *Interface of the invalidation hub*, section Link flush,
+first stated it fails in the message model in several ways (F1 to F7 below).
+We found a set of rules that passes, and the model checks with them. That
+section now states all seven for the hardware, and the link unit implements
+them, with a 4-bit session number, a 2-bit epoch and a 2-bit link generation:
 
 - Flush requests and acknowledges are sent from registers of their own, not
   through the response FIFO, so all 64 response slots can be credits. A

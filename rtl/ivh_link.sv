@@ -34,7 +34,7 @@ module ivh_link (
   input  logic        rx_op_pop,             // registered grant, in the B cycle; the head is read in this cycle and advances after it
   output logic [39:0] rx_op_address,
   output logic [4:0]  rx_op_command,
-  output logic [9:0]  rx_op_tag,             // bits 9:7 carry this hub's link generation
+  output logic [9:0]  rx_op_tag,             // bits 9:8 carry this hub's link generation
 
   // REMOTE COMPLETIONS TO THE ARBITER (fclk)
   output logic        completion_push,       // pulse: one more completion in the head and next flops
@@ -140,12 +140,12 @@ module ivh_link (
   logic [6:0] rx_rsp_rptr_gray_sync;
   logic [6:0] tx_op_wptr_gray;
   logic [6:0] tx_op_wptr_gray_sync;
-  logic [6:0] tx_op_sent_gray;
-  logic [6:0] tx_op_sent_gray_sync;
+  logic [6:0] tx_op_freed_gray;
+  logic [6:0] tx_op_freed_gray_sync;
   logic [6:0] tx_rsp_wptr_gray;
   logic [6:0] tx_rsp_wptr_gray_sync;
-  logic [6:0] tx_rsp_sent_gray;
-  logic [6:0] tx_rsp_sent_gray_sync;
+  logic [6:0] tx_rsp_freed_gray;
+  logic [6:0] tx_rsp_freed_gray_sync;
 
   ivh_sync #(.WIDTH(7)) u_rx_op_wptr_sync (
     .clk   (fclk),
@@ -182,11 +182,11 @@ module ivh_link (
     .q     (tx_op_wptr_gray_sync)
   );
 
-  ivh_sync #(.WIDTH(7)) u_tx_op_sent_sync (
+  ivh_sync #(.WIDTH(7)) u_tx_op_freed_sync (
     .clk   (fclk),
     .rst_n (fclk_fifo_rst_n),
-    .d     (tx_op_sent_gray),
-    .q     (tx_op_sent_gray_sync)
+    .d     (tx_op_freed_gray),
+    .q     (tx_op_freed_gray_sync)
   );
 
   ivh_sync #(.WIDTH(7)) u_tx_rsp_wptr_sync (
@@ -196,17 +196,17 @@ module ivh_link (
     .q     (tx_rsp_wptr_gray_sync)
   );
 
-  ivh_sync #(.WIDTH(7)) u_tx_rsp_sent_sync (
+  ivh_sync #(.WIDTH(7)) u_tx_rsp_freed_sync (
     .clk   (fclk),
     .rst_n (fclk_fifo_rst_n),
-    .d     (tx_rsp_sent_gray),
-    .q     (tx_rsp_sent_gray_sync)
+    .d     (tx_rsp_freed_gray),
+    .q     (tx_rsp_freed_gray_sync)
   );
 
   // LINK FIFO STORAGE
   logic        rx_op_write;
   logic [6:0]  rx_op_wptr;
-  logic [51:0] rx_op_word_q;
+  logic [52:0] rx_op_word_q;
   logic        rx_op_read;
   logic [6:0]  rx_op_rptr;
   logic [63:0] rx_op_ram_data;
@@ -216,8 +216,8 @@ module ivh_link (
   logic        rx_rsp_read;
   logic [6:0]  rx_rsp_rptr;
   logic [63:0] rx_rsp_ram_data;
-  logic [2:0]  rx_flush_count;       // flush requests taken at the port, wrapping
-  logic [2:0]  rx_flush_count_next;
+  logic [1:0]  rx_flush_count;       // flush requests taken at the port, wrapping
+  logic [1:0]  rx_flush_count_next;
   logic        tx_op_write;
   logic [6:0]  tx_op_wptr;
   logic [54:0] tx_op_word;
@@ -246,7 +246,7 @@ module ivh_link (
     .write_clock   (lclk),
     .write_enable  (rx_rsp_write),
     .write_address (rx_rsp_wptr[5:0]),
-    .write_data    ({48'd0, rx_flush_count_next, rx_rsp_word_q}),
+    .write_data    ({49'd0, rx_flush_count_next, rx_rsp_word_q}),
     .read_clock    (fclk),
     .read_enable   (rx_rsp_read),
     .read_address  (rx_rsp_rptr[5:0]),
@@ -275,12 +275,12 @@ module ivh_link (
     .read_data     (tx_rsp_ram_data)
   );
 
-  // Reserved bits of the link words, and the received tag bits 9:7 that the
+  // Reserved bits of the link words, and the received tag bits 9:8 that the
   // link generation replaces, are neither stored nor read. The inbound FIFOs
   // use spare bits of their words for the flush request count.
   logic unused_reserved;
-  assign unused_reserved = ^{lnk_rx_op_data[63:52], lnk_rx_rsp_data[63:13], rx_op_ram_data[63:55],
-                             rx_rsp_ram_data[63:16], tx_op_ram_data[63:55], tx_rsp_ram_data[63:13]};
+  assign unused_reserved = ^{lnk_rx_op_data[63:53], lnk_rx_rsp_data[63:13], rx_op_ram_data[63:55],
+                             rx_rsp_ram_data[63:15], tx_op_ram_data[63:55], tx_rsp_ram_data[63:13]};
 
   // INBOUND OPERATION PORT
   // Ready is held one slot short of full, so it never needs this cycle's transfer.
@@ -295,7 +295,7 @@ module ivh_link (
   assign rx_op_fill = rx_op_wptr_next - from_gray(rx_op_rptr_gray_sync);
 
   always_ff @(posedge lclk) begin
-    rx_op_word_q <= lnk_rx_op_data[51:0];
+    rx_op_word_q <= lnk_rx_op_data[52:0];
     if (!lclk_side_rst_n) begin
       rx_op_valid_q <= 1'b0;
       rx_op_ready_q <= 1'b0;
@@ -324,7 +324,7 @@ module ivh_link (
   // request counting itself, so an operation taken in the same cycle as a
   // request is older than it. The count wraps like the generation, and only
   // differences of counts are used.
-  assign rx_flush_count_next = rx_flush_count + 3'(rx_rsp_valid_q & (rx_rsp_word_q[12:11] == FLUSH_REQUEST));
+  assign rx_flush_count_next = rx_flush_count + 2'(rx_rsp_valid_q & (rx_rsp_word_q[12:11] == FLUSH_REQUEST));
 
   always_ff @(posedge lclk) begin
     rx_rsp_word_q <= lnk_rx_rsp_data[12:0];
@@ -333,7 +333,7 @@ module ivh_link (
       rx_rsp_ready_q <= 1'b0;
       rx_rsp_wptr <= 7'd0;
       rx_rsp_wptr_gray <= 7'd0;
-      rx_flush_count <= 3'd0;
+      rx_flush_count <= 2'd0;
     end else begin
       rx_rsp_valid_q <= lnk_rx_rsp_valid & lnk_rx_rsp_ready;
       rx_rsp_ready_q <= (rx_rsp_fill <= 7'd62);
@@ -343,11 +343,50 @@ module ivh_link (
     end
   end
 
+  // FLUSH MESSAGE CHANNEL
+  // Flush messages and FIFO purges cross from fclk in one toggle handshake.
+  // The fclk side holds the payload until the lclk side has returned the toggle.
+  logic       channel_toggle_q;
+  logic       channel_toggle_sync;
+  logic       channel_seen;           // last toggle taken in lclk
+  logic       channel_seen_sync;
+  logic       channel_ack_q;          // payload: acknowledge and purge of both outbound FIFOs
+  logic [3:0] channel_ack_number_q;
+  logic [6:0] channel_rsp_purge_q;    // payload: first response slot kept
+  logic [6:0] channel_op_purge_q;     // payload: first operation slot kept
+  logic       channel_request_q;      // payload: flush request
+  logic [3:0] channel_request_number_q;
+  logic       channel_restart_q;
+  logic       channel_event;
+  logic       channel_purge;
+
+  ivh_sync #(.WIDTH(1)) u_channel_toggle_sync (
+    .clk   (lclk),
+    .rst_n (lclk_side_rst_n),
+    .d     (channel_toggle_q),
+    .q     (channel_toggle_sync)
+  );
+
+  ivh_sync #(.WIDTH(1)) u_channel_seen_sync (
+    .clk   (fclk),
+    .rst_n (fclk_fifo_rst_n),
+    .d     (channel_seen),
+    .q     (channel_seen_sync)
+  );
+
+  assign channel_event = (channel_toggle_sync != channel_seen);
+  assign channel_purge = channel_event & channel_ack_q;
+
   // OUTBOUND OPERATION PORT
   // SRAM reads are decided from registered state and always go into a
   // three-word ring, which is enough for one word per cycle. The ready pin
-  // reaches only the port register, the ring's read index and the sent flag.
+  // reaches only the port register, the ring's read index and the freed count.
+  // A purge drops the ring and skips the read pointer to the first kept slot,
+  // one slot per cycle and never past the published write pointer.
   logic        tx_op_empty;
+  logic        tx_op_skipping;
+  logic        tx_op_step;
+  logic [6:0]  tx_op_skip_to;
   logic        tx_op_read_q;
   logic [54:0] tx_op_prefetch [3];
   logic [1:0]  tx_op_prefetch_write;
@@ -357,46 +396,61 @@ module ivh_link (
   logic [54:0] tx_op_data_q;
   logic        tx_op_load;
   logic        tx_op_prefetch_pop;
-  logic        tx_op_sent_q;
-  logic [6:0]  tx_op_sent;
-  logic [6:0]  tx_op_sent_next;
+  logic [6:0]  tx_op_freed;
+  logic [6:0]  tx_op_freed_target;
+  logic [6:0]  tx_op_freed_next;
 
   assign lnk_tx_op_valid = tx_op_valid_q & lclk_rst_n & lclk_frst_n;
   assign lnk_tx_op_data = {9'd0, tx_op_data_q};
 
   assign tx_op_empty = (tx_op_rptr == from_gray(tx_op_wptr_gray_sync));
-  assign tx_op_read = ~tx_op_empty & ((3'(tx_op_prefetch_count) + 3'(tx_op_read_q)) < 3'd3);
+  assign tx_op_skipping = (tx_op_rptr != tx_op_skip_to);
+  assign tx_op_read = ~tx_op_empty & ~tx_op_skipping & ~channel_purge
+                    & ((3'(tx_op_prefetch_count) + 3'(tx_op_read_q)) < 3'd3);
+  assign tx_op_step = tx_op_read | (tx_op_skipping & ~tx_op_empty);
   assign tx_op_load = ~tx_op_valid_q | lnk_tx_op_ready;
-  assign tx_op_prefetch_pop = tx_op_load & (tx_op_prefetch_count != 2'd0);
-  assign tx_op_sent_next = tx_op_sent + 7'(tx_op_sent_q);
+  assign tx_op_prefetch_pop = tx_op_load & (tx_op_prefetch_count != 2'd0) & ~channel_purge;
+
+  // Slots are freed one per cycle, so that the freed count crosses in Gray code.
+  assign tx_op_freed_target = tx_op_rptr - 7'(tx_op_prefetch_count) - 7'(tx_op_read_q) - 7'(tx_op_valid_q);
+  assign tx_op_freed_next = tx_op_freed + 7'(tx_op_freed != tx_op_freed_target);
 
   always_ff @(posedge lclk) begin
     if (!lclk_side_rst_n) begin
       tx_op_rptr <= 7'd0;
+      tx_op_skip_to <= 7'd0;
       tx_op_read_q <= 1'b0;
       tx_op_prefetch_write <= 2'd0;
       tx_op_prefetch_read <= 2'd0;
       tx_op_prefetch_count <= 2'd0;
       tx_op_valid_q <= 1'b0;
-      tx_op_sent_q <= 1'b0;
-      tx_op_sent <= 7'd0;
-      tx_op_sent_gray <= 7'd0;
+      tx_op_freed <= 7'd0;
+      tx_op_freed_gray <= 7'd0;
     end else begin
-      tx_op_rptr <= tx_op_rptr + 7'(tx_op_read);
+      tx_op_rptr <= tx_op_rptr + 7'(tx_op_step);
       tx_op_read_q <= tx_op_read;
-      if (tx_op_read_q) begin
-        tx_op_prefetch_write <= (tx_op_prefetch_write == 2'd2) ? 2'd0 : tx_op_prefetch_write + 2'd1;
+      if (~tx_op_skipping) begin
+        tx_op_skip_to <= tx_op_rptr + 7'(tx_op_step);
       end
-      if (tx_op_prefetch_pop) begin
-        tx_op_prefetch_read <= (tx_op_prefetch_read == 2'd2) ? 2'd0 : tx_op_prefetch_read + 2'd1;
+      if (channel_purge) begin
+        tx_op_skip_to <= channel_op_purge_q;
+        tx_op_prefetch_write <= 2'd0;
+        tx_op_prefetch_read <= 2'd0;
+        tx_op_prefetch_count <= 2'd0;
+      end else begin
+        if (tx_op_read_q) begin
+          tx_op_prefetch_write <= (tx_op_prefetch_write == 2'd2) ? 2'd0 : tx_op_prefetch_write + 2'd1;
+        end
+        if (tx_op_prefetch_pop) begin
+          tx_op_prefetch_read <= (tx_op_prefetch_read == 2'd2) ? 2'd0 : tx_op_prefetch_read + 2'd1;
+        end
+        tx_op_prefetch_count <= tx_op_prefetch_count + 2'(tx_op_read_q) - 2'(tx_op_prefetch_pop);
       end
-      tx_op_prefetch_count <= tx_op_prefetch_count + 2'(tx_op_read_q) - 2'(tx_op_prefetch_pop);
       if (tx_op_load) begin
-        tx_op_valid_q <= (tx_op_prefetch_count != 2'd0);
+        tx_op_valid_q <= tx_op_prefetch_pop;
       end
-      tx_op_sent_q <= lnk_tx_op_valid & lnk_tx_op_ready;
-      tx_op_sent <= tx_op_sent_next;
-      tx_op_sent_gray <= to_gray(tx_op_sent_next);
+      tx_op_freed <= tx_op_freed_next;
+      tx_op_freed_gray <= to_gray(tx_op_freed_next);
     end
   end
 
@@ -410,64 +464,113 @@ module ivh_link (
   end
 
   // OUTBOUND RESPONSE PORT
+  // Flush messages wait in registers of their own and go ahead of the FIFO,
+  // the acknowledge first. A later message replaces one of its kind not yet
+  // loaded, and a request keeps the restart flag of the one it replaces.
+  logic        ack_due;
+  logic [3:0]  ack_number;
+  logic        request_due;
+  logic [3:0]  request_number;
+  logic        request_restart;
+  logic        ack_load;
+  logic        request_load;
   logic        tx_rsp_empty;
+  logic        tx_rsp_skipping;
+  logic        tx_rsp_step;
+  logic [6:0]  tx_rsp_skip_to;
   logic        tx_rsp_read_q;
   logic [12:0] tx_rsp_prefetch [3];
   logic [1:0]  tx_rsp_prefetch_write;
   logic [1:0]  tx_rsp_prefetch_read;
   logic [1:0]  tx_rsp_prefetch_count;
   logic        tx_rsp_valid_q;
+  logic        tx_rsp_fifo_q;         // the port word came from the FIFO
   logic [12:0] tx_rsp_data_q;
   logic        tx_rsp_load;
   logic        tx_rsp_prefetch_pop;
-  logic        tx_rsp_sent_q;
-  logic [6:0]  tx_rsp_sent;
-  logic [6:0]  tx_rsp_sent_next;
+  logic [6:0]  tx_rsp_freed;
+  logic [6:0]  tx_rsp_freed_target;
+  logic [6:0]  tx_rsp_freed_next;
 
   assign lnk_tx_rsp_valid = tx_rsp_valid_q & lclk_rst_n & lclk_frst_n;
   assign lnk_tx_rsp_data = {51'd0, tx_rsp_data_q};
 
   assign tx_rsp_empty = (tx_rsp_rptr == from_gray(tx_rsp_wptr_gray_sync));
-  assign tx_rsp_read = ~tx_rsp_empty & ((3'(tx_rsp_prefetch_count) + 3'(tx_rsp_read_q)) < 3'd3);
+  assign tx_rsp_skipping = (tx_rsp_rptr != tx_rsp_skip_to);
+  assign tx_rsp_read = ~tx_rsp_empty & ~tx_rsp_skipping & ~channel_purge
+                     & ((3'(tx_rsp_prefetch_count) + 3'(tx_rsp_read_q)) < 3'd3);
+  assign tx_rsp_step = tx_rsp_read | (tx_rsp_skipping & ~tx_rsp_empty);
   assign tx_rsp_load = ~tx_rsp_valid_q | lnk_tx_rsp_ready;
-  assign tx_rsp_prefetch_pop = tx_rsp_load & (tx_rsp_prefetch_count != 2'd0);
-  assign tx_rsp_sent_next = tx_rsp_sent + 7'(tx_rsp_sent_q);
+  assign ack_load = tx_rsp_load & ack_due;
+  assign request_load = tx_rsp_load & ~ack_due & request_due;
+  assign tx_rsp_prefetch_pop = tx_rsp_load & ~ack_due & ~request_due & (tx_rsp_prefetch_count != 2'd0) & ~channel_purge;
+
+  assign tx_rsp_freed_target = tx_rsp_rptr - 7'(tx_rsp_prefetch_count) - 7'(tx_rsp_read_q) - 7'(tx_rsp_valid_q & tx_rsp_fifo_q);
+  assign tx_rsp_freed_next = tx_rsp_freed + 7'(tx_rsp_freed != tx_rsp_freed_target);
 
   always_ff @(posedge lclk) begin
     if (!lclk_side_rst_n) begin
+      channel_seen <= 1'b0;
+      ack_due <= 1'b0;
+      request_due <= 1'b0;
       tx_rsp_rptr <= 7'd0;
+      tx_rsp_skip_to <= 7'd0;
       tx_rsp_read_q <= 1'b0;
       tx_rsp_prefetch_write <= 2'd0;
       tx_rsp_prefetch_read <= 2'd0;
       tx_rsp_prefetch_count <= 2'd0;
       tx_rsp_valid_q <= 1'b0;
-      tx_rsp_sent_q <= 1'b0;
-      tx_rsp_sent <= 7'd0;
-      tx_rsp_sent_gray <= 7'd0;
+      tx_rsp_fifo_q <= 1'b0;
+      tx_rsp_freed <= 7'd0;
+      tx_rsp_freed_gray <= 7'd0;
     end else begin
-      tx_rsp_rptr <= tx_rsp_rptr + 7'(tx_rsp_read);
+      channel_seen <= channel_toggle_sync;
+      ack_due <= (channel_event & channel_ack_q) | (ack_due & ~ack_load);
+      request_due <= (channel_event & channel_request_q) | (request_due & ~request_load);
+      tx_rsp_rptr <= tx_rsp_rptr + 7'(tx_rsp_step);
       tx_rsp_read_q <= tx_rsp_read;
-      if (tx_rsp_read_q) begin
-        tx_rsp_prefetch_write <= (tx_rsp_prefetch_write == 2'd2) ? 2'd0 : tx_rsp_prefetch_write + 2'd1;
+      if (~tx_rsp_skipping) begin
+        tx_rsp_skip_to <= tx_rsp_rptr + 7'(tx_rsp_step);
       end
-      if (tx_rsp_prefetch_pop) begin
-        tx_rsp_prefetch_read <= (tx_rsp_prefetch_read == 2'd2) ? 2'd0 : tx_rsp_prefetch_read + 2'd1;
+      if (channel_purge) begin
+        tx_rsp_skip_to <= channel_rsp_purge_q;
+        tx_rsp_prefetch_write <= 2'd0;
+        tx_rsp_prefetch_read <= 2'd0;
+        tx_rsp_prefetch_count <= 2'd0;
+      end else begin
+        if (tx_rsp_read_q) begin
+          tx_rsp_prefetch_write <= (tx_rsp_prefetch_write == 2'd2) ? 2'd0 : tx_rsp_prefetch_write + 2'd1;
+        end
+        if (tx_rsp_prefetch_pop) begin
+          tx_rsp_prefetch_read <= (tx_rsp_prefetch_read == 2'd2) ? 2'd0 : tx_rsp_prefetch_read + 2'd1;
+        end
+        tx_rsp_prefetch_count <= tx_rsp_prefetch_count + 2'(tx_rsp_read_q) - 2'(tx_rsp_prefetch_pop);
       end
-      tx_rsp_prefetch_count <= tx_rsp_prefetch_count + 2'(tx_rsp_read_q) - 2'(tx_rsp_prefetch_pop);
       if (tx_rsp_load) begin
-        tx_rsp_valid_q <= (tx_rsp_prefetch_count != 2'd0);
+        tx_rsp_valid_q <= ack_due | request_due | tx_rsp_prefetch_pop;
+        tx_rsp_fifo_q <= tx_rsp_prefetch_pop;
       end
-      tx_rsp_sent_q <= lnk_tx_rsp_valid & lnk_tx_rsp_ready;
-      tx_rsp_sent <= tx_rsp_sent_next;
-      tx_rsp_sent_gray <= to_gray(tx_rsp_sent_next);
+      tx_rsp_freed <= tx_rsp_freed_next;
+      tx_rsp_freed_gray <= to_gray(tx_rsp_freed_next);
     end
   end
 
   always_ff @(posedge lclk) begin
+    if (channel_event & channel_ack_q) begin
+      ack_number <= channel_ack_number_q;
+    end
+    if (channel_event & channel_request_q) begin
+      request_number <= channel_request_number_q;
+      request_restart <= channel_restart_q | (request_due & ~request_load & request_restart);
+    end
     if (tx_rsp_read_q) begin
       tx_rsp_prefetch[tx_rsp_prefetch_write] <= tx_rsp_ram_data[12:0];
     end
-    if (tx_rsp_load) begin
+    if (ack_load) begin
+      tx_rsp_data_q <= {FLUSH_ACK, 7'd0, ack_number};
+    end else if (request_load) begin
+      tx_rsp_data_q <= {FLUSH_REQUEST, 6'd0, request_restart, request_number};
+    end else if (tx_rsp_load) begin
       tx_rsp_data_q <= tx_rsp_prefetch[tx_rsp_prefetch_read];
     end
   end
@@ -497,32 +600,39 @@ module ivh_link (
   // SESSION STATE
   logic       enable_q;
   logic       in_reset_q;
-  logic       session_pending_q;     // flush request still to be written
-  logic       request_outstanding_q; // flush request written, acknowledge not yet read
-  logic       ack_pending_q;         // flush acknowledge still to be written
-  logic       epoch_q;
+  logic       session_pending_q;     // flush request still to be handed to lclk
+  logic       restart_pending_q;     // that request starts a session
+  logic       request_outstanding_q; // flush request handed over, acknowledge not yet read
+  logic [3:0] session_number_q;      // no reset, see below
+  logic [1:0] epoch_q;
   logic       epoch_used_q;          // an operation went out under this epoch
-  logic [2:0] generation_q;
-  logic [2:0] flush_count_q;         // count carried by the last flush request read
+  logic [1:0] generation_q;
+  logic [1:0] flush_count_q;         // count carried by the last flush request read
   logic       drain_pending_q;       // outbound operations may still hold answered entries
   logic       link_up_q;
 
   logic       session_start;
   logic       flush_request_seen;
-  logic       flush_ack_seen;
+  logic       flush_ack_match;
+  logic       request_again;
   logic       answer_all;
-  logic       epoch_flip;
+  logic       epoch_step;
   logic       send;
+  logic       channel_busy;
 
   assign session_start = link_enable & ~in_reset & (~enable_q | in_reset_q);
   assign answer_all = in_reset | session_start | flush_request_seen;
-  assign send = link_enable & link_up_q & ~in_reset;
 
-  // The epoch also flips at this hub's own session start, because operations
+  // A global operation combined done in the cycle that takes a flush request
+  // is answered with the rest of the table, so nothing is written behind the purge.
+  assign send = link_enable & link_up_q & ~in_reset & ~flush_request_seen;
+  assign channel_busy = (channel_toggle_q != channel_seen_sync);
+
+  // The epoch also advances at this hub's own session start, because operations
   // still queued in the remote hub would otherwise match reused entries. It is
-  // kept when nothing went out under it, so that two flushes close together
-  // cannot flip it back.
-  assign epoch_flip = epoch_used_q & (session_start | flush_request_seen);
+  // kept when nothing went out under it, so that flushes close together do not
+  // use up its values.
+  assign epoch_step = epoch_used_q & (session_start | flush_request_seen);
 
   // INBOUND OPERATIONS TO THE ARBITER
   // A read is issued when head and next will have room after this cycle's pop.
@@ -544,7 +654,7 @@ module ivh_link (
   // The link generation is stamped as the word leaves the FIFO, corrected by
   // the flush requests between the operation and the last request read,
   // because the two inbound FIFOs are read independently.
-  assign rx_op_read_word = {generation_q + rx_op_ram_data[54:52] - flush_count_q, rx_op_ram_data[51:0]};
+  assign rx_op_read_word = {generation_q + rx_op_ram_data[54:53] - flush_count_q, rx_op_ram_data[52:0]};
   assign rx_op_push = rx_op_read_q;
 
   assign rx_op_address = rx_op_head[39:0];
@@ -589,8 +699,8 @@ module ivh_link (
   logic        rx_rsp_read_q;
   logic        rx_rsp_head_valid;
   logic        rx_rsp_next_valid;
-  logic [15:0] rx_rsp_head;
-  logic [15:0] rx_rsp_next;
+  logic [14:0] rx_rsp_head;
+  logic [14:0] rx_rsp_next;
   logic [1:0]  rx_rsp_occupied;
   logic [1:0]  rx_rsp_message;
   logic        rx_rsp_pop;
@@ -601,12 +711,15 @@ module ivh_link (
   assign rx_rsp_occupied = 2'(rx_rsp_head_valid) + 2'(rx_rsp_next_valid) + 2'(rx_rsp_read_q);
   assign rx_rsp_read = ~rx_rsp_empty & ~in_reset & ({1'b0, rx_rsp_occupied} < (3'd2 + 3'(rx_rsp_pop)));
 
-  // A second flush request waits in the head until the first acknowledge is written.
+  // A flush request waits in the head while the channel to lclk is busy.
+  // An acknowledge ends the flush only when it carries the latest session number.
   assign rx_rsp_message = rx_rsp_head[12:11];
   assign rx_rsp_index = rx_rsp_head[5:0];
-  assign rx_rsp_pop = rx_rsp_head_valid & ~((rx_rsp_message == FLUSH_REQUEST) & ack_pending_q);
+  assign rx_rsp_pop = rx_rsp_head_valid & ~((rx_rsp_message == FLUSH_REQUEST) & channel_busy);
   assign flush_request_seen = rx_rsp_pop & (rx_rsp_message == FLUSH_REQUEST);
-  assign flush_ack_seen = rx_rsp_pop & (rx_rsp_message == FLUSH_ACK);
+  assign flush_ack_match = rx_rsp_pop & (rx_rsp_message == FLUSH_ACK) & request_outstanding_q & ~session_pending_q
+                         & (rx_rsp_head[3:0] == session_number_q);
+  assign request_again = flush_request_seen & rx_rsp_head[4] & (session_pending_q | request_outstanding_q);
 
   always_ff @(posedge fclk) begin
     if (!fclk_fifo_rst_n) begin
@@ -615,7 +728,7 @@ module ivh_link (
       rx_rsp_read_q <= 1'b0;
       rx_rsp_head_valid <= 1'b0;
       rx_rsp_next_valid <= 1'b0;
-      flush_count_q <= 3'd0;
+      flush_count_q <= 2'd0;
     end else begin
       rx_rsp_rptr <= rx_rsp_rptr + 7'(rx_rsp_read);
       rx_rsp_rptr_gray <= to_gray(rx_rsp_rptr + 7'(rx_rsp_read));
@@ -624,24 +737,24 @@ module ivh_link (
       rx_rsp_next_valid <= (rx_rsp_head_valid & ~rx_rsp_pop & rx_rsp_next_valid)
                          | (((rx_rsp_head_valid & ~rx_rsp_pop) | rx_rsp_next_valid) & rx_rsp_read_q);
       if (flush_request_seen) begin
-        flush_count_q <= rx_rsp_head[15:13];
+        flush_count_q <= rx_rsp_head[14:13];
       end
     end
   end
 
   always_ff @(posedge fclk) begin
     if (~rx_rsp_head_valid | rx_rsp_pop) begin
-      rx_rsp_head <= rx_rsp_next_valid ? rx_rsp_next : rx_rsp_ram_data[15:0];
+      rx_rsp_head <= rx_rsp_next_valid ? rx_rsp_next : rx_rsp_ram_data[14:0];
     end
     if (rx_rsp_read_q & ((rx_rsp_head_valid & ~rx_rsp_pop) | rx_rsp_next_valid)) begin
-      rx_rsp_next <= rx_rsp_ram_data[15:0];
+      rx_rsp_next <= rx_rsp_ram_data[14:0];
     end
   end
 
   // TABLE OF OUTSTANDING GLOBAL OPERATIONS
   logic [63:0][1:0] entry_state;
   logic [63:0]      entry_retry;
-  logic [63:0]      entry_epoch;
+  logic [63:0][1:0] entry_epoch;
   logic [63:0][4:0] entry_source;
   logic [63:0][9:0] entry_tag;
   logic             allocate;
@@ -659,8 +772,8 @@ module ivh_link (
 
   // Completions are dropped while a flush is open, and whenever epoch or index misses a live entry.
   assign rx_rsp_match = rx_rsp_pop & (rx_rsp_message == COMPLETION) & ~session_pending_q & ~request_outstanding_q
-                      & (rx_rsp_head[9:7] == 3'b000) & (entry_state[rx_rsp_index] == LIVE)
-                      & (entry_epoch[rx_rsp_index] == rx_rsp_head[6]);
+                      & (rx_rsp_head[9:8] == 2'b00) & (entry_state[rx_rsp_index] == LIVE)
+                      & (entry_epoch[rx_rsp_index] == rx_rsp_head[7:6]);
 
   for (genvar i = 0; i < 64; i++) begin : g_entry
     logic allocated_here;
@@ -757,87 +870,73 @@ module ivh_link (
   end
 
   // OUTBOUND OPERATIONS
-  logic tx_op_drained;
+  // While a purge crosses to lclk, the published write pointers stay at the
+  // purge point, so that lclk cannot read a kept word before it drops the rest.
+  // Afterwards they catch up one slot per cycle.
+  logic       publish_hold;
+  logic [6:0] tx_op_published;
+  logic       tx_op_publish;
+  logic [6:0] tx_op_published_next;
+  logic [6:0] tx_op_freed_seen;
+  logic       tx_op_drained;
+  logic       tx_op_floor_q;          // purge point not yet passed by the freed count
+  logic [6:0] tx_op_floor;
 
+  assign publish_hold = channel_busy & channel_ack_q;
   assign tx_op_write = done_global_q & send;
-  assign tx_op_word = {3'b000, epoch_q, free_index_q, done_command_q, done_address_q};
-  assign tx_op_drained = (tx_op_wptr == from_gray(tx_op_sent_gray_sync));
+  assign tx_op_word = {2'b00, epoch_q, free_index_q, done_command_q, done_address_q};
+  assign tx_op_publish = (tx_op_published != (tx_op_wptr + 7'(tx_op_write))) & ~publish_hold;
+  assign tx_op_published_next = tx_op_published + 7'(tx_op_publish);
+  assign tx_op_freed_seen = from_gray(tx_op_freed_gray_sync);
+  assign tx_op_drained = (tx_op_wptr == tx_op_freed_seen);
+  assign tx_op_floor = tx_op_floor_q ? channel_op_purge_q : tx_op_freed_seen;
 
   always_ff @(posedge fclk) begin
     if (!fclk_fifo_rst_n) begin
       tx_op_wptr <= 7'd0;
+      tx_op_published <= 7'd0;
       tx_op_wptr_gray <= 7'd0;
+      tx_op_floor_q <= 1'b0;
     end else begin
       tx_op_wptr <= tx_op_wptr + 7'(tx_op_write);
-      tx_op_wptr_gray <= to_gray(tx_op_wptr + 7'(tx_op_write));
+      tx_op_published <= tx_op_published_next;
+      tx_op_wptr_gray <= to_gray(tx_op_published_next);
+      tx_op_floor_q <= flush_request_seen | (tx_op_floor_q & (tx_op_freed_seen != channel_op_purge_q));
     end
   end
 
-  // OUTBOUND RESPONSES AND FLUSH MESSAGES
-  // Two records note the slots of flush messages in the FIFO, so that sent
-  // slots can be told apart when response credits are returned.
-  logic        response_write;
-  logic        response_drop;
-  logic        ack_write;
-  logic        request_write;
-  logic        record_free;
-  logic        record_select;
-  logic [1:0]  record_valid;
-  logic [1:0]  record_ack;
-  logic [5:0]  record_slot [2];
-  logic        ack_lost;
-  logic [6:0]  credit_ptr;
-  logic        credit_step;
-  logic [1:0]  credit_record;
-  logic        credit_response;
-  logic [6:0]  responses_occupied;     // responses written and not yet returned
+  // OUTBOUND RESPONSES
+  logic       response_write;
+  logic       response_drop;
+  logic [6:0] tx_rsp_published;
+  logic       tx_rsp_publish;
+  logic [6:0] tx_rsp_published_next;
+  logic [6:0] credit_ptr;
+  logic       credit_step;
+  logic [6:0] responses_occupied;     // responses written and not yet returned
 
-  assign response_write = done_remote_q & ~in_reset & (done_tag_q[9:7] == generation_q);
+  assign response_write = done_remote_q & ~in_reset & ~flush_request_seen & (done_tag_q[9:8] == generation_q);
   assign response_drop = done_remote_q & ~response_write;
-  assign record_free = ~(&record_valid);
-  assign record_select = record_valid[0];
-  assign ack_write = ack_pending_q & record_free & ~in_reset & ~response_write;
-  assign request_write = session_pending_q & ~request_outstanding_q & link_enable & record_free & ~in_reset
-                       & ~response_write & ~ack_write;
 
-  assign tx_rsp_write = response_write | ack_write | request_write;
-  assign tx_rsp_word = response_write ? {COMPLETION, 1'b0, 3'b000, done_tag_q[6:0]}
-                     : {(ack_write ? FLUSH_ACK : FLUSH_REQUEST), 11'd0};
+  assign tx_rsp_write = response_write;
+  assign tx_rsp_word = {COMPLETION, 1'b0, 2'b00, done_tag_q[7:0]};
+  assign tx_rsp_publish = (tx_rsp_published != (tx_rsp_wptr + 7'(tx_rsp_write))) & ~publish_hold;
+  assign tx_rsp_published_next = tx_rsp_published + 7'(tx_rsp_publish);
 
-  assign credit_step = (credit_ptr != from_gray(tx_rsp_sent_gray_sync));
-  assign credit_record[0] = credit_step & record_valid[0] & (record_slot[0] == credit_ptr[5:0]);
-  assign credit_record[1] = credit_step & record_valid[1] & (record_slot[1] == credit_ptr[5:0]);
-  assign credit_response = credit_step & ~(|credit_record);
-
-  // An acknowledge that an lclk reset empties from the FIFO is written again.
-  assign ack_lost = |(record_valid & record_ack);
+  // Purged completions return their credits as the freed count passes them.
+  assign credit_step = (credit_ptr != from_gray(tx_rsp_freed_gray_sync));
 
   always_ff @(posedge fclk) begin
     if (!fclk_fifo_rst_n) begin
       tx_rsp_wptr <= 7'd0;
+      tx_rsp_published <= 7'd0;
       tx_rsp_wptr_gray <= 7'd0;
       credit_ptr <= 7'd0;
-      record_valid <= 2'b00;
     end else begin
       tx_rsp_wptr <= tx_rsp_wptr + 7'(tx_rsp_write);
-      tx_rsp_wptr_gray <= to_gray(tx_rsp_wptr + 7'(tx_rsp_write));
+      tx_rsp_published <= tx_rsp_published_next;
+      tx_rsp_wptr_gray <= to_gray(tx_rsp_published_next);
       credit_ptr <= credit_ptr + 7'(credit_step);
-      for (int r = 0; r < 2; r++) begin
-        if ((ack_write | request_write) & (record_select == 1'(r))) begin
-          record_valid[r] <= 1'b1;
-        end else if (credit_record[r]) begin
-          record_valid[r] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge fclk) begin
-    for (int r = 0; r < 2; r++) begin
-      if ((ack_write | request_write) & (record_select == 1'(r))) begin
-        record_ack[r] <= ack_write;
-        record_slot[r] <= tx_rsp_wptr[5:0];
-      end
     end
   end
 
@@ -850,56 +949,94 @@ module ivh_link (
       responses_occupied <= 7'd0;
       response_credit_return <= responses_occupied + 7'(response_drop);
     end else begin
-      responses_occupied <= responses_occupied + 7'(response_write) - 7'(credit_response);
-      response_credit_return <= 7'(credit_response) + 7'(response_drop);
+      responses_occupied <= responses_occupied + 7'(response_write) - 7'(credit_step);
+      response_credit_return <= 7'(credit_step) + 7'(response_drop);
+    end
+  end
+
+  // FLUSH MESSAGES TO LCLK
+  // Taking a flush request hands its acknowledge and both purge points over in
+  // the same cycle. A request goes with it when one is due.
+  logic request_post;
+  logic channel_post;
+
+  assign request_post = (session_pending_q | session_start | request_again) & link_enable & ~in_reset & ~channel_busy;
+  assign channel_post = flush_request_seen | request_post;
+
+  always_ff @(posedge fclk) begin
+    if (!fclk_fifo_rst_n) begin
+      channel_toggle_q <= 1'b0;
+      channel_ack_q <= 1'b0;
+      channel_request_q <= 1'b0;
+      channel_op_purge_q <= 7'd0;
+    end else if (channel_post) begin
+      channel_toggle_q <= ~channel_toggle_q;
+      channel_ack_q <= flush_request_seen;
+      channel_request_q <= request_post;
+      if (flush_request_seen) begin
+        channel_op_purge_q <= tx_op_wptr;
+      end
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    if (channel_post) begin
+      channel_ack_number_q <= rx_rsp_head[3:0];
+      channel_rsp_purge_q <= tx_rsp_wptr;
+      channel_request_number_q <= session_number_q + 4'(session_start | request_again);
+      channel_restart_q <= session_start | (session_pending_q & restart_pending_q);
     end
   end
 
   // FLUSH SESSION
+  // Every new request takes the next session number. The number has no reset,
+  // so that a request after a reset of either domain does not reuse the number
+  // of a recent one whose acknowledge may still be on its way. Its power-on
+  // value does not matter, because numbers are only compared for equality.
   logic session_pending_next;
   logic request_outstanding_next;
-  logic ack_pending_next;
   logic drain_pending_next;
   logic link_up_next;
 
-  assign session_pending_next = link_enable & ~in_reset & (session_start | (session_pending_q & ~request_write));
-  assign request_outstanding_next = ~in_reset & (request_write | (request_outstanding_q & ~flush_ack_seen));
-  assign ack_pending_next = flush_request_seen | (ack_pending_q & ~ack_write) | (in_reset & ack_lost);
-  // Entries answered all at once return their table credits while their
-  // operations may still sit in the outbound FIFO. Global grants therefore wait
+  assign session_pending_next = link_enable & ~in_reset & (session_start | request_again | session_pending_q) & ~request_post;
+  assign request_outstanding_next = ~in_reset & (request_post | (request_outstanding_q & ~flush_ack_match));
+  // Entries answered at a session start return their table credits while
+  // their operations may still sit in the outbound FIFO. Global grants wait
   // until that FIFO has sent everything, which keeps it within 64 words.
-  assign drain_pending_next = answer_all | (drain_pending_q & ~tx_op_drained);
+  assign drain_pending_next = session_start | (drain_pending_q & ~tx_op_drained);
   assign link_up_next = link_enable & ~in_reset & ~session_pending_next & ~request_outstanding_next;
+
+  always_ff @(posedge fclk) begin
+    session_number_q <= session_number_q + 4'(session_start | request_again);
+  end
 
   always_ff @(posedge fclk) begin
     if (!fclk_rst_n) begin
       enable_q <= 1'b0;
       in_reset_q <= 1'b0;
       session_pending_q <= 1'b0;
+      restart_pending_q <= 1'b0;
       request_outstanding_q <= 1'b0;
-      ack_pending_q <= 1'b0;
-      epoch_q <= 1'b0;
+      epoch_q <= 2'd0;
       epoch_used_q <= 1'b0;
-      generation_q <= 3'd0;
+      generation_q <= 2'd0;
       drain_pending_q <= 1'b0;
       link_up_q <= 1'b0;
     end else begin
       enable_q <= link_enable;
       in_reset_q <= in_reset;
       session_pending_q <= session_pending_next;
+      restart_pending_q <= session_start | (session_pending_q & restart_pending_q);
       request_outstanding_q <= request_outstanding_next;
-      ack_pending_q <= ack_pending_next;
-      epoch_q <= epoch_q ^ epoch_flip;
-      epoch_used_q <= ~epoch_flip & (epoch_used_q | tx_op_write);
-      generation_q <= generation_q + 3'(flush_request_seen);
+      epoch_q <= epoch_q + 2'(epoch_step);
+      epoch_used_q <= ~epoch_step & (epoch_used_q | tx_op_write);
+      generation_q <= generation_q + 2'(flush_request_seen);
       drain_pending_q <= drain_pending_next;
       link_up_q <= link_up_next;
     end
   end
 
   // STATUS AND GRANT PERMISSIONS
-  // Link operations also pause while a flush message waits, so that the
-  // responses of link operations cannot hold the FIFO's write port for good.
   always_ff @(posedge fclk) begin
     if (!fclk_rst_n) begin
       link_flushing <= 1'b0;
@@ -910,7 +1047,7 @@ module ivh_link (
       link_flushing <= link_enable & ~in_reset & (session_pending_next | request_outstanding_next);
       link_in_reset <= in_reset;
       global_grant_ok <= ~in_reset & (~link_enable | (link_up_next & ~drain_pending_next));
-      link_op_grant_ok <= ~in_reset & ~ack_pending_next & ~(session_pending_next & ~request_outstanding_next);
+      link_op_grant_ok <= ~in_reset;
     end
   end
 
@@ -922,7 +1059,7 @@ module ivh_link (
   rx_rsp_no_overflow: assert property (@(posedge lclk) disable iff (!lclk_side_rst_n)
     !rx_rsp_valid_q || ((rx_rsp_wptr - from_gray(rx_rsp_rptr_gray_sync)) < 7'd64));
   tx_op_no_overflow: assert property (@(posedge fclk) disable iff (!fclk_fifo_rst_n)
-    !tx_op_write || ((tx_op_wptr - from_gray(tx_op_sent_gray_sync)) < 7'd64));
+    !tx_op_write || ((tx_op_wptr - tx_op_floor) < 7'd64));
   tx_rsp_no_overflow: assert property (@(posedge fclk) disable iff (!fclk_fifo_rst_n)
     !tx_rsp_write || ((tx_rsp_wptr - credit_ptr) < 7'd64));
   tx_op_prefetch_bound: assert property (@(posedge lclk) disable iff (!lclk_side_rst_n)
