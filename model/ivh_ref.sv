@@ -15,6 +15,9 @@ package ivh_ref;
   localparam int REPLAY_BOUND = 7;
   localparam int REPLAY_DEEP = 10;
   localparam int LEVEL_COMPLETION = 4;
+  localparam int GENERATIONS = 4;           // link generation, tag bits 9:8 of a snooped link operation
+  localparam int SESSION_NUMBERS = 16;      // session number, tag bits 3:0 of a flush message
+  localparam int FLUSH_TAG_BITS = 5;        // session number and restart flag
 
   // CODES
   localparam logic [4:0] CONFIG_COMMAND = 5'h1F;
@@ -76,6 +79,23 @@ package ivh_ref;
     logic        retry;
     logic [9:0]  tag;
   } link_rsp_t;
+
+  // FLUSH MESSAGES
+  function automatic int flush_number(link_rsp_t word);
+    return int'(word.tag[3:0]);
+  endfunction
+
+  function automatic bit flush_restart(link_rsp_t word);
+    return word.tag[4];
+  endfunction
+
+  function automatic link_rsp_t flush_word(logic [1:0] message, int number, bit restart);
+    link_rsp_t word;
+    word = '0;
+    word.message = message;
+    word.tag = {5'd0, restart, 4'(number)};
+    return word;
+  endfunction
 
   // RULES
   function automatic bit is_config(logic [4:0] command);
@@ -225,6 +245,7 @@ package ivh_ref;
     int          placements;
     int          placed;
     int          presp;
+    int          head_since;        // the cycle it may have become its queue's head
     bit          queue_empty;       // found its replay queue otherwise empty
     bit          second;            // second of two back-to-back retries into an empty queue
     logic [15:0] mask;              // agent mask at its last placement
@@ -284,6 +305,7 @@ package ivh_ref;
     ivh_ref_op   link_ops[$];
     ivh_ref_op   replay[QUEUES][$];
     int          last_replay_placed[QUEUES];
+    int          starved_until;            // a starved head just left, and its flag may still be seen
     int          ingress_last[AGENTS];     // last first placement of each agent
     int          link_last;                // last first placement of a link operation
     int          queue_credits[QUEUES];
@@ -370,6 +392,7 @@ package ivh_ref;
       link_status = 3'd0;
       link_status_care = 3'b111;
       last_counter_event = -1000;
+      starved_until = -1000;
       last_snoop_placed = -1000;
     endfunction
 
@@ -413,7 +436,7 @@ package ivh_ref;
       if (op == null)
         return LEVEL_COMPLETION;
       if (word.kind == KIND_SNOOP && op.placements > 1)
-        return aged_level(replay_level(op.count, regs.retry_step), now - op.presp, regs.age_step);
+        return aged_level(replay_level(op.count, regs.retry_step), now - op.head_since, regs.age_step);
       return aged_level(0, now - op.accepted, regs.age_step);
     endfunction
 
@@ -454,6 +477,8 @@ package ivh_ref;
     function bit boost_may_be_suspended(ivh_ref_op head);
       int age;
       age = age_of(regs.age_step);
+      if (now <= starved_until)
+        return suspended_by(head);
       for (int a = 0; a < AGENTS; a++)
         if (ingress[a].size() != 0 && now - later(ingress[a][0].accepted, ingress_last[a]) >= 4 * age)
           return suspended_by(ingress[a][0]);
@@ -530,6 +555,8 @@ package ivh_ref;
               return null;
             end
             void'(ingress[word.source].pop_front());
+            if (now - later(op.accepted, ingress_last[word.source]) >= 4 * age_of(regs.age_step))
+              starved_until = now + 2;
             ingress_last[word.source] = now;
             first_grant(op);
           end else if (word.count == 4'd0 && word.source == LINK_SOURCE) begin
@@ -539,7 +566,7 @@ package ivh_ref;
                 return null;
               end
               op = link_ops[0];
-              if (op.link_tag[6:0] == word.tag[6:0] && op.address == word.address && op.command == word.command)
+              if (op.link_tag[7:0] == word.tag[7:0] && op.address == word.address && op.command == word.command)
                 break;
               if (!op.may_vanish) begin
                 error($sformatf("link snoop tag %03h address %010h command %02h, expected %s",
@@ -551,12 +578,14 @@ package ivh_ref;
             if (link_reset && now >= unsettled_until)
               error($sformatf("first grant of %s while the lclk domain is in reset", op.name()));
             if (generation < 0)
-              generation = int'(word.tag[9:7]);
-            else if (now >= unsettled_until && !flush_pending && int'(word.tag[9:7]) != generation
-                     && !(op.before_flush && int'(word.tag[9:7]) == (generation + 7) % 8))
-              error($sformatf("link snoop tag %03h carries generation %0d, expected %0d", word.tag, word.tag[9:7], generation));
+              generation = int'(word.tag[9:8]);
+            else if (now >= unsettled_until && !flush_pending && int'(word.tag[9:8]) != generation
+                     && !(op.before_flush && int'(word.tag[9:8]) == (generation + GENERATIONS - 1) % GENERATIONS))
+              error($sformatf("link snoop tag %03h carries generation %0d, expected %0d", word.tag, word.tag[9:8], generation));
             op.tag = word.tag;
             void'(link_ops.pop_front());
+            if (now - later(op.accepted, link_last) >= 4 * age_of(regs.age_step))
+              starved_until = now + 2;
             link_last = now;
             first_grant(op);
           end else if (word.count != 4'd0 && word.source <= LINK_SOURCE) begin
@@ -574,6 +603,11 @@ package ivh_ref;
               return null;
             end
             void'(replay[q].pop_front());
+            // It has aged only as the head, from the grant of the entry before it (3 cycles before
+            // that entry reached the bus, plus one of margin).
+            op.head_since = later(op.presp, last_replay_placed[q] - 4);
+            if (now - later(op.presp, last_replay_placed[q]) >= age_of(regs.age_step))
+              starved_until = now + 2;
             last_replay_placed[q] = now;
             if (op.queue_empty) begin
               int latency;
@@ -616,6 +650,8 @@ package ivh_ref;
             return null;
           end
           void'(ingress[word.source].pop_front());
+          if (now - later(op.accepted, ingress_last[word.source]) >= 4 * age_of(regs.age_step))
+            starved_until = now + 2;
           ingress_last[word.source] = now;
           op.placements = 1;
           op.placed = now;
@@ -762,7 +798,7 @@ package ivh_ref;
       if (op.source == LINK_SOURCE) begin
         ivh_ref_expect expect_word;
         bit            stale;
-        stale = !flush_pending && generation >= 0 && int'(op.tag[9:7]) != generation;
+        stale = !flush_pending && generation >= 0 && int'(op.tag[9:8]) != generation;
         link_live.delete(op.id);
         expect_word = new();
         expect_word.op = op;
@@ -793,7 +829,7 @@ package ivh_ref;
     function ivh_ref_op link_op_sent(link_op_t word);
       ivh_ref_op op;
       int index;
-      if (word.zero != 9'd0 || word.tag[9:7] != 3'd0)
+      if (word.zero != 9'd0 || word.tag[9:8] != 2'd0)
         error($sformatf("outgoing link operation %016h carries stray bits", word));
       forever begin
         if (tx_ops.size() == 0) begin
@@ -814,12 +850,13 @@ package ivh_ref;
       index = int'(word.tag[5:0]);
       if (sent_ops.exists(index) && !sent_ops[index].completed)
         error($sformatf("table index %0d sent for %s while %s still holds it", index, op.name(), sent_ops[index].name()));
-      if (epoch >= 0 && !op.disrupted && int'(word.tag[6]) != epoch)
-        error($sformatf("%s sent with epoch %0d, expected %0d", op.name(), word.tag[6], epoch));
-      if (epoch < 0)
-        epoch = int'(word.tag[6]);
+      // The epoch holds for a whole session.
+      if (epoch >= 0 && !op.disrupted && int'(word.tag[7:6]) != epoch)
+        error($sformatf("%s sent with epoch %0d, the session's operations carry %0d", op.name(), word.tag[7:6], epoch));
+      if (epoch < 0 && !op.disrupted)
+        epoch = int'(word.tag[7:6]);
       op.table_index = index;
-      op.epoch = int'(word.tag[6]);
+      op.epoch = int'(word.tag[7:6]);
       sent_ops[index] = op;
       return op;
     endfunction
@@ -832,7 +869,7 @@ package ivh_ref;
       if (!sent_ops.exists(index))
         return null;
       op = sent_ops[index];
-      if (op.completed || op.answer >= 0 || op.epoch != int'(tag[6]) || (epoch >= 0 && epoch != int'(tag[6])))
+      if (op.completed || op.answer >= 0 || op.epoch != int'(tag[7:6]))
         return null;
       op.answer = int'(retry);
       op.answered = now;
@@ -842,7 +879,7 @@ package ivh_ref;
     // A completion of a link operation leaves on lnk_tx_rsp.
     function ivh_ref_op link_completion_sent(link_rsp_t word);
       ivh_ref_op op;
-      if (word.zero != 51'd0 || word.retry || word.tag[9:7] != 3'd0)
+      if (word.zero != 51'd0 || word.retry || word.tag[9:8] != 2'd0)
         error($sformatf("outgoing completion %016h carries stray bits", word));
       forever begin
         if (tx_completions.size() == 0) begin
@@ -853,9 +890,9 @@ package ivh_ref;
           return null;
         end
         op = tx_completions[0].op;
-        if (op.link_tag[6:0] == word.tag[6:0] && !tx_completions[0].must_drop)
+        if (op.link_tag[7:0] == word.tag[7:0] && !tx_completions[0].must_drop)
           break;
-        if (op.link_tag[6:0] == word.tag[6:0] && op.before_flush) begin
+        if (op.link_tag[7:0] == word.tag[7:0] && op.before_flush) begin
           error($sformatf("completion %016h of %s, received before the partner's flush request, sent after the acknowledge",
                           word, op.name()));
           void'(tx_completions.pop_front());
@@ -899,13 +936,13 @@ package ivh_ref;
         link_live[id].before_flush = 1;
     endfunction
 
+    // Called once for every request that the acknowledge covers.
     function void partner_flush_acknowledged();
       disrupt(24);
       flush_pending = 0;
-      if (epoch >= 0)
-        epoch = 1 - epoch;
+      epoch = -1;
       if (generation >= 0)
-        generation = (generation + 1) % 8;
+        generation = (generation + 1) % GENERATIONS;
     endfunction
 
     // An lclk reset empties the link FIFOs, so link operations not yet snooped are gone.

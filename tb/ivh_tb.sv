@@ -181,14 +181,19 @@ module ivh_tb;
   bit          tx_op_stall = 1'b0;
   bit          tx_rsp_stall = 1'b0;
   bit          remote_live [64];
-  logic        remote_live_epoch [64];
+  logic [1:0]  remote_live_epoch [64];
   logic [39:0] remote_live_line [64];
+  int          remote_live_serial [64];   // count of operations the partner has sent
+  int          old_live [64];             // serials of entries live at an fclk reset, or -1
+  int          remote_serial = 0;
   int          remote_live_count = 0;
   int          remote_next_index = 0;
-  logic        remote_epoch = 1'b0;
+  logic [1:0]  partner_epoch = 2'd0;
   link_op_t    remote_wanted [$];        // operations the partner will send, tags filled in at sending
   link_rsp_t   remote_rsp_word [$];
   int          remote_rsp_due [$];
+  ivh_ref_op   remote_rsp_op [$];        // the operation that each answer completes
+  ivh_ref_op   rx_rsp_presented_op;
   ivh_ref_op   remote_received [$];      // this hub's operations that the partner has not answered
   int          remote_delay_min = 8;
   int          remote_delay_max = 40;
@@ -197,19 +202,35 @@ module ivh_tb;
   bit          remote_traffic_on = 1'b0;
   int          remote_traffic_depth = 4;
   bit          remote_tag_noise = 1'b0;
-  bit          remote_session_ok = 1'b0; // partner has answered this hub's flush request
   bit          session_pending = 1'b0;   // this hub owes a flush request
+  bit          restart_pending = 1'b0;   // and that request starts a session
   bit          hub_up = 1'b0;            // this hub has taken the partner's acknowledge
+  int          hub_number = -1;          // session number of this hub's last request
+  int          hub_acks_owed [$];        // partner requests that this hub has taken
+  int          flush_since = -1;         // fclk cycle from which this hub flushes
+  int          flush_from [$];           // earlier flushes of this hub
+  int          flush_until [$];
+  int          hub_acks_cycle [$];       // fclk cycle at which each was taken at the port
+  int          purge_request_cycle = -1;
+  int          purge_ack_cycle = -1;
+  bit          purge_pins_valid = 1'b0;
+  logic [63:0] purge_pins_word;
+  int          partner_number = 0;       // session number of the partner's last request
+  bit          partner_up = 1'b1;        // the partner's last request is acknowledged
+  bit          partner_request_due = 1'b0;
+  bit          partner_request_restart = 1'b0;
+  bit          partner_ack_due = 1'b0;
+  int          partner_ack_number = 0;
+  int          partner_ack_at = 0;
   bit          ack_hold = 1'b0;
   int          ack_delay = 4;
   bit          remote_flush_wanted = 1'b0;
-  bit          remote_waiting_ack = 1'b0;
   int          flush_requests_seen = 0;
   int          acks_seen = 0;
   int          link_completions_seen = 0;
   int          link_ops_seen = 0;
   int          stale_answers_sent = 0;
-  logic [9:0]  stale_tags [$];           // this hub's operations that a partner flush left unanswered
+  ivh_ref_op   stale_ops [$];            // this hub's operations that a flush left unanswered
   ivh_ref_op   first_link_ops [$];       // link operations taken in the first cycle after an lclk reset
   int          first_link_completions = 0;
   bit          remote_first_armed = 1'b0;
@@ -568,18 +589,12 @@ module ivh_tb;
     if (enable_after != enable_before)
       model.enable_changed = cycle;
     if (enable_after && !enable_before) begin
-      session_pending = 1'b1;
-      hub_up = 1'b0;
-      remote_session_ok = 1'b0;
-      model.link_down = 1'b1;
-      model.epoch = -1;
+      hub_session_start();
       model.disrupt(16);
-      model.link_status = 3'b010;
-      model.link_status_care = 3'b111;
     end else if (!enable_after && enable_before) begin
       session_pending = 1'b0;
       hub_up = 1'b0;
-      remote_session_ok = 1'b0;
+      flush_ended();
       model.link_down = 1'b0;
       model.disrupt(16);
       model.link_status = 3'b000;
@@ -587,16 +602,39 @@ module ivh_tb;
     end
   endtask
 
+  // This hub starts a session and owes a flush request.
+  function automatic void hub_session_start();
+    session_pending = 1'b1;
+    restart_pending = 1'b1;
+    hub_up = 1'b0;
+    if (flush_since < 0)
+      flush_since = cycle;
+    model.link_down = 1'b1;
+    model.epoch = -1;
+    model.link_status = 3'b010;
+    model.link_status_care = 3'b111;
+  endfunction
+
+  function automatic void flush_ended();
+    if (flush_since >= 0) begin
+      flush_from.push_back(flush_since);
+      flush_until.push_back(cycle);
+    end
+    flush_since = -1;
+  endfunction
+
   // LINK PARTNER (LCLK)
   task automatic fclk_reset_link();
-    remote_abandon();
     remote_rsp_word.delete();
     remote_rsp_due.delete();
+    remote_rsp_op.delete();
     remote_received.delete();
-    remote_waiting_ack = 1'b0;
-    remote_session_ok = 1'b0;
     session_pending = 1'b0;
+    restart_pending = 1'b0;
     hub_up = 1'b0;
+    flush_ended();
+    hub_acks_owed.delete();
+    hub_acks_cycle.delete();
     remote_first_armed = 1'b0;
   endtask
 
@@ -605,6 +643,32 @@ module ivh_tb;
     for (int i = 0; i < 64; i++)
       remote_live[i] = 1'b0;
     remote_live_count = 0;
+  endfunction
+
+  // The partner starts a session of its own, as after a reset of either of its domains. Its
+  // table, its queued completions and an acknowledge it owed are lost, and its request goes out
+  // with the restart flag.
+  function automatic void partner_restart();
+    foreach (remote_received[i])
+      stale_ops.push_back(remote_received[i]);
+    remote_received.delete();
+    remote_abandon();
+    remote_rsp_word.delete();
+    remote_rsp_due.delete();
+    remote_rsp_op.delete();
+    partner_ack_due = 1'b0;
+    partner_epoch = partner_epoch + 2'd1;
+    partner_request(1'b1);
+    if (trace)
+      $display("%0d partner restarts with session %0d, epoch %0d", cycle, partner_number, partner_epoch);
+  endfunction
+
+  // A new request replaces one not yet presented and keeps its restart flag.
+  function automatic void partner_request(bit restart);
+    partner_number = (partner_number + 1) % SESSION_NUMBERS;
+    partner_request_restart = restart || (partner_request_due && partner_request_restart);
+    partner_request_due = 1'b1;
+    partner_up = 1'b0;
   endfunction
 
   always @(posedge lclk) begin
@@ -621,7 +685,7 @@ module ivh_tb;
       lrst_edges = 0;
       lrst_release = lcycle;
       model.link_reset = 1'b0;
-      model.link_status = 3'b000;
+      model.link_status = model.regs.link_ctrl[0] ? 3'b010 : 3'b000;
       model.link_status_care = 3'b101;
       if (model.now + 16 > model.unsettled_until)
         model.unsettled_until = model.now + 16;
@@ -659,6 +723,7 @@ module ivh_tb;
     end
   endtask
 
+  // Everything that this hub held in its link FIFOs is gone, a flush acknowledge it owed included.
   task automatic lrst_asserted();
     model.disrupt(40);
     model.link_fifos_emptied();
@@ -667,17 +732,19 @@ module ivh_tb;
     model.link_status = 3'b100;
     model.link_status_care = 3'b101;
     if (model.regs.link_ctrl[0]) begin
-      model.link_down = 1'b1;
+      hub_session_start();
       model.link_reset = 1'b1;
-      session_pending = 1'b1;
+      model.link_status = 3'b100;
+      model.link_status_care = 3'b101;
     end
-    hub_up = 1'b0;
-    remote_session_ok = 1'b0;
-    remote_waiting_ack = 1'b0;
-    remote_abandon();
+    hub_acks_owed.delete();
+    hub_acks_cycle.delete();
+    foreach (remote_received[i])
+      stale_ops.push_back(remote_received[i]);
+    remote_received.delete();
     remote_rsp_word.delete();
     remote_rsp_due.delete();
-    remote_received.delete();
+    remote_rsp_op.delete();
   endtask
 
   task automatic take_link_tx();
@@ -702,8 +769,10 @@ module ivh_tb;
       if (!model.regs.link_ctrl[0] && model.now >= model.unsettled_until)
         fail($sformatf("lnk_tx_op %016h sent with the link disabled", op_word));
       op = model.link_op_sent(op_word);
-      if (op != null)
+      if (op != null) begin
+        check_sent_in_session(op, op_word);
         remote_answer_later(op, op_word);
+      end
     end
 
     // completions and control messages of this hub
@@ -718,6 +787,23 @@ module ivh_tb;
     end
   endtask
 
+  // A global operation combined done while this hub flushes is answered with retry and never
+  // sent, and one still queued when this hub took a flush request is dropped. Only the word
+  // already on the pins when the acknowledge left may follow it.
+  function automatic void check_sent_in_session(ivh_ref_op op, link_op_t word);
+    foreach (flush_from[i])
+      if (op.done > flush_from[i] + 12 && op.done < flush_until[i])
+        fail($sformatf("%s combined done at cycle %0d, while this hub flushed from %0d to %0d, sent on the link",
+                       op.name(), op.done, flush_from[i], flush_until[i]));
+    if (flush_since >= 0 && op.done > flush_since + 12)
+      fail($sformatf("%s combined done at cycle %0d, while this hub flushes since %0d, sent on the link",
+                     op.name(), op.done, flush_since));
+    if (purge_ack_cycle >= 0 && op.done >= 0 && op.done < purge_request_cycle
+        && !(purge_pins_valid && purge_pins_word == word))
+      fail($sformatf("%s, queued before the flush request taken at cycle %0d, sent after its acknowledge",
+                     op.name(), purge_request_cycle));
+  endfunction
+
   function automatic void remote_answer_later(ivh_ref_op op, link_op_t word);
     link_rsp_t answer;
     bit        retry;
@@ -729,14 +815,17 @@ module ivh_tb;
         if (remote_live[i] && remote_live_line[i] == word.address)
           retry = 1'b1;
     answer = '0;
-    answer.tag = word.tag;
+    answer.tag = {2'b00, word.tag[7:0]};
     answer.retry = retry;
     answer.message = MESSAGE_COMPLETION;
     remote_received.push_back(op);
     remote_rsp_word.push_back(answer);
     remote_rsp_due.push_back(lcycle + remote_delay_min + random_below(remote_delay_max - remote_delay_min + 1));
+    remote_rsp_op.push_back(op);
   endfunction
 
+  // The partner accepts a completion only for a live entry of its own with the same epoch, and
+  // that entry must hold the very operation that the completion answers.
   function automatic void take_link_completion(link_rsp_t word);
     ivh_ref_op op;
     int        index;
@@ -750,42 +839,86 @@ module ivh_tb;
       if (op != null && op == first_link_ops[i])
         first_link_completions++;
     index = int'(word.tag[5:0]);
-    if (remote_live[index] && remote_live_epoch[index] == word.tag[6]) begin
+    if (partner_up && remote_live[index] && remote_live_epoch[index] == word.tag[7:6]) begin
+      if (op != null && (op.address != remote_live_line[index] || op.link_tag[7:0] != word.tag[7:0]))
+        fail($sformatf("completion %016h of %s accepted by the partner for its entry %0d, which holds line %010h",
+                       word, op.name(), index, remote_live_line[index]));
+      if (old_live[index] == remote_live_serial[index])
+        fail($sformatf("completion %016h of a partner operation sent before the fclk reset accepted after it", word));
       remote_live[index] = 1'b0;
       remote_live_count--;
     end
   endfunction
 
+  // A flush request of this hub, taken by the partner.
   function automatic void take_flush_request(link_rsp_t word);
+    int number;
     flush_requests_seen++;
-    if (word.tag != 10'd0 || word.retry || word.zero != 51'd0)
+    number = flush_number(word);
+    if (trace)
+      $display("%0d flush request %0d (restart %0d) of this hub taken", cycle, number, flush_restart(word));
+    if (word.retry || word.zero != 51'd0 || word.tag[9:FLUSH_TAG_BITS] != '0)
       fail($sformatf("flush request %016h carries stray bits", word));
     if (!session_pending)
-      fail("flush request with no session start");
+      fail($sformatf("flush request %016h with no session start or repeat due", word));
+    if (number == hub_number)
+      fail($sformatf("flush request %016h repeats the session number of the one before", word));
+    if (session_pending && flush_restart(word) != restart_pending)
+      fail($sformatf("flush request %016h has restart %0d, expected %0d", word, flush_restart(word), restart_pending));
     session_pending = 1'b0;
-    // partner drops its table and its answers
+    restart_pending = 1'b0;
+    hub_number = number;
+    hub_up = 1'b0;
+
+    // The partner drops its queued completions and answers its own table.
+    foreach (remote_received[i])
+      stale_ops.push_back(remote_received[i]);
+    remote_received.delete();
     remote_abandon();
     remote_rsp_word.delete();
     remote_rsp_due.delete();
-    remote_received.delete();
-    remote_epoch = ~remote_epoch;
-    if (trace)
-      $display("%0d flush request of this hub taken, partner epoch %0d", cycle, remote_epoch);
-    remote_rsp_word.push_back('{zero: '0, message: MESSAGE_ACK, retry: 1'b0, tag: 10'd0});
-    remote_rsp_due.push_back(lcycle + ack_delay);
+    remote_rsp_op.delete();
+    partner_epoch = partner_epoch + 2'd1;
+    partner_ack_due = 1'b1;
+    partner_ack_number = number;
+    partner_ack_at = lcycle + ack_delay;
+    if (!partner_up && flush_restart(word))
+      partner_request(1'b0);
   endfunction
 
+  // An acknowledge of this hub, for a request of the partner.
   function automatic void take_flush_ack(link_rsp_t word);
+    int number;
+    int found;
     acks_seen++;
+    number = flush_number(word);
     if (trace)
-      $display("%0d acknowledge of the partner flush sent", cycle);
-    if (word.tag != 10'd0 || word.retry || word.zero != 51'd0)
+      $display("%0d acknowledge %0d of the partner's request sent", cycle, number);
+    if (word.retry || word.zero != 51'd0 || word.tag[9:FLUSH_TAG_BITS] != '0 || flush_restart(word))
       fail($sformatf("flush acknowledge %016h carries stray bits", word));
-    if (!remote_waiting_ack)
-      fail("flush acknowledge with no flush request from the partner");
-    remote_waiting_ack = 1'b0;
-    remote_session_ok = 1'b1;
-    model.partner_flush_acknowledged();
+    found = -1;
+    foreach (hub_acks_owed[i])
+      if (hub_acks_owed[i] == number)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("flush acknowledge %016h names no request that this hub has taken and not acknowledged", word));
+      return;
+    end
+
+    // Requests before the named one were taken as well, and their acknowledges replaced.
+    for (int i = 0; i <= found; i++) begin
+      model.partner_flush_acknowledged();
+      void'(hub_acks_owed.pop_front());
+      purge_request_cycle = hub_acks_cycle.pop_front();
+    end
+    if (number == partner_number && !partner_up && !partner_request_due) begin
+      partner_up = 1'b1;
+      if (trace)
+        $display("%0d partner session %0d up", cycle, partner_number);
+    end
+    purge_ack_cycle = cycle;
+    purge_pins_valid = lnk_tx_op_valid;
+    purge_pins_word = lnk_tx_op_data;
   endfunction
 
   task automatic take_link_rx();
@@ -805,91 +938,117 @@ module ivh_tb;
       end
     end
 
-    // answers and control messages of the partner
+    // answers and control messages of the partner, which this hub reads in port order
     if (lnk_rx_rsp_valid && lnk_rx_rsp_ready) begin
       link_rsp_t word;
       word = lnk_rx_rsp_data;
       case (word.message)
         MESSAGE_COMPLETION: begin
           if (hub_up)
-            void'(model.link_answer(word.tag, word.retry));
+            take_partner_answer(word, rx_rsp_presented_op);
         end
         MESSAGE_ACK: begin
-          hub_up = 1'b1;
-          remote_session_ok = 1'b1;
-          model.link_down = 1'b0;
-          model.unsettled_until = model.now + 16;
-          model.link_status = 3'b001;
-          model.link_status_care = 3'b111;
+          if (flush_number(word) == partner_ack_number)
+            partner_ack_due = 1'b0;
+          if (regs_enabled() && !session_pending && flush_number(word) == hub_number && !hub_up) begin
+            hub_up = 1'b1;
+            flush_ended();
+            model.link_down = 1'b0;
+            model.unsettled_until = model.now + 16;
+            model.link_status = 3'b001;
+            model.link_status_care = 3'b111;
+            if (trace)
+              $display("%0d acknowledge %0d ends this hub's flush", cycle, flush_number(word));
+          end
         end
         MESSAGE_FLUSH: begin
+          if (flush_number(word) == partner_number)
+            partner_request_due = 1'b0;
           if (trace)
-            $display("%0d partner flush request taken", cycle);
-          remote_waiting_ack = 1'b1;
+            $display("%0d partner flush request %0d (restart %0d) taken", cycle, flush_number(word), flush_restart(word));
+          hub_acks_owed.push_back(flush_number(word));
+          hub_acks_cycle.push_back(cycle);
           model.partner_flush_taken();
+          if (flush_restart(word) && regs_enabled() && !hub_up)
+            session_pending = 1'b1;
         end
         default: ;
       endcase
     end
   endtask
 
+  function automatic bit regs_enabled();
+    return model.regs.link_ctrl[0];
+  endfunction
+
+  // A completion that this hub takes while up. One that answers an operation of an earlier
+  // session must not match a live entry, which the epoch keeps apart from reused indices.
+  function automatic void take_partner_answer(link_rsp_t word, ivh_ref_op answered);
+    ivh_ref_op holder;
+    int        index;
+    index = int'(word.tag[5:0]);
+    if (answered != null && model.sent_ops.exists(index)) begin
+      holder = model.sent_ops[index];
+      if (holder != answered && !holder.completed && holder.answer < 0 && holder.epoch == int'(word.tag[7:6])) begin
+        fail($sformatf("completion %016h of %s, sent before a flush, matches the index and epoch of %s",
+                       word, answered.name(), holder.name()));
+        return;
+      end
+    end
+    void'(model.link_answer(word.tag, word.retry));
+  endfunction
+
   task automatic drive_link();
     // back-pressure on the hub's outgoing channels
     lnk_tx_op_ready <= !tx_op_stall && chance(tx_op_ready_permille);
     lnk_tx_rsp_ready <= !tx_rsp_stall && chance(tx_rsp_ready_permille);
 
-    // a flush that the partner starts
-    if (remote_flush_wanted && !(lnk_rx_rsp_valid && !lnk_rx_rsp_ready)) begin
+    // a session that the partner starts
+    if (remote_flush_wanted) begin
       remote_flush_wanted = 1'b0;
-      foreach (remote_received[i])
-        stale_tags.push_back({3'd0, 1'(remote_received[i].epoch), 6'(remote_received[i].table_index)});
-      remote_received.delete();
-      remote_abandon();
-      remote_rsp_word.delete();
-      remote_rsp_due.delete();
-      remote_session_ok = 1'b0;
-
-      // A new epoch keeps late completions of abandoned operations apart from reused entries.
-      remote_epoch = ~remote_epoch;
-      if (trace)
-        $display("%0d partner starts a flush, epoch %0d", cycle, remote_epoch);
-      remote_rsp_word.push_back('{zero: '0, message: MESSAGE_FLUSH, retry: 1'b0, tag: 10'd0});
-      remote_rsp_due.push_back(lcycle);
+      partner_restart();
     end
 
-    // answers and messages
+    // the acknowledge first, then a request, then answers
     if (!(lnk_rx_rsp_valid && !lnk_rx_rsp_ready)) begin
       int pick;
       pick = -1;
-      foreach (remote_rsp_word[i]) begin
-        if (remote_rsp_due[i] > lcycle)
-          continue;
-        if (remote_rsp_word[i].message == MESSAGE_COMPLETION && (remote_hold || !remote_session_ok))
-          continue;
-        if (remote_rsp_word[i].message == MESSAGE_ACK && ack_hold)
-          continue;
-        pick = i;
-        break;
-      end
-      if (pick >= 0) begin
+      rx_rsp_presented_op = null;
+      if (partner_ack_due && !ack_hold && lcycle >= partner_ack_at) begin
         lnk_rx_rsp_valid <= 1'b1;
-        lnk_rx_rsp_data <= remote_rsp_word[pick];
-        if (remote_rsp_word[pick].message == MESSAGE_COMPLETION)
-          remove_received(remote_rsp_word[pick].tag);
-        remote_rsp_word.delete(pick);
-        remote_rsp_due.delete(pick);
+        lnk_rx_rsp_data <= flush_word(MESSAGE_ACK, partner_ack_number, 1'b0);
+      end else if (partner_request_due) begin
+        lnk_rx_rsp_valid <= 1'b1;
+        lnk_rx_rsp_data <= flush_word(MESSAGE_FLUSH, partner_number, partner_request_restart);
       end else begin
-        lnk_rx_rsp_valid <= 1'b0;
-        lnk_rx_rsp_data <= {random_word(), random_word()};
+        foreach (remote_rsp_word[i]) begin
+          if (remote_rsp_due[i] > lcycle || remote_hold)
+            continue;
+          pick = i;
+          break;
+        end
+        if (pick >= 0) begin
+          lnk_rx_rsp_valid <= 1'b1;
+          lnk_rx_rsp_data <= remote_rsp_word[pick];
+          rx_rsp_presented_op = remote_rsp_op[pick];
+          if (remote_rsp_op[pick] != null)
+            remove_received(remote_rsp_op[pick]);
+          remote_rsp_word.delete(pick);
+          remote_rsp_due.delete(pick);
+          remote_rsp_op.delete(pick);
+        end else begin
+          lnk_rx_rsp_valid <= 1'b0;
+          lnk_rx_rsp_data <= {random_word(), random_word()};
+        end
       end
     end
 
-    // operations of the partner
+    // operations of the partner, sent only while its own session is up
     if (!(lnk_rx_op_valid && !lnk_rx_op_ready)) begin
       if (remote_first_armed) begin
         lnk_rx_op_valid <= 1'b1;
         lnk_rx_op_data <= remote_first_word;
-      end else if (remote_wanted.size() != 0 && remote_session_ok && model.regs.link_ctrl[0]
+      end else if (remote_wanted.size() != 0 && partner_up && !partner_ack_due && model.regs.link_ctrl[0]
                    && remote_live_count < 64) begin
         link_op_t word;
         int       index;
@@ -899,13 +1058,14 @@ module ivh_tb;
           index = (index + 1) % 64;
         remote_next_index = (index + 1) % 64;
         word = remote_wanted.pop_front();
-        word.tag = {remote_tag_noise ? 3'(random_word()) : 3'd0, remote_epoch, 6'(index)};
+        word.tag = {remote_tag_noise ? 2'(random_word()) : 2'd0, partner_epoch, 6'(index)};
         remote_live[index] = 1'b1;
-        remote_live_epoch[index] = remote_epoch;
+        remote_live_epoch[index] = partner_epoch;
         remote_live_line[index] = word.address;
+        remote_live_serial[index] = remote_serial++;
         remote_live_count++;
         if (trace)
-          $display("%0d partner sends %016h with epoch %0d index %0d, %0d more wanted", cycle, word, remote_epoch, index, remote_wanted.size());
+          $display("%0d partner sends %016h with epoch %0d index %0d, %0d more wanted", cycle, word, partner_epoch, index, remote_wanted.size());
         lnk_rx_op_valid <= 1'b1;
         lnk_rx_op_data <= word;
       end else begin
@@ -915,15 +1075,71 @@ module ivh_tb;
     end
   endtask
 
-  function automatic void remove_received(logic [9:0] tag);
+  function automatic void remove_received(ivh_ref_op op);
     foreach (remote_received[i])
-      if (remote_received[i].table_index == int'(tag[5:0]) && remote_received[i].epoch == int'(tag[6])) begin
+      if (remote_received[i] == op) begin
         remote_received.delete(i);
         return;
       end
   endfunction
 
   // TEST HELPERS
+  // Waits until the partner's session is up, and with both set this hub's as well.
+  task automatic wait_for(string what, int limit, bit both);
+    int start_cycle;
+    start_cycle = cycle;
+    while (!partner_up || partner_request_due || (both && (!hub_up || session_pending))) begin
+      if (cycle - start_cycle > limit) begin
+        fail($sformatf("%s not up after %0d cycles (partner %0d, this hub %0d)", what, limit, partner_up, hub_up));
+        return;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(30);
+  endtask
+
+  // The first global operation after a flush gets the partner's own answer.
+  task automatic global_after_flush(int agent);
+    ivh_ref_op op;
+    int        start_cycle;
+    send(agent, global_command(), random_line());
+    start_cycle = cycle;
+    while (agent_words[agent].size() != 0 || req_valid[agent])
+      wait_cycles(1);
+    op = last_accepted[agent];
+    while (!op.completed && cycle - start_cycle < 2000)
+      wait_cycles(1);
+    if (!op.completed)
+      fail($sformatf("first global operation after the flush, %s, never completed", op.name()));
+    else if (op.answer < 0)
+      fail($sformatf("first global operation after the flush, %s, completed without the partner's answer", op.name()));
+    drain();
+  endtask
+
+  task automatic pulse_frst(int held);
+    #(fclk_period * 0.37);
+    frst_n = 1'b0;
+    wait_cycles(held);
+    #(0.29);
+    frst_n = 1'b1;
+    wait_cycles(12);
+  endtask
+
+  // The partner answers operations of an earlier session, as a remote hub may after a reset,
+  // ahead of the answers it owes now.
+  function automatic void send_stale_answers();
+    foreach (stale_ops[i]) begin
+      if (stale_ops[i].table_index < 0)
+        continue;
+      remote_rsp_word.push_front('{zero: '0, message: MESSAGE_COMPLETION, retry: 1'b0,
+                                   tag: {2'd0, 2'(stale_ops[i].epoch), 6'(stale_ops[i].table_index)}});
+      remote_rsp_due.push_front(lcycle);
+      remote_rsp_op.push_front(stale_ops[i]);
+      stale_answers_sent++;
+    end
+    stale_ops.delete();
+  endfunction
+
   // Link operations from first grant until their completion has left hold a response slot.
   function automatic int response_holders();
     int n;
@@ -1347,19 +1563,15 @@ module ivh_tb;
     wait_cycles(150);
     remote_flush_wanted = 1'b1;
     wait_cycles(10);
-    while (!remote_session_ok)
+    while (!partner_up)
       wait_cycles(1);
     wait_cycles(40);
     storm_on = 1'b0;
     remote_hold = 1'b0;
-    foreach (stale_tags[i]) begin
-      remote_rsp_word.push_back('{zero: '0, message: MESSAGE_COMPLETION, retry: 1'b0, tag: stale_tags[i]});
-      remote_rsp_due.push_back(lcycle);
-      stale_answers_sent++;
-    end
-    stale_tags.delete();
+    send_stale_answers();
     remote_rsp_word.push_back('{zero: '0, message: MESSAGE_COMPLETION, retry: 1'b0, tag: 10'h02D});
     remote_rsp_due.push_back(lcycle);
+    remote_rsp_op.push_back(null);
     drain();
 
     // with the link disabled a global operation completes here and nothing is sent
@@ -1383,7 +1595,8 @@ module ivh_tb;
 
   // outgoing operations stopped for 2,000 cycles
   task automatic test_link_stall();
-    int done_before;
+    int        done_before;
+    ivh_ref_op first_batch [$];
     watchdog_cycles = 16000;
     start(1);
     tx_op_stall = 1'b1;
@@ -1404,15 +1617,53 @@ module ivh_tb;
     if (model.awaiting.size() != TABLE_ENTRIES)
       fail($sformatf("%0d global operations outstanding during the stall, expected a full table of %0d",
                      model.awaiting.size(), TABLE_ENTRIES));
+
+    // A partner restart answers the full table while its operations wait in the outbound FIFO.
+    // The agents reissue, and the FIFO must hold the new operations without the purged ones.
+    foreach (model.awaiting[key])
+      first_batch.push_back(model.awaiting[key]);
+    remote_flush_wanted = 1'b1;
+    wait_for("the partner's session after its restart with the table full", 3000, 0);
+    wait_cycles(100);
+    foreach (first_batch[i])
+      if (!first_batch[i].completed)
+        fail($sformatf("%s not completed after the partner's restart", first_batch[i].name()));
+    foreach (first_batch[i])
+      send(first_batch[i].source, first_batch[i].command, first_batch[i].address);
+    first_batch.delete();
+    wait_cycles(600);
+    if (model.awaiting.size() != TABLE_ENTRIES)
+      fail($sformatf("%0d reissued operations outstanding behind the stalled link, expected %0d",
+                     model.awaiting.size(), TABLE_ENTRIES));
     done_before = link_ops_seen;
     tx_op_stall = 1'b0;
     drain();
     $display("link_stall: %0d operations sent after the stall", link_ops_seen - done_before);
+
+    // Completions fill the outbound response FIFO while the partner restarts twice and this hub
+    // starts a session of its own. Every flush message waits in its register, and both sessions
+    // come up once the channel moves again.
+    tx_rsp_stall = 1'b1;
+    remote_traffic_on = 1'b1;
+    wait_cycles(400);
+    remote_traffic_on = 1'b0;
+    configure(0, REG_LINK_CTRL, 16'd0);
+    configure(0, REG_LINK_CTRL, 16'd1);
+    wait_cycles(60);
+    remote_flush_wanted = 1'b1;
+    wait_cycles(150);
+    remote_flush_wanted = 1'b1;
+    wait_cycles(150);
+    tx_rsp_stall = 1'b0;
+    wait_for("both sessions after two partner restarts with the response channel stopped", 3000, 1);
+    read_register(2, REG_LINK_STATUS);
+    drain();
+    global_after_flush(6);
   endtask
 
   // frst_n alone in mid-traffic
   task automatic test_reset_fclk();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     start(1);
     traffic_agents = 16'hFFFF;
     traffic_depth = 3;
@@ -1446,11 +1697,68 @@ module ivh_tb;
     for (int a = 0; a < AGENTS; a++)
       if (first_access_op[a] != null && first_access_op[a].done < 0)
         fail($sformatf("first access of agent %0d after the fclk reset never completed", a));
+
+    // frst_n while the partner holds the acknowledge of this hub's request. That acknowledge
+    // arrives in the next session and must not end its flush.
+    enable_link(1'b0);
+    ack_hold = 1'b1;
+    configure(0, REG_LINK_CTRL, 16'd0);
+    configure(0, REG_LINK_CTRL, 16'd1);
+    while (!partner_ack_due)
+      wait_cycles(1);
+    pulse_frst(6);
+    tx_rsp_stall = 1'b1;
+    configure(0, REG_LINK_CTRL, 16'd1);
+    wait_cycles(40);
+    ack_hold = 1'b0;
+    while (partner_ack_due)
+      wait_cycles(1);
+    wait_cycles(60);
+    send(4, global_command(), random_line());
+    read_register(0, REG_LINK_STATUS);
+    wait_cycles(100);
+    tx_rsp_stall = 1'b0;
+    wait_for("this hub's session after the old acknowledge", 2000, 1);
+    drain();
+    global_after_flush(5);
+
+    // frst_n while the partner's operations wait in this hub's inbound FIFO behind a stopped
+    // response channel. No completion of them may reach the partner's new table.
+    tx_rsp_stall = 1'b1;
+    for (int i = 0; i < 90; i++)
+      remote_wanted.push_back('{zero: '0, tag: '0, command: 5'(random_word()), address: random_line()});
+    wait_cycles(300);
+    for (int i = 0; i < 64; i++)
+      old_live[i] = remote_live[i] ? remote_live_serial[i] : -1;
+    pulse_frst(8);
+    tx_rsp_stall = 1'b0;
+    enable_link(1'b0);
+    drain();
+    for (int i = 0; i < 64; i++)
+      old_live[i] = -1;
+
+    // Two restarts of the partner, each while global operations of this hub are outstanding,
+    // then the partner answers the old operations after the agents have reissued them.
+    remote_hold = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      for (int a = 0; a < 10; a++)
+        send(a, global_command(), random_line());
+      wait_cycles(200);
+      if (k < 2) begin
+        remote_flush_wanted = 1'b1;
+        wait_for("the partner's session after its restart", 2000, 1);
+      end
+    end
+    remote_hold = 1'b0;
+    send_stale_answers();
+    drain();
+    $display("reset_fclk: %0d stale answers sent", stale_answers_sent);
   endtask
 
   // lrst_n alone in mid-traffic
   task automatic test_reset_lclk();
-    watchdog_cycles = 20000;
+    ivh_ref_op keep [int];
+    watchdog_cycles = 30000;
     start(1);
     traffic_agents = 16'hFFFF;
     traffic_depth = 3;
@@ -1463,7 +1771,7 @@ module ivh_tb;
     for (int k = 0; k < 4; k++) begin
       int held;
       wait_cycles(300 + random_below(400));
-      remote_first_word = '{zero: '0, tag: {3'd0, remote_epoch, 6'd63}, command: 5'(random_word()), address: random_line()};
+      remote_first_word = '{zero: '0, tag: {2'd0, partner_epoch, 6'd63}, command: 5'(random_word()), address: random_line()};
       #(real'(random_below(1000)) / 1000.0);
       lrst_n = 1'b0;
       remote_first_armed = 1'b1;
@@ -1484,11 +1792,69 @@ module ivh_tb;
     if (first_link_completions != first_link_ops.size())
       fail($sformatf("%0d of %0d link operations taken first after an lclk reset got their completion",
                      first_link_completions, first_link_ops.size()));
+
+    // lrst_n with a table of live entries and global operations retrying in the replay queues,
+    // which are combined done during the flush that follows. Each gets exactly one remote completion.
+    remote_hold = 1'b1;
+    for (int a = 0; a < 16; a++)
+      send(a, global_command(), random_line());
+    while (model.awaiting.size() < 16 || model.tx_ops.size() != 0)
+      wait_cycles(1);
+    wait_cycles(40);
+    for (int a = 0; a < 8; a++)
+      send(a, global_command(), line_in_queue(a % 4), 12);
+    wait_cycles(60);
+    keep = model.awaiting;
+    lrst_n = 1'b0;
+    repeat (30) @(negedge lclk);
+    ack_hold = 1'b1;
+    lrst_n = 1'b1;
+    wait_cycles(180);
+    ack_hold = 1'b0;
+    remote_hold = 1'b0;
+    wait_for("this hub's session after the lclk reset", 2000, 1);
+    drain();
+    foreach (keep[key])
+      if (!keep[key].completed)
+        fail($sformatf("%s, outstanding at the lclk reset, never completed", keep[key].name()));
+
+    // lrst_n just after the partner's request arrived, with its acknowledge still waiting in
+    // this hub. The partner must repeat its request, and both sessions come up.
+    tx_rsp_stall = 1'b1;
+    remote_flush_wanted = 1'b1;
+    while (partner_request_due || remote_flush_wanted)
+      wait_cycles(1);
+    wait_cycles(20);
+    lrst_n = 1'b0;
+    repeat (12) @(negedge lclk);
+    lrst_n = 1'b1;
+    tx_rsp_stall = 1'b0;
+    wait_for("both sessions after an lclk reset that lost an acknowledge", 3000, 1);
+    read_register(3, REG_LINK_STATUS);
+    drain();
+    global_after_flush(7);
+
+    // lrst_n, then the partner restarts after it took this hub's request and before its
+    // acknowledge left. This hub, still flushing, must send its request again.
+    ack_hold = 1'b1;
+    lrst_n = 1'b0;
+    repeat (12) @(negedge lclk);
+    lrst_n = 1'b1;
+    while (!partner_ack_due)
+      wait_cycles(1);
+    remote_flush_wanted = 1'b1;
+    while (remote_flush_wanted)
+      wait_cycles(1);
+    ack_hold = 1'b0;
+    wait_for("both sessions after a partner restart that lost this hub's acknowledge", 3000, 1);
+    read_register(3, REG_LINK_STATUS);
+    drain();
+    global_after_flush(8);
   endtask
 
   // partial response errors
   task automatic test_presp_errors();
-    watchdog_cycles = 16000;
+    watchdog_cycles = 90000;
     start(0);
 
     // one masked agent silent, then three
@@ -1560,6 +1926,13 @@ module ivh_tb;
       if (model.queue_credits[q] != 0)
         fail($sformatf("%0d operations hold credits of replay queue %0d with every one retried, expected %0d",
                        QUEUE_CREDITS - model.queue_credits[q], q, QUEUE_CREDITS));
+
+    // RETRY_COUNT held at its top, which takes 65,535 retried slots at about one per cycle
+    for (int i = 0; i < 70000 && model.regs.retried != 16'hFFFF; i += 100)
+      wait_cycles(100);
+    wait_cycles(300);
+    if (model.regs.retried != 16'hFFFF)
+      fail($sformatf("only %0d snoops combined as retry with every agent silent", model.regs.retried));
     silent_agents = 16'd0;
     drain();
     configure(0, REG_AGE_STEP, 16'd64);
@@ -1632,6 +2005,8 @@ module ivh_tb;
 
   // A retry storm on one line fills every slot at level 3. A writeback of every agent, a link
   // operation, a retried head in another replay queue and a remote completion must all be served.
+  // In the second round two writebacks wait in queue 2 at level 2, and the second one must age
+  // there as the head before it takes a slot from the storm.
   task automatic test_livelock();
     ivh_ref_op global_op;
     ivh_ref_op waiting [$];
@@ -1643,6 +2018,22 @@ module ivh_tb;
     bit        served;
     watchdog_cycles = 12000;
     start(1);
+
+    // An ingress head and a link operation age to level 1 behind a storm of replays at levels 2
+    // and 3, with nothing granted at level 1 since reset. Both must then be placed, one per slot.
+    configure(0, REG_AGE_STEP, 16'd200);
+    storm_line = line_in_queue(3);
+    storm_on = 1'b1;
+    for (int a = 0; a < 12; a++)
+      for (int k = 0; k < 2; k++)
+        send(a, local_command(), storm_line);
+    wait_cycles(80);
+    send(13, local_command(), line_in_queue(0));
+    remote_wanted.push_back('{zero: '0, tag: '0, command: 5'h06, address: line_in_queue(1)});
+    wait_cycles(280);
+    storm_on = 1'b0;
+    drain();
+
     configure(0, REG_AGE_STEP, 16'd40);
     age = 40;
 
@@ -1664,7 +2055,7 @@ module ivh_tb;
       keys.delete();
       for (int a = 0; a < AGENTS; a++) begin
         keys.push_back(a * 1024 + int'(agent_tag[a]));
-        send(a, 5'h0B, line_in_queue(a % 3));
+        send(a, 5'h0B, line_in_queue(a % 3), round == 1 && (a == 2 || a == 5) ? 1 : 0);
       end
       keys.push_back(3 * 1024 + int'(agent_tag[3]));
       send(3, local_command(), line_in_queue(1), 1);
@@ -1771,6 +2162,7 @@ module ivh_tb;
       stray_cycle[i] = -1;
       expect_cycle[i] = -1;
       remote_live[i] = 1'b0;
+      old_live[i] = -1;
     end
     lclk_phase = 0.05 + 0.9 * real'(random_below(1000)) / 1000.0;
     fork
