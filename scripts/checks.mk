@@ -1,0 +1,94 @@
+# OWN CHECKS
+CHECKS_BUILD := build/checks
+CHECKS_THREADS := 2
+CHECKS_PYTHON := openroad -python -exit -no_splash -threads $(CHECKS_THREADS)
+CHECKS_OPENROAD := openroad -exit -no_splash -threads $(CHECKS_THREADS)
+
+# The database to judge, given on the command line (make hold-share DB=build/ivh/6_final.odb).
+DB ?=
+SPEF ?=
+
+# The planted faults start from the placed database as it stands. It is not a prerequisite,
+# so that a check never starts the flow.
+CHECKS_START_DB := $(PLACED_DB)
+define need_start_db
+	@test -f $(CHECKS_START_DB) || { echo "$@: $(CHECKS_START_DB) not found, run make place first"; exit 1; }
+endef
+
+.PHONY: fourstate fourstate-fails hold-share hold-share-fails slvt-share slvt-share-fails \
+  clock-report clock-report-fails coverage
+
+# FOUR-STATE RESET RUN
+FOURSTATE_CHECK := python3 scripts/fourstate.py --cell-libs "$(SS_LIBS)" --cell-models "$(TB_CELL_MODELS)"
+
+fourstate:
+	@$(FOURSTATE_CHECK) --rtl rtl --build $(CHECKS_BUILD)/fourstate
+
+# The copy of the RTL keeps the ingress ready register without reset, so every reqNN_ready is
+# unknown in the first cycle after the reset ends.
+fourstate-fails:
+	@mkdir -p $(CHECKS_BUILD)/fourstate_fault
+	python3 tests/cases/fourstate_reset_fault.py rtl $(CHECKS_BUILD)/fourstate_fault/rtl
+	@if $(FOURSTATE_CHECK) --rtl $(CHECKS_BUILD)/fourstate_fault/rtl --build $(CHECKS_BUILD)/fourstate_fault \
+	  > $(CHECKS_BUILD)/fourstate_fault/check.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/fourstate_fault/check.log; echo "fourstate-fails: the check passed the faulty RTL"; exit 1; fi
+	@grep -E "^FOURSTATE FAIL .*after release req00_ready is x" $(CHECKS_BUILD)/fourstate_fault/check.log \
+	  || { cat $(CHECKS_BUILD)/fourstate_fault/check.log; echo "fourstate-fails: req00_ready not named"; exit 1; }
+	@grep "^CHECK fourstate" $(CHECKS_BUILD)/fourstate_fault/check.log
+	@echo "fourstate-fails: the check failed on the faulty RTL and named req00_ready"
+
+# HOLD BUFFERS
+hold-share:
+	@CHECK_DB=$(DB) $(CHECKS_PYTHON) scripts/hold_share.py
+
+hold-share-fails:
+	$(need_start_db)
+	@mkdir -p $(CHECKS_BUILD)/hold_fault
+	INPUT_DB=$(CHECKS_START_DB) OUTPUT_DB=$(CHECKS_BUILD)/hold_fault/planted.odb $(CHECKS_PYTHON) tests/cases/hold_plant.py
+	@if CHECK_DB=$(CHECKS_BUILD)/hold_fault/planted.odb $(CHECKS_PYTHON) scripts/hold_share.py \
+	  > $(CHECKS_BUILD)/hold_fault/check.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/hold_fault/check.log; echo "hold-share-fails: the check passed the planted buffers"; exit 1; fi
+	@for source in ports sram scan; do \
+	  grep -Eq "^$$source +[1-9]" $(CHECKS_BUILD)/hold_fault/check.log || \
+	  { cat $(CHECKS_BUILD)/hold_fault/check.log; echo "hold-share-fails: no buffers counted at $$source"; exit 1; }; done
+	@grep -E "^(ports|sram|scan|total) |^CHECK" $(CHECKS_BUILD)/hold_fault/check.log
+	@echo "hold-share-fails: the check failed and counted the planted buffers of every source"
+
+# SLVT
+slvt-share:
+	@CHECK_DB=$(DB) $(CHECKS_PYTHON) scripts/slvt_share.py
+
+slvt-share-fails:
+	$(need_start_db)
+	@mkdir -p $(CHECKS_BUILD)/slvt_fault
+	INPUT_DB=$(CHECKS_START_DB) OUTPUT_DB=$(CHECKS_BUILD)/slvt_fault/planted.odb \
+	  SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(CHECKS_PYTHON) tests/cases/slvt_plant.py
+	@if CHECK_DB=$(CHECKS_BUILD)/slvt_fault/planted.odb $(CHECKS_PYTHON) scripts/slvt_share.py \
+	  > $(CHECKS_BUILD)/slvt_fault/check.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/slvt_fault/check.log; echo "slvt-share-fails: the check passed the swapped cells"; exit 1; fi
+	@grep -E "^CHECK slvt-share [0-9.]+% 28% FAIL" $(CHECKS_BUILD)/slvt_fault/check.log \
+	  || { cat $(CHECKS_BUILD)/slvt_fault/check.log; echo "slvt-share-fails: no SLVT share reported"; exit 1; }
+	@echo "slvt-share-fails: the check failed on the swapped cells"
+
+# CLOCK SKEW AND INSERTION
+CLOCK_REPORT = INPUT_DB=$(1) SPEF=$(2) LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(CHECKS_OPENROAD) scripts/clock_report.tcl
+
+clock-report:
+	@$(call CLOCK_REPORT,$(DB),$(SPEF))
+
+clock-report-fails:
+	$(need_start_db)
+	@mkdir -p $(CHECKS_BUILD)/clock_fault
+	INPUT_DB=$(CHECKS_START_DB) OUTPUT_DB=$(CHECKS_BUILD)/clock_fault/planted.odb $(CHECKS_PYTHON) tests/cases/clock_bypass_plant.py
+	@if $(call CLOCK_REPORT,$(CHECKS_BUILD)/clock_fault/planted.odb,) > $(CHECKS_BUILD)/clock_fault/check.log 2>&1; then \
+	  grep "^CHECK" $(CHECKS_BUILD)/clock_fault/check.log; echo "clock-report-fails: the check passed the bypassed sink"; exit 1; fi
+	@sink=$$(cat $(CHECKS_BUILD)/clock_fault/planted.odb.sink); \
+	  grep -F "fclk earliest" $(CHECKS_BUILD)/clock_fault/check.log | grep -qF "at $$sink/CLK" || \
+	  { grep "^clock-report\|^CHECK" $(CHECKS_BUILD)/clock_fault/check.log; \
+	    echo "clock-report-fails: $$sink not named as the earliest fclk sink"; exit 1; }
+	@grep -E "^clock-report: fclk|^CHECK clock-skew-fclk" $(CHECKS_BUILD)/clock_fault/check.log
+	@echo "clock-report-fails: the check failed and named the bypassed sink"
+
+# COVERAGE
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage

@@ -1,0 +1,78 @@
+import os
+import re
+
+import odb
+
+# Plants hold buffers, named as OpenROAD's hold repair names them, in a copy of the database:
+# 3% of the standard-cell area behind input ports, 3% in front of SRAM inputs and 3% in front of
+# scan inputs, 9% in all against the 8% that the check allows.
+SHARE_PER_SOURCE = 0.03
+PLANT_MASTER = "BUFx16f_ASAP7_75t_R"
+
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["INPUT_DB"])
+block = db.getChip().getBlock()
+dbu = db.getTech().getDbUnitsPerMicron()
+master = db.findMaster(PLANT_MASTER)
+
+
+def area(master):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+standard = [inst for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")]
+per_source = int(SHARE_PER_SOURCE * sum(area(inst.getMaster()) for inst in standard) / area(master)) + 1
+number = 1 + max([int(match.group(1)) for match in
+                  (re.fullmatch(r"hold(\d+)", inst.getName()) for inst in block.getInsts()) if match] + [0])
+
+
+def new_buffer(near):
+    global number
+    buffer = odb.dbInst_create(block, master, f"hold{number}")
+    x, y = near.getLocation()
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    output = odb.dbNet_create(block, f"hold{number}_y")
+    buffer.findITerm("Y").connect(output)
+    number += 1
+    return buffer, output
+
+
+def in_front_of(load):
+    net = load.getNet()
+    buffer, output = new_buffer(load.getInst())
+    load.disconnect()
+    buffer.findITerm("A").connect(net)
+    load.connect(output)
+
+
+# PORTS
+ports = sorted((bterm for bterm in block.getBTerms() if re.fullmatch(r"req\d\d_data\[\d+\]", bterm.getName())),
+               key=lambda bterm: bterm.getName())
+for bterm in ports[:per_source]:
+    net = bterm.getNet()
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    buffer, output = new_buffer(loads[0].getInst())
+    for load in loads:
+        load.disconnect()
+        load.connect(output)
+    buffer.findITerm("A").connect(net)
+
+# SRAM INPUTS
+sram_pins = [iterm for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeregfile")
+             for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
+             and not iterm.getMTerm().getName().endswith("clk")]
+for load in sram_pins[:per_source]:
+    in_front_of(load)
+
+# SCAN INPUTS
+scan_pins = [inst.findITerm("SI") for inst in sorted(block.getInsts(), key=lambda inst: inst.getName())
+             if inst.getMaster().getName().startswith("SDFH") and inst.findITerm("SI").getNet() is not None]
+for load in scan_pins[:per_source]:
+    in_front_of(load)
+
+if min(len(ports), len(sram_pins), len(scan_pins)) < per_source:
+    raise SystemExit(f"hold_plant: fewer than {per_source} places for a source")
+odb.write_db(db, os.environ["OUTPUT_DB"])
+print(f"hold_plant: {per_source} buffers behind ports, {per_source} at SRAM inputs, {per_source} at scan inputs")
