@@ -6,10 +6,12 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/ivh.toml
 
 include flow/flow.mk
+include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
+include scripts/checks.mk
 
-.PHONY: help ci check-design mutants early signoff
+.PHONY: help ci check-design mutants early signoff hold-share-final slvt-share-final clock-report-final
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -20,7 +22,7 @@ help:
 
 # SIGN-OFF
 check-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/design
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -28,7 +30,23 @@ mutants:
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DB)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the
+# project's own checks on the final database, each with its planted-fault run.
+OWN_CHECKS := fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails \
+  slvt-share-final slvt-share-fails clock-report-final clock-report-fails check-floorplan-final \
+  check-floorplan-fails
 
-ci: check-design mutants place-ci early check-floorplan check-floorplan-fails
+hold-share-final: $(FINAL_DB)
+	$(MAKE) hold-share DB=$(FINAL_DB)
+
+slvt-share-final: $(FINAL_DB)
+	$(MAKE) slvt-share DB=$(FINAL_DB)
+
+clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+	$(MAKE) clock-report DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/ivh; \
+	  status=$$?; $(MAKE) -k $(OWN_CHECKS); exit $$(( status || $$? ))
+
+ci: check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails

@@ -207,10 +207,11 @@ Findings
        completion of an old entry can also complete another operation that
        reuses its index.
      - high
-     - A flush request and acknowledge at every session start. The receiver
-       answers its table with retry completions, flips its epoch (tag bit 6)
-       and raises its link generation (tag bits 9:7 of received operations).
-       Stale completions and responses are dropped.
+     - A flush request and acknowledge at every session start, sent from
+       registers of their own with a session number. The receiver answers its
+       table with retry completions, drops what is queued for the link,
+       advances its epoch (tag bits 7:6) and its link generation (tag bits 9:8
+       of received operations). Stale completions and responses are dropped.
      - ``+test=reset_fclk``, ``+test=reset_lclk``, ``+test=link`` with the
        enable rising. ``make model``, message model. The testbench run passes. ``make model`` has not run to completion yet.
    * - R4

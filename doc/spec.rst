@@ -244,7 +244,7 @@ The request word, bus operation, combined response, link words and levels are
 given in the interface note. A replay entry fills the 64-bit SRAM word exactly
 with line address (40), command (5), source (5), tag (10) and retry count (4).
 An operation of the link is stored as source 16 with the link generation in tag
-bits 9:7.
+bits 9:8.
 
 The levels were chosen for these reasons:
 
@@ -320,7 +320,7 @@ Global operations and the link
 
 A global operation is one whose command has bit 4 set. When it is combined as
 done here, the hub writes it into the outbound operation FIFO with its table
-index (tag bits 5:0) and the table epoch (tag bit 6). The remote hub snoops it
+index (tag bits 5:0) and the table epoch (tag bits 7:6). The remote hub snoops it
 as source 16 and returns a completion once its own combined response is done.
 This hub reads source and tag back from the table, places a remote completion,
 and frees the entry (O2). Responses never wait for operations in either
@@ -339,12 +339,15 @@ The following rules came from the second review.
 - **Flush (R3).** The link runs a session that starts when
   ``LINK_CTRL.enable`` rises and again after a reset of either domain while
   enabled. At the start the hub sends a flush request, discards incoming
-  completions until the acknowledge, and makes no first grant of a global
-  operation. The receiving hub answers every table entry with a remote
-  completion marked retry, flips its epoch, raises its link generation and
-  sends the acknowledge. Completions whose epoch or index matches no live entry
-  are dropped, and so are responses to operations received before the last
-  flush request.
+  completions until the acknowledge of its latest request, and makes no first
+  grant of a global operation. The receiving hub answers every table entry
+  with a remote completion marked retry, drops the completions and operations
+  still queued for the link, advances its epoch and link generation, and sends
+  the acknowledge. Flush messages leave from registers of their own and carry
+  a session number, so all response slots are credits and a late acknowledge
+  cannot end a newer flush. The interface note, section Link flush, gives the
+  exact rules, which the message model needs (F1 to F7 in the protocol models
+  section).
 - **Link down (R4).** The link counts as down from a reset of either domain,
   or from a rising enable, until the acknowledge arrives. A global operation
   combined as done while the link is down is not sent. It gets a remote
@@ -355,15 +358,12 @@ The generation is raised only by a flush request that this hub receives. An
 operation keeps the generation in force when it arrived at ``lnk_rx_op``, even
 if the fclk side reads it after a later flush request, because the lclk side
 counts flush requests at the port and stores the count with every operation.
-The starting hub does not raise its own generation. Responses to operations it
-received before its own reset still carry its partner's old epoch, which the
-partner flipped when it took the flush request, so the partner drops them.
-The epoch also flips at the hub's own session start when an operation went out
-under the current epoch, so that two flushes cannot bring a stale epoch back.
 
-The generation has 3 bits. A remote operation that stays in a replay queue
-across eight flushes can carry a current generation again. Eight resets or
-enable changes during one operation's retries are not a case we design for.
+Epoch and generation have 2 bits each, because together with the table index
+they must fit the 10-bit tag that a replay entry holds. Both wrap after four
+steps. Four session starts while a word of an earlier session is still queued
+or on the link are not a case we design for, and the session number (4 bits)
+likewise assumes fewer than 16 requests while an old acknowledge is on its way.
 
 Resets
 ------

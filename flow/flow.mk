@@ -1,14 +1,21 @@
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-FLOW_VTS := L R
+# Synthesis maps to LVT and RVT. SLVT joins at the clock tree, for clock buffers and for repair
+# where LVT is too slow.
+SYNTH_VTS := L R
+FLOW_VTS := L R SL
 
-SS_LIBS := $(foreach vt,$(FLOW_VTS),\
-  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+kit_libs = $(foreach vt,$(1),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
+SYNTH_LIBS := $(call kit_libs,$(SYNTH_VTS),SS)
+SS_LIBS := $(call kit_libs,$(FLOW_VTS),SS)
+TT_LIBS := $(call kit_libs,$(FLOW_VTS),TT)
+FF_LIBS := $(call kit_libs,$(FLOW_VTS),FF)
 MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -16,6 +23,8 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # DFFHQx4 has no scan twin. The fractional-drive cells stay out, as in the platform.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+# Placement repairs with LVT and RVT only.
+PLACE_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 
 # SETTINGS
 # Threads are pinned so that every run repeats exactly.
@@ -41,7 +50,8 @@ FLOW_SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 export PLATFORM_DIR FLOW_HOME DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS
 
 # Every stage runs with the slow libraries and its own inputs named in the environment.
-FLOW_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) PLACE_DENSITY=$(PLACE_DENSITY)
+FLOW_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
+  DONT_USE_CELLS="$(PLACE_DONT_USE)"
 OPENROAD := openroad -exit -no_splash -threads $(FLOW_THREADS)
 OPENROAD_PYTHON := openroad -python -exit -threads $(FLOW_THREADS)
 
@@ -62,16 +72,16 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place place-report place-image place-ci check-constraints check-floorplan check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final final-report place-report place-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
 # SYNTHESIS
 $(IVH_BUILD)/1_synth.stamp: flow-stamp-force
-	$(call write_stamp,$(SYNTH_RTL) flow/synth.tcl,$(SYNTH_PERIOD) $(SYNTH_PARAMS) $(DONT_USE_CELLS) $(SS_LIBS))
+	$(call write_stamp,$(SYNTH_RTL) flow/synth.tcl,$(SYNTH_PERIOD) $(SYNTH_PARAMS) $(DONT_USE_CELLS) $(SYNTH_LIBS))
 
 $(IVH_BUILD)/1_synth.v: $(IVH_BUILD)/1_synth.stamp
-	$(call run_stage,1_synth,SYNTH_NETLIST=$@ SYNTH_REPORTS=$(IVH_REPORTS) SYNTH_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	$(call run_stage,1_synth,SYNTH_NETLIST=$@ SYNTH_REPORTS=$(IVH_REPORTS) SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  DFF_LIB=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS) SDF* ICG*" RTL_FILES="$(SYNTH_RTL)" SYNTH_PERIOD=$(SYNTH_PERIOD) \
 	  SYNTH_PARAMS="$(SYNTH_PARAMS)" yosys -c flow/synth.tcl)
@@ -105,19 +115,19 @@ floorplan: $(IVH_BUILD)/2_3_pdn.odb
 PLACE_INPUTS := flow/setup.tcl $(FLOW_SDC_FILES)
 
 $(IVH_BUILD)/3_1_gplace.stamp: flow-stamp-force
-	$(call write_stamp,flow/global_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DENSITY) $(FLOW_THREADS))
+	$(call write_stamp,flow/global_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(PLACE_DENSITY) $(FLOW_THREADS))
 
 $(IVH_BUILD)/3_1_gplace.odb: $(IVH_BUILD)/2_3_pdn.odb $(IVH_BUILD)/3_1_gplace.stamp
 	$(call run_stage,3_1_gplace,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/global_place.tcl)
 
 $(IVH_BUILD)/3_2_repair.stamp: flow-stamp-force
-	$(call write_stamp,flow/repair.tcl $(PLACE_INPUTS),$(SS_LIBS) $(FLOW_THREADS))
+	$(call write_stamp,flow/repair.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(FLOW_THREADS))
 
 $(IVH_BUILD)/3_2_repair.odb: $(IVH_BUILD)/3_1_gplace.odb $(IVH_BUILD)/3_2_repair.stamp
 	$(call run_stage,3_2_repair,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/repair.tcl)
 
 $(IVH_BUILD)/3_3_dplace.stamp: flow-stamp-force
-	$(call write_stamp,flow/detail_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(FLOW_THREADS))
+	$(call write_stamp,flow/detail_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(FLOW_THREADS))
 
 $(IVH_BUILD)/3_3_dplace.odb: $(IVH_BUILD)/3_2_repair.odb $(IVH_BUILD)/3_3_dplace.stamp
 	$(call run_stage,3_3_dplace,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/detail_place.tcl)
@@ -129,6 +139,90 @@ $(IVH_REPORTS)/3_place_timing.rpt: $(IVH_BUILD)/3_3_dplace.odb flow/report_place
 place: $(IVH_BUILD)/3_3_dplace.odb
 
 place-report: $(IVH_REPORTS)/3_place_timing.rpt
+
+# CLOCK TREE AND SCAN CHAINS
+# From the tree on, every stage sees the slow, typical and fast corners, and may use SLVT.
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 40
+SETUP_MARGIN := 0
+HOLD_MARGIN := 5
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS := 64
+LATE_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" TYPICAL_LIB_FILES="$(TT_LIBS) $(MACRO_LIBS)" \
+  FAST_LIB_FILES="$(FF_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  REPORTS=$(IVH_REPORTS) FLOW_THREADS=$(FLOW_THREADS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+LATE_INPUTS := flow/setup.tcl flow/corners.tcl $(FLOW_SDC_FILES)
+LATE_SETTINGS := $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(DONT_USE_CELLS) $(FLOW_THREADS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+$(IVH_BUILD)/4_1_cts.stamp: flow-stamp-force
+	$(call write_stamp,flow/clock_tree.tcl $(LATE_INPUTS),$(SS_LIBS) $(DONT_USE_CELLS) $(FLOW_THREADS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER))
+
+# The tree is built at the slow corner alone.
+$(IVH_BUILD)/4_1_cts.odb: $(IVH_BUILD)/3_3_dplace.odb $(IVH_BUILD)/4_1_cts.stamp
+	$(call run_stage,4_1_cts,INPUT_DB=$< OUTPUT_DB=$@ LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) $(OPENROAD) flow/clock_tree.tcl)
+
+$(IVH_BUILD)/4_2_stitch.stamp: flow-stamp-force
+	$(call write_stamp,flow/scan_stitch.py,)
+
+$(IVH_BUILD)/4_2_stitch.odb: $(IVH_BUILD)/4_1_cts.odb $(IVH_BUILD)/4_2_stitch.stamp
+	$(call run_stage,4_2_stitch,INPUT_DB=$< OUTPUT_DB=$@ CHAIN_REPORT=$(IVH_REPORTS)/scan_chains.txt \
+	  $(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+$(IVH_BUILD)/4_3_repair.stamp: flow-stamp-force
+	$(call write_stamp,flow/cts_repair.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
+
+$(IVH_BUILD)/4_3_repair.odb: $(IVH_BUILD)/4_2_stitch.odb $(IVH_BUILD)/4_3_repair.stamp
+	$(call run_stage,4_3_repair,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/cts_repair.tcl)
+
+$(IVH_BUILD)/4_4_shift.stamp: flow-stamp-force
+	$(call write_stamp,flow/shift_hold.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS))
+
+$(IVH_BUILD)/4_4_shift.odb: $(IVH_BUILD)/4_3_repair.odb $(IVH_BUILD)/4_4_shift.stamp
+	$(call run_stage,4_4_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/shift_hold.tcl)
+
+cts: $(IVH_BUILD)/4_4_shift.odb
+
+# ROUTING
+$(IVH_BUILD)/5_1_groute.stamp: flow-stamp-force
+	$(call write_stamp,flow/global_route.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ADJUSTMENT) $(SIGNAL_LAYERS))
+
+$(IVH_BUILD)/5_1_groute.odb: $(IVH_BUILD)/4_4_shift.odb $(IVH_BUILD)/5_1_groute.stamp
+	$(call run_stage,5_1_groute,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  $(OPENROAD) flow/global_route.tcl)
+
+$(IVH_BUILD)/5_2_droute.stamp: flow-stamp-force
+	$(call write_stamp,flow/detail_route.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
+
+$(IVH_BUILD)/5_2_droute.odb: $(IVH_BUILD)/5_1_groute.odb $(IVH_BUILD)/5_2_droute.stamp
+	$(call run_stage,5_2_droute,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) flow/detail_route.tcl)
+
+$(IVH_BUILD)/6_1_fill.stamp: flow-stamp-force
+	$(call write_stamp,flow/fill.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
+
+$(IVH_BUILD)/6_1_fill.odb: $(IVH_BUILD)/5_2_droute.odb $(IVH_BUILD)/6_1_fill.stamp
+	$(call run_stage,6_1_fill,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/fill.tcl)
+
+route: $(IVH_BUILD)/6_1_fill.odb
+
+# FINAL
+# The last setup and hold misses, read on extracted wires, are repaired on the routed database and
+# only the changed nets are routed again. With nothing to repair the database passes unchanged.
+$(IVH_BUILD)/6_2_eco.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
+
+$(IVH_BUILD)/6_final.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco.stamp
+	$(call run_stage,6_2_eco,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) flow/eco.tcl)
+
+$(IVH_REPORTS)/6_final_timing.rpt: $(IVH_BUILD)/6_final.odb flow/final_report.tcl flow/corners.tcl
+	$(call run_stage,6_report,INPUT_DB=$< REPORT=$@ $(LATE_ENV) $(OPENROAD) flow/final_report.tcl)
+	@cp $(IVH_LOGS)/6_report.log $@
+
+final: $(IVH_BUILD)/6_final.odb
+final-report: $(IVH_REPORTS)/6_final_timing.rpt
 
 # CHECKS
 # Both modes are read on the placed database. Every name must match, and in func every endpoint
@@ -152,6 +246,11 @@ FLOORPLAN_CHECK := $(OPENROAD_PYTHON) scripts/check_floorplan.py
 
 check-floorplan: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/3_3_dplace.odb
 	FLOORPLAN_DB=$(IVH_BUILD)/2_2_scan.odb PLACED_DB=$(IVH_BUILD)/3_3_dplace.odb \
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) $(FLOORPLAN_CHECK)
+
+# The same check on the final database, with every cell that the tree, the chains and repair added.
+check-floorplan-final: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/6_final.odb
+	FLOORPLAN_DB=$(IVH_BUILD)/2_2_scan.odb PLACED_DB=$(IVH_BUILD)/6_final.odb \
 	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) $(FLOORPLAN_CHECK)
 
 # The check must fail on a placed database with planted faults, each of which it must name.
@@ -178,7 +277,7 @@ STUDY_DEPTHS := 2 3 4 5 6
 
 $(FLOW_SCRATCH)/depth_%/1_synth.v: $(SYNTH_RTL) flow/synth.tcl
 	@mkdir -p $(@D)
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  DFF_LIB=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS) SDF* ICG*" RTL_FILES="$(SYNTH_RTL)" SYNTH_PERIOD=$(SYNTH_PERIOD) \
 	  SYNTH_PARAMS="INGRESS_DEPTH=$*" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
@@ -195,3 +294,7 @@ place-image: $(IVH_BUILD)/3_3_dplace.odb
 	INPUT_DB=$< IMAGE=$(IVH_REPORTS)/3_3_dplace_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads 1 flow/save_image.tcl > $(IVH_LOGS)/place_image.log 2>&1
 	convert $(IVH_REPORTS)/3_3_dplace_full.png -resize 520x -colors 32 PNG8:$(IVH_REPORTS)/3_3_dplace.png
+
+# A make variable's value, for running one stage by hand.
+print-%:
+	@echo '$($*)'

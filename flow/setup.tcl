@@ -1,10 +1,25 @@
 read_db $::env(INPUT_DB)
 
 # LIBRARIES
-# Timing and repair use the slow corner. The SRAMs have only their typical view, which the SDC derates.
+# Up to the clock tree, timing and repair use the slow corner. From the tree on, the typical and
+# fast corners join for hold. The SRAMs have only their typical view, read at every corner, which
+# the SDC derates.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners ss tt ff
+  foreach library $::env(LIB_FILES) {
+    read_liberty -corner ss $library
+  }
+  foreach library $::env(TYPICAL_LIB_FILES) {
+    read_liberty -corner tt $library
+  }
+  foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $library
+  }
+} else {
+  foreach library $::env(LIB_FILES) {
+    read_liberty $library
+  }
 }
 
 # CELLS

@@ -8,8 +8,8 @@ const
   RESPONSE_CREDITS: 1;
   FLUSH_SLOTS: 2;                        -- response FIFO slots kept for flush messages
   RSP_FIFO_SIZE: RESPONSE_CREDITS + FLUSH_SLOTS;
-  GENERATIONS: 8;
-  EPOCHS: 8;                             -- the interface note has one bit
+  GENERATIONS: 4;                        -- 2 bits in the hub
+  EPOCHS: 4;                             -- 2 bits in the hub
   SESSIONS: 4;
   LCLK_RESETS: 1;                        -- resets allowed in one run
   FCLK_RESETS: 0;
@@ -25,9 +25,9 @@ const
                                          -- 1 while its request is open, 2 once it has been placed
   CREDIT_AT_GRANT: true;                 -- replay credit held from first grant to done
 
-  -- Flush rules that the interface note does not state yet. Each one closes a
-  -- counterexample of the flush as written there, and model.mk shows that
-  -- counterexample with the rule false.
+  -- Flush rules of the interface note. Each one closes a counterexample of the
+  -- first flush exchange, and model.mk shows that counterexample with the rule
+  -- false.
   FLUSH_REGISTERS: true;                 -- flush messages bypass the response FIFO
   SESSION_NUMBERS: true;                 -- an acknowledge names the request it answers
   STAMP_AT_ARRIVAL: true;                -- generation taken in port arrival order
@@ -73,8 +73,8 @@ type
     slot: Slot;                          -- local tag
     line: Line;
     entry: Entry;                        -- remote tag bits 5:0
-    epoch: Epoch;                        -- remote tag bit 6
-    generation: Generation;              -- remote tag bits 9:7
+    epoch: Epoch;                        -- remote tag bits 7:6
+    generation: Generation;              -- remote tag bits 9:8
     credited: boolean;                   -- holds a replay credit
   end;
 

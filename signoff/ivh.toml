@@ -2,10 +2,14 @@ include = "signoff/ivh.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D build=... judges another run.
+[vars]
+build = "build/ivh"
+
 [files]
-synth = "build/ivh/1_synth.v"
-odb = "build/ivh/6_final.odb"
-gds = "build/ivh/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -42,3 +46,20 @@ reason = "reserved bits of the link words, and received tag bits 9:8, which the 
 what = "constant_output"
 names = ["lnk_tx_op_data[55]", "lnk_tx_op_data[56]", "lnk_tx_op_data[57]", "lnk_tx_op_data[58]", "lnk_tx_op_data[59]", "lnk_tx_op_data[60]", "lnk_tx_op_data[61]", "lnk_tx_op_data[62]", "lnk_tx_op_data[63]", "lnk_tx_rsp_data[13]", "lnk_tx_rsp_data[14]", "lnk_tx_rsp_data[15]", "lnk_tx_rsp_data[16]", "lnk_tx_rsp_data[17]", "lnk_tx_rsp_data[18]", "lnk_tx_rsp_data[19]", "lnk_tx_rsp_data[20]", "lnk_tx_rsp_data[21]", "lnk_tx_rsp_data[22]", "lnk_tx_rsp_data[23]", "lnk_tx_rsp_data[24]", "lnk_tx_rsp_data[25]", "lnk_tx_rsp_data[26]", "lnk_tx_rsp_data[27]", "lnk_tx_rsp_data[28]", "lnk_tx_rsp_data[29]", "lnk_tx_rsp_data[30]", "lnk_tx_rsp_data[31]", "lnk_tx_rsp_data[32]", "lnk_tx_rsp_data[33]", "lnk_tx_rsp_data[34]", "lnk_tx_rsp_data[35]", "lnk_tx_rsp_data[36]", "lnk_tx_rsp_data[37]", "lnk_tx_rsp_data[38]", "lnk_tx_rsp_data[39]", "lnk_tx_rsp_data[40]", "lnk_tx_rsp_data[41]", "lnk_tx_rsp_data[42]", "lnk_tx_rsp_data[43]", "lnk_tx_rsp_data[44]", "lnk_tx_rsp_data[45]", "lnk_tx_rsp_data[46]", "lnk_tx_rsp_data[47]", "lnk_tx_rsp_data[48]", "lnk_tx_rsp_data[49]", "lnk_tx_rsp_data[50]", "lnk_tx_rsp_data[51]", "lnk_tx_rsp_data[52]", "lnk_tx_rsp_data[53]", "lnk_tx_rsp_data[54]", "lnk_tx_rsp_data[55]", "lnk_tx_rsp_data[56]", "lnk_tx_rsp_data[57]", "lnk_tx_rsp_data[58]", "lnk_tx_rsp_data[59]", "lnk_tx_rsp_data[60]", "lnk_tx_rsp_data[61]", "lnk_tx_rsp_data[62]", "lnk_tx_rsp_data[63]"]
 reason = "reserved bits of the link words are sent as zero"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.rx_op_rptr_gray", "u_link.rx_op_rptr[6]", "u_link.rx_op_wptr_gray", "u_link.rx_op_wptr[6]", "u_link.rx_rsp_rptr_gray", "u_link.rx_rsp_rptr[6]", "u_link.rx_rsp_wptr_gray", "u_link.rx_rsp_wptr[6]", "u_link.tx_op_freed_gray", "u_link.tx_op_freed[6]", "u_link.tx_op_wptr_gray", "u_link.tx_op_published[6]", "u_link.tx_rsp_freed_gray", "u_link.tx_rsp_freed[6]", "u_link.tx_rsp_wptr_gray", "u_link.tx_rsp_published[6]", "u_link.channel_toggle_q", "u_link.channel_seen"]
+reason = "Gray-coded FIFO pointers (synthesis shares each top bit with the binary pointer) and the flush handshake toggle and its return, each through a two-flop ivh_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.channel_ack_q", "u_link.channel_ack_number_q", "u_link.channel_rsp_purge_q", "u_link.channel_op_purge_q", "u_link.channel_request_q", "u_link.channel_request_number_q", "u_link.channel_restart_q"]
+reason = "flush handshake words, held in fclk registers from the toggle until its return is seen; lclk takes them only when the synchronized toggle differs from the last one taken"
+
+[[crossing]]
+scheme = "reset"
+from = ["frst_n", "lrst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through an ivh_reset_sync in every domain that it clears"

@@ -1,0 +1,216 @@
+source flow/setup.tcl
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would put the eight SRAMs on a macro tree of their own, clocked well ahead of
+# the flops. Their clock pins are taken off the root nets here and hung on the leaf of the flops
+# that launch into them once the tree is built, because their inputs need 50 ps of hold.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin ni {rclk wclk}} continue
+    set net [$iterm getNet]
+    lappend macro_clock_pins [list [$inst getName] $pin [$net getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 20 "[llength $macro_clock_pins] SRAM clock pins taken off the tree"
+
+# CLOCK MUXES
+# Each tree starts at its clock mux, which is moved next to its clock pin so that the port's net
+# stays short. Muxes and clock gates take SLVT, which keeps the insertion inside its budget.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach {mux pin} {u_fclk_mux fclk u_lclk_mux lclk} {
+  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $dbu)}]
+  foreach cell {u_mux u_select} {
+    set inst [$block findInst $mux.$cell]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(AO22x2|ICGx1)_ASAP7_75t_R$} $name -> cell]} {
+    if {[string match ICG* $cell] || [string match *_mux.u_mux [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    }
+  }
+}
+detailed_placement
+
+# TREE
+# Clock buffers may be SLVT, so the insertion stays inside its budget with the mux and ICG stages.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -balance_levels \
+  -apply_ndr none
+repair_clock_nets
+
+# SRAM CLOCK LEAVES
+# A leaf is usable only if it comes from the pin's own root without a clock gate on the way,
+# since a gated leaf would stop the SRAM clock whenever its flops are idle.
+proc leaf_root {net} {
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return [list $net 0]
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return [list $net 1]
+    }
+    if {![string match BUF* $cell]} {
+      return [list $net 0]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $net 0]
+}
+
+# The flops behind an input pin, through at most a few gates of logic or repair buffers.
+proc launch_flops {iterm} {
+  set flops {}
+  set frontier [list [$iterm getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net == "NULL" || [lsearch -exact $seen $net] >= 0} continue
+      lappend seen $net
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL"} continue
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] != "NULL"} {
+        lappend flops $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $flops
+}
+
+proc distance {inst box} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+}
+
+# Ungated leaves of flops on each root, with their buffers.
+set leaves [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} continue
+  lassign [leaf_root $net] top gated
+  if {$gated} continue
+  # Leaves that feed clock gates arrive a gate's delay early.
+  set flops 0
+  foreach sink [$net getITerms] {
+    if {[string match *DFF* [[[$sink getInst] getMaster] getName]] || [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops == 0} continue
+  dict lappend leaves [$top getName] [list $net [$driver getInst]]
+}
+
+# Each pin takes the leaf that clocks most of its launch flops if that leaf's buffer is near and
+# drives no other SRAM. Otherwise it takes the nearest free leaf of its root, whose arrival the
+# tree balances with the launch flops' leaves. A leaf that reaches several SRAMs across the macro
+# row was seen 190 ps late.
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set macro_inputs(rclk) {ren_in raddr_in*}
+set macro_inputs(wclk) {wen_in waddr_in* wdata_in*}
+set taken {}
+foreach entry $macro_clock_pins {
+  lassign $entry inst_name pin root_name
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set wanted 0
+    foreach pattern $macro_inputs($pin) {
+      if {[string match $pattern $name]} {
+        set wanted 1
+      }
+    }
+    if {!$wanted || [$iterm getNet] == "NULL"} continue
+    foreach flop [launch_flops $iterm] {
+      set leaf [[$flop findITerm CLK] getNet]
+      dict incr votes [$leaf getName]
+    }
+  }
+
+  set chosen ""
+  set candidates [lsort -stride 2 -index 1 -integer -decreasing $votes]
+  foreach {leaf_name count} $candidates {
+    foreach pair [dict get $leaves $root_name] {
+      lassign $pair net buffer
+      if {[$net getName] ne $leaf_name || [lsearch -exact $taken $leaf_name] >= 0} continue
+      if {[distance $buffer $pin_box] <= $reach} {
+        set chosen $leaf_name
+        set how "launch leaf, $count input pins"
+      }
+    }
+    if {$chosen ne ""} break
+  }
+  if {$chosen eq ""} {
+    set best 1e18
+    foreach pair [dict get $leaves $root_name] {
+      lassign $pair net buffer
+      if {[lsearch -exact $taken [$net getName]] >= 0} continue
+      set d [distance $buffer $pin_box]
+      if {$d < $best} {
+        set best $d
+        set chosen [$net getName]
+      }
+    }
+    set how "nearest leaf, [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um"
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 21 "$inst_name/$pin: no free ungated leaf on $root_name"
+  }
+  lappend taken $chosen
+  [$inst findITerm $pin] connect [$block findNet $chosen]
+  utl::info FLW 22 "$inst_name/$pin on $chosen ($how)"
+}
+
+# LEGALIZE
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 23 "$violations placement violations"
+}
+
+# REPORT
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_clock_min_period
+report_tns
+report_wns
+report_worst_slack -min
+
+# New buffers join the supply nets.
+global_connect
+
+write_db $::env(OUTPUT_DB)

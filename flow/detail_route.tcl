@@ -1,0 +1,14 @@
+source flow/setup.tcl
+
+# ROUTE
+# The layers are those that setup.tcl gives the router, M2 to M7 for signals.
+set_thread_count $::env(FLOW_THREADS)
+detailed_route \
+  -output_drc $::env(REPORTS)/5_2_route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+
+# ANTENNAS
+check_antennas -report_file $::env(REPORTS)/5_2_antenna.rpt
+
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,76 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted from the routed wires with the kit's rules, the same set at every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+utl::info FLW 70 "routed: worst setup [format %.1f [sta::time_sta_ui $setup_slack]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_slack]] ps"
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  utl::info FLW 71 "nothing to repair"
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
+# PLACES BEFORE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# Fillers leave room for the new cells, and only the nets whose pins change are routed again.
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*]
+if {$setup_slack < 0} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 72 "$violations placement violations"
+}
+
+# WIRES TO REDO
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+utl::info FLW 73 "$touched nets to route again"
+global_route -end_incremental
+
+# ROUTE
+detailed_route \
+  -output_drc $::env(REPORTS)/6_2_eco_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+
+# REPORT
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners
+
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,28 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc flow/shift_repair.sdc
+estimate_parasitics -placement
+
+# HOLD IN SHIFT
+# Shift paths run from each flop's output to the next flop's scan input, across leaves and trees.
+unset_dont_use [get_lib_cells HB*]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+
+# LEGALIZE
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 41 "$violations placement violations"
+}
+
+# REPORT
+estimate_parasitics -placement
+report_corners
+
+# New buffers join the supply nets.
+global_connect
+
+write_db $::env(OUTPUT_DB)
