@@ -45,7 +45,7 @@ Findings
        reads source and tag back.
      - ``+test=global_table``: equal tags from several agents, some retried
        remotely, each completion naming the right source and tag.
-       ``make model``, message model. The testbench run passes. ``make model`` has not run to completion yet.
+       ``make model``, message model. The testbench run passes. ``make model`` passes.
    * - O3
      - Agent 3 queues A, then B. A is retried and B is done, so B completes
        before A, against the order of the ingress queue.
@@ -54,7 +54,7 @@ Findings
        A before B holds B until A's done response. Retries of one line stay in
        order in one replay queue.
      - Rule in the interface note, Retries. ``make model`` checks order with
-       this agent rule. ``+test=replay_order`` with A retried and B done. The testbench run passes. ``make model`` has not run to completion yet.
+       this agent rule. ``+test=replay_order`` with A retried and B done. The testbench run passes. ``make model`` passes.
    * - O4
      - At ``INGRESS_DEPTH`` 2 one agent alone gets 2/3 or 1/2 of the slots,
        because its ready loop spans three cycles.
@@ -72,7 +72,7 @@ Findings
        until done or sent. Replay heads need no credit.
      - ``+test=link_stall``: outbound link held not ready while global
        operations retry, with no loss, no overflow, and the queue behind
-       moving. ``make model``, pipeline model. The testbench run passes. ``make model`` has not run to completion yet.
+       moving. ``make model``, pipeline model. The testbench run passes. ``make model`` passes.
    * - L1
      - Circulating retries at level 1 and above take every slot. Ingress heads
        and link responses never win, so a remote completion waits for good
@@ -82,7 +82,7 @@ Findings
        ``AGE_STEP`` cycles (at least 32), up to 3.
      - ``make model``, pipeline model with the property that every head is
        served. ``+test=livelock``: a retry storm on one line while a writeback
-       and a remote completion wait. The testbench run passes. ``make model`` has not run to completion yet.
+       and a remote completion wait. The testbench run passes. ``make model`` passes.
    * - L2
      - A 4-bit retry count wraps from 15 to 0 and drops its head from level 3
        to 1. Steps of 8 to 15 never reach level 3, and step 0 is undefined.
@@ -121,7 +121,8 @@ Findings
        Outbound valids are low in reset.
      - ``+test=reset_fclk`` and ``+test=reset_lclk``: each reset alone at
        random phases in mid-traffic. Both pass. The four-state Icarus reset
-       run is not written yet.
+       run (``make fourstate``, in CI) finds no control output unknown after
+       either reset, alone or together.
    * - B1
      - Four link macros in one column stand 112 um tall in a core of about
        115 um. They cut through the ingress bands and wall the east quadrant
@@ -187,7 +188,7 @@ Findings
        other answers done and retries its own. This is an agent rule, and the
        hub is unchanged.
      - ``make model``, message model with two sockets. ``+test=link`` with
-       bench agents that follow the rule. The testbench run passes. ``make model`` has not run to completion yet.
+       bench agents that follow the rule. The testbench run passes. ``make model`` passes.
    * - R2
      - A global operation's outbound credit returned at its link write, while
        its table entry stayed busy until the remote completion. With 64
@@ -213,7 +214,7 @@ Findings
        advances its epoch (tag bits 7:6) and its link generation (tag bits 9:8
        of received operations). Stale completions and responses are dropped.
      - ``+test=reset_fclk``, ``+test=reset_lclk``, ``+test=link`` with the
-       enable rising. ``make model``, message model. The testbench run passes. ``make model`` has not run to completion yet.
+       enable rising. ``make model``, message model. The testbench run passes. ``make model`` passes.
    * - R4
      - An ``lclk`` reset stopped every grant of a global operation, so a
        retried one at a replay head stopped its queue and the retries behind it

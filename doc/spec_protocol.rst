@@ -297,8 +297,7 @@ Results
 ~~~~~~~
 
 The figures are from the last full ``make model`` on two threads (exit 0,
-65 minutes from a clean build directory) and from the two runs of the message
-model split by reset hub that followed it. Seconds are the verifier's own
+64 minutes, with the 2-bit epoch and generation of the hub). Seconds are the verifier's own
 count and include the liveness pass. The same run of ``messages`` with an lclk
 reset in either hub had 2,868,294 states and took between 172 and 241 seconds
 on a busy machine.
@@ -312,35 +311,35 @@ on a busy machine.
      - result
    * - ``messages``
      - 1,487,489
-     - 115
+     - 128
      - no error
    * - ``messages-socket1``
      - 1,589,371
-     - 101
+     - 121
      - no error
    * - ``messages-fclk``
      - 1,775,909
-     - 120
+     - 224
      - no error
    * - ``messages-lines``
      - 284,126
-     - 16
+     - 13
      - no error
    * - ``pipeline`` (ingress head watched)
      - 854,051
-     - 44
+     - 38
      - no error
    * - ``pipeline-replay``
      - 856,575
-     - 41
+     - 40
      - no error
    * - ``pipeline-link``
      - 853,504
-     - 39
+     - 47
      - no error
    * - ``pipeline-completions``
      - 852,940
-     - 39
+     - 41
      - no error
    * - ``hold-until-combined`` (M1)
      - 807,249

@@ -72,7 +72,7 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final final-report place-report place-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
@@ -298,3 +298,10 @@ place-image: $(IVH_BUILD)/3_3_dplace.odb
 # A make variable's value, for running one stage by hand.
 print-%:
 	@echo '$($*)'
+
+# The routed layout for the run records.
+final-image: $(IVH_BUILD)/6_final.odb
+	@mkdir -p $(IVH_REPORTS)
+	INPUT_DB=$< IMAGE=$(IVH_REPORTS)/6_final_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads 1 flow/save_image.tcl > $(IVH_LOGS)/final_image.log 2>&1
+	convert $(IVH_REPORTS)/6_final_full.png -resize 520x -colors 32 PNG8:$(IVH_REPORTS)/6_final.png
