@@ -5,19 +5,19 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted from the routed wires with the kit's rules, the same set at every corner.
+# Extracted from the routed wires with the kit's rules. The kit has one set, which is read at
+# every corner: extract_parasitics alone annotates only the first.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(REPORTS)/6_2_eco_before.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(REPORTS)/6_2_eco_before.spef
+}
 report_corners
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-utl::info FLW 70 "routed: worst setup [format %.1f [sta::time_sta_ui $setup_slack]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_slack]] ps"
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  utl::info FLW 71 "nothing to repair"
-  write_db $::env(OUTPUT_DB)
-  exit
-}
+utl::info FLW 70 "routed, func: worst setup [format %.1f [sta::time_sta_ui $setup_slack]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_slack]] ps"
 
 # PLACES BEFORE REPAIR
 set before [dict create]
@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# REPAIR
+# FUNCTIONAL REPAIR
 # Fillers leave room for the new cells, and only the nets whose pins change are routed again.
 remove_fillers
 global_route -start_incremental
@@ -33,7 +33,10 @@ unset_dont_use [get_lib_cells HB*]
 if {$setup_slack < 0} {
   repair_timing -setup -repair_tns 100 -setup_margin 0
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+}
+
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {
@@ -57,7 +60,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 73 "$touched nets to route again"
-global_route -end_incremental
+# The router's own congestion map no longer sees the routed wires, so congestion is allowed
+# here and detailed routing settles it.
+global_route -end_incremental -allow_congestion
 
 # ROUTE
 detailed_route \
@@ -66,11 +71,15 @@ detailed_route \
   -verbose 1
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
 # REPORT
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(REPORTS)/6_2_eco_after.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(REPORTS)/6_2_eco_after.spef
+}
 report_corners
 
 write_db $::env(OUTPUT_DB)

@@ -4,9 +4,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # PARASITICS
-# The kit's one set of extraction rules serves every corner.
+# The kit's one set of extraction rules serves every corner, so its SPEF is read at each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(REPORT).spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(REPORT).spef
+}
 
 # SLACK
 set report $::env(REPORT)

@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 read_sdc flow/shift_repair.sdc
 estimate_parasitics -placement
 
+# SCAN ENABLE
+# Both sign-off modes hold scan_en constant, and so does the func SDC of the earlier stages, so
+# only here, with the enable free, does its net get a buffer tree to every scan flop.
+repair_design
+
 # HOLD IN SHIFT
 # Shift paths run from each flop's output to the next flop's scan input, across leaves and trees.
 unset_dont_use [get_lib_cells HB*]

@@ -82,3 +82,21 @@ are estimates.
      - not run
      - 7,727
      - ``place_depth5.rst``
+   * - trial clock trees, previous link unit
+     - global route
+     - -0.5 / 0 after repair
+     - +25.5 / 0
+     - met on the estimate
+     - 0
+     - not run
+     - not recorded
+     - ``clock_tree_first.rst``
+   * - full run 1, frozen RTL
+     - routed, filled, GDS, sign-off
+     - -7.8 / -7.8 (extracted, sign-off)
+     - met
+     - -1.4 ps func FF, -14.5 ps shift
+     - 0
+     - 0 router violations; DRC clean on the drawn windows
+     - 8,503.5
+     - ``full_run_1.rst``

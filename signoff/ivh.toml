@@ -38,6 +38,11 @@ reason = "chains are stitched by the flow after the clock tree; the RTL ties sca
 
 # STRUCTURE
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 15 passes from fclk flops to lclk flops, open while the launching clock is low"
+
+[[allow]]
 what = "unread_input"
 names = ["lnk_rx_op_data[53]", "lnk_rx_op_data[54]", "lnk_rx_op_data[55]", "lnk_rx_op_data[56]", "lnk_rx_op_data[57]", "lnk_rx_op_data[58]", "lnk_rx_op_data[59]", "lnk_rx_op_data[60]", "lnk_rx_op_data[61]", "lnk_rx_op_data[62]", "lnk_rx_op_data[63]", "lnk_rx_rsp_data[13]", "lnk_rx_rsp_data[14]", "lnk_rx_rsp_data[15]", "lnk_rx_rsp_data[16]", "lnk_rx_rsp_data[17]", "lnk_rx_rsp_data[18]", "lnk_rx_rsp_data[19]", "lnk_rx_rsp_data[20]", "lnk_rx_rsp_data[21]", "lnk_rx_rsp_data[22]", "lnk_rx_rsp_data[23]", "lnk_rx_rsp_data[24]", "lnk_rx_rsp_data[25]", "lnk_rx_rsp_data[26]", "lnk_rx_rsp_data[27]", "lnk_rx_rsp_data[28]", "lnk_rx_rsp_data[29]", "lnk_rx_rsp_data[30]", "lnk_rx_rsp_data[31]", "lnk_rx_rsp_data[32]", "lnk_rx_rsp_data[33]", "lnk_rx_rsp_data[34]", "lnk_rx_rsp_data[35]", "lnk_rx_rsp_data[36]", "lnk_rx_rsp_data[37]", "lnk_rx_rsp_data[38]", "lnk_rx_rsp_data[39]", "lnk_rx_rsp_data[40]", "lnk_rx_rsp_data[41]", "lnk_rx_rsp_data[42]", "lnk_rx_rsp_data[43]", "lnk_rx_rsp_data[44]", "lnk_rx_rsp_data[45]", "lnk_rx_rsp_data[46]", "lnk_rx_rsp_data[47]", "lnk_rx_rsp_data[48]", "lnk_rx_rsp_data[49]", "lnk_rx_rsp_data[50]", "lnk_rx_rsp_data[51]", "lnk_rx_rsp_data[52]", "lnk_rx_rsp_data[53]", "lnk_rx_rsp_data[54]", "lnk_rx_rsp_data[55]", "lnk_rx_rsp_data[56]", "lnk_rx_rsp_data[57]", "lnk_rx_rsp_data[58]", "lnk_rx_rsp_data[59]", "lnk_rx_rsp_data[60]", "lnk_rx_rsp_data[61]", "lnk_rx_rsp_data[62]", "lnk_rx_rsp_data[63]"]
 reason = "reserved bits of the link words, and received tag bits 9:8, which the hub replaces by its own link generation"

@@ -12,51 +12,65 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Placed layout at depth 5](runs/place_depth5.png)
+![Routed layout](runs/full_run_1.png)
 
-The picture is the placed design before the clock tree: the four replay SRAMs
-in a row across the centre, the four link SRAMs in two columns at the east
-edge, agent ports on the north and south edges.
+The picture is the routed design: the four replay SRAMs in a row across the
+centre, the four link SRAMs in two columns at the east edge, agent ports on the
+north and south edges.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run | 2e5a07a |
-| combined response after partial responses | at most 4 cycles | 3 | testbench, workload run | 2e5a07a |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench, workload run | 2e5a07a |
+| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run | e26a442 |
+| combined response after partial responses | at most 4 cycles | 3 | testbench, workload run | e26a442 |
+| replay latency after partial responses | at most 7 cycles | 6 | testbench, workload run | e26a442 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
-| mutants caught | 85%, and 70% in control logic | 26 of 30, 19 of 20 | `make mutants` | 2e5a07a |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.1% (not yet in CI) | testbench, all runs | 883824b |
-| cells as placed | about 48,000 | 43,992 before the clock tree and hold repair, at `INGRESS_DEPTH` 5 | `runs/place_depth5.rst` | 96cd9f2 |
-| placed timing at SS, fclk (stage target) | WNS no worse than -56 ps | -2.3 ps, 3 endpoints | `runs/place_depth5.rst` | 96cd9f2 |
-| placed timing at SS, lclk (stage target) | WNS no worse than -50 ps | +105.4 ps | `runs/place_depth5.rst` | 96cd9f2 |
-| floorplan | 1.2:1, 54% | 1.200, 54.00%, core 146.3 x 121.2 um | `runs/place_depth5.rst` | 96cd9f2 |
-| setup and hold at SS, FF, TT, both modes | met | not run yet | | |
-| hold buffers | under 8% of cell area | not run yet | | |
-| clock skew and insertion | 80 ps, 350 ps | not run yet | | |
-| SLVT share | at most 28% | 0% at placement | `runs/place_depth5.rst` | 96cd9f2 |
-| static IR drop | at most 3% per rail | not run yet | | |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 1, sign-off | bddeda1 |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 1, sign-off | bddeda1 |
+| cells as placed | about 48,000 | 49,218 routed (no taps or fill), 8,503.5 um2, at `INGRESS_DEPTH` 5 | full run 1 | bddeda1 |
+| floorplan | 1.2:1, 54% | 1.200, 54.03%, die 151.362 x 126.090 um | full run 1 | bddeda1 |
+| setup at SS, both modes | met | func -7.8 ps (1 endpoint), shift met | full run 1, sign-off | bddeda1 |
+| hold at SS, TT, FF, both modes | met | func -1.4 ps at FF (4 endpoints), shift -14.5 ps at the scan inputs | full run 1, sign-off | bddeda1 |
+| hold buffers | under 8% of cell area | 2.58% (219 um2) | full run 1, `make hold-share` | bddeda1 |
+| clock skew | at most 80 ps | fclk 95.0 ps, lclk 31.9 ps | full run 1, `make clock-report` | bddeda1 |
+| clock insertion | at most 350 ps | fclk 336.6 ps, lclk 150.3 ps | full run 1, `make clock-report` | bddeda1 |
+| SLVT share | at most 28% | 4.77% | full run 1, `make slvt-share` | bddeda1 |
+| static IR drop | at most 3% per rail | VDD 3.41% (estimate) | full run 1, sign-off | bddeda1 |
+| slew, capacitance, fanout | Liberty limits | scan_en net over the slew limit (321 ns) | full run 1, sign-off | bddeda1 |
+| DRC, LVS, routing, antennas | clean | clean (DRC on the windows that sign-off draws) | full run 1, sign-off | bddeda1 |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
-bench`, which CI repeats at every landing. The placed figures come from the
-flow's own timing report at SS with ideal clocks.
+bench`, which CI repeats at every landing. Figures marked as estimates rest on
+the SRAMs' typical-only timing view.
 
 ## Status
 
-The design is not signed off. It has been taken through detailed placement at
-full size; clock trees, scan stitching, routing, GDS and the full sign-off run
-have not been run yet. The Murphi protocol models run, but found seven faults in the link flush as
-specified, which are not yet resolved in the interface note or checked
-against the RTL. Five mutants survive the testbench. Every open item stands in
-`signoff/pending` with its figure or reason.
+The design is not signed off. Full run 1 took the frozen RTL through every
+stage to GDS and through the whole sign-off in both modes. Function, logic,
+layout and decks pass. The open items, each in `signoff/pending` with its
+figure, are a setup miss of 7.8 ps and hold misses of up to 14.5 ps (shift,
+at the scan inputs), the slew of the `scan_en` net, which had no buffer tree,
+a VDD drop of 3.41% at the east link column, fclk skew of 95 ps, and one
+mutant survivor. The flow has since been changed to build the `scan_en` tree
+before routing, and the ECO stage repairs func timing on the routed database;
+neither change has gone through a full run yet. `runs/full_run_1.rst` has the
+figures and the causes.
+
+## RTL freeze
+
+The RTL is frozen at commit 79c9d76 (`INGRESS_DEPTH` 5). At this netlist
+(41,999 cells after synthesis) the floorplan at 54% utilization and 1.2:1
+gives a die of 151.362 x 126.090 um and a core of 147.042 x 121.770 um. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
 The test command is `make ci`, which CI runs from `.ci/run`. It runs the
-sign-off command on the lock, the design description and the testbench, then
-the mutation check, the flow through detailed placement, an early sign-off of
-the constraints on the placed database, and the floorplan check (also on a
+sign-off command on the lock, the design description, the testbench and its
+coverage, then the mutation check, the four-state reset run and its planted
+fault, the flow through detailed placement, an early sign-off of the
+constraints on the placed database, and the floorplan check (also on a
 database with planted faults, which must fail).
 
 | target | what it does |
@@ -64,15 +78,16 @@ database with planted faults, which must fail).
 | `make sim` | every testbench run in Verilator |
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
-| `make synth`, `make place` | the flow stages, each saving its database under `build/ivh/` |
+| `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
+| `make gds`, `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC of both modes, Liberty models at SS, TT and FF |
 | `make early` | constraints and taps judged on the placed database |
-| `make check-floorplan` | own check of the placed design against the floorplan and scan targets |
-| `make signoff` | every sign-off check (needs the routed design, not built yet) |
+| `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
+| `make signoff` | the whole flow to GDS and the hand-off views, the sign-off command, then every own check on the final database (several hours) |
 
 Required tools: the `signoff` command (the project's sign-off, installed on the
-machine), OpenROAD, Yosys with `read_slang`, Verilator, Python 3, ImageMagick
-for the layout picture. The ASAP7 platform
-is read from `$FLOW_HOME/platforms/asap7`; no kit file is kept here.
+machine), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
+with its Python module, Python 3, ImageMagick for the layout picture. The ASAP7
+platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is kept here.
 
 `build/` is not part of the repository. Every stage is rebuilt by make when the
 content of its inputs changes.
