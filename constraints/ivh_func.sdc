@@ -14,3 +14,4 @@ source /opt/signoff/sdc.tcl
 source $constraints/func/fabric.sdc
 source $constraints/func/link.sdc
 source $constraints/func/crossings.sdc
+source $constraints/func/test.sdc

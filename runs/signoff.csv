@@ -1,0 +1,20 @@
+name,figure,value
+ivh,bench_crsp_latency_cycles,3
+ivh,bench_cycles,9590
+ivh,bench_ingress_latency_cycles,4
+ivh,bench_replay_latency_cycles,6
+ivh,bench_snoop_ops_per_cycle,1
+ivh,bench_stream_ops_per_cycle,1
+ivh,cell_area_um2,8503.51
+ivh,core_area_um2,17905.3
+ivh,die_area_um2,19085.2
+ivh,excepted_endpoints,258
+ivh,exceptions,12
+ivh,hold_slack_ns,-0.014489
+ivh,max_delays_ns,1
+ivh,period_ns,1.111
+ivh,power_mw,63.9776
+ivh,setup_slack_ns,-0.007758
+ivh,synth_cells,41991
+ivh,timed_endpoints,55947
+ivh,wire_length_um,506532
