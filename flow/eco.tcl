@@ -60,8 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 73 "$touched nets to route again"
-# The router's own congestion map no longer sees the routed wires, so congestion is allowed
-# here and detailed routing settles it.
+# Without -allow_congestion the incremental route stopped with GRT-0116 on this design.
 global_route -end_incremental -allow_congestion
 
 # ROUTE

@@ -72,7 +72,7 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final eco final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
@@ -208,14 +208,21 @@ $(IVH_BUILD)/6_1_fill.odb: $(IVH_BUILD)/5_2_droute.odb $(IVH_BUILD)/6_1_fill.sta
 route: $(IVH_BUILD)/6_1_fill.odb
 
 # FINAL
-# The last setup and hold misses, read on extracted wires, are repaired on the routed database and
-# only the changed nets are routed again. With nothing to repair the database passes unchanged.
+$(IVH_BUILD)/6_final.odb: $(IVH_BUILD)/6_1_fill.odb
+	cp $< $@
+
+# ECO
+# Repairs the last func setup and hold misses, read on extracted wires, on the routed database and
+# routes the changed nets again. It stays outside make signoff until its detailed routing is sound:
+# its first run left the router with over a million violations on 132 changed nets.
 $(IVH_BUILD)/6_2_eco.stamp: flow-stamp-force
 	$(call write_stamp,flow/eco.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
 
-$(IVH_BUILD)/6_final.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco.stamp
+$(IVH_BUILD)/6_2_eco.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco.stamp
 	$(call run_stage,6_2_eco,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) flow/eco.tcl)
+
+eco: $(IVH_BUILD)/6_2_eco.odb
 
 $(IVH_REPORTS)/6_final_timing.rpt: $(IVH_BUILD)/6_final.odb flow/final_report.tcl flow/corners.tcl
 	$(call run_stage,6_report,INPUT_DB=$< REPORT=$@ $(LATE_ENV) $(OPENROAD) flow/final_report.tcl)

@@ -119,7 +119,14 @@ Diagnosis
   placement estimate only.
 - **Setup and hold in func.** One endpoint 7.8 ps short in setup and four
   1.4 ps short in hold on extracted wires. The ECO stage (``flow/eco.tcl``)
-  repairs these on the routed database.
+  read the same misses on its own extraction (``routed, func: worst setup
+  -7.8 ps, worst hold -1.4 ps``), resized one cell and inserted 56 hold
+  buffers, and marked 132 nets to route again. Its detailed routing then
+  reported ``Completing 60% with 1359556 violations`` in the first pass and
+  was stopped. Its first try had stopped earlier at the incremental global
+  route (``GRT-0116``), and reading its SPEF at one corner alone had shown
+  hold misses at TT and FF (up to -28.5 ps) that do not exist. The cause of
+  the router's violations is not known yet.
 - **fclk skew.** The project's clock report on the routed database gave::
 
      clock-report: fclk latest 414.3 ps at g_replay[1].u_replay.u_sram.u_macro/rclk

@@ -53,8 +53,9 @@ figure, are a setup miss of 7.8 ps and hold misses of up to 14.5 ps (shift,
 at the scan inputs), the slew of the `scan_en` net, which had no buffer tree,
 a VDD drop of 3.41% at the east link column, fclk skew of 95 ps, and one
 mutant survivor. The flow has since been changed to build the `scan_en` tree
-before routing, and the ECO stage repairs func timing on the routed database;
-neither change has gone through a full run yet. `runs/full_run_1.rst` has the
+before routing, which has not gone through a full run yet. The scripted ECO
+stage (`make eco`) repairs the func misses on the routed database, but its
+rerouting of the changed nets failed, so it is outside `make signoff`. `runs/full_run_1.rst` has the
 figures and the causes.
 
 ## RTL freeze
