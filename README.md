@@ -38,7 +38,7 @@ north and south edges.
 | SLVT share | at most 28% | 4.77% | full run 1, `make slvt-share` | bddeda1 |
 | static IR drop | at most 3% per rail | VDD 3.41% (estimate) | full run 1, sign-off | bddeda1 |
 | slew, capacitance, fanout | Liberty limits | scan_en net over the slew limit (321 ns) | full run 1, sign-off | bddeda1 |
-| DRC, LVS, routing, antennas | clean | clean (DRC on the windows that sign-off draws) | full run 1, sign-off | bddeda1 |
+| DRC, LVS, routing, antennas | clean | clean. DRC ran on 42 of 208 windows and left out 30,660 markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 1, sign-off | bddeda1 |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
@@ -48,15 +48,27 @@ the SRAMs' typical-only timing view.
 
 The design is not signed off. Full run 1 took the frozen RTL through every
 stage to GDS and through the whole sign-off in both modes. Function, logic,
-layout and decks pass. The open items, each in `signoff/pending` with its
-figure, are a setup miss of 7.8 ps and hold misses of up to 14.5 ps (shift,
-at the scan inputs), the slew of the `scan_en` net, which had no buffer tree,
-a VDD drop of 3.41% at the east link column, fclk skew of 95 ps, and one
-mutant survivor. The flow has since been changed to build the `scan_en` tree
-before routing, which has not gone through a full run yet. The scripted ECO
-stage (`make eco`) repairs the func misses on the routed database, but its
-rerouting of the changed nets failed, so it is outside `make signoff`. `runs/full_run_1.rst` has the
-figures and the causes.
+layout and decks pass. These items are open, each in `signoff/pending` with
+its figure:
+
+- a func setup miss of 7.8 ps and hold misses of up to 1.4 ps (func) and
+  14.5 ps (shift, at the scan inputs)
+- the slew of the `scan_en` net, which had no buffer tree
+- a VDD drop of 3.41% at the east link column
+- fclk skew of 95 ps and clock-pin slew of 172 ps at TT, both from one SRAM
+  read clock on a distant leaf
+- the scan inputs had no func input delay
+- one mutant survivor
+
+The run was not made by one `make signoff`. Its routing stage hung for over
+an hour in an antenna check on a kit without antenna rules, so the routed
+database was saved from the running process, and fill and sign-off were run
+by hand in a build folder of their own. Since then the flow builds the
+`scan_en` tree before routing, skips that antenna check and gives the scan
+inputs a func budget. None of these changes has had a full run yet. The
+scripted ECO stage (`make eco`) repairs the func misses on the routed
+database, but its rerouting of the changed nets failed, so it is outside
+`make signoff`. `runs/full_run_1.rst` has the figures and the causes.
 
 ## RTL freeze
 
