@@ -72,7 +72,7 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final eco final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final eco eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
@@ -223,6 +223,15 @@ $(IVH_BUILD)/6_2_eco.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco.stamp
 	  $(OPENROAD) flow/eco.tcl)
 
 eco: $(IVH_BUILD)/6_2_eco.odb
+
+# Threshold swaps alone on the filled database, which keep every wire and cell place as routed.
+$(IVH_BUILD)/6_3_eco_vt.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco_vt.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
+
+$(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_3_eco_vt.stamp
+	$(call run_stage,6_3_eco_vt,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/eco_vt.tcl)
+
+eco-vt: $(IVH_BUILD)/6_3_eco_vt.odb
 
 $(IVH_REPORTS)/6_final_timing.rpt: $(IVH_BUILD)/6_final.odb flow/final_report.tcl flow/corners.tcl
 	$(call run_stage,6_report,INPUT_DB=$< REPORT=$@ $(LATE_ENV) $(OPENROAD) flow/final_report.tcl)

@@ -1,0 +1,83 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# PARASITICS
+# The kit's one set of rules, read at every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(REPORTS)/6_3_eco_vt.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(REPORTS)/6_3_eco_vt.spef
+}
+report_corners
+
+# THRESHOLD SWAPS
+# Only threshold swaps: the three flavours of a cell share one footprint and pin shapes, so the
+# routed wires stay as they are and no cell moves. A setup miss takes a faster flavour, and a hold
+# miss a slower one, on the data cell nearest its endpoint that has one, as long as the other
+# check of that cell keeps 30 ps. repair_timing -sequence vt_swap crashed here.
+proc faster {name} {
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next]} {
+    return $next
+  }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} next]} {
+    return $next
+  }
+  return ""
+}
+
+proc slower {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} next]} {
+    return $next
+  }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} next]} {
+    return $next
+  }
+  return ""
+}
+
+proc swap_on_paths {delay choose other} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 0} {$round < 40} {incr round} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 20 -slack_max 0]
+    if {[llength $paths] == 0} break
+    set changed 0
+    foreach path $paths {
+      set points [lreverse [get_property $path points]]
+      foreach point [lrange $points 1 end] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst == "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} continue
+        set next [$choose $master]
+        if {$next eq ""} continue
+        set margin [get_property [get_pins -of_objects $cell -filter "direction==output"] $other]
+        if {$margin < 30} continue
+        $inst swapMaster [$db findMaster $next]
+        incr swapped
+        incr changed
+        break
+      }
+    }
+    if {$changed == 0} break
+  }
+  return $swapped
+}
+
+utl::info FLW 80 "[swap_on_paths max faster slack_min] cells took a faster flavour for setup"
+utl::info FLW 81 "[swap_on_paths min slower slack_max] cells took a slower flavour for hold"
+
+# REPORT
+report_corners
+report_tns
+report_tns -min
+
+write_db $::env(OUTPUT_DB)
