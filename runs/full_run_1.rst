@@ -127,6 +127,19 @@ Diagnosis
   route (``GRT-0116``), and reading its SPEF at one corner alone had shown
   hold misses at TT and FF (up to -28.5 ps) that do not exist. The cause of
   the router's violations is not known yet.
+
+  A second ECO (``flow/eco_vt.tcl``, ``make eco-vt``) changes thresholds
+  alone, which keeps every wire. It gave the setup path's slowest cell a
+  faster flavour and found no cell to slow on the hold paths, which run from a
+  flop output straight to a scan input. Sign-off's slack check alone on its
+  database (``--only slack``) gave::
+
+     figures: period_ns=1.111 setup_slack_ns=0.001305 hold_slack_ns=-0.014489
+     fail hold/func/FF: -0.001432 ns (at least 0), g_replay[0].u_replay.read_pointer[5]$_SDFFE_PN0P_/QN
+          to g_ingress[8].u_ingress.entry[21]$_DFF_P_/SI; 4 of 27547 endpoints miss
+
+  The rest of the sign-off has not run on that database, so it is not the
+  final database yet.
 - **fclk skew.** The project's clock report on the routed database gave::
 
      clock-report: fclk latest 414.3 ps at g_replay[1].u_replay.u_sram.u_macro/rclk

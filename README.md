@@ -51,8 +51,9 @@ stage to GDS and through the whole sign-off in both modes. Function, logic,
 layout and decks pass. These items are open, each in `signoff/pending` with
 its figure:
 
-- a func setup miss of 7.8 ps and hold misses of up to 1.4 ps (func) and
-  14.5 ps (shift, at the scan inputs)
+- a func setup miss of 7.8 ps, which a threshold-swap ECO (`make eco-vt`)
+  clears in sign-off's slack check, and hold misses of up to 1.4 ps (func)
+  and 14.5 ps (shift, at the scan inputs)
 - the slew of the `scan_en` net, which had no buffer tree
 - a VDD drop of 3.41% at the east link column
 - fclk skew of 95 ps and clock-pin slew of 172 ps at TT, both from one SRAM
