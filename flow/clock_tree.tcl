@@ -135,6 +135,7 @@ foreach net [$block getNets] {
 # tree balances with the launch flops' leaves. A leaf that reaches several SRAMs across the macro
 # row was seen 190 ps late.
 set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set near [expr {8 * [$block getDbUnitsPerMicron]}]
 set macro_inputs(rclk) {ren_in raddr_in*}
 set macro_inputs(wclk) {wen_in waddr_in* wdata_in*}
 set taken {}
@@ -188,8 +189,28 @@ foreach entry $macro_clock_pins {
     utl::error FLW 21 "$inst_name/$pin: no free ungated leaf on $root_name"
   }
   lappend taken $chosen
-  [$inst findITerm $pin] connect [$block findNet $chosen]
-  utl::info FLW 22 "$inst_name/$pin on $chosen ($how)"
+  set leaf_net [$block findNet $chosen]
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  if {[distance $leaf_buffer $pin_box] <= $near} {
+    [$inst findITerm $pin] connect $leaf_net
+    utl::info FLW 22 "$inst_name/$pin on $chosen ($how)"
+    continue
+  }
+
+  # A distant leaf would drive the SRAM pin over a long wire, slowing its own flops' edges and
+  # making the pin the latest sink. The pin gets a buffer of its own beside it instead, a sibling
+  # of that leaf's buffer on the same parent net, so it arrives at leaf level.
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set index [llength $taken]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] sram_clkbuf_$index]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin] connect $net
+  utl::info FLW 25 "$inst_name/$pin on its own buffer beside it, fed beside the buffer of $chosen ($how)"
 }
 
 # LEGALIZE

@@ -151,8 +151,12 @@ Diagnosis
 
   The read clock of replay queue 1 hangs on the nearest free leaf of flops,
   whose buffer is 25 um from the pin, and arrives 95 ps after the earliest
-  flop. A buffer of its own beside the pin, fed from the leaf's parent net,
-  would put it at leaf level. Not yet done.
+  flop. The tree stage now gives an SRAM clock pin more than 8 um from its
+  leaf a buffer of its own beside it, fed from the leaf's parent net. On the
+  placed database of this run, with placement estimates, that took the
+  clock report from ``CHECK clock-skew-fclk 86.1 80 FAIL`` (insertion
+  317.7 ps) to ``CHECK clock-skew-fclk 65.5 80 pass`` (insertion 292.8 ps).
+  It has not been routed yet.
 
 Own checks on this database::
 
