@@ -65,8 +65,9 @@ The run was not made by one `make signoff`. Its routing stage hung for over
 an hour in an antenna check on a kit without antenna rules, so the routed
 database was saved from the running process, and fill and sign-off were run
 by hand in a build folder of their own. Since then the flow builds the
-`scan_en` tree before routing, skips that antenna check and gives the scan
-inputs a func budget. None of these changes has had a full run yet. The
+`scan_en` tree before routing, gives SRAM clock pins far from their leaf a
+buffer of their own, skips that antenna check and gives the scan inputs a
+func budget. None of these changes has had a full run yet. The
 scripted ECO stage (`make eco`) repairs the func misses on the routed
 database, but its rerouting of the changed nets failed, so it is outside
 `make signoff`. `runs/full_run_1.rst` has the figures and the causes.
@@ -93,6 +94,7 @@ database with planted faults, which must fail).
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
+| `make eco`, `make eco-vt` | ECO stages on the routed database, outside `make signoff` for now: repair with rerouting, and threshold swaps alone |
 | `make gds`, `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC of both modes, Liberty models at SS, TT and FF |
 | `make early` | constraints and taps judged on the placed database |
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
