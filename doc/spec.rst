@@ -441,12 +441,17 @@ The ``lclk`` tree carries about 660 flops and four macro clock pins, so it needs
 fewer levels. The clock cells (about 600) are the only SLVT cells planned,
 which keeps the SLVT share near 1% of cells, against the specification's 28%.
 
-Each SRAM clock pin hangs on the leaf of the flops that launch into it. A
-replay macro's ``wclk`` shares the leaf of its write data, address and enable
-registers, and its ``rclk`` that of its read address registers. A link macro's
-write clock sits on the writing domain's leaf and its read clock on the
-reading domain's. The macro inputs need 50 ps of hold in a typical-only view,
-and a shared leaf keeps the skew against them near 10 ps. Port registers are
+Each SRAM clock pin is clocked at leaf level, beside the flops that launch
+into it. The pin takes the leaf of its launch registers (write data, address
+and enable for ``wclk``, read address for ``rclk``) when that leaf's buffer is
+within 20 um and drives no other SRAM, and otherwise the nearest free leaf of
+flops on its own root. Leaves behind clock gates are never used. Where the
+chosen leaf buffer is more than 8 um from the pin, the pin gets a buffer of
+its own beside it, fed from the same parent net, because a leaf that reached
+one replay SRAM over 25 um arrived 95 ps after the earliest flop in full
+run 1. A link macro's write clock sits on the writing domain's tree and its
+read clock on the reading domain's. The macro inputs need 50 ps of hold in a
+typical-only view, which the hold repair at each corner covers. Port registers are
 held within 30 ps of the mean clock arrival, which the port budgets below
 assume.
 
