@@ -459,8 +459,10 @@ Scan
 ----
 
 Every flop except those of the reset and link ready synchronizers is an
-``SDFH`` scan flop. There are 16 chains of balanced length, about 707 flops
-each at depth 4, so one load takes about 7.1 us at 100 MHz. Every clock gate is
+``SDFH`` scan flop. There are 16 chains of balanced length, 841 or 842 flops
+each at the frozen depth of 5 (full run 1), so one load takes about 8.4 us at
+100 MHz. One lockup latch (``DLLx1``) joins the fclk and lclk parts of the one
+chain that holds both. Every clock gate is
 an ``ICGx1`` whose test enable is ``scan_en``, and ``scan_out`` is gated by
 ``test_mode`` so that it stays at 0 in ``func``.
 
