@@ -47,9 +47,10 @@ clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/ivh; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ivh; \
 	  status=$$?; $(MAKE) -k $(OWN_CHECKS); exit $$(( status || $$? ))
 
 ci: check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails

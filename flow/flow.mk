@@ -28,7 +28,7 @@ PLACE_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 
 # SETTINGS
 # Threads are pinned so that every run repeats exactly.
-FLOW_THREADS := 6
+FLOW_THREADS := 8
 SYNTH_PERIOD := 1111
 # Empty keeps the RTL's own parameters. The depth study sets INGRESS_DEPTH here.
 SYNTH_PARAMS :=
@@ -147,6 +147,10 @@ CTS_CLUSTER_DIAMETER := 40
 SETUP_MARGIN := 0
 HOLD_MARGIN := 5
 ROUTE_ADJUSTMENT := 0.25
+# Hold read on global routes came out short once extracted. In full run 1, func missed by 1.4 ps
+# after repair at a margin of 5, and in shift the estimate read -5.8 ps where sign-off read -14.5.
+ROUTE_HOLD_MARGIN := 10
+SHIFT_ROUTE_HOLD_MARGIN := 15
 ROUTE_ITERATIONS := 64
 LATE_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" TYPICAL_LIB_FILES="$(TT_LIBS) $(MACRO_LIBS)" \
   FAST_LIB_FILES="$(FF_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
@@ -186,16 +190,24 @@ cts: $(IVH_BUILD)/4_4_shift.odb
 
 # ROUTING
 $(IVH_BUILD)/5_1_groute.stamp: flow-stamp-force
-	$(call write_stamp,flow/global_route.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ADJUSTMENT) $(SIGNAL_LAYERS))
+	$(call write_stamp,flow/global_route.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN) $(SIGNAL_LAYERS))
 
 $(IVH_BUILD)/5_1_groute.odb: $(IVH_BUILD)/4_4_shift.odb $(IVH_BUILD)/5_1_groute.stamp
-	$(call run_stage,5_1_groute,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
-	  $(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,5_1_groute,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(OPENROAD) flow/global_route.tcl)
+
+# Shift hold once more on the global routes, with the flow's shift SDC.
+$(IVH_BUILD)/5_1_shift.stamp: flow-stamp-force
+	$(call write_stamp,flow/shift_route_hold.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(SHIFT_ROUTE_HOLD_MARGIN) $(SIGNAL_LAYERS))
+
+$(IVH_BUILD)/5_1_shift.odb: $(IVH_BUILD)/5_1_groute.odb $(IVH_BUILD)/5_1_shift.stamp
+	$(call run_stage,5_1_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) HOLD_MARGIN=$(SHIFT_ROUTE_HOLD_MARGIN) \
+	  $(OPENROAD) flow/shift_route_hold.tcl)
 
 $(IVH_BUILD)/5_2_droute.stamp: flow-stamp-force
 	$(call write_stamp,flow/detail_route.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
 
-$(IVH_BUILD)/5_2_droute.odb: $(IVH_BUILD)/5_1_groute.odb $(IVH_BUILD)/5_2_droute.stamp
+$(IVH_BUILD)/5_2_droute.odb: $(IVH_BUILD)/5_1_shift.odb $(IVH_BUILD)/5_2_droute.stamp
 	$(call run_stage,5_2_droute,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) flow/detail_route.tcl)
 
@@ -207,9 +219,6 @@ $(IVH_BUILD)/6_1_fill.odb: $(IVH_BUILD)/5_2_droute.odb $(IVH_BUILD)/6_1_fill.sta
 
 route: $(IVH_BUILD)/6_1_fill.odb
 
-# FINAL
-$(IVH_BUILD)/6_final.odb: $(IVH_BUILD)/6_1_fill.odb
-	cp $< $@
 
 # ECO
 # Repairs the last func setup and hold misses, read on extracted wires, on the routed database and
@@ -232,6 +241,11 @@ $(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_3_eco_vt.s
 	$(call run_stage,6_3_eco_vt,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/eco_vt.tcl)
 
 eco-vt: $(IVH_BUILD)/6_3_eco_vt.odb
+
+# FINAL
+# The threshold-swap ECO is part of every run: the final database is its output.
+$(IVH_BUILD)/6_final.odb: $(IVH_BUILD)/6_3_eco_vt.odb
+	cp $< $@
 
 $(IVH_REPORTS)/6_final_timing.rpt: $(IVH_BUILD)/6_final.odb flow/final_report.tcl flow/corners.tcl
 	$(call run_stage,6_report,INPUT_DB=$< REPORT=$@ $(LATE_ENV) $(OPENROAD) flow/final_report.tcl)

@@ -41,7 +41,8 @@ pdngen
 # BUMPS
 # Feed points are modelled on a 25 um checkerboard of bump sites centred on the die, VDD and VSS
 # alternating, so each rail's bumps are 50 um apart along a row. Every bump is a 16 um pad, and its
-# feed points are the M9 straps of its rail under the pad.
+# feed points are the M9 straps of its rail under the pad. The chip's bump array runs on past the
+# block, so a site whose pad overlaps the die edge also feeds it, through the part inside the die.
 set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,8 +51,8 @@ set bump_pitch [expr {25 * $dbu}]
 set pad_half [expr {8 * $dbu}]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set columns [expr {int(([$die dx] / 2 - $pad_half) / $bump_pitch)}]
-set rows [expr {int(([$die dy] / 2 - $pad_half) / $bump_pitch)}]
+set columns [expr {int(([$die dx] / 2 + $pad_half - 1) / $bump_pitch)}]
+set rows [expr {int(([$die dy] / 2 + $pad_half - 1) / $bump_pitch)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
