@@ -11,7 +11,7 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help ci check-design mutants early signoff hold-share-final slvt-share-final clock-report-final
+.PHONY: help ci check-design mutants early signoff hold-share-final slvt-share-final clock-report-tree clock-report-final
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -33,14 +33,18 @@ early: $(PLACED_DB)
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the final database, each with its planted-fault run.
 OWN_CHECKS := fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails \
-  slvt-share-final slvt-share-fails clock-report-final clock-report-fails check-floorplan-final \
-  check-floorplan-fails
+  slvt-share-final slvt-share-fails clock-report-tree clock-report-final clock-report-fails \
+  check-floorplan-final check-floorplan-fails
 
 hold-share-final: $(FINAL_DB)
 	$(MAKE) hold-share DB=$(FINAL_DB)
 
 slvt-share-final: $(FINAL_DB)
 	$(MAKE) slvt-share DB=$(FINAL_DB)
+
+# After the tree and its repair, on the placement estimate.
+clock-report-tree: $(IVH_BUILD)/4_3_repair.odb
+	$(MAKE) clock-report DB=$<
 
 clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	$(MAKE) clock-report DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef

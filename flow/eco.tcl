@@ -37,7 +37,20 @@ if {$hold_slack < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 }
 
+# Only new and resized cells may move, so that the wires of their neighbours stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 72 "$violations placement violations"

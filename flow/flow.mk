@@ -148,9 +148,10 @@ SETUP_MARGIN := 0
 HOLD_MARGIN := 5
 ROUTE_ADJUSTMENT := 0.25
 # Hold read on global routes came out short once extracted. In full run 1, func missed by 1.4 ps
-# after repair at a margin of 5, and in shift the estimate read -5.8 ps where sign-off read -14.5.
+# after repair at a margin of 5. Shift missed by up to 14.5 ps at input ports, which therefore get a
+# margin of their own after global route (a margin of 15 on every shift path wanted 4,048 endpoints).
 ROUTE_HOLD_MARGIN := 10
-SHIFT_ROUTE_HOLD_MARGIN := 15
+SHIFT_PORT_HOLD_MARGIN := 15
 ROUTE_ITERATIONS := 64
 LATE_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" TYPICAL_LIB_FILES="$(TT_LIBS) $(MACRO_LIBS)" \
   FAST_LIB_FILES="$(FF_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
@@ -198,10 +199,10 @@ $(IVH_BUILD)/5_1_groute.odb: $(IVH_BUILD)/4_4_shift.odb $(IVH_BUILD)/5_1_groute.
 
 # Shift hold once more on the global routes, with the flow's shift SDC.
 $(IVH_BUILD)/5_1_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/shift_route_hold.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(SHIFT_ROUTE_HOLD_MARGIN) $(SIGNAL_LAYERS))
+	$(call write_stamp,flow/shift_route_hold.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(SHIFT_PORT_HOLD_MARGIN) $(SIGNAL_LAYERS))
 
 $(IVH_BUILD)/5_1_shift.odb: $(IVH_BUILD)/5_1_groute.odb $(IVH_BUILD)/5_1_shift.stamp
-	$(call run_stage,5_1_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) HOLD_MARGIN=$(SHIFT_ROUTE_HOLD_MARGIN) \
+	$(call run_stage,5_1_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) \
 	  $(OPENROAD) flow/shift_route_hold.tcl)
 
 $(IVH_BUILD)/5_2_droute.stamp: flow-stamp-force

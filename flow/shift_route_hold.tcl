@@ -5,8 +5,14 @@ read_sdc flow/shift_repair.sdc
 
 # TIMING ON ROUTES
 # The global routes saved with the database give the clock and scan wires their routed lengths.
-# The placement estimate of the shift stage left scan inputs 14 ps short of hold once routed.
 estimate_parasitics -global_routing
+
+# PORT HOLD MARGIN
+# The placement estimate of the shift stage left scan and request inputs up to 14.5 ps short of
+# hold at sign-off, so inputs are repaired here against a minimum delay that much below the SDC's.
+# The reference register is chosen again on the routed clock arrivals.
+set scan_clk_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_clk_outside -min -$::env(PORT_HOLD_MARGIN) [all_inputs -no_clocks]
 report_corners
 
 # HOLD IN SHIFT
