@@ -54,7 +54,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ivh; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(IVH_BUILD) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(notdir $(IVH_BUILD)); \
 	  status=$$?; $(MAKE) -k $(OWN_CHECKS); exit $$(( status || $$? ))
 
 ci: check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails

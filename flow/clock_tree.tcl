@@ -199,10 +199,12 @@ foreach entry $macro_clock_pins {
 
   # A distant leaf would drive the SRAM pin over a long wire, slowing its own flops' edges and
   # making the pin the latest sink. The pin gets a buffer of its own beside it instead, a sibling
-  # of that leaf's buffer on the same parent net, so it arrives at leaf level.
+  # of that leaf's buffer on the same parent net, so it arrives at leaf level. A BUFx4 took 58 ps
+  # to drive the pin's 25 fF, which made a replay SRAM the latest fclk sink, 83 ps after the
+  # earliest (placement estimate); a BUFx12 brought the spread to 66 ps.
   set parent [[$leaf_buffer findITerm A] getNet]
   set index [llength $taken]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] sram_clkbuf_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] sram_clkbuf_$index]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent

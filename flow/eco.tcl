@@ -57,24 +57,21 @@ if {$violations > 0} {
 }
 
 # WIRES TO REDO
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+# Routing only the changed nets against the rest left the router with over a million violations
+# in its first pass, on nets far from any change. Every signal wire is therefore removed, and the
+# router starts again from the kept guides, with the changed nets guided anew. Without
+# -allow_congestion the incremental route stopped with GRT-0116 on this design.
+global_route -end_incremental -allow_congestion
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
   }
 }
-utl::info FLW 73 "$touched nets to route again"
-# Without -allow_congestion the incremental route stopped with GRT-0116 on this design.
-global_route -end_incremental -allow_congestion
+utl::info FLW 73 "$removed signal wires removed"
 
 # ROUTE
 detailed_route \
