@@ -47,7 +47,10 @@ proc swap_on_paths {delay choose other} {
   for {set round 0} {$round < 40} {incr round} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 20 -slack_max 0]
     if {[llength $paths] == 0} break
-    set changed 0
+
+    # Every path is read before any cell changes: a swap invalidates the paths already found,
+    # and reading one afterwards crashed OpenSTA.
+    set chosen [dict create]
     foreach path $paths {
       set points [lreverse [get_property $path points]]
       foreach point [lrange $points 1 end] {
@@ -61,13 +64,16 @@ proc swap_on_paths {delay choose other} {
         if {$next eq ""} continue
         set margin [get_property [get_pins -of_objects $cell -filter "direction==output"] $other]
         if {$margin < 30} continue
-        $inst swapMaster [$db findMaster $next]
-        incr swapped
-        incr changed
+        dict set chosen [$inst getName] $next
         break
       }
     }
-    if {$changed == 0} break
+    if {[dict size $chosen] == 0} break
+
+    dict for {name next} $chosen {
+      [$block findInst $name] swapMaster [$db findMaster $next]
+      incr swapped
+    }
   }
   return $swapped
 }

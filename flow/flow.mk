@@ -112,7 +112,8 @@ $(IVH_BUILD)/2_3_pdn.odb: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/2_3_pdn.stamp
 floorplan: $(IVH_BUILD)/2_3_pdn.odb
 
 # PLACEMENT
-PLACE_INPUTS := flow/setup.tcl $(FLOW_SDC_FILES)
+# Placement times func alone.
+PLACE_INPUTS := flow/setup.tcl constraints/ivh_func.sdc constraints/environment.sdc $(wildcard constraints/func/*.sdc)
 
 $(IVH_BUILD)/3_1_gplace.stamp: flow-stamp-force
 	$(call write_stamp,flow/global_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(PLACE_DENSITY) $(FLOW_THREADS))
