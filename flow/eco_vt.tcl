@@ -48,14 +48,23 @@ proc swap_on_paths {delay choose other} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 20 -slack_max 0]
     if {[llength $paths] == 0} break
 
-    # Every path is read before any cell changes: a swap invalidates the paths already found,
-    # and reading one afterwards crashed OpenSTA.
-    set chosen [dict create]
+    # The pins of every path are read before any slack query or swap: either can update the
+    # timing graph, and reading a path found before that crashed OpenSTA.
+    set pin_lists {}
     foreach path $paths {
-      set points [lreverse [get_property $path points]]
-      foreach point [lrange $points 1 end] {
-        set pin [get_property $point pin]
-        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
+      set names {}
+      foreach point [lreverse [get_property $path points]] {
+        lappend names [get_full_name [get_property $point pin]]
+      }
+      lappend pin_lists [lrange $names 1 end]
+    }
+
+    set chosen [dict create]
+    foreach names $pin_lists {
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} continue
+        set cell [get_cells -of_objects $pin]
         set inst [$block findInst [get_full_name $cell]]
         if {$inst == "NULL"} continue
         set master [[$inst getMaster] getName]
