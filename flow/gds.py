@@ -23,9 +23,65 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
+# WIRE ENDS
+# OpenDB keeps the default extension at the far end of a segment that a short stub with its own
+# extension of 0 continues, but KLayout ends the whole path at the stub. Such a segment lost up to
+# 6 nm in the GDS (sign-off's gds/wires, 18 places in full run 2). The path is therefore ended at
+# the segment and the stub drawn as a new path from the same point.
+def via_layers(name):
+    match = re.match(r"VIA(\d)(\d)", name)
+    return (f"M{match.group(1)}", f"M{match.group(2)}") if match else None
+
+
+def split_stubs(tokens):
+    result = []
+    layer = None
+    x = y = None
+    split = 0
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(tokens):
+            layer = tokens[index + 1]
+            result += [token, layer]
+            index += 2
+            continue
+        if token in (";", "+", "-"):
+            layer = None
+        if token == "(" and layer is not None:
+            end = tokens.index(")", index)
+            point = tokens[index + 1:end]
+            if len(point) == 3 and result[-1] == ")":
+                result += ["NEW", layer, "(", str(x), str(y), ")"]
+                split += 1
+            x = x if point[0] == "*" else int(point[0])
+            y = y if point[1] == "*" else int(point[1])
+            result += tokens[index:end + 1]
+            index = end + 1
+            continue
+        if layer is not None:
+            pair = via_layers(token)
+            if pair and layer in pair:
+                layer = pair[1] if layer == pair[0] else pair[0]
+        result.append(token)
+        index += 1
+    return result, split
+
+
+with open(def_file) as design:
+    text = design.read()
+start = text.index("\nNETS ")
+end = text.index("\nEND NETS", start)
+head, body = text[start:end].split(";", 1)
+tokens, stubs = split_stubs(body.split())
+def_path = os.path.join(os.path.dirname(os.path.abspath(os.environ["OUTPUT_GDS"])), top_name + "_stream.def")
+with open(def_path, "w") as design:
+    design.write(text[:start] + head + ";\n" + re.sub(r" ; ", " ;\n", " ".join(tokens)) + text[end:])
+print(f"gds: {stubs} wire stubs drawn as paths of their own")
+
 # DEF
 layout = kdb.Layout()
-layout.read(def_file, options)
+layout.read(def_path, options)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"gds: no cell {top_name} in {def_file}")
