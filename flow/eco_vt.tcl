@@ -6,12 +6,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # PARASITICS
-# The kit's one set of rules, read at every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS)/6_3_eco_vt.spef
+# Extracted by flow/extract.tcl in a session of its own, since extract_parasitics strips the
+# router's patch shapes from the wires that this session writes. The kit's one set of rules is
+# read at every corner.
+set ::env(SPEF_FILE) $::env(REPORTS)/6_3_eco_vt.spef
+exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(REPORTS)/6_3_eco_vt.spef
+  read_spef -corner $corner $::env(SPEF_FILE)
 }
 report_corners
 

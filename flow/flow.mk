@@ -237,7 +237,7 @@ eco: $(IVH_BUILD)/6_2_eco.odb
 
 # Threshold swaps alone on the filled database, which keep every wire and cell place as routed.
 $(IVH_BUILD)/6_3_eco_vt.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_vt.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
+	$(call write_stamp,flow/eco_vt.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
 
 $(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_3_eco_vt.stamp
 	$(call run_stage,6_3_eco_vt,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/eco_vt.tcl)

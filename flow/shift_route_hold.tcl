@@ -21,6 +21,10 @@ report_corners
 unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+
+# The hold buffers and their legalization came after the last slew repair. In full run 2, 61 pins
+# missed the slew limit at SS after routing, the worst 482 ps behind a NAND2x1 with ten loads.
+repair_design
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {
