@@ -705,10 +705,12 @@ buffer (30) and the setup (25). Outputs lose the uncertainty, the offset, the
 clock to output (84) and the port buffer (37). The link inputs have no minimum
 delay, so each of the 132 needs about 36 ps of hold delay at FF.
 
-In ``shift`` every port has 3.0 ns each way against ``scan_clk``. The request
-and partial-response inputs keep their 60 ps minimum there, because the same
-outside registers drive them in both modes. The other inputs, the scan inputs
-among them, have a 0 ps minimum.
+In ``shift`` every port has 3.0 ns each way against ``scan_clk``, with a 0 ps
+minimum, the request and partial-response inputs included. Their shift hold
+buffers therefore lengthen the func paths behind them. In full run 2 they cost
+78.8 ps of func setup at SS, which the ECO stages after routing win back. The
+scan inputs have no budget in func, where they are only bounded like the
+resets.
 
 Hold-buffer budget
 ~~~~~~~~~~~~~~~~~~

@@ -5,13 +5,13 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted from the routed wires with the kit's rules. The kit has one set, which is read at
-# every corner: extract_parasitics alone annotates only the first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS)/6_2_eco_before.spef
+# Extracted in a session of its own, since extract_parasitics strips the router's patch shapes
+# from the wires that this session routes further and writes. The kit's one set of rules is read
+# at every corner.
+set ::env(SPEF_FILE) $::env(REPORTS)/6_2_eco_before.spef
+exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(REPORTS)/6_2_eco_before.spef
+  read_spef -corner $corner $::env(SPEF_FILE)
 }
 report_corners
 
@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*]
+repair_design
 if {$setup_slack < 0} {
   repair_timing -setup -repair_tns 100 -setup_margin 0
 }
@@ -57,21 +58,27 @@ if {$violations > 0} {
 }
 
 # WIRES TO REDO
-# Routing only the changed nets against the rest left the router with over a million violations
-# in its first pass, on nets far from any change. Every signal wire is therefore removed, and the
-# router starts again from the kept guides, with the changed nets guided anew. Without
-# -allow_congestion the incremental route stopped with GRT-0116 on this design.
-global_route -end_incremental -allow_congestion
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+# Every net on a new or resized cell is routed again. Its first runs, with the database extracted
+# in the same session, left the router with over a million violations on nets far from any change:
+# the extraction had stripped every patch shape of the routed wires.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
   }
 }
-utl::info FLW 73 "$removed signal wires removed"
+utl::info FLW 73 "$touched more nets to route again"
+# Without -allow_congestion the incremental route stopped with GRT-0116 on this design.
+global_route -end_incremental -allow_congestion
 
 # ROUTE
 detailed_route \
@@ -82,13 +89,5 @@ detailed_route \
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
-
-# REPORT
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS)/6_2_eco_after.spef
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(REPORTS)/6_2_eco_after.spef
-}
-report_corners
 
 write_db $::env(OUTPUT_DB)

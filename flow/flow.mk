@@ -72,7 +72,7 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final eco eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final eco eco-shift eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
@@ -223,11 +223,11 @@ route: $(IVH_BUILD)/6_1_fill.odb
 
 
 # ECO
-# Repairs the last func setup and hold misses, read on extracted wires, on the routed database and
-# routes the changed nets again. It stays outside make signoff until its detailed routing is sound:
-# its first run left the router with over a million violations on 132 changed nets.
+# Repairs slew, then func setup and hold read on extracted wires, on the routed database, and
+# routes the changed nets again. In full run 4 it stood ahead of the threshold swaps, and shift
+# hold at SS fell from -22 to -110 ps, so it stays outside make signoff.
 $(IVH_BUILD)/6_2_eco.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
+	$(call write_stamp,flow/eco.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
 
 $(IVH_BUILD)/6_2_eco.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco.stamp
 	$(call run_stage,6_2_eco,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
@@ -235,11 +235,21 @@ $(IVH_BUILD)/6_2_eco.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco.stamp
 
 eco: $(IVH_BUILD)/6_2_eco.odb
 
-# Threshold swaps alone on the filled database, which keep every wire and cell place as routed.
+# Shift hold and slew once more on extracted wires, with the changed nets routed again.
+$(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco_shift.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
+
+$(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_shift.stamp
+	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) flow/eco_shift.tcl)
+
+eco-shift: $(IVH_BUILD)/6_2_eco_shift.odb
+
+# Threshold swaps alone after the shift ECO, which keep every wire and cell place as routed.
 $(IVH_BUILD)/6_3_eco_vt.stamp: flow-stamp-force
 	$(call write_stamp,flow/eco_vt.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
 
-$(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_3_eco_vt.stamp
+$(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_3_eco_vt.stamp
 	$(call run_stage,6_3_eco_vt,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/eco_vt.tcl)
 
 eco-vt: $(IVH_BUILD)/6_3_eco_vt.odb

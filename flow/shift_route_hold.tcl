@@ -9,12 +9,11 @@ estimate_parasitics -global_routing
 
 # PORT HOLD MARGIN
 # The placement estimate of the shift stage left the scan inputs 14.5 ps short of hold at
-# sign-off, so the inputs with a 0 ps minimum are repaired here against a minimum that much
-# lower. The fabric inputs keep their 60 ps, since their buffers would slow func paths. The
-# reference register is chosen again on the routed clock arrivals.
+# sign-off, so they are repaired here against a minimum that much lower. The fabric inputs keep
+# the SDC's minimum, since their hold buffers slow func paths. The reference register is chosen
+# again on the routed clock arrivals.
 set scan_clk_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
-set_input_delay {*}$scan_clk_outside -min 60 [get_ports {req*_valid req*_data* prsp*}]
+set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] [get_ports scan_in*]
 report_corners
 
 # HOLD IN SHIFT

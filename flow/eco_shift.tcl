@@ -1,0 +1,82 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc flow/shift_repair.sdc
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted in a session of its own, since extract_parasitics strips the router's patch shapes
+# from the wires that this session routes further and writes.
+set ::env(SPEF_FILE) $::env(REPORTS)/6_2_eco_shift.spef
+exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(SPEF_FILE)
+}
+report_corners
+utl::info FLW 90 "routed, shift: worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+# PLACES BEFORE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# The global-route estimate missed the routed clock arrivals of scan_clk, which reaches the lclk
+# mux over a long wire, and the far loads of a few small drivers. Slew is repaired with a margin,
+# since the worst slews sit at far loads while the driver's own pin stays within the limit.
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*]
+repair_design -slew_margin 30
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+
+# Only new and resized cells may move, so that the wires of their neighbours stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 91 "$violations placement violations"
+}
+
+# WIRES TO REDO
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+utl::info FLW 92 "$touched more nets to route again"
+global_route -end_incremental -allow_congestion
+
+# ROUTE
+detailed_route \
+  -output_drc $::env(REPORTS)/6_2_eco_shift_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+
+write_db $::env(OUTPUT_DB)
