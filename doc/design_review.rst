@@ -156,8 +156,8 @@ Findings
        on its launch flops' leaf, chains ordered after the tree, and hold area
        budgeted by source in the specification.
      - Hold-buffer share script on the routed netlist, by source, at every
-       full run. Full run 1: 2.58% of standard-cell area (ports 1.53%, SRAM
-       inputs 0.36%, scan 0.51%, other 0.17%), within the 8% budget.
+       full run. Full run 3: 1.44% of standard-cell area (ports 0.10%, SRAM
+       inputs 0.25%, scan 0.87%, other 0.22%), within the 8% budget.
    * - B4
      - The grant loop reads head state in the edge bands and dequeues back
        there. With 220 um of wire and 23 logic levels it is 92 ps short at SS
@@ -170,9 +170,8 @@ Findings
        worst arbiter path. ``make depth`` at depth 2. Placed WNS of the grant
        loop -4.0 ps at SS with ideal clocks (run record "Placement at depth 5
        with the replay boost"), and depth 2 streams at 1.000. Routed and
-       extracted in full run 1, the grant loop meets setup at SS. The one
-       func setup miss (-7.8 ps) runs from an ingress read pointer to the bus
-       register.
+       extracted in full run 3, func setup at SS is met (+2.0 ps in
+       sign-off).
    * - B5
      - Clock insertion at SS with a mux and an ICG stage in LVT is about
        381 ps, over 350.
@@ -180,10 +179,11 @@ Findings
      - Insertion budgeted by stage, clock wires on M5 and above. Flops stay
        LVT, and clock buffers, muxes and ICGs may be SLVT.
      - Skew and insertion script per domain at SS after clock tree synthesis
-       and after routing. SLVT share script. Full run 1, routed: fclk
-       insertion 336.6 ps, lclk 150.3 ps, SLVT 4.77%. fclk skew is 95.0 ps,
-       over 80, because one SRAM read clock hangs on a distant leaf; this is
-       listed as open.
+       and after routing. SLVT share script. Full run 3, routed and
+       extracted: fclk skew 65.5 ps and insertion 310.6 ps, lclk 14.6 and
+       135.6 ps, SLVT 4.69%. The SRAM clock pins far from a leaf have a
+       ``BUFx12`` of their own, which took fclk skew from 95.0 ps (full
+       run 1) within the limit.
    * - R1
      - Agents of both sockets have global operations pending on one line. If
        both answer retry to the remote operation, both retry for good. If both

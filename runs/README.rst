@@ -100,3 +100,30 @@ are estimates.
      - 0 router violations; DRC clean on the drawn windows
      - 8,503.5
      - ``full_run_1.rst``
+   * - full run 2, bump column, shift hold after global route
+     - routed, filled; threshold-swap ECO crashed
+     - -78.8 / not read (extracted, ECO stage)
+     - not read
+     - not judged
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``full_run_2.rst``
+   * - full run 3, one ``make signoff``
+     - routed, filled, GDS, sign-off
+     - +2.0 / 0 (extracted, sign-off)
+     - met
+     - func met; -22.0 ps shift SS
+     - 0
+     - 0 router violations; routing, DRC and LVS pass
+     - 8,711.9
+     - ``full_run_3.rst``
+   * - full run 4, func ECO after full run 3
+     - routed, filled, GDS, sign-off (partial when recorded)
+     - met (sign-off)
+     - met
+     - func met; -110.4 ps shift SS
+     - 0
+     - 0 router violations; routing and LVS pass
+     - not recorded
+     - ``full_run_4.rst``

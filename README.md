@@ -12,7 +12,7 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Routed layout](runs/full_run_1.png)
+![Routed layout](runs/full_run_3.png)
 
 The picture is the routed design: the four replay SRAMs in a row across the
 centre, the four link SRAMs in two columns at the east edge, agent ports on the
@@ -26,51 +26,51 @@ north and south edges.
 | combined response after partial responses | at most 4 cycles | 3 | testbench, workload run | e26a442 |
 | replay latency after partial responses | at most 7 cycles | 6 | testbench, workload run | e26a442 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 1, sign-off | bddeda1 |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 1, sign-off | bddeda1 |
-| cells as placed | about 48,000 | 49,218 routed (no taps or fill), 8,503.5 um2, at `INGRESS_DEPTH` 5 | full run 1 | bddeda1 |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 3, sign-off | 113518a |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 3, sign-off | 113518a |
+| cells as placed | about 48,000 | 49,580 routed (no taps or fill), 8,711.9 um2, at `INGRESS_DEPTH` 5 | full run 3 | 113518a |
 | floorplan | 1.2:1, 54% | 1.200, 54.03%, die 151.362 x 126.090 um | full run 1 | bddeda1 |
-| setup at SS, both modes | met | func -7.8 ps (1 endpoint), shift met | full run 1, sign-off | bddeda1 |
-| hold at SS, TT, FF, both modes | met | func -1.4 ps at FF (4 endpoints), shift -14.5 ps at the scan inputs | full run 1, sign-off | bddeda1 |
-| hold buffers | under 8% of cell area | 2.58% (219 um2) | full run 1, `make hold-share` | bddeda1 |
-| clock skew | at most 80 ps | fclk 95.0 ps, lclk 31.9 ps | full run 1, `make clock-report` | bddeda1 |
-| clock insertion | at most 350 ps | fclk 336.6 ps, lclk 150.3 ps | full run 1, `make clock-report` | bddeda1 |
-| SLVT share | at most 28% | 4.77% | full run 1, `make slvt-share` | bddeda1 |
-| static IR drop | at most 3% per rail | VDD 3.41% (estimate) | full run 1, sign-off | bddeda1 |
-| slew, capacitance, fanout | Liberty limits | scan_en net over the slew limit (321 ns) | full run 1, sign-off | bddeda1 |
-| DRC, LVS, routing, antennas | clean | clean. DRC ran on 42 of 208 windows and left out 30,660 markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 1, sign-off | bddeda1 |
+| setup at SS, both modes | met | met, func +2.0 ps | full run 3, sign-off | 113518a |
+| hold at SS, TT, FF, func | met | met | full run 3, sign-off | 113518a |
+| hold at SS, TT, FF, shift | met | -22.0 ps at SS (10 endpoints), -2.5 ps at TT, met at FF | full run 3, sign-off | 113518a |
+| hold buffers | under 8% of cell area | 1.44% (125.5 um2) | full run 3, `make hold-share` | 113518a |
+| clock skew | at most 80 ps | fclk 65.5 ps, lclk 14.6 ps | full run 3, `make clock-report` | 113518a |
+| clock insertion | at most 350 ps | fclk 310.6 ps, lclk 135.6 ps | full run 3, `make clock-report` | 113518a |
+| SLVT share | at most 28% | 4.69% | full run 3, `make slvt-share` | 113518a |
+| static IR drop | at most 3% per rail | VDD 3.42%, VSS 1.81% (estimate) | full run 3, sign-off | 113518a |
+| slew, capacitance, fanout | Liberty limits | 59 far load pins over the slew limit at SS, worst 457 ps | full run 3, sign-off | 113518a |
+| clock-pin slew at TT | 60 ps | 63.4 ps on 7 of 13,468 pins | full run 3, sign-off | 113518a |
+| DRC, LVS, routing, antennas | clean | clean. DRC ran on 42 of 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 3, sign-off | 113518a |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
-the SRAMs' typical-only timing view.
+the SRAMs' typical-only timing view. Full run 3 started at commit 113518a, and
+its ECO and GDS stages ran the scripts of commits 48bfbff and 7ccbe55 (see its
+run record).
 
 ## Status
 
-The design is not signed off. Full run 1 took the frozen RTL through every
-stage to GDS and through the whole sign-off in both modes. Function, logic,
-layout and decks pass. These items are open, each in `signoff/pending` with
-its figure:
+The design is not signed off. Full run 3, one `make signoff`, took the frozen
+RTL through every stage to GDS and through the whole sign-off in both modes.
+Function, logic, layout, decks, func timing at every corner and the clock
+targets pass. These items are open, each in `signoff/pending` with its figure:
 
-- a func setup miss of 7.8 ps, which a threshold-swap ECO (`make eco-vt`)
-  clears in sign-off's slack check, and hold misses of up to 1.4 ps (func)
-  and 14.5 ps (shift, at the scan inputs)
-- the slew of the `scan_en` net, which had no buffer tree
-- a VDD drop of 3.41% at the east link column
-- fclk skew of 95 ps and clock-pin slew of 172 ps at TT, both from one SRAM
-  read clock on a distant leaf
-- the scan inputs had no func input delay
+- shift hold on the link's Gray pointers into their synchronizers, 22 ps short
+  at SS, because `scan_clk` reaches the lclk mux late over a long wire
+- 59 far load pins over the slew limit behind a few small drivers
+- clock-pin slew of 63.4 ps at TT on 7 pins
+- a VDD drop of 3.42% at the east link macros, where no VDD M9 strap lies
+  under the bump column at the die edge
+- the port budgets of the sign-off SDC check, which the constraints of full
+  run 3 broke in shift (a 60 ps minimum on fabric inputs) and in func (an
+  input delay on the scan inputs, which the locked limits give no budget);
+  both are changed since, and not yet judged by a full run
 - one mutant survivor
 
-The run was not made by one `make signoff`. Its routing stage hung for over
-an hour in an antenna check on a kit without antenna rules, so the routed
-database was saved from the running process, and fill and sign-off were run
-by hand in a build folder of their own. Since then the flow builds the
-`scan_en` tree before routing, gives SRAM clock pins far from their leaf a
-buffer of their own, skips that antenna check and gives the scan inputs a
-func budget. None of these changes has had a full run yet. The
-scripted ECO stage (`make eco`) repairs the func misses on the routed
-database, but its rerouting of the changed nets failed, so it is outside
-`make signoff`. `runs/full_run_1.rst` has the figures and the causes.
+Since full run 3 the final ECO chain repairs slew and shift hold on extracted
+wires and routes the changed nets again (`flow/eco_shift.tcl`), ahead of the
+threshold swaps. `runs/full_run_3.rst` and `runs/full_run_4.rst` have the
+figures and the causes.
 
 ## RTL freeze
 
@@ -94,7 +94,8 @@ database with planted faults, which must fail).
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
-| `make eco`, `make eco-vt` | ECO stages on the routed database, outside `make signoff` for now: repair with rerouting, and threshold swaps alone |
+| `make eco-shift`, `make eco-vt` | the ECO stages of every run on the routed database: shift hold and slew with rerouting, then threshold swaps alone |
+| `make eco` | func repair with rerouting on the routed database, outside `make signoff` |
 | `make gds`, `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC of both modes, Liberty models at SS, TT and FF |
 | `make early` | constraints and taps judged on the placed database |
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
