@@ -29,7 +29,7 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*]
 repair_design -slew_margin 30
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 
 # Only new and resized cells may move, so that the wires of their neighbours stay valid.
 set locked {}
