@@ -119,11 +119,11 @@ are estimates.
      - 8,711.9
      - ``full_run_3.rst``
    * - full run 4, func ECO after full run 3
-     - routed, filled, GDS, sign-off (partial when recorded)
+     - routed, filled, GDS, sign-off
      - met (sign-off)
      - met
      - func met; -110.4 ps shift SS
      - 0
-     - 0 router violations; routing and LVS pass
+     - 0 router violations; routing, DRC and LVS pass
      - not recorded
      - ``full_run_4.rst``

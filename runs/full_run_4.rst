@@ -30,8 +30,10 @@ swaps that followed found no func miss left.
 Sign-off
 --------
 
-The run was judged with the SDC of its commit. Routing, LVS, crossings, power,
-bench and coverage passed, so the rerouting ECO is sound. Two results were
+The run was judged with the SDC of its commit. Routing, DRC, LVS, crossings,
+gate simulation, power, bench, coverage and mutants passed, so the rerouting
+ECO is sound. IR, clock-pin slew at TT and the SDC budget check missed as in
+full run 3. Two results were
 worse than full run 3::
 
    OPEN  slack        36 of 39 items passed, 468 s
@@ -45,6 +47,4 @@ The slew repair saw 5 nets over the limit at their drivers, while sign-off
 reads the worst slews at far load pins. Shift hold fell from -22 to -110 ps,
 and the func ECO, which sees only the func SDC, cannot repair it. The func
 ECO therefore stays outside the chain, and a shift ECO (``flow/eco_shift.tcl``)
-repairs slew with a 30% margin and shift hold on extracted wires instead. The
-rest of this sign-off (DRC, clocks, the SDC checks) had not reported when this
-record was written.
+repairs slew with a 30% margin and shift hold on extracted wires instead.
