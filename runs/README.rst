@@ -127,3 +127,12 @@ are estimates.
      - 0 router violations; routing, DRC and LVS pass
      - not recorded
      - ``full_run_4.rst``
+   * - full run 5, shift ECO and locked budgets after full run 3
+     - ECO, GDS, sign-off
+     - +0.1 / 0 (extracted, sign-off)
+     - met
+     - func met; shift met at SS, -8.5 ps at FF
+     - 0
+     - 0 router violations; routing, DRC and LVS pass
+     - 8,841.6
+     - ``full_run_5.rst``

@@ -14,7 +14,7 @@ SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 
 ![Routed layout](runs/full_run_3.png)
 
-The picture is the routed design: the four replay SRAMs in a row across the
+The picture is the routed design of full run 3: the four replay SRAMs in a row across the
 centre, the four link SRAMs in two columns at the east edge, agent ports on the
 north and south edges.
 
@@ -26,51 +26,52 @@ north and south edges.
 | combined response after partial responses | at most 4 cycles | 3 | testbench, workload run | e26a442 |
 | replay latency after partial responses | at most 7 cycles | 6 | testbench, workload run | e26a442 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 3, sign-off | 113518a |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 5, sign-off | 8a681ae |
 | RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 3, sign-off | 113518a |
-| cells as placed | about 48,000 | 49,580 routed (no taps or fill), 8,711.9 um2, at `INGRESS_DEPTH` 5 | full run 3 | 113518a |
+| cells as placed | about 48,000 | 50,864 routed (no taps or fill), 8,841.6 um2, at `INGRESS_DEPTH` 5 | full run 5 | 8a681ae |
 | floorplan | 1.2:1, 54% | 1.200, 54.03%, die 151.362 x 126.090 um | full run 1 | bddeda1 |
-| setup at SS, both modes | met | met, func +2.0 ps | full run 3, sign-off | 113518a |
-| hold at SS, TT, FF, func | met | met | full run 3, sign-off | 113518a |
-| hold at SS, TT, FF, shift | met | -22.0 ps at SS (10 endpoints), -2.5 ps at TT, met at FF | full run 3, sign-off | 113518a |
-| hold buffers | under 8% of cell area | 1.44% (125.5 um2) | full run 3, `make hold-share` | 113518a |
-| clock skew | at most 80 ps | fclk 65.5 ps, lclk 14.6 ps | full run 3, `make clock-report` | 113518a |
-| clock insertion | at most 350 ps | fclk 310.6 ps, lclk 135.6 ps | full run 3, `make clock-report` | 113518a |
-| SLVT share | at most 28% | 4.69% | full run 3, `make slvt-share` | 113518a |
-| static IR drop | at most 3% per rail | VDD 3.42%, VSS 1.81% (estimate) | full run 3, sign-off | 113518a |
-| slew, capacitance, fanout | Liberty limits | 59 far load pins over the slew limit at SS, worst 457 ps | full run 3, sign-off | 113518a |
-| clock-pin slew at TT | 60 ps | 63.4 ps on 7 of 13,468 pins | full run 3, sign-off | 113518a |
-| DRC, LVS, routing, antennas | clean | clean. DRC ran on 42 of 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 3, sign-off | 113518a |
+| setup at SS, both modes | met | met, func +0.1 ps | full run 5, sign-off | 8a681ae |
+| hold at SS, TT, FF, func | met | met | full run 5, sign-off | 8a681ae |
+| hold at SS, TT, FF, shift | met | met at SS, -3.0 ps at TT (1 endpoint), -8.5 ps at FF (3 endpoints) | full run 5, sign-off | 8a681ae |
+| hold buffers | under 8% of cell area | 2.83% (250.1 um2) | full run 5, `make hold-share` | 8a681ae |
+| clock skew | at most 80 ps | fclk 65.4 ps, lclk 14.6 ps | full run 5, `make clock-report` | 8a681ae |
+| clock insertion | at most 350 ps | fclk 310.2 ps, lclk 135.7 ps | full run 5, `make clock-report` | 8a681ae |
+| SLVT share | at most 28% | 4.73% | full run 5, `make slvt-share` | 8a681ae |
+| static IR drop | at most 3% per rail | VDD 3.42%, VSS 1.82% (estimate) | full run 5, sign-off | 8a681ae |
+| slew, capacitance, fanout | Liberty limits | 57 far load pins over the slew limit at SS, worst 459 ps; one pin 0.1 fF over the capacitance limit at FF | full run 5, sign-off | 8a681ae |
+| clock-pin slew at TT | 60 ps | 63.0 ps on 10 of 13,468 pins | full run 5, sign-off | 8a681ae |
+| DRC, LVS, routing, antennas | clean | clean. DRC ran on 42 of 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 5, sign-off | 8a681ae |
+| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 5, sign-off | 8a681ae |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
-the SRAMs' typical-only timing view. Full run 3 started at commit 113518a, and
-its ECO and GDS stages ran the scripts of commits 48bfbff and 7ccbe55 (see its
-run record).
+the SRAMs' typical-only timing view. Full run 5 took full run 3's stages
+through fill and ran the ECO stages, the hand-off and the sign-off at commit
+8a681ae; its run record says which scripts built the earlier stages.
 
 ## Status
 
-The design is not signed off. Full run 3, one `make signoff`, took the frozen
-RTL through every stage to GDS and through the whole sign-off in both modes.
-Function, logic, layout, decks, func timing at every corner and the clock
-targets pass. These items are open, each in `signoff/pending` with its figure:
+The design is not signed off. Full run 3 was one `make signoff` from the
+frozen RTL to GDS and through the whole sign-off in both modes. Full run 5
+took its filled database through the ECO stages of the current flow and the
+sign-off, with the constraints that the locked budgets allow. Function, logic,
+layout, decks, constraints, func timing at every corner, shift timing at SS
+and the clock targets pass. These items are open, each in `signoff/pending`
+with its figure:
 
-- shift hold on the link's Gray pointers into their synchronizers, 22 ps short
-  at SS, because `scan_clk` reaches the lclk mux late over a long wire
-- 59 far load pins over the slew limit behind a few small drivers
-- clock-pin slew of 63.4 ps at TT on 7 pins
+- shift hold at TT and FF on one request input held to a 0 ps minimum in
+  shift, up to 8.5 ps short
+- 57 far load pins over the slew limit behind a few small drivers, and one
+  pin 0.1 fF over the capacitance limit
+- clock-pin slew of 63.0 ps at TT on 10 pins
 - a VDD drop of 3.42% at the east link macros, where no VDD M9 strap lies
   under the bump column at the die edge
-- the port budgets of the sign-off SDC check, which the constraints of full
-  run 3 broke in shift (a 60 ps minimum on fabric inputs) and in func (an
-  input delay on the scan inputs, which the locked limits give no budget);
-  both are changed since, and not yet judged by a full run
 - one mutant survivor
 
-Since full run 3 the final ECO chain repairs slew and shift hold on extracted
-wires and routes the changed nets again (`flow/eco_shift.tcl`), ahead of the
-threshold swaps. `runs/full_run_3.rst` and `runs/full_run_4.rst` have the
-figures and the causes.
+The func rerouting ECO (`make eco`) routes clean (full run 4) but worsened
+shift hold, so it stays outside `make signoff`. The records
+`runs/full_run_3.rst` to `runs/full_run_5.rst` have the figures and the
+causes.
 
 ## RTL freeze
 
