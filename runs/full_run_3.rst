@@ -93,3 +93,21 @@ Diagnosis
   link macros, 11 mV below the cells around them. Not fixed yet: the M9
   pattern needs a VDD strap under that column, or the link macros a denser
   grid.
+
+Own checks
+----------
+
+The sign-off target's own checks ran the four-state reset run and its planted
+fault (both as required), and then began to rebuild the flow for the next
+check, because a script had changed since the run began. They were stopped.
+Run by hand on this run's final database::
+
+   CHECK hold-share 1.44% 8% pass
+   CHECK slvt-share 4.69% 28% pass
+   CHECK clock-insertion-fclk 310.6 350 pass
+   CHECK clock-skew-fclk 65.5 80 pass
+   CHECK clock-insertion-lclk 135.6 350 pass
+   CHECK clock-skew-lclk 14.6 80 pass
+
+The scan shift simulation, the floorplan check and the other planted-fault
+runs were not run on this database. Full run 5 ran them on its own.
