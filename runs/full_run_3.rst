@@ -110,4 +110,4 @@ Run by hand on this run's final database::
    CHECK clock-skew-lclk 14.6 80 pass
 
 The scan shift simulation, the floorplan check and the other planted-fault
-runs were not run on this database. Full run 5 ran them on its own.
+runs were not run on this database. Full run 5 ran the first two on its own.
