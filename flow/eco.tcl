@@ -1,7 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -10,9 +9,7 @@ set block [ord::get_db_block]
 # at every corner.
 set ::env(SPEF_FILE) $::env(REPORTS)/6_2_eco_before.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
+read_routed $::env(SDC_FILE) $::env(SPEF_FILE)
 report_corners
 
 set setup_slack [sta::worst_slack_cmd max]
@@ -29,13 +26,14 @@ foreach inst [$block getInsts] {
 # Fillers leave room for the new cells, and only the nets whose pins change are routed again.
 remove_fillers
 global_route -start_incremental
-unset_dont_use [get_lib_cells HB*]
 repair_design
 if {$setup_slack < 0} {
   repair_timing -setup -repair_tns 100 -setup_margin 0
 }
 if {$hold_slack < 0} {
+  unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+  set_dont_use [get_lib_cells HB*]
 }
 
 # Only new and resized cells may move, so that the wires of their neighbours stay valid.

@@ -1,7 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc flow/shift_repair.sdc
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -9,11 +8,18 @@ set block [ord::get_db_block]
 # from the wires that this session routes further and writes.
 set ::env(SPEF_FILE) $::env(REPORTS)/6_2_eco_shift.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
+read_routed flow/shift_repair.sdc $::env(SPEF_FILE)
 report_corners
 utl::info FLW 90 "routed, shift: worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+# PORT HOLD MARGIN
+# Sign-off picks the reference register of the port budgets at each corner alone, and the routes
+# redone below change the coupling on the long port nets. In full run 5 three request inputs that
+# this stage had left 5 ps over the hold limit at FF missed it by up to 8.5 ps at sign-off, and one
+# such port net's extracted load fell from 11.0 to 6.7 fF. Every input is therefore repaired here
+# against a minimum of minus PORT_HOLD_MARGIN.
+set scan_clk_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
 
 # PLACES BEFORE REPAIR
 set before [dict create]
@@ -23,13 +29,15 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # The global-route estimate missed the routed clock arrivals of scan_clk, which reaches the lclk
-# mux over a long wire, and the far loads of a few small drivers. Slew is repaired with a margin,
-# since the worst slews sit at far loads while the driver's own pin stays within the limit.
+# mux over a long wire, and the far loads of a few small drivers. Hold goes first, since its
+# buffers load the nets that they split. Slew is repaired with a margin, since the worst slews sit
+# at far loads while the driver's own pin stays within the limit.
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*]
-repair_design -slew_margin 30
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+set_dont_use [get_lib_cells HB*]
+repair_design -slew_margin 30
 
 # Only new and resized cells may move, so that the wires of their neighbours stay valid.
 set locked {}

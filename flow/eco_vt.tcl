@@ -1,7 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -11,9 +10,7 @@ set db [ord::get_db]
 # read at every corner.
 set ::env(SPEF_FILE) $::env(REPORTS)/6_3_eco_vt.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
+read_routed $::env(SDC_FILE) $::env(SPEF_FILE)
 report_corners
 
 # THRESHOLD SWAPS

@@ -150,7 +150,8 @@ HOLD_MARGIN := 5
 ROUTE_ADJUSTMENT := 0.25
 # Hold read on global routes came out short once extracted. In full run 1, func missed by 1.4 ps
 # after repair at a margin of 5. Shift missed by up to 14.5 ps at input ports, which therefore get a
-# margin of their own after global route (a margin of 15 on every shift path wanted 4,048 endpoints).
+# margin of their own (a margin of 15 on every shift path wanted 4,048 endpoints): the scan inputs
+# after global route, and every input in the shift ECO.
 ROUTE_HOLD_MARGIN := 10
 SHIFT_PORT_HOLD_MARGIN := 15
 ROUTE_ITERATIONS := 64
@@ -237,11 +238,11 @@ eco: $(IVH_BUILD)/6_2_eco.odb
 
 # Shift hold and slew once more on extracted wires, with the changed nets routed again.
 $(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
+	$(call write_stamp,flow/eco_shift.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN))
 
 $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_shift.stamp
 	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(OPENROAD) flow/eco_shift.tcl)
+	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) $(OPENROAD) flow/eco_shift.tcl)
 
 eco-shift: $(IVH_BUILD)/6_2_eco_shift.odb
 

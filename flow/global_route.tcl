@@ -16,11 +16,16 @@ report_corners
 # REPAIR
 # The routes replace the placement estimate, so setup and hold are repaired once more, and the
 # changed nets are routed again.
-unset_dont_use [get_lib_cells HB*]
+# The delay cells are freed for hold repair alone. Freed for design repair as well, they became
+# wire buffers on long nets (full run 5: an HB1xp67 driving three loads 66 um apart, 429 ps slew).
 global_route -start_incremental
-repair_design
+# The margin is for the scan_clk net to the lclk mux, a data net in func and a clock in shift, which
+# no later stage repairs. In full run 5 it came 2.6 ps over the slew limit at SS once routed.
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -22,7 +22,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# The first M9 pair starts 0.2 um inside the core, its straps 3 um apart, so that the 6.5 um of core
+# under each edge bump column holds a strap of each rail. At the stock offset the last VDD strap
+# ended 2 um short of the east column, which then fed VSS alone, and the east link SRAMs dropped 3.4%.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.0 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -20,6 +20,7 @@ report_corners
 unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+set_dont_use [get_lib_cells HB*]
 
 # The hold buffers and their legalization came after the last slew repair. In full run 2, 61 pins
 # missed the slew limit at SS after routing, the worst 482 ps behind a NAND2x1 with ten loads.
