@@ -65,8 +65,11 @@ RTL freeze. Its size is derived under `Sizes and margins`_.
 
 Signals route on M1 to M7. The power grid uses the M1 and M2 rails and straps
 up to M9, and it is fed at modelled bump sites rather than along every top
-strap. The static IR-drop analysis takes 1.2 mW per replay macro and 0.8 mW
-per link macro.
+strap. The bumps sit on a 25 um checkerboard centred on the die, and the M9
+straps run in VDD and VSS pairs 3 um apart at a 10.8 um pitch, starting at the
+core's west edge. Every bump site therefore lies over a strap of each rail,
+including the columns that the die edges cut in half. The static IR-drop
+analysis takes 1.2 mW per replay macro and 0.8 mW per link macro.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~

@@ -17,9 +17,15 @@ utl::info FLW 90 "routed, shift: worst hold [format %.1f [sta::time_sta_ui [sta:
 # redone below change the coupling on the long port nets. In full run 5 three request inputs that
 # this stage had left 5 ps over the hold limit at FF missed it by up to 8.5 ps at sign-off, and one
 # such port net's extracted load fell from 11.0 to 6.7 fF. Every input is therefore repaired here
-# against a minimum of minus PORT_HOLD_MARGIN.
+# against a minimum of minus PORT_HOLD_MARGIN. scan_en is left out, since sign-off holds it at 1.
+set margin_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend margin_inputs $port
+  }
+}
 set scan_clk_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
+set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] $margin_inputs
 
 # PLACES BEFORE REPAIR
 set before [dict create]
@@ -29,15 +35,16 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # The global-route estimate missed the routed clock arrivals of scan_clk, which reaches the lclk
-# mux over a long wire, and the far loads of a few small drivers. Hold goes first, since its
-# buffers load the nets that they split. Slew is repaired with a margin, since the worst slews sit
-# at far loads while the driver's own pin stays within the limit.
+# mux over a long wire, and the far loads of a few small drivers. Slew is repaired with a margin,
+# since the worst slews sit at far loads while the driver's own pin stays within the limit. It
+# must come first: after the hold buffers, it stopped on a net whose global route they had split
+# (RSZ-0074).
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 30
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use [get_lib_cells HB*]
-repair_design -slew_margin 30
 
 # Only new and resized cells may move, so that the wires of their neighbours stay valid.
 set locked {}
