@@ -143,8 +143,13 @@ place-report: $(IVH_REPORTS)/3_place_timing.rpt
 
 # CLOCK TREE AND SCAN CHAINS
 # From the tree on, every stage sees the slow, typical and fast corners, and may use SLVT.
-CTS_CLUSTER_SIZE := 20
-CTS_CLUSTER_DIAMETER := 40
+# Leaf clusters of at most 16 sinks within 20 um. At 20 sinks within 40 um (full run 6), leaf nets
+# behind the ingress entry gates ran up to 38 um from their buffer, and their far sinks' clock
+# slew at TT read 65.4 ps on extracted wires, against the 60 ps limit, with the buffer's own output
+# at 16.9 ps. After the tree and its repair, fclk skew fell from 69.7 to 51.9 ps and insertion from
+# 292.3 to 271.1 ps, for 164 more clock buffers.
+CTS_CLUSTER_SIZE := 16
+CTS_CLUSTER_DIAMETER := 20
 SETUP_MARGIN := 0
 HOLD_MARGIN := 5
 ROUTE_ADJUSTMENT := 0.25
@@ -154,6 +159,7 @@ ROUTE_ADJUSTMENT := 0.25
 # after global route, and every input in the shift ECO.
 ROUTE_HOLD_MARGIN := 10
 SHIFT_PORT_HOLD_MARGIN := 15
+SHIFT_PORT_HOLD_MARGIN_2 := 5
 ROUTE_ITERATIONS := 64
 LATE_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" TYPICAL_LIB_FILES="$(TT_LIBS) $(MACRO_LIBS)" \
   FAST_LIB_FILES="$(FF_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
@@ -244,13 +250,26 @@ $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_s
 	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) $(OPENROAD) flow/eco_shift.tcl)
 
-eco-shift: $(IVH_BUILD)/6_2_eco_shift.odb
+# A second round on its own extracted wires. The first round's new routes change the coupling of
+# port nets that it did not touch: in a trial on full run 5's filled database, a request input that
+# the first round had left 20.1 ps over the hold limit at FF fell to 1.3 ps under it, as its load
+# fell from 15.2 to 8.0 fF. The second round changes few nets, and so moves few neighbours. Its extraction and
+# router report go to a folder of their own.
+$(IVH_BUILD)/6_2_eco_shift2.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco_shift.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2))
+
+$(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2_eco_shift2.stamp
+	@mkdir -p $(IVH_REPORTS)/6_2_eco_shift2
+	$(call run_stage,6_2_eco_shift2,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN_2) REPORTS=$(IVH_REPORTS)/6_2_eco_shift2 $(OPENROAD) flow/eco_shift.tcl)
+
+eco-shift: $(IVH_BUILD)/6_2_eco_shift2.odb
 
 # Threshold swaps alone after the shift ECO, which keep every wire and cell place as routed.
 $(IVH_BUILD)/6_3_eco_vt.stamp: flow-stamp-force
 	$(call write_stamp,flow/eco_vt.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
 
-$(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_3_eco_vt.stamp
+$(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_2_eco_shift2.odb $(IVH_BUILD)/6_3_eco_vt.stamp
 	$(call run_stage,6_3_eco_vt,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/eco_vt.tcl)
 
 eco-vt: $(IVH_BUILD)/6_3_eco_vt.odb
