@@ -85,13 +85,57 @@ utl::info FLW 92 "$touched more nets to route again"
 global_route -end_incremental -allow_congestion
 
 # ROUTE
-detailed_route \
-  -output_drc $::env(REPORTS)/6_2_eco_shift_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
-
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-
-write_db $::env(OUTPUT_DB)
+# The router may stop on a pin that has no access point (DRT-1231): in full run 6 it stopped 7 s
+# into its first pass on the scan input of u_arbiter.g_ingress[4].behind_write[2]. The route
+# therefore runs in a session of its own on the database written here. After such a stop, the
+# wires of every net on that pin's cell are destroyed too and given new global routes, and the
+# route runs again on the database written anew.
+set stage [file rootname [file tail $::env(OUTPUT_DB)]]
+set preroute [file rootname $::env(OUTPUT_DB)]_preroute.odb
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+  write_db $preroute
+  set log $::env(REPORTS)/${stage}_route_$attempt.log
+  set ::env(INPUT_DB) $preroute
+  set ::env(DRC_REPORT) $::env(REPORTS)/${stage}_drc.rpt
+  if {![catch {exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_route.tcl \
+                 2>@1 | tee $log >@ stdout} failure]} {
+    set routed 1
+    break
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    utl::error FLW 93 "detailed route failed on attempt $attempt, see $log: $failure"
+  }
+  global_route -start_incremental
+  set cleared 0
+  foreach {- pin} $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst == "NULL"} {
+      utl::error FLW 94 "no instance for the pin $pin in $log"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    utl::info FLW 95 "attempt $attempt stopped at $pin without an access point"
+  }
+  utl::info FLW 96 "$cleared more nets to route again"
+  global_route -end_incremental -allow_congestion
+}
+if {!$routed} {
+  utl::error FLW 97 "detailed route failed four times"
+}
+file delete $preroute

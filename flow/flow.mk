@@ -244,7 +244,7 @@ eco: $(IVH_BUILD)/6_2_eco.odb
 
 # Shift hold and slew once more on extracted wires, with the changed nets routed again.
 $(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN))
 
 $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_shift.stamp
 	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
