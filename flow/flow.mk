@@ -256,7 +256,7 @@ $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_s
 # fell from 15.2 to 8.0 fF. The second round changes few nets, and so moves few neighbours. Its extraction and
 # router report go to a folder of their own.
 $(IVH_BUILD)/6_2_eco_shift2.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2))
 
 $(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2_eco_shift2.stamp
 	@mkdir -p $(IVH_REPORTS)/6_2_eco_shift2
