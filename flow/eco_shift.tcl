@@ -99,7 +99,7 @@ for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
   set ::env(INPUT_DB) $preroute
   set ::env(DRC_REPORT) $::env(REPORTS)/${stage}_drc.rpt
   if {![catch {exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_route.tcl \
-                 2>@1 | tee $log >@ stdout} failure]} {
+                 |& tee $log >@ stdout} failure]} {
     set routed 1
     break
   }
