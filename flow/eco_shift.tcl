@@ -39,9 +39,14 @@ foreach inst [$block getInsts] {
 # since the worst slews sit at far loads while the driver's own pin stays within the limit. It
 # must come first: after the hold buffers, it stopped on a net whose global route they had split
 # (RSZ-0074).
+# test_mode is held by case analysis, under which repair_design leaves its net alone, as at
+# placement. In full run 6 its port buffer at the west edge drove ten loads out to the lclk mux at
+# x = 138.6 um, at 352 ps on extracted wires against the 320 ps limit.
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30
+set_case_analysis 1 [get_ports test_mode]
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use [get_lib_cells HB*]
