@@ -156,8 +156,11 @@ Findings
        on its launch flops' leaf, chains ordered after the tree, and hold area
        budgeted by source in the specification.
      - Hold-buffer share script on the routed netlist, by source, at every
-       full run. Full run 3: 1.44% of standard-cell area (ports 0.10%, SRAM
-       inputs 0.25%, scan 0.87%, other 0.22%), within the 8% budget.
+       full run. Full run 8: 3.69% of standard-cell area (ports 2.23%, SRAM
+       inputs 0.26%, scan 0.88%, other 0.32%), within the 8% budget. The
+       port share grew from 0.10% (full run 3) with the shift ECO, which
+       repairs every input against the locked 0 ps shift minimum with a
+       15 ps margin.
    * - B4
      - The grant loop reads head state in the edge bands and dequeues back
        there. With 220 um of wire and 23 logic levels it is 92 ps short at SS
@@ -170,7 +173,7 @@ Findings
        worst arbiter path. ``make depth`` at depth 2. Placed WNS of the grant
        loop -4.0 ps at SS with ideal clocks (run record "Placement at depth 5
        with the replay boost"), and depth 2 streams at 1.000. Routed and
-       extracted in full run 3, func setup at SS is met (+2.0 ps in
+       extracted in full run 8, func setup at SS is met (+0.2 ps in
        sign-off).
    * - B5
      - Clock insertion at SS with a mux and an ICG stage in LVT is about
@@ -179,9 +182,9 @@ Findings
      - Insertion budgeted by stage, clock wires on M5 and above. Flops stay
        LVT, and clock buffers, muxes and ICGs may be SLVT.
      - Skew and insertion script per domain at SS after clock tree synthesis
-       and after routing. SLVT share script. Full run 3, routed and
-       extracted: fclk skew 65.5 ps and insertion 310.6 ps, lclk 14.6 and
-       135.6 ps, SLVT 4.69%. The SRAM clock pins far from a leaf have a
+       and after routing. SLVT share script. Full run 8, routed and
+       extracted: fclk skew 65.6 ps and insertion 295.5 ps, lclk 25.7 and
+       138.9 ps, SLVT 4.84%. The SRAM clock pins far from a leaf have a
        ``BUFx12`` of their own, which took fclk skew from 95.0 ps (full
        run 1) within the limit.
    * - R1

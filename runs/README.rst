@@ -136,3 +136,30 @@ are estimates.
      - 0 router violations; routing, DRC and LVS pass
      - 8,841.6
      - ``full_run_5.rst``
+   * - full run 6, one ``make signoff`` from an empty build folder
+     - routed, ECO, GDS, sign-off
+     - +0.9 / 0 (extracted, sign-off)
+     - +8.2 / 0
+     - met in both modes at SS, TT and FF
+     - 0
+     - 0 router violations; routing, DRC and LVS pass
+     - 8,740.9
+     - ``full_run_6.rst``
+   * - full run 7, smaller clock clusters, second shift ECO round
+     - routed, ECO, GDS, sign-off
+     - +0.5 / 0 (extracted, sign-off)
+     - +32.8 / 0
+     - met in both modes at SS, TT and FF
+     - 0
+     - 0 router violations; routing, DRC and LVS pass
+     - 8,762.4
+     - ``full_run_7.rst``
+   * - full run 8, test_mode in the ECO's slew repair
+     - ECO, GDS, sign-off
+     - +0.2 / 0 (extracted, sign-off)
+     - +32.9 / 0
+     - met in both modes at SS, TT and FF
+     - 0
+     - 0 router violations; routing, DRC and LVS pass
+     - 8,762.7
+     - ``full_run_8.rst``

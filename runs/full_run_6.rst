@@ -17,6 +17,8 @@ redirection, which commit 06b2a42 corrected. Make was then run again with the
 same command, and it took up the stages whose inputs had not changed, so every
 stage of the run is that of commit 06b2a42.
 
+The routed layout is ``full_run_6.png``.
+
 Stages
 ------
 
@@ -86,7 +88,7 @@ The open items::
 - IR: VDD dropped 3.08%, down from 3.42% in full run 5. The worst points are
   the supply pins of the two east link SRAMs, 21.3 mV, against 10.3 mV at the
   cells beside them, so about half of the drop lies between the M5 straps
-  and the SRAMs' M4 supply bars.
+  and the SRAMs' M4 supply bars. VSS dropped 1.86%.
 
 Own checks
 ----------

@@ -18,6 +18,8 @@ their inputs are the same, and make took them up by their stamps. Every later
 stage was built here. Make was started at commit 22d732d; the shift ECO's
 exec correction (2936f91) was in place before make reached that stage.
 
+The routed layout is ``full_run_7.png``.
+
 Stages
 ------
 
@@ -52,8 +54,9 @@ and insertion 271.1 ps, against 69.7 and 292.3 ps in full run 6.
 Sign-off
 --------
 
-Timing was met at every corner in both modes; the slack check failed only on
-the pending row for shift hold, as in full run 6. Worst paths::
+``SIGNOFF FAIL ivh (not signed off): 24 passed; failed: slack; open: ir,
+clocks, electrical``. Timing was met at every corner in both modes; the slack
+check failed only on the pending row for shift hold, as in full run 6. Worst paths::
 
    func  SS setup     +0.5 ps  req08_data[3] -> g_ingress[8].u_ingress.push_global
    func  SS hold     +21.8 ps  g_ingress[3].u_ingress.read_pointer[0] -> g_ingress[2].u_ingress.entry[264]
@@ -66,6 +69,8 @@ The open items::
 
    OPEN  electrical   11 of 13 items passed
      fail slew/func/SS: 8 pins over; worst u_fclk_mux.u_mux/A2 0.356 ns (at most 0.32), u_fclk_mux.u_select/Y 0.3517 ns (at most 0.32)
+   OPEN  clocks       11 of 13 items passed
+     fail slew/func/TT: 70.408 ps (at most 60), g_ingress[11].u_ingress.entry[49]$_DFF_P_/CLK; 4 of 13468 pins over
    OPEN  ir           1 of 2 items passed
      fail drop/VDD: 3.0821 % (at most 3), 21.6 mV at u_link.u_tx_rsp_ram.u_ram (145.022, 48.528)
 
@@ -76,5 +81,29 @@ The open items::
 - The smaller clusters did not reach the clock slew at TT. The slow leaves
   hang under the ingress entry clock gates, whose trees of 80 sinks the tree
   builder draws as H-trees of three levels down to about ten sinks, not by
-  clusters; on the flow's extraction of this run the worst far sink read
-  71.1 ps (``g_ingress[11].u_ingress.entry[49]``).
+  clusters. Sign-off read 70.4 ps at ``g_ingress[11].u_ingress.entry[49]``
+  (71.1 ps on the flow's own extraction before the ECO), on 4 pins against 6
+  in full run 6.
+- IR: as in full run 6 (VSS 1.86%).
+
+Own checks
+----------
+
+Run by the sign-off target on the final database; every planted-fault run
+failed as it should::
+
+   CHECK fourstate 0 0 pass
+   CHECK scan_shift 16/16 lengths 841 to 842, 13459 of 13459 scan flops chained pass
+   CHECK hold-share 3.69% 8% pass
+   CHECK slvt-share 4.85% 28% pass
+   CHECK clock-insertion-fclk 299.2 350 pass     (routed; 271.1 after the tree)
+   CHECK clock-skew-fclk 65.6 80 pass            (routed; 51.9 after the tree)
+   CHECK clock-insertion-lclk 140.3 350 pass     (routed; 144.5 after the tree)
+   CHECK clock-skew-lclk 25.7 80 pass            (routed; 26.1 after the tree)
+   check_floorplan: all checks passed
+
+The hold buffers by source: 195.5 um2 behind ports (2.23%), 22.6 um2 at SRAM
+inputs, 77.3 um2 at scan inputs and 28.4 um2 elsewhere, of 8,762.4 um2 of
+standard cells (50,656 cells). The smaller clusters' lower skew after the tree
+did not survive routing: routed fclk skew was 65.6 ps against 68.3 ps in full
+run 6.
