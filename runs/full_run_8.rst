@@ -51,7 +51,10 @@ longer needed. Worst paths, from the sign-off reports::
    shift TT hold     +14.6 ps  (as func)
    shift FF hold      +5.6 ps  (as func)
 
-lclk setup at SS was +32.9 ps.
+lclk setup at SS was +32.9 ps. With those two rows taken out of
+``signoff/pending``, ``signoff run --only slack,electrical`` on this run's
+database passed both: ``PASS slack 39 of 39 items passed`` and ``PASS
+electrical 13 of 13 items passed``.
 
 ``SIGNOFF FAIL ivh (not signed off): 24 passed; failed: slack, electrical;
 open: ir, clocks``. The open items::
