@@ -2,10 +2,22 @@ Protocol models
 ---------------
 
 The ordering, replay and link rules of the hub are checked in two Murphi
-models before the arbiter, replay and combine RTL is written. The message
-model follows the messages between agents, two hubs and the link. The
-pipeline model follows one hub's arbitration and replay pipeline cycle by
-cycle. ``make model`` builds both with rumur, compiles the generated C with
+models. The message model follows the messages between agents, two hubs and
+the link. The pipeline model follows one hub's arbitration and replay pipeline
+cycle by cycle.
+
+The models were planned ahead of the arbiter, replay and combine RTL, but they
+landed after it. The RTL of every unit was added at commit e651743, and the
+arbiter and replay queues changed once more at 8ed857d (the replay boost).
+The models followed at 8f7a8a1, and this section at c42844a. The message model
+then failed on the link flush as the interface note stated it, in seven ways
+(F1 to F7 under `Counterexamples`_). Commit 79c9d76 fixed all seven in the
+interface note, section Link flush, and in the RTL of the link unit
+(``ivh_link``). The link unit already took an operation's generation in port
+arrival order (F3) from commit 883824b, but the interface note did not state
+it until 79c9d76. The bench cases that the seven counterexamples became were
+added at e26a442. The arbiter, replay and combine RTL has not changed since
+the models landed. ``make model`` builds both with rumur, compiles the generated C with
 ``gcc -O2 -mcx16`` and runs each configuration on two threads for at most five
 minutes. It is not part of CI, because the whole target takes over an hour
 from a clean build directory, most of it in the C compiler.
@@ -71,11 +83,11 @@ bus, which is the order in which they see the bus.
 
 Four configurations are run:
 
-- ``messages``: one line, one table entry per hub, both hubs starting their
-  flush, and one lclk reset of hub 0 at any point;
-- ``messages-socket1``: the same with the lclk reset in hub 1;
-- ``messages-fclk``: the same with one fclk reset of either hub instead;
-- ``messages-lines``: two lines, one won by each socket, the link already up
+- ``messages`` has one line, one table entry per hub, both hubs starting
+  their flush, and one lclk reset of hub 0 at any point.
+- ``messages-socket1`` is the same with the lclk reset in hub 1.
+- ``messages-fclk`` is the same with one fclk reset of either hub instead.
+- ``messages-lines`` has two lines, one won by each socket, the link already up
   and no reset.
 
 An lclk reset of either hub in one run took 241 seconds, too close to the
@@ -108,19 +120,19 @@ whether the link side reads a response. The model holds:
 
 - the ingress queue (depth 2), with the arbiter's local copy of its occupancy
   updated by the grant and by a registered enqueue pulse, and the payload read
-  in B by the index registered in A;
+  in B by the index registered in A
 - the replay queue with head and next flops, an SRAM of two entries with a read
   latency of one cycle, a read issued whenever a flop will be free, and the
   bypass of a retried entry into whichever flop is free or being freed when no
-  older entry is in the SRAM or being read;
-- the link operations (head and next) and the remote completions;
+  older entry is in the SRAM or being read
+- the link operations (head and next) and the remote completions
 - replay credits per queue, table credits and response credits, taken at the
   first grant and held until done (a table entry until its remote completion,
-  a response slot until the link side reads it);
+  a response slot until the link side reads it)
 - levels (remote completions 4, replay heads min(3, 1 + count / step), the
   rest 0), ageing by one level per ``AGE_STEP`` cycles of waiting, and rotation
-  with one pointer per level;
-- the slot pipeline A, B, Q, the ``snp`` pins, the window, P0, P1 and R.
+  with one pointer per level
+- the slot pipeline A, B, Q, the ``snp`` pins, the window, P0, P1 and R
 
 Operations are a scalarset of three. A retried entry goes into the replay
 queue in R and can be granted in the next cycle, so it is on the ``snp`` pins
@@ -172,7 +184,7 @@ Decisions
 ~~~~~~~~~
 
 These points are not settled by *Interface of the invalidation hub* or the
-plan, and the models use the choice given here.
+rest of this specification, and the models use the choice given here.
 
 - A pending requester of the winning socket is one whose operation has been
   placed at least once. With the reading "whose request has been sent", the
@@ -213,10 +225,10 @@ them, with a 4-bit session number, a 2-bit epoch and a 2-bit link generation:
   the remote hub sends its own request again.
 - A hub that takes a flush request also drops the operations waiting in its
   outbound operation FIFO, whose table entries it answers in the same step.
-- The epoch has more than one bit. The model uses 3, which cannot wrap within
-  its one reset. The link words have unused bits 63:55 (operations) and 63:13
-  (responses) for it. The model does not show how many bits are enough without
-  a bound on resets.
+- The epoch has more than one bit. The hub carries a 2-bit epoch in tag bits
+  7:6 and a 2-bit generation in tag bits 9:8, and the model runs with the same
+  widths. The model does not show how many bits are enough without a bound on
+  resets.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -231,73 +243,90 @@ P rows one of the pipeline model, F rows one of the flush rules above.
    * - id
      - run
      - trace
+     - bench run
      - bench case
    * - M1
      - ``hold-until-combined``
      - An agent holds its younger operation only until the older one is combined done. The older global operation then gets a remote completion marked retry and is issued again, and the younger one completes first.
-     - ``+test=reset_lclk``: a global operation combined done before ``lrst_n`` falls gets a remote completion marked retry after its done combined response, while a younger operation of the same agent is on the bus.
+     - ``+test=reset_lclk``
+     - A global operation combined done before ``lrst_n`` falls gets a remote completion marked retry after its done combined response, while a younger operation of the same agent is on the bus.
    * - M2
      - ``loser-keeps``
      - A requester of the losing socket answers done to the winner's operation but keeps its own, which was already done in the winning socket. Both become owners, and the second reads a stale value.
-     - ``+test=link``: global operations of both sockets on one line, with the losing socket's operation done remotely before the winner's arrives.
+     - ``+test=link``
+     - Global operations of both sockets on one line, with the losing socket's operation done remotely before the winner's arrives.
    * - M3
      - ``winner-never``
      - Requesters of both sockets answer done to each other's remote operation, and both become owners.
-     - ``+test=link``: as M2, with both operations done locally before either crosses the link.
+     - ``+test=link``
+     - As M2, with both operations done locally before either crosses the link.
    * - M4
      - ``winner-before-grant``
      - Lines 0 and 1 are won by sockets 0 and 1. Each hub's only table entry is held by an operation on the line won by the other socket, which the other socket retries because one of its agents has a request for that line waiting in ingress for a table credit. No operation can finish.
-     - ``+test=global_table``: both tables full of global operations on lines won by the other socket, with winning requesters waiting in ingress; every operation must still complete.
+     - ``+test=global_table``
+     - Both tables full of global operations on lines won by the other socket, with winning requesters waiting in ingress. Every operation must still complete.
    * - M5
      - ``credit-at-retry``
      - A replay credit taken at the first retry instead of the first grant. With two table entries and one replay credit, the second operation retried in a hub finds none (finding O5).
-     - ``+test=link_stall``: ``lnk_tx_op_ready`` low while global operations are retried; no replay queue overflows and the queue behind keeps moving.
+     - ``+test=link_stall``
+     - ``lnk_tx_op_ready`` low while global operations are retried. No replay queue overflows and the queue behind keeps moving.
    * - P1
      - ``pipeline-credit-at-retry``
-     - The same as M5 in the pipeline: three operations in flight for a queue of two credits, all retried.
-     - ``+test=escalation``: more retries into one queue than it has credits, from operations granted before any retry.
+     - The same as M5 in the pipeline, with three operations in flight for a queue of two credits, all retried.
+     - ``+test=escalation``
+     - More retries into one queue than it has credits, from operations granted before any retry.
    * - P2
      - ``pipeline-no-bypass``
      - A retried entry written into the SRAM of an empty queue leaves the head empty for two cycles, so the operation is on the ``snp`` pins 8 cycles after its partial responses (finding B2).
-     - ``+test=replay_order``: single retries and two back-to-back retries to an empty queue, ``FIGURE replay_latency_cycles`` at most 7, retries of one line in order.
+     - ``+test=replay_order``
+     - Single retries and two back-to-back retries to an empty queue, ``FIGURE replay_latency_cycles`` at most 7, retries of one line in order.
    * - P3
      - ``pipeline-wait-bound``
      - With the wait limit below the worst wait found (3 cycles), the ingress head waits past it while other requesters are served.
-     - ``+test=livelock``: a retry storm on one line while a writeback and a remote completion wait; both are served.
+     - ``+test=livelock``
+     - A retry storm on one line while a writeback and a remote completion wait. Both are served.
    * - F1
      - ``flush-in-fifo``
      - Flush messages in the response FIFO. Hub 1 holds its own request, then takes hub 0's request and queues an acknowledge and a repeated request. Hub 0's lclk is reset, and its new request makes hub 1 queue a fourth flush message behind the two kept slots.
-     - ``+test=link_stall``: ``lnk_tx_rsp_ready`` low while the remote hub restarts twice.
+     - ``+test=link_stall``
+     - ``lnk_tx_rsp_ready`` low while the remote hub restarts twice.
    * - F2
      - ``no-session-numbers``
      - Hub 0's fclk is reset after its first flush request reached hub 1. Hub 1's acknowledge of that request ends hub 0's second flush, and the acknowledge of the second request then arrives outside a flush. In the hub, hub 0 would send global operations that hub 1 takes before the second request, and hub 1 would drop their completions.
-     - ``+test=reset_fclk``: ``frst_n`` pulsed while the link's flush is in progress; the first global operation after the flush completes.
+     - ``+test=reset_fclk``
+     - ``frst_n`` pulsed while the link's flush is in progress. The first global operation after the flush completes.
    * - F3
      - ``stamp-when-taken``
      - An operation of one hub waits in the other hub's inbound FIFO while a flush request overtakes it on the response path. The receiver stamps it with the new generation when it takes it and answers it, and the stale completion matches the sender's new table entry, whose index and epoch are the same. With one table entry, the freed entry's operation is still queued for the link and the next global operation overflows the outbound FIFO. An earlier version of the model with two entries gave two owners from the same trace.
-     - ``+test=reset_fclk``: ``frst_n`` pulsed while ``lnk_rx_op`` holds operations of the remote socket; no completion of an operation sent before the reset is accepted afterwards.
+     - ``+test=reset_fclk``
+     - ``frst_n`` pulsed while ``lnk_rx_op`` holds operations of the remote socket. No completion of an operation sent before the reset is accepted afterwards.
    * - F4
      - ``send-while-flushing``
      - A global operation granted before an lclk reset is combined done during the flush that follows. It is sent, the remote hub answers it before it takes the flush request, and the flushing hub discards the completion. The table entry is never freed.
-     - ``+test=reset_lclk``: global operations in the replay queues when ``lrst_n`` rises; each gets exactly one remote completion.
+     - ``+test=reset_lclk``
+     - Global operations in the replay queues when ``lrst_n`` rises. Each gets exactly one remote completion.
    * - F5
      - ``no-second-request``
      - A flush acknowledge owed to the remote hub is lost when this hub's lclk is reset, and the remote hub stays in its flush for good, granting no global operation.
-     - ``+test=reset_lclk``: ``lrst_n`` pulsed just after the remote hub's flush request arrived; both hubs report the link up afterwards.
+     - ``+test=reset_lclk``
+     - ``lrst_n`` pulsed just after the remote hub's flush request arrived. Both hubs report the link up afterwards.
    * - F6
      - ``no-purge``
      - A flush answers a table entry whose operation is still in the outbound operation FIFO. The reissued operation takes the freed entry, and its link write overflows the FIFO.
-     - ``+test=link_stall``: ``lnk_tx_op_ready`` low with the table full, then a remote restart, then the agents reissue.
+     - ``+test=link_stall``
+     - ``lnk_tx_op_ready`` low with the table full, then a remote restart, then the agents reissue.
    * - F7
      - ``one-bit-epoch``
      - Hub 1's fclk is reset while an operation of hub 0 is on its way, and hub 1 snoops and answers it after the reset. Hub 0 then takes two flush requests from hub 1 (the restart and the repeated request), which bring its epoch back to the value that the operation carried. The stale completion matches hub 0's next entry and makes its agent owner without a snoop in socket 1, and the following global operation overflows the outbound FIFO. Two restarts do the same without the repeated request.
-     - ``+test=reset_fclk``: two ``frst_n`` pulses in the remote socket while this socket's global operations are outstanding; no stale completion is accepted.
+     - ``+test=reset_fclk``
+     - Two ``frst_n`` pulses in the remote socket while this socket's global operations are outstanding. No stale completion is accepted.
 
 Results
 ~~~~~~~
 
-The figures are from the last full ``make model`` on two threads (exit 0,
-64 minutes, with the 2-bit epoch and generation of the hub). Seconds are the verifier's own
+The figures are from the last full ``make model`` on two threads, recorded at
+commit 7582ff3 (exit 0, 64 minutes, with the 2-bit epoch and generation of the
+hub). The models have not changed since. Seconds are the verifier's own
 count and include the liveness pass. The same run of ``messages`` with an lclk
 reset in either hub had 2,868,294 states and took between 172 and 241 seconds
 on a busy machine.

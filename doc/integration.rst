@@ -1,0 +1,609 @@
+Integration of the invalidation hub
+===================================
+
+The hub ``ivh`` is delivered as one flat hard block in ASAP7. It has 1,985
+signal pins on all four edges, two supply nets fed from above at bump sites,
+three clocks and two asynchronous resets. The abstract view obstructs M1 to M9
+over the whole die, so the top routes nothing across the block and reaches it
+only through its pins.
+
+Every figure in this note comes from full run 8 at commit 56c0ed1, the latest
+complete run, and each table names it. The figures will be renewed from later
+runs in these tables only. Figures that rest on the SRAM models are estimates
+(see `SRAM models`_).
+
+Outline
+-------
+
+.. list-table:: Outline, full run 8 (commit 56c0ed1)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 151.362 x 126.090 um (19,085.2 um2)
+   * - core
+     - 147.042 x 121.770 um, 2.160 um inside every die edge
+   * - standard-cell rows
+     - 451 rows of 0.270 um, site ``asap7sc7p5t``
+   * - utilization at RTL freeze
+     - 54.03% (cells and macros over the core)
+   * - macros
+     - eight SRAMs, 2,059.9 um2 (see `SRAM models`_)
+   * - obstructions in the abstract
+     - M1 to M9 over the whole die
+
+The outline was fixed at RTL freeze (commit 79c9d76) and is a limit of the
+specification, so later runs keep it. The pin edges below assume that the
+block is placed in orientation R0, with agents 0 to 7 facing north.
+
+Pins
+----
+
+Signal pins sit on the die edge, 0.240 um deep. Pins on M4 and M6 run east to
+west, pins on M5 run north to south. Within each group the pins are spread
+evenly over the span given, in the order listed, from west to east on the north
+and south edges and from south to north on the west and east edges. Bits of a
+bus go from bit 0 upwards.
+
+.. list-table:: Pin groups, full run 8 (commit 56c0ed1)
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+     - span (um)
+     - order within the group
+   * - agents 0 to 7
+     - north
+     - M5
+     - x, one eighth of the core width each (table below)
+     - ``reqNN_valid``, ``reqNN_data[79:0]``, ``reqNN_ready``,
+       ``prspNN_valid``, ``prspNN_retry``
+   * - agents 8 to 15
+     - south
+     - M5
+     - x, as agents 0 to 7
+     - as agents 0 to 7
+   * - quadrant ``sw``
+     - west
+     - M4
+     - y 6.44 to 50.36
+     - ``snp_sw_valid``, ``snp_sw_data[65:0]``, ``crsp_sw_valid``,
+       ``crsp_sw_data[15:0]``
+   * - test, ``fclk`` and ``frst_n``
+     - west
+     - M4
+     - y 52.91 to 72.35
+     - ``scan_in[15:0]``, ``fclk``, ``frst_n``, ``test_mode``, ``scan_en``,
+       ``scan_clk``, ``scan_out[15:0]``
+   * - quadrant ``nw``
+     - west
+     - M4
+     - y 74.89 to 119.68
+     - as quadrant ``sw``
+   * - quadrant ``se``
+     - east
+     - M4
+     - y 6.30 to 32.46
+     - as quadrant ``sw``
+   * - link
+     - east
+     - M6
+     - y 34.77 to 90.51
+     - ``lnk_rx_rsp``, ``lnk_tx_rsp``, ``lrst_n``, ``lclk``, ``lnk_rx_op``,
+       ``lnk_tx_op``, each link port as ``valid``, ``ready``, ``data[63:0]``
+   * - quadrant ``ne``
+     - east
+     - M4
+     - y 92.80 to 119.77
+     - as quadrant ``sw``
+
+.. list-table:: Agent pin spans on the north and south edges, full run 8 (commit 56c0ed1)
+   :header-rows: 1
+
+   * - north
+     - south
+     - x (um)
+   * - agent 0
+     - agent 8
+     - 4.09 to 18.64
+   * - agent 1
+     - agent 9
+     - 22.48 to 36.97
+   * - agent 2
+     - agent 10
+     - 40.86 to 55.36
+   * - agent 3
+     - agent 11
+     - 59.24 to 73.74
+   * - agent 4
+     - agent 12
+     - 77.63 to 92.12
+   * - agent 5
+     - agent 13
+     - 95.96 to 110.51
+   * - agent 6
+     - agent 14
+     - 114.35 to 128.89
+   * - agent 7
+     - agent 15
+     - 132.73 to 147.28
+
+The snoop, combined-response, partial-response and request port registers are
+placed against their pins, because the snoop budgets leave 389 ps inside the
+block. The top should likewise keep the agents' and quadrants' registers close
+to these edges.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+     - drives
+   * - ``fclk``
+     - west edge
+     - 1.111 ns
+     - ``func``
+     - everything except the ``lclk`` side of the link
+   * - ``lclk``
+     - east edge
+     - 1.000 ns
+     - ``func``
+     - link port registers and the ``lclk`` sides of the four link FIFOs
+   * - ``scan_clk``
+     - west edge
+     - 10 ns
+     - ``shift``
+     - every flop, through the clock mux at the root of each tree
+
+``fclk`` and ``lclk`` are asynchronous to each other. Inside the block they
+cross only through the link FIFOs and two-flop synchronizers, bounded by one
+``lclk`` period with no hold check, so the top must declare the two clocks
+asynchronous too. A clock mux at the root of each tree passes ``scan_clk``
+while ``test_mode`` is 1.
+
+The I/O budgets count from the mean clock arrival at the port registers, not
+from the clock pin. The top must therefore balance its own tree against the
+block's insertion delay, so that its agents' registers see the edge when the
+block's port registers see it. The Liberty timing models carry the insertion
+in their arcs, since they are measured from the clock ports.
+
+The table gives the clock arrival at the register clock pins of each domain
+(flops and the lockup latch), counted from the first load of the clock port,
+and separately at the SRAM clock pins. Clock-gate pins are left out. We read it
+with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
+SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
+in one session per corner with that corner's cell libraries. The SRAMs have
+typical views only, so their own arcs are the same at every corner.
+
+.. list-table:: Clock arrival from the clock port in ps, full run 8 (commit 56c0ed1)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - pins
+     - mean
+     - min
+     - max
+   * - ``fclk``
+     - SS
+     - registers
+     - 12,951
+     - 245.4
+     - 218.9
+     - 281.4
+   * - ``fclk``
+     - SS
+     - SRAM clock pins
+     - 12
+     - 251.3
+     - 234.6
+     - 258.2
+   * - ``fclk``
+     - FF
+     - registers
+     - 12,951
+     - 155.9
+     - 136.6
+     - 181.9
+   * - ``fclk``
+     - FF
+     - SRAM clock pins
+     - 12
+     - 161.2
+     - 148.9
+     - 167.5
+   * - ``lclk``
+     - SS
+     - registers
+     - 517
+     - 112.9
+     - 107.8
+     - 131.3
+   * - ``lclk``
+     - SS
+     - SRAM clock pins
+     - 4
+     - 122.4
+     - 116.3
+     - 132.3
+   * - ``lclk``
+     - FF
+     - registers
+     - 517
+     - 70.4
+     - 66.3
+     - 80.5
+   * - ``lclk``
+     - FF
+     - SRAM clock pins
+     - 4
+     - 76.1
+     - 72.2
+     - 81.5
+
+The port registers are held close to their domain's mean. Sign-off reads their
+largest offset from the mean as follows.
+
+.. list-table:: Port registers' offset from their mean clock arrival, full run 8 (commit 56c0ed1)
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - SS (ps)
+     - FF (ps)
+   * - ``fclk``
+     - 1,761
+     - 25.8
+     - 18.3
+   * - ``lclk``
+     - 156
+     - 16.5
+     - 8.4
+
+``scan_clk`` was not measured for this note. In ``shift`` it reaches the flops
+through the same trees as ``fclk`` and ``lclk``.
+
+Resets
+------
+
+``frst_n`` resets the ``fclk`` domain and ``lrst_n`` the ``lclk`` domain. Both
+are active low, asserted asynchronously and released through a synchronizer
+of their own domain. The ``func`` SDC bounds every path from the reset pins by
+1,000 ps (one ``lclk`` period) with no hold check. In ``shift`` both must be
+held at 1, and ``test_mode`` bypasses the synchronizers.
+
+No port accepts a transfer while the logic behind it is in reset, and the
+first cycle after a reset ends, with ``ready`` at 1, accepts a transfer. The
+table shows what the ports do while one domain alone is in reset. The full
+rules are in *Interface of the invalidation hub*, section Resets.
+
+.. list-table:: Ports during a reset of one domain alone
+   :header-rows: 1
+
+   * - ports
+     - ``frst_n`` alone
+     - ``lrst_n`` alone
+   * - ``reqNN_ready``
+     - 0
+     - unaffected, ingress traffic continues
+   * - ``snp_Q_valid``, ``crsp_Q_valid``
+     - 0
+     - unaffected. Every outstanding global operation gets a remote
+       completion marked retry on the bus, which its agent must reissue.
+   * - ``lnk_rx_op_ready``, ``lnk_rx_rsp_ready``
+     - 0, and until the ``lclk`` side has emptied its FIFOs
+     - 0, and until the ``lclk`` side has emptied its FIFOs
+   * - ``lnk_tx_op_valid``, ``lnk_tx_rsp_valid``
+     - 0
+     - 0
+   * - after the release
+     - ``LINK_CTRL`` is 0, so the link stays down until software enables it
+     - a flush session starts if the link is enabled
+
+Agents on ``fclk`` are expected to be reset with the hub.
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, counted from the mean clock
+arrival at the port registers. The constraints drive every input with
+``BUFx2_ASAP7_75t_R`` and load every output with 5 fF. Both are assumptions,
+as no driver or load was given for the block.
+
+.. list-table:: Port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max
+     - input min
+     - output max
+     - output min
+   * - ``reqNN_valid``, ``reqNN_data``
+     - ``fclk``
+     - 555
+     - 60
+     -
+     -
+   * - ``reqNN_ready``
+     - ``fclk``
+     -
+     -
+     - 555
+     - 0
+   * - ``prspNN_valid``, ``prspNN_retry``
+     - ``fclk``
+     - 722
+     - 60
+     -
+     -
+   * - ``snp_Q_*``, ``crsp_Q_*``
+     - ``fclk``
+     -
+     -
+     - 722
+     - 0
+   * - ``lnk_rx_*_valid``, ``lnk_rx_*_data``, ``lnk_tx_*_ready``
+     - ``lclk``
+     - 400
+     - 0
+     -
+     -
+   * - ``lnk_tx_*_valid``, ``lnk_tx_*_data``, ``lnk_rx_*_ready``
+     - ``lclk``
+     -
+     -
+     - 400
+     - 0
+   * - ``frst_n``, ``lrst_n``
+     - none
+     - 1,000 to every endpoint
+     -
+     -
+     -
+   * - ``scan_in``
+     - none
+     - 555 to every endpoint
+     -
+     -
+     -
+
+The request and partial-response inputs must not change earlier than 60 ps
+after the mean clock arrival at their port registers, at every corner. The
+block's hold repair in ``func`` counts on this minimum, so the top must meet it
+with its own hold buffers where its paths are shorter. The link inputs were
+repaired against 0 ps. ``scan_in`` carries no budget in ``func``, where
+``scan_en`` at 0 deselects it.
+
+In ``shift`` every input and output has 3,000 ps maximum and 0 ps minimum
+against ``scan_clk``, the scan ports included. The resets are held at 1.
+
+Test
+----
+
+``test_mode`` is static. At 1 it switches both clock muxes to ``scan_clk``,
+bypasses the reset synchronizers and lets ``scan_out`` through. At 0
+``scan_out`` is held at 0. ``scan_en`` selects the scan inputs of every flop and
+opens every clock gate. Only two modes are timed, ``func`` (``test_mode`` and
+``scan_en`` at 0) and ``shift`` (both at 1). Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is not timed in this hand-off.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop passes its
+``QN`` output to the next scan input, so a chain inverts its data once per
+flop. One load of 842 ``scan_clk`` cycles takes 8.42 us at 100 MHz. The reset
+and link ready synchronizers (8 flops) are on no chain.
+
+.. list-table:: Scan chains, full run 8 (commit 56c0ed1)
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clocks in func
+     - from ``scan_in`` to ``scan_out``
+   * - 0, 1, 3 to 6, 8 to 12, 14
+     - 841 each
+     - ``fclk``
+     - inverted
+   * - 2, 7, 13
+     - 842 each
+     - ``fclk``
+     - not inverted
+   * - 15
+     - 841 (328 ``fclk``, then 513 ``lclk``)
+     - ``fclk`` and ``lclk``
+     - inverted
+   * - total
+     - 13,459
+     -
+     -
+
+Chain 15 passes from the ``fclk`` tree to the ``lclk`` tree through one lockup
+latch (``scan_lockup_15``, ``DLLx1``). The flops of each chain, in order, are
+listed in the chain report of the flow (``reports/scan_chains.txt`` in the
+build folder).
+
+Power grid
+----------
+
+The core grid runs from the M1 and M2 rails up to M9, with VDD and VSS straps
+side by side on every layer.
+
+.. list-table:: Core power grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - horizontal
+     - 0.018, on the cell rails
+     - 0.54
+   * - M5
+     - vertical
+     - 0.120
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.600
+     - 10.8
+   * - M9
+     - vertical
+     - 1.600, VDD and VSS 3.0 um apart
+     - 10.8, the first pair 0.2 um inside the core's west edge
+
+The SRAM grid joins each SRAM's M4 supply bars from M5.
+
+The block is fed from above M9 at modelled bump sites. The sites form a 25 um
+checkerboard centred on the die, VDD and VSS alternating, each a 16 um pad.
+The block's supply pins are the parts of its M9 straps under these pads, 25 for
+VDD and 25 for VSS. A site whose pad overlaps the die edge feeds the block
+through the part inside the die. The top must feed each of these 50 sites
+with its own rail.
+
+The IR figure below assumes exactly this feed, with ideal supplies at the pads.
+The block takes the whole IR-drop limit of the specification (3% per rail)
+because it has no hierarchy, so any drop in the top's grid above the bump sites
+adds to it. The power is read on the workload run of the testbench, in
+``func`` at TT. It includes the SRAMs' power from their typical Liberty views
+plus 1.2 mW per replay SRAM and 0.8 mW per link SRAM, as the specification
+assumes, so power and drop are estimates.
+
+.. list-table:: Power and static IR drop at TT (0.7 V), full run 8 (commit 56c0ed1), estimates
+   :header-rows: 1
+
+   * - item
+     - value
+   * - total power, workload run
+     - 64.7 mW
+   * - of which the eight SRAMs
+     - 48.8 mW
+   * - of which the clock network
+     - 5.9 mW
+   * - of which leakage
+     - 1.2 mW
+   * - VDD drop
+     - 3.08% (21.6 mV) at the supply pins of ``u_link.u_tx_rsp_ram.u_ram``,
+       over the 3% limit
+   * - VSS drop
+     - 1.86% (13.0 mV) at the same SRAM
+
+The VDD miss is open in the sign-off. About half of it lies between the grid
+and the SRAM's M4 supply bars.
+
+SRAM models
+-----------
+
+The eight SRAMs are the kit's ``fakeregfile`` models. Each has a LEF and one
+Liberty view, at typical conditions, which the flow reads at every corner with
+a derate of 10% instead of the cells' 5%. The kit has no layout for them, so
+their cells are empty in the GDS, and DRC and LVS take them as black boxes
+bounded by their LEF pins. Every figure that rests on them is an estimate:
+their arcs in the SS and FF timing models, setup and hold on the paths into
+and out of them, and the power and IR drop above.
+
+.. list-table:: SRAM instances, full run 8 (commit 56c0ed1)
+   :header-rows: 1
+
+   * - instance
+     - model
+     - origin (um)
+     - orientation
+   * - ``g_replay[0].u_replay.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - 18.468, 45.360
+     - MY
+   * - ``g_replay[1].u_replay.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - 40.828, 45.360
+     - R0
+   * - ``g_replay[2].u_replay.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - 67.500, 45.360
+     - MY
+   * - ``g_replay[3].u_replay.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - 89.860, 45.360
+     - R0
+   * - ``u_link.u_rx_op_ram.u_ram``
+     - ``fakeregfile_64x64``
+     - 114.482, 62.640
+     - MY
+   * - ``u_link.u_rx_rsp_ram.u_ram``
+     - ``fakeregfile_64x64``
+     - 114.482, 34.608
+     - MY
+   * - ``u_link.u_tx_op_ram.u_ram``
+     - ``fakeregfile_64x64``
+     - 140.842, 62.640
+     - R0
+   * - ``u_link.u_tx_rsp_ram.u_ram``
+     - ``fakeregfile_64x64``
+     - 140.842, 34.608
+     - R0
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into
+``build/ivh/handoff/``. ``FINAL_DB`` names another database, whose views are
+then written beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - make target
+   * - routed database
+     - ``build/ivh/6_final.odb``
+     - ``make final``
+   * - GDS, with the kit's cells and empty SRAM cells
+     - ``build/ivh/6_final.gds``
+     - ``make gds``
+   * - DEF
+     - ``handoff/ivh.def``
+     - ``make handoff``
+   * - abstract LEF
+     - ``handoff/ivh.lef``
+     - ``make handoff``
+   * - netlist without taps and fill
+     - ``handoff/ivh.v``
+     - ``make handoff``
+   * - netlist with supply pins
+     - ``handoff/ivh_power.v``
+     - ``make handoff``
+   * - SPEF, one RC corner, which serves every corner
+     - ``handoff/ivh.spef``
+     - ``make build/ivh/handoff/ivh.spef``
+   * - constraints of ``func`` and ``shift``
+     - ``handoff/ivh_func.sdc``, ``handoff/ivh_shift.sdc``
+     - ``make build/ivh/handoff/ivh_func.sdc`` (and ``_shift``)
+   * - Liberty timing models at SS, TT and FF, ``func`` only
+     - ``handoff/ivh_ss.lib``, ``ivh_tt.lib``, ``ivh_ff.lib``
+     - ``make build/ivh/handoff/ivh_ss.lib`` (and ``_tt``, ``_ff``)
+   * - hold-buffer share by source
+     - printed
+     - ``make hold-share-final``
+   * - scan chain order
+     - ``build/ivh/reports/scan_chains.txt``
+     - ``make cts``
+
+The timing models hold ``func`` alone, so the top times ``shift`` with the
+netlist, the SPEF and ``ivh_shift.sdc``.
