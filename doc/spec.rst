@@ -31,9 +31,10 @@ Floorplan and clocking
 Floorplan
 ~~~~~~~~~
 
-The core is a rectangle 1.2 wide to 1 high, sized for 54% utilization
+The die is a rectangle 1.2 wide to 1 high, sized for 54% utilization
 (standard cells and macros over the core) at the trial netlist, and fixed at
-RTL freeze. Its size is derived under `Sizes and margins`_.
+RTL freeze. The core sits 2.16 um inside every die edge. Its size is derived
+under `Sizes and margins`_.
 
 - Agents 0 to 7 sit on the north edge and agents 8 to 15 on the south edge,
   west to east. Each agent's request and partial-response pins are placed
@@ -63,13 +64,17 @@ RTL freeze. Its size is derived under `Sizes and margins`_.
   389 ps inside the block, so nothing else fits between these registers and
   the pins.
 
-Signals route on M1 to M7. The power grid uses the M1 and M2 rails and straps
-up to M9, and it is fed at modelled bump sites rather than along every top
-strap. The bumps sit on a 25 um checkerboard centred on the die, and the M9
-straps run in VDD and VSS pairs 3 um apart at a 10.8 um pitch, starting at the
-core's west edge. Every bump site therefore lies over a strap of each rail,
+Signals use M1 to M7. The router works on M2 to M7 and leaves M1 to the
+cells' own pins. The power grid uses the M1 and M2 rails and straps up to M9,
+and it is fed at modelled bump sites rather than along every top strap. The
+bumps sit on a 25 um checkerboard centred on the die, and the M9 straps run in
+VDD and VSS pairs 3 um apart at a 10.8 um pitch, starting at the core's west
+edge. Every bump site therefore lies over a strap of each rail,
 including the columns that the die edges cut in half. The static IR-drop
-analysis takes 1.2 mW per replay macro and 0.8 mW per link macro.
+analysis adds 1.2 mW per replay macro and 0.8 mW per link macro to the power
+of their typical-only Liberty views, so its figure is an estimate. The grid's
+layers and the feed that the top must provide are given in *Integration of the
+invalidation hub*, section Power grid.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -414,7 +419,7 @@ Clock trees
 -----------
 
 Skew must stay within 80 ps per domain and insertion at most 350 ps at SS.
-Clock wires are routed on M5 and above. Flops stay LVT, and clock buffers, muxes
+Clock wires are routed on M5 to M7. Flops stay LVT, and clock buffers, muxes
 and ICGs may be SLVT. With every stage in LVT the insertion would be about
 381 ps (B5), so we budget it by stage.
 
@@ -440,9 +445,12 @@ and ICGs may be SLVT. With every stage in LVT the insertion would be about
      -
      - 305
 
-The ``lclk`` tree carries about 660 flops and four macro clock pins, so it needs
-fewer levels. The clock cells (about 600) are the only SLVT cells planned,
-which keeps the SLVT share near 1% of cells, against the specification's 28%.
+The ``lclk`` tree was planned for about 660 flops and four macro clock pins, so
+it needs fewer levels. Full run 8 has 517 registers on it. The plan counted the clock
+cells (about 600) as the only SLVT cells, near 1% of cells. Repair after the
+tree and the threshold swaps after routing also take SLVT where LVT is too
+slow, and full run 8 measured 4.84% of cells, against the specification's
+28%.
 
 Each SRAM clock pin is clocked at leaf level, beside the flops that launch
 into it. The pin takes the leaf of its launch registers (write data, address
@@ -463,16 +471,16 @@ Scan
 
 Every flop except those of the reset and link ready synchronizers is an
 ``SDFH`` scan flop. There are 16 chains of balanced length, 841 or 842 flops
-each at the frozen depth of 5 (full run 1), so one load takes about 8.4 us at
-100 MHz. One lockup latch (``DLLx1``) joins the fclk and lclk parts of the one
-chain that holds both. Every clock gate is
-an ``ICGx1`` whose test enable is ``scan_en``, and ``scan_out`` is gated by
-``test_mode`` so that it stays at 0 in ``func``.
+each at the frozen depth of 5 (every full run of the frozen RTL), so one load
+takes about 8.4 us at 100 MHz. One lockup latch (``DLLx1``) joins the fclk and
+lclk parts of the one chain that holds both. Every clock gate is an ``ICGx1``
+whose test enable is ``scan_en``, and ``scan_out`` is gated by ``test_mode``
+so that it stays at 0 in ``func``.
 
-- The ``lclk`` domain holds about 660 flops, close to one chain's length.
-  One chain takes all of them and is filled up with ``fclk`` flops, and the
-  other 15 chains hold ``fclk`` flops only. That is the one place where a
-  chain passes between the trees, and it has a lockup latch.
+- The ``lclk`` domain holds fewer scan flops than one chain (513 in full
+  run 8). Chain 15 takes all of them after 328 ``fclk`` flops, and the other
+  15 chains hold ``fclk`` flops only. That is the one place where a chain
+  passes between the trees, and it has a lockup latch.
 - A lockup latch (``DLLx1``) is clocked by the tree it leaves and passes data
   half a ``scan_clk`` period after the edge, so the insertion difference
   between the trees cannot break shift hold.
@@ -605,7 +613,8 @@ below. We carry 7,500 um2.
 
 The macros take 4 x 8.36 x 33.6 + 4 x 8.36 x 28 = 2,060 um2. The core is
 (7,500 + 2,060) / 0.54 = 17,700 um2, and at 1.2:1 that is about 146 by
-122 um, or 452 rows of 0.27 um.
+122 um, or 452 rows of 0.27 um. The frozen netlist (commit 79c9d76) gave a
+die of 151.362 x 126.090 um and a core of 147.042 x 121.770 um, or 451 rows.
 
 The replay row is two pairs of 8.36 + 14 + 8.36 = 30.7 um with a 14 um gap,
 about 75 um wide. The link columns with their shared channel are about 37 um
@@ -667,9 +676,10 @@ after the capture.
 
 At FF the partial-response inputs arrive at least 60 + 14 = 74 ps after the
 mean clock edge, while the capture register needs its hold (10 ps), the hold
-uncertainty (10 ps) and up to 30 ps of late offset, 50 ps in all. These ports
-need no hold buffers, and one ``HB4xp67`` added where a register lands late
-(about 66 ps at SS) still leaves over 200 ps.
+uncertainty (10 ps) and up to 30 ps of late offset, 50 ps in all. In ``func``
+these ports need no hold buffers, and one ``HB4xp67`` added where a register
+lands late (about 66 ps at SS) still leaves over 200 ps. The ``shift`` mode
+needs them all the same (below).
 
 Request and link ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -711,9 +721,9 @@ delay, so each of the 132 needs about 36 ps of hold delay at FF.
 In ``shift`` every port has 3.0 ns each way against ``scan_clk``, with a 0 ps
 minimum, the request and partial-response inputs included. Their shift hold
 buffers therefore lengthen the func paths behind them. In full run 2 they cost
-78.8 ps of func setup at SS, which the ECO stages after routing win back. The
-scan inputs have no budget in func, where they are only bounded like the
-resets.
+78.8 ps of func setup at SS. The threshold swaps after the shift ECO win it
+back, and full run 8 met func setup at SS with +0.2 ps. The scan inputs have
+no budget in func, where they are only bounded like the resets.
 
 Hold-buffer budget
 ~~~~~~~~~~~~~~~~~~
@@ -778,5 +788,11 @@ because chains are ordered after the tree. The lockup latches are not counted
 as hold buffers.
 
 The hold-buffer share script reports the routed figure by these sources.
+Full run 8 measured 323.7 um2 in all (3.69% of cell area), within the budget,
+but not within its split. Buffers behind input ports took 195.5 um2 against
+the 50 um2 planned for the link and fabric inputs, because ``shift`` holds
+every input to a 0 ps minimum while this budget counted only the 60 ps of
+``func``. Scan shift took 77.3 um2 against 45 um2, SRAM inputs 22.6 um2 and
+other paths 28.4 um2.
 
 .. include:: spec_protocol.rst
