@@ -140,7 +140,7 @@ memory home agents. Quadrant ``Q`` is one of ``nw``, ``sw``, ``ne``, ``se``.
      - in
      - 1
      - static
-     - 1 in scan test: ``scan_clk`` clocks every flop, resets bypass their synchronizers
+     - 1 in scan test, where ``scan_clk`` clocks every flop and the resets bypass their synchronizers
    * - ``scan_en``
      - in
      - 1
@@ -157,11 +157,11 @@ memory home agents. Quadrant ``Q`` is one of ``nw``, ``sw``, ``ne``, ``se``.
      - scan_clk
      - chain outputs, held at 0 while ``test_mode`` is 0
 
-Every port is a plain valid/ready handshake: a word moves on a rising edge at
-which both ``valid`` and ``ready`` are 1. The hub never makes an outgoing
+Every port is a plain valid/ready handshake, and a word moves on a rising edge
+at which both ``valid`` and ``ready`` are 1. The hub never makes an outgoing
 ``valid`` depend on the same cycle's ``ready``, and keeps the word stable until
-it moves. The snoop and combined-response copies have no ready: agents must
-take them.
+it moves. The snoop and combined-response copies have no ready, so agents
+must take them.
 
 All four quadrant copies of a bus or combined-response word are equal and on
 the pins in the same cycle.
@@ -190,7 +190,7 @@ Request word (``reqNN_data``):
      - write data (configuration only)
 
 Command ``5'h1F`` is a configuration packet. Every other command is a snoop
-operation, and the hub reads only one bit of it: with bit 4 set the operation
+operation, and the hub reads only bit 4 of it. With bit 4 set the operation
 is global and must also be snooped in the remote socket. The operand bits
 (79:55) are ignored for snoop operations.
 
@@ -202,11 +202,11 @@ Bus operation (``snp_Q_data``):
    * - bits
      - field
    * - 1:0
-     - kind: 0 snoop, 1 configuration return, 2 remote completion
+     - kind (0 snoop, 1 configuration return, 2 remote completion)
    * - 6:2
      - command
    * - 11:7
-     - source: agent 0 to 15, or 16 for the link
+     - source (agent 0 to 15, or 16 for the link)
    * - 21:12
      - tag
    * - 61:22
@@ -258,11 +258,11 @@ Link response word (``lnk_tx_rsp_data``, ``lnk_rx_rsp_data``):
    * - bits
      - field
    * - 9:0
-     - completion: tag, as received in the operation, with bits 9:8 zero
+     - completion tag, as received in the operation, with bits 9:8 zero
    * - 10
-     - completion: retry, the operation was not completed and must be issued again
+     - completion retry flag, set when the operation was not completed and must be issued again
    * - 12:11
-     - message: 0 completion, 1 flush request, 2 flush acknowledge
+     - message type (0 completion, 1 flush request, 2 flush acknowledge)
    * - 63:13
      - 0
 
@@ -274,9 +274,9 @@ In flush messages the low bits carry the session fields instead of a tag:
    * - bits
      - field
    * - 3:0
-     - session number: of the request, or of the request that an acknowledge answers
+     - session number of the request, or of the request that an acknowledge answers
    * - 4
-     - restart: the request starts a session of its sender (0 in acknowledges)
+     - restart flag, set when the request starts a session of its sender (0 in acknowledges)
    * - 10:5
      - 0
 
@@ -320,7 +320,7 @@ requester's head has a level:
 
 The step is ``RETRY_STEP`` (1 to 7, 0 reads as 1). A head that has waited
 ``AGE_STEP`` cycles at its level without a grant rises one level, up to 3. The
-arbiter serves the highest level and rotates within it: after a grant to
+arbiter serves the highest level and rotates within it. After a grant to
 requester i, the search at that level starts at i + 1.
 
 A retried operation that went straight into an otherwise empty replay queue is
@@ -366,14 +366,13 @@ Credits
 
 The hub never drops an operation for lack of space. At its first grant an
 operation takes a credit in the replay queue that its address selects (128 per
-queue); a global operation also takes an entry of the table of outstanding
+queue). A global operation also takes an entry of the table of outstanding
 global operations (64 entries), and an operation from the link takes a slot of
 the outbound response FIFO (62 of its 64 slots, as flush messages do not pass
-through it).
-The operation holds these through every retry. A replay credit returns at the
+through it). The operation holds these through every retry. A replay credit returns at the
 done combined response, a table entry at the remote completion, and a response
 slot when the link side has sent that response. A head whose credit is missing
-waits; a replay head never needs a new credit.
+waits. A replay head never needs a new credit.
 
 Global operations
 ~~~~~~~~~~~~~~~~~
@@ -383,7 +382,7 @@ A global operation that is combined as done in this socket is sent over
 16 and answers over its ``lnk_tx_rsp`` once its own combined response is done.
 This hub then places a remote completion (kind 2) carrying the original source
 and tag, and frees the table entry. With ``LINK_CTRL.enable`` at 0 the hub is
-alone: a global operation gets its remote completion, not marked retry, right
+alone, and a global operation gets its remote completion, not marked retry, right
 after its done combined response, and nothing is sent.
 
 Operations of the remote socket
@@ -423,13 +422,13 @@ writes.
      - 2:0
      - 1
      - read, write
-     - retries per level of a replay head; 0 acts as 1
+     - retries per level of a replay head, where 0 acts as 1
    * - 0x02
      - ``AGE_STEP``
      - 7:0
      - 64
      - read, write
-     - cycles at one level before a head rises; values under 32 act as 32
+     - cycles at one level before a head rises, where values under 32 act as 32
    * - 0x03
      - ``AGENT_MASK``
      - 15:0
@@ -519,16 +518,16 @@ Taking a flush request
 A hub takes the flush requests of the remote hub in arrival order. In the step
 that takes one it:
 
-- answers every live table entry with a remote completion marked retry;
+- answers every live table entry with a remote completion marked retry
 - drops the global operations still queued in its outbound operation FIFO,
-  whose table entries are among those answered;
+  whose table entries are among those answered
 - drops the completions still queued in its outbound response FIFO, whose
-  response slots return as credits;
+  response slots return as credits
 - advances its table epoch (if an operation went out under the current value)
-  and its link generation;
-- queues the acknowledge with the number of the request;
+  and its link generation
+- queues the acknowledge with the number of the request
 - makes a new flush request of its own, with the restart flag clear, if it is
-  flushing itself and the request has the restart flag set.
+  flushing itself and the request has the restart flag set
 
 A word already presented on ``lnk_tx_op`` or ``lnk_tx_rsp`` must stay stable
 until it moves, so at most one word per port escapes the drop and is sent
@@ -550,7 +549,7 @@ Generation and epoch
 
 The link generation (2 bits, cleared by ``frst_n``) counts the flush requests
 that the hub has taken. An incoming operation takes its generation in port
-arrival order: it counts every flush request accepted on ``lnk_rx_rsp`` before
+arrival order. It counts every flush request accepted on ``lnk_rx_rsp`` before
 it, and an operation accepted at the same ``lclk`` edge as a request counts as
 older than the request. The operation is snooped with that generation in tag
 bits 9:8, and its completion is sent only if the generation still equals the
@@ -581,36 +580,36 @@ Where requests meet
    * - case
      - outcome
    * - two agents request one line in the same cycle
-     - order free: the arbiter places both, in rotation order; agents resolve ownership from the bus order and their partial responses
+     - The order is free. The arbiter places both in rotation order, and the agents resolve ownership from the bus order and their partial responses.
    * - a retried operation and a younger operation of the same agent on one line
-     - order free between them; the agent must hold the younger until the older is done if it needs the order
+     - The order between them is free. An agent that needs the order must hold the younger until the older is done.
    * - two retries on one line
-     - they replay in the order in which they were retried
+     - They replay in the order in which they were retried.
    * - a configuration write, then a read of the same register, by one agent
-     - the read returns the written value
+     - The read returns the written value.
    * - configuration write and read by two agents
-     - the bus order decides; a read placed after the write's slot sees the new value
+     - The bus order decides. A read placed after the write's slot sees the new value.
    * - ``AGENT_MASK`` written while snoops are in flight
-     - a snoop placed after the write's slot is combined with the new mask; one already in flight may be combined with either
+     - A snoop placed after the write's slot is combined with the new mask. One already in flight may be combined with either.
    * - a local global operation and a remote operation on one line
-     - the line's winning socket is the one whose ``LINK_CTRL`` socket identity equals line address bit 2. An agent of the winning socket with its own request pending answers retry to the remote operation; an agent of the other socket with a request pending answers done and retries its own request
+     - The line's winning socket is the one whose ``LINK_CTRL`` socket identity equals line address bit 2. An agent of the winning socket with its own request pending answers retry to the remote operation. An agent of the other socket with a request pending answers done and retries its own request.
    * - ``lrst_n`` asserted while global operations are outstanding
-     - every table entry is answered with a remote completion marked retry; a global operation combined as done during the reset or the flush that follows is answered the same way, and nothing is sent
+     - Every table entry is answered with a remote completion marked retry. A global operation combined as done during the reset or the flush that follows is answered the same way, and nothing is sent.
    * - ``lrst_n`` asserted while an acknowledge is owed to the remote hub
-     - the acknowledge is lost with the link FIFOs and flush registers; the request that starts the new session carries the restart flag, so the remote hub, if still flushing, sends its request again and gets its acknowledge
+     - The acknowledge is lost with the link FIFOs and flush registers. The request that starts the new session carries the restart flag, so the remote hub, if still flushing, sends its request again and gets its acknowledge.
    * - ``frst_n`` asserted in mid-traffic
-     - all fclk state is cleared, including the table, epoch and generation, but not the session number; agents on ``fclk`` are expected to be reset with the hub
+     - All fclk state is cleared, including the table, epoch and generation, but not the session number. Agents on ``fclk`` are expected to be reset with the hub.
    * - ``frst_n`` asserted after a flush request left and before its acknowledge arrived
-     - the new session's request has the next session number, so the late acknowledge of the earlier request is dropped and the flush ends only on the new one
+     - The new session's request has the next session number, so the late acknowledge of the earlier request is dropped and the flush ends only on the new one.
    * - flush requests of both hubs cross on the link
-     - each hub takes the other's request while flushing; a request with the restart flag makes it send its own request again, a repeated one does not
+     - Each hub takes the other's request while flushing. A request with the restart flag makes it send its own request again, and a repeated one does not.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer
 of their own domain. No port accepts a transfer while the logic behind it is in
-reset: ``reqNN_ready`` is 0 while ``frst_n`` or its synchronizer is low, and
+reset. ``reqNN_ready`` is 0 while ``frst_n`` or its synchronizer is low, and
 ``lnk_rx_op_ready`` and ``lnk_rx_rsp_ready`` are 0 while either reset or its
 synchronizer in the ``lclk`` domain is low, and until the ``lclk`` side of the
 link has emptied its FIFOs. Outgoing ``valid`` outputs are 0 in reset.
