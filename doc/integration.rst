@@ -1,7 +1,7 @@
 Integration of the invalidation hub
 ===================================
 
-The hub ``ivh`` is delivered as one flat hard block in ASAP7. It has 1,985
+The hub ``ivh`` is delivered as one flat hard block in ASAP7. It has 1,983
 signal pins on all four edges, two supply nets fed from above at bump sites,
 three clocks and two asynchronous resets. The abstract view obstructs M1 to M9
 over the whole die, so the top routes nothing across the block and reaches it
@@ -179,8 +179,7 @@ The table gives the clock arrival at the register clock pins of each domain
 and separately at the SRAM clock pins. Clock-gate pins are left out. We read it
 with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
 SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
-in one session per corner with that corner's cell libraries. The SRAMs have
-typical views only, so their own arcs are the same at every corner.
+in one session per corner with that corner's cell libraries.
 
 .. list-table:: Clock arrival from the clock port in ps, full run 8 (commit 56c0ed1)
    :header-rows: 1
@@ -363,25 +362,14 @@ as no driver or load was given for the block.
      -
      - 400
      - 0
-   * - ``frst_n``, ``lrst_n``
-     - none
-     - 1,000 to every endpoint
-     -
-     -
-     -
-   * - ``scan_in``
-     - none
-     - 555 to every endpoint
-     -
-     -
-     -
 
 The request and partial-response inputs must not change earlier than 60 ps
 after the mean clock arrival at their port registers, at every corner. The
 block's hold repair in ``func`` counts on this minimum, so the top must meet it
 with its own hold buffers where its paths are shorter. The link inputs were
 repaired against 0 ps. ``scan_in`` carries no budget in ``func``, where
-``scan_en`` at 0 deselects it.
+``scan_en`` at 0 deselects it, and the SDC only bounds its paths by 555 ps with
+no hold check. The resets are bounded likewise (see `Resets`_).
 
 In ``shift`` every input and output has 3,000 ps maximum and 0 ps minimum
 against ``scan_clk``, the scan ports included. The resets are held at 1.
@@ -523,7 +511,7 @@ and out of them, and the power and IR drop above.
 
    * - instance
      - model
-     - origin (um)
+     - lower-left corner (um)
      - orientation
    * - ``g_replay[0].u_replay.u_sram.u_macro``
      - ``fakeregfile_128x64``
@@ -561,9 +549,9 @@ and out of them, and the power and IR drop above.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database into
-``build/ivh/handoff/``. ``FINAL_DB`` names another database, whose views are
-then written beside it.
+``make handoff`` builds the GDS and every view from the final database. The
+files below are under ``build/ivh/``. ``FINAL_DB`` names another database,
+whose views are then written beside it.
 
 .. list-table::
    :header-rows: 1
@@ -572,10 +560,10 @@ then written beside it.
      - file
      - make target
    * - routed database
-     - ``build/ivh/6_final.odb``
+     - ``6_final.odb``
      - ``make final``
    * - GDS, with the kit's cells and empty SRAM cells
-     - ``build/ivh/6_final.gds``
+     - ``6_final.gds``
      - ``make gds``
    * - DEF
      - ``handoff/ivh.def``
@@ -599,10 +587,10 @@ then written beside it.
      - ``handoff/ivh_ss.lib``, ``ivh_tt.lib``, ``ivh_ff.lib``
      - ``make build/ivh/handoff/ivh_ss.lib`` (and ``_tt``, ``_ff``)
    * - hold-buffer share by source
-     - printed
+     - printed by the target
      - ``make hold-share-final``
    * - scan chain order
-     - ``build/ivh/reports/scan_chains.txt``
+     - ``reports/scan_chains.txt``
      - ``make cts``
 
 The timing models hold ``func`` alone, so the top times ``shift`` with the
