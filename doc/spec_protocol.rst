@@ -6,6 +6,15 @@ models. The message model follows the messages between agents, two hubs and
 the link. The pipeline model follows one hub's arbitration and replay pipeline
 cycle by cycle.
 
+``make model`` builds both with rumur, compiles the generated C with
+``gcc -O2 -mcx16`` and runs each configuration on two threads for at most five
+minutes. It is not part of CI, because the whole target takes over an hour
+from a clean build directory, most of it in the C compiler.
+
+Each model is run as it stands and in copies with one rule undone
+(``model/model.mk`` sets the constants). Such a copy must end with the error
+that the rule prevents, so every check below has been seen to fail.
+
 The models were planned ahead of the arbiter, replay and combine RTL, but they
 landed after it. The RTL of every unit was added at commit e651743, and the
 arbiter and replay queues changed once more at 8ed857d (the replay boost).
@@ -17,14 +26,7 @@ interface note, section Link flush, and in the RTL of the link unit
 arrival order (F3) from commit 883824b, but the interface note did not state
 it until 79c9d76. The bench cases that the seven counterexamples became were
 added at e26a442. The arbiter, replay and combine RTL has not changed since
-the models landed. ``make model`` builds both with rumur, compiles the generated C with
-``gcc -O2 -mcx16`` and runs each configuration on two threads for at most five
-minutes. It is not part of CI, because the whole target takes over an hour
-from a clean build directory, most of it in the C compiler.
-
-Each model is run as it stands and in copies with one rule undone
-(``model/model.mk`` sets the constants). Such a copy must end with the error
-that the rule prevents, so every check below has been seen to fail.
+the models landed.
 
 Message model
 ~~~~~~~~~~~~~
