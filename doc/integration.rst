@@ -456,7 +456,8 @@ side by side on every layer.
      - 1.600, VDD and VSS 3.0 um apart
      - 10.8, the first pair 0.2 um inside the core's west edge
 
-The SRAM grid joins each SRAM's M4 supply bars from M5.
+M3 and M4 carry no core straps. The SRAM grid joins each SRAM's M4 supply bars
+from M5.
 
 The block is fed from above M9 at modelled bump sites. The sites form a 25 um
 checkerboard centred on the die, VDD and VSS alternating, each a 16 um pad.
