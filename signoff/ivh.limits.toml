@@ -79,3 +79,11 @@ max = 4
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 7
+
+# OUTLINE AT RTL FREEZE
+# 54% utilization at 1.2:1 on the frozen netlist: die 151.362 x 126.090 um.
+[[goal]]
+figure = "die_area_um2"
+min = 19085.1
+max = 19085.3
+
