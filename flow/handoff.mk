@@ -1,6 +1,14 @@
 # HAND-OFF INPUTS
 # The views are taken from the final database. Another database can be tried with FINAL_DB, and
 # its GDS and views are then written beside it.
+# A build folder that holds a final database copied from another run, without the stage before it,
+# hands that database off as it stands. Named by its own path, it has no rule, so make does not
+# start the flow again from synthesis to remake it.
+ifeq ($(wildcard $(IVH_BUILD)/6_3_eco_vt.odb),)
+ifneq ($(wildcard $(IVH_BUILD)/6_final.odb),)
+FINAL_DB ?= $(abspath $(IVH_BUILD)/6_final.odb)
+endif
+endif
 FINAL_DB ?= $(IVH_BUILD)/6_final.odb
 FINAL_GDS ?= $(FINAL_DB:.odb=.gds)
 HANDOFF_DIR ?= $(dir $(FINAL_DB))handoff
@@ -27,17 +35,26 @@ corner_libs = $(foreach vt,$(HANDOFF_VTS),\
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.lef .v _power.v .spef \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v _power.v .spef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach model,$(HANDOFF_MODELS),_$(model).lib) _hold_share.rpt)
 
 VIEWS_ENV := HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(FINAL_DB)
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 .PHONY: gds handoff
 
+# The hand-off stamps are written under make -n too, so that a dry run lists only the views whose
+# inputs changed.
+define handoff_stamp
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(1) && echo '$(2)'; } > $@.next
+	+@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
 # PHYSICAL VIEWS AND NETLISTS
 $(HANDOFF_DIR)/views.stamp: flow-stamp-force
-	$(call write_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES),$(HANDOFF_VTS) $(RCX_RULES))
+	$(call handoff_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES),$(HANDOFF_VTS) $(RCX_RULES))
 
 $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.def .lef .v _power.v) &: $(FINAL_DB) $(HANDOFF_DIR)/views.stamp
 	$(call run_stage,6_views_physical,VIEW=physical $(VIEWS_ENV) LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
@@ -45,7 +62,7 @@ $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.def .lef .v _power.v) &: $(FINAL_D
 
 # GDS
 $(HANDOFF_DIR)/gds.stamp: flow-stamp-force
-	$(call write_stamp,flow/gds.py $(KLAYOUT_TECH),$(HANDOFF_LEF_FILES) $(HANDOFF_GDS_FILES) $(GDS_ALLOW_EMPTY))
+	$(call handoff_stamp,flow/gds.py $(KLAYOUT_TECH),$(HANDOFF_LEF_FILES) $(HANDOFF_GDS_FILES) $(GDS_ALLOW_EMPTY))
 
 $(FINAL_GDS): $(HANDOFF_DIR)/$(HANDOFF_DESIGN).def $(HANDOFF_DIR)/gds.stamp
 	$(call run_stage,6_gds,DESIGN_NAME=$(HANDOFF_DESIGN) INPUT_DEF=$< OUTPUT_GDS=$@ \
@@ -66,11 +83,44 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	  LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
 
 # TIMING MODELS
-# One session a corner with only that corner's libraries, because with several loaded the fast model
-# takes the slow clock-to-output.
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
-	$(call run_stage,6_views_model_$*,VIEW=model CORNER=$(call upper,$*) $(VIEWS_ENV) SDC_FILE=constraints/ivh_func.sdc \
-	  LIB_FILES="$(call corner_libs,$(call upper,$*)) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
+# One session for each mode and corner, with only that corner's libraries, because with several
+# loaded the fast model takes the slow clock-to-output.
+model_mode = $(firstword $(subst _, ,$(1)))
+model_corner = $(call upper,$(lastword $(subst _, ,$(1))))
+
+# The shift models are written with scan_en free, as in the flow's shift repair. With the shift SDC,
+# which holds it at 1, OpenSTA passes no clock through the ICGs, and the models of full run 8's
+# database had no arc at 11 of the 16 scan outputs and no check at 12 of the 16 scan inputs.
+MODEL_SDC_func := constraints/ivh_func.sdc
+MODEL_SDC_shift := flow/shift_repair.sdc
+
+$(HANDOFF_DIR)/models.stamp: flow-stamp-force
+	$(call handoff_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES) $(MODEL_SDC_shift),$(HANDOFF_VTS))
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef $(HANDOFF_DIR)/models.stamp
+	$(call run_stage,6_views_model_$*,VIEW=model MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) $(VIEWS_ENV) \
+	  SDC_FILE=$(MODEL_SDC_$(call model_mode,$*)) \
+	  LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
+
+# DATABASE AND GDS
+# Hard links where the file system allows, so the hand-off folder costs no space.
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).odb: $(FINAL_DB)
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds: $(FINAL_GDS)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+# HOLD BUFFERS
+# The report stays as .next when the share is over its limit, and make stops there.
+$(HANDOFF_DIR)/hold_share.stamp: flow-stamp-force
+	$(call handoff_stamp,scripts/hold_share.py,)
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_hold_share.rpt: $(FINAL_DB) $(HANDOFF_DIR)/hold_share.stamp
+	$(call run_stage,6_views_hold_share,set -o pipefail; CHECK_DB=$(FINAL_DB) $(CHECKS_PYTHON) scripts/hold_share.py \
+	  | grep -v "^\[" > $@.next)
+	@mv $@.next $@
+	@grep "^CHECK" $@
 
 handoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	@ls -l $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).def $(HANDOFF_VIEWS)

@@ -57,8 +57,8 @@ switch $::env(VIEW) {
     read_sdc $::env(SDC_FILE)
     # The fakeregfile SRAMs have only a typical view, which every corner's session reads. The SRAM
     # arcs of each model rest on it, so at SS and FF they are estimates.
-    set corner [string tolower $::env(CORNER)]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+    set model ${design}_$::env(MODE)_[string tolower $::env(CORNER)]
+    write_timing_model -library_name $model -cell_name $design $views/$model.lib
   }
 
   default {
