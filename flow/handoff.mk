@@ -151,3 +151,78 @@ scan-shift-fails: $(NETLIST)
 	@grep -E "chain $(SCAN_BROKEN_CHAIN) (broken|missing|shares)" $(SCAN_SHIFT_DIR)/broken/check.log || \
 	  { echo "scan-shift-fails: chain $(SCAN_BROKEN_CHAIN) not named"; cat $(SCAN_SHIFT_DIR)/broken/check.log; exit 1; }
 	@echo "scan-shift-fails: the cut in chain $(SCAN_BROKEN_CHAIN) was reported"
+
+# INTEGRATOR'S READ
+# Every view is read once as the chip's integrator would: the abstract and models against each
+# other, a top level around the abstract at each corner, and the block netlist with its parasitics
+# and each mode's SDC in OpenSTA, one corner a session. Another folder of views can be read with
+# READ_VIEWS, and it is then not remade.
+READ_VIEWS ?= $(HANDOFF_DIR)
+READ_OUT ?= build/handoff_read
+READ_SESSIONS := $(HANDOFF_MODELS)
+READ_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(HANDOFF_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+READ_TOP := tests/cases/handoff_top.v
+READ_WARNINGS := python3 scripts/handoff_warnings.py --done "handoff-read: done"
+READ_LOGS := $(foreach session,$(READ_SESSIONS),$(READ_OUT)/top_$(session).log $(READ_OUT)/block_$(session).log)
+
+.PHONY: handoff-read handoff-read-models handoff-read-force handoff-read-fails
+
+handoff-read-force:
+
+handoff-read: handoff-read-models $(READ_LOGS)
+	@grep -h "^handoff-read: .* worst" $(READ_LOGS) | tee $(READ_OUT)/summary.txt
+
+handoff-read-models: $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
+	@mkdir -p $(READ_OUT)
+	python3 scripts/handoff_models.py --lef $(READ_VIEWS)/$(HANDOFF_DESIGN).lef --netlist $(READ_VIEWS)/$(HANDOFF_DESIGN).v \
+	  --model $(foreach session,$(READ_SESSIONS),$(subst _,:,$(session)):$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(session).lib) \
+	  --kit $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(call upper,$(corner))_nldm_220123.lib) \
+	  --show func:snp_sw_valid shift:scan_out[0] > $(READ_OUT)/models.log 2>&1 || { cat $(READ_OUT)/models.log; exit 1; }
+	@grep -v "^handoff-models: FAIL" $(READ_OUT)/models.log
+
+# TOP LEVEL
+# The abstract and the mode's model at one corner, with only that corner's cells.
+$(READ_OUT)/top_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
+	@mkdir -p $(@D)
+	@echo "handoff-read: top $*"
+	@LEF_FILES="$(READ_LEF_FILES)" BLOCK_LEF=$(READ_VIEWS)/$(HANDOFF_DESIGN).lef \
+	  LIB_FILES="$(call corner_libs,$(call model_corner,$*))" BLOCK_LIB=$(READ_VIEWS)/$(HANDOFF_DESIGN)_$*.lib \
+	  TOP_NETLIST=$(READ_TOP) MODE=$(call model_mode,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	  openroad -exit -no_splash -threads 1 scripts/handoff_top.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@set -o pipefail; $(READ_WARNINGS) --mode $(call model_mode,$*) $@ | grep -v "^  explained"
+
+# BLOCK
+# The SDC is read ahead of the parasitics, with nothing but the netlist and the corner's Liberty.
+$(READ_OUT)/block_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
+	@mkdir -p $(@D)
+	@echo "handoff-read: block $*"
+	@LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" NETLIST=$(READ_VIEWS)/$(HANDOFF_DESIGN).v \
+	  DESIGN=$(HANDOFF_DESIGN) SDC_FILE=$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(call model_mode,$*).sdc \
+	  SPEF_FILE=$(READ_VIEWS)/$(HANDOFF_DESIGN).spef MODE=$(call model_mode,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	  sta -threads 4 -no_splash -exit scripts/handoff_block.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@set -o pipefail; $(READ_WARNINGS) --mode $(call model_mode,$*) $@ | grep -v "^  explained"
+
+# Each read must fail on a copy of the views with planted faults, and name the fault: the models
+# check the missing pin and the slow model at FF, the top the missing pin, the block the SDC port.
+READ_FAULTS := build/handoff_read_faults
+READ_FAULT_MAKE := $(MAKE) -s READ_VIEWS=$(READ_FAULTS)/views READ_OUT=$(READ_FAULTS)/read
+
+handoff-read-fails: $(HANDOFF_VIEWS)
+	python3 tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --output $(READ_FAULTS)/views
+	@if $(READ_FAULT_MAKE) handoff-read-models > $(READ_FAULTS)/models.log 2>&1; then \
+	  echo "handoff-read-fails: the models passed the faulty views"; exit 1; fi
+	@grep "FAIL" $(READ_FAULTS)/models.log
+	@grep -q "FAIL func ff: library is named ivh_func_ss" $(READ_FAULTS)/models.log || \
+	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the slow model at FF not named"; exit 1; }
+	@grep -q "FAIL abstract: 1 pins missing against netlist: req00_valid" $(READ_FAULTS)/models.log || \
+	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the missing pin not named"; exit 1; }
+	@if $(READ_FAULT_MAKE) $(READ_FAULTS)/read/top_func_ss.log > $(READ_FAULTS)/top.log 2>&1; then \
+	  echo "handoff-read-fails: the top level passed the abstract without req00_valid"; exit 1; fi
+	@grep "FLW-0046" $(READ_FAULTS)/read/top_func_ss.log || \
+	  { tail $(READ_FAULTS)/read/top_func_ss.log; echo "handoff-read-fails: the top level did not name req00_valid"; exit 1; }
+	@if $(READ_FAULT_MAKE) $(READ_FAULTS)/read/block_func_ss.log > $(READ_FAULTS)/block.log 2>&1; then \
+	  echo "handoff-read-fails: the block read passed the SDC with an unknown port"; exit 1; fi
+	@grep "UNEXPLAINED.*req00_valid_q" $(READ_FAULTS)/block.log || \
+	  { cat $(READ_FAULTS)/block.log; echo "handoff-read-fails: the unknown port not named"; exit 1; }
+	@echo "handoff-read-fails: every read failed on its planted fault and named it"
