@@ -97,7 +97,8 @@ MODEL_SDC_shift := flow/shift_repair.sdc
 $(HANDOFF_DIR)/models.stamp: flow-stamp-force
 	$(call handoff_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES) $(MODEL_SDC_shift),$(HANDOFF_VTS))
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef $(HANDOFF_DIR)/models.stamp
+$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(model).lib): \
+  $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef $(HANDOFF_DIR)/models.stamp
 	$(call run_stage,6_views_model_$*,VIEW=model MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) $(VIEWS_ENV) \
 	  SDC_FILE=$(MODEL_SDC_$(call model_mode,$*)) \
 	  LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
@@ -178,7 +179,7 @@ handoff-read-models: $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS
 	python3 scripts/handoff_models.py --lef $(READ_VIEWS)/$(HANDOFF_DESIGN).lef --netlist $(READ_VIEWS)/$(HANDOFF_DESIGN).v \
 	  --model $(foreach session,$(READ_SESSIONS),$(subst _,:,$(session)):$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(session).lib) \
 	  --kit $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(call upper,$(corner))_nldm_220123.lib) \
-	  --show func:snp_sw_valid shift:scan_out[0] > $(READ_OUT)/models.log 2>&1 || { cat $(READ_OUT)/models.log; exit 1; }
+	  --show func:snp_sw_valid shift:scan_out[0] --config $(SIGNOFF_CONFIG) > $(READ_OUT)/models.log 2>&1 || { cat $(READ_OUT)/models.log; exit 1; }
 	@grep -v "^handoff-models: FAIL" $(READ_OUT)/models.log
 
 # TOP LEVEL

@@ -1,13 +1,20 @@
 import argparse
+import fnmatch
 import gzip
 import re
 import statistics
 import sys
+import tomllib
 
 CORNERS = ["ss", "tt", "ff"]
 # Each corner's clock-to-output must be at least this much below the slower corner's.
 MIN_STEP = 0.05
 MODE_CLOCKS = {"func": {"fclk", "lclk"}, "shift": {"scan_clk"}}
+# Ports that may have no arc besides the constant outputs and unread inputs of the sign-off
+# configuration: the clocks, the pins that the mode holds, and scan_out, which func holds at 0.
+MODE_UNARCED = {"func": {"scan_out*"}, "shift": set()}
+MODE_UNCHECKED = {"func": {"fclk", "lclk", "scan_clk", "test_mode", "scan_en"},
+                  "shift": {"fclk", "lclk", "scan_clk", "test_mode", "frst_n", "lrst_n"}}
 
 failures = []
 
@@ -122,7 +129,20 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--model", nargs="+", required=True, metavar="MODE:CORNER:FILE")
 parser.add_argument("--kit", nargs="+", required=True, metavar="CORNER:FILE")
 parser.add_argument("--show", nargs="+", default=[], metavar="MODE:PIN")
+parser.add_argument("--config", required=True, help="sign-off configuration with the allowed constant ports")
 args = parser.parse_args()
+
+with open(args.config, "rb") as handle:
+    allowed = tomllib.load(handle).get("allow", [])
+constant_outputs = {name for entry in allowed if entry["what"] == "constant_output" for name in entry["names"]}
+unread_inputs = {name for entry in allowed if entry["what"] == "unread_input" for name in entry["names"]}
+if not constant_outputs or not unread_inputs:
+    fail(f"no constant outputs or unread inputs listed in {args.config}")
+
+
+def unexpected(pins, listed, extra):
+    return [pin for pin in pins if pin not in listed and not any(fnmatch.fnmatchcase(pin, name) for name in extra)]
+
 
 lef, supplies = lef_pins(args.lef)
 ports = netlist_ports(args.netlist, args.design)
@@ -165,13 +185,11 @@ for entry in args.model:
     print(f"handoff-models: {label} {model['nominal']['nom_voltage']} V {model['nominal']['nom_temperature']} C,"
           f" {len(model['arcs'])} clock-to-output arcs, {len(model['checks'])} setup and hold checks,"
           f" {len(unarced)} outputs without an arc, {len(unchecked)} inputs without a check")
-    if mode == "shift":
-        for pin in unarced:
-            if pin.startswith("scan_out"):
-                fail(f"{label}: {pin} has no clock-to-output arc")
-        for pin in unchecked:
-            if pin.startswith("scan_in"):
-                fail(f"{label}: {pin} has no setup or hold check")
+    for kind, pins in (("clock-to-output arc", unexpected(unarced, constant_outputs, MODE_UNARCED[mode])),
+                       ("setup or hold check", unexpected(unchecked, unread_inputs, MODE_UNCHECKED[mode]))):
+        if pins:
+            shown = ", ".join(pins[:5]) + (" ..." if len(pins) > 5 else "")
+            fail(f"{label}: {len(pins)} ports have no {kind}: {shown}")
 
 # CORNER ORDER
 for mode, corners in sorted(models.items()):
