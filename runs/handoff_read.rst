@@ -254,8 +254,9 @@ Planted faults
 
 ``link_design`` itself links the top without a word when the abstract lacks a
 pin that the top connects, so the top script looks up every block pin that it
-times. The model check also failed on the SS ``shift`` model written with the
-``shift`` SDC (11 scan outputs without an arc).
+times. Run by hand on the SS ``shift`` model written with the ``shift`` SDC,
+the model check failed at 11 scan outputs without an arc and 1,181 inputs
+without a check.
 
 Left open
 ---------
@@ -268,9 +269,11 @@ Left open
   clock pins as plain sinks, hold misses by up to 31.0 ps in ``func`` and 63.9
   ps in ``shift`` at the registers of this top level.
 - The models give the supplies as signal inputs, not as ``pg_pin``.
-- The integration note's section on the hand-off views still names the
-  ``func``-only models ``ivh_ss.lib`` to ``ivh_ff.lib`` and says that ``shift``
-  is timed with ``ivh_shift.sdc``, so it must follow this change.
+- The section "Hand-off views" of "Integration of the invalidation hub" still
+  names the ``func``-only models ``ivh_ss.lib`` to ``ivh_ff.lib`` and says that
+  ``shift`` is timed with ``ivh_shift.sdc``, so it must follow this change.
+- ``make handoff-read`` and ``make handoff-read-fails`` are not yet among the
+  own checks that ``make signoff`` runs.
 - The GDS, the DEF, the netlist with supplies and the routed database were not
   read by an integrator's script. The SRAM arcs of every model rest on the
   SRAMs' typical view and are estimates at SS and FF.
