@@ -1,6 +1,14 @@
 # HAND-OFF INPUTS
 # The views are taken from the final database. Another database can be tried with FINAL_DB, and
 # its GDS and views are then written beside it.
+# A build folder that holds a final database copied from another run, without the stage before it,
+# hands that database off as it stands. Named by its own path, it has no rule, so make does not
+# start the flow again from synthesis to remake it.
+ifeq ($(wildcard $(IVH_BUILD)/6_3_eco_vt.odb),)
+ifneq ($(wildcard $(IVH_BUILD)/6_final.odb),)
+FINAL_DB ?= $(abspath $(IVH_BUILD)/6_final.odb)
+endif
+endif
 FINAL_DB ?= $(IVH_BUILD)/6_final.odb
 FINAL_GDS ?= $(FINAL_DB:.odb=.gds)
 HANDOFF_DIR ?= $(dir $(FINAL_DB))handoff
@@ -27,17 +35,26 @@ corner_libs = $(foreach vt,$(HANDOFF_VTS),\
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.lef .v _power.v .spef \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v _power.v .spef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach model,$(HANDOFF_MODELS),_$(model).lib) _hold_share.rpt)
 
 VIEWS_ENV := HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(FINAL_DB)
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 .PHONY: gds handoff
 
+# The hand-off stamps are written under make -n too, so that a dry run lists only the views whose
+# inputs changed.
+define handoff_stamp
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(1) && echo '$(2)'; } > $@.next
+	+@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
 # PHYSICAL VIEWS AND NETLISTS
 $(HANDOFF_DIR)/views.stamp: flow-stamp-force
-	$(call write_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES),$(HANDOFF_VTS) $(RCX_RULES))
+	$(call handoff_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES),$(HANDOFF_VTS) $(RCX_RULES))
 
 $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.def .lef .v _power.v) &: $(FINAL_DB) $(HANDOFF_DIR)/views.stamp
 	$(call run_stage,6_views_physical,VIEW=physical $(VIEWS_ENV) LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
@@ -45,7 +62,7 @@ $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.def .lef .v _power.v) &: $(FINAL_D
 
 # GDS
 $(HANDOFF_DIR)/gds.stamp: flow-stamp-force
-	$(call write_stamp,flow/gds.py $(KLAYOUT_TECH),$(HANDOFF_LEF_FILES) $(HANDOFF_GDS_FILES) $(GDS_ALLOW_EMPTY))
+	$(call handoff_stamp,flow/gds.py $(KLAYOUT_TECH),$(HANDOFF_LEF_FILES) $(HANDOFF_GDS_FILES) $(GDS_ALLOW_EMPTY))
 
 $(FINAL_GDS): $(HANDOFF_DIR)/$(HANDOFF_DESIGN).def $(HANDOFF_DIR)/gds.stamp
 	$(call run_stage,6_gds,DESIGN_NAME=$(HANDOFF_DESIGN) INPUT_DEF=$< OUTPUT_GDS=$@ \
@@ -66,11 +83,45 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	  LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
 
 # TIMING MODELS
-# One session a corner with only that corner's libraries, because with several loaded the fast model
-# takes the slow clock-to-output.
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
-	$(call run_stage,6_views_model_$*,VIEW=model CORNER=$(call upper,$*) $(VIEWS_ENV) SDC_FILE=constraints/ivh_func.sdc \
-	  LIB_FILES="$(call corner_libs,$(call upper,$*)) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
+# One session for each mode and corner, with only that corner's libraries, because with several
+# loaded the fast model takes the slow clock-to-output.
+model_mode = $(firstword $(subst _, ,$(1)))
+model_corner = $(call upper,$(lastword $(subst _, ,$(1))))
+
+# The shift models are written with scan_en free, as in the flow's shift repair. With the shift SDC,
+# which holds it at 1, OpenSTA passes no clock through the ICGs, and the models of full run 8's
+# database had no arc at 11 of the 16 scan outputs and no check at 12 of the 16 scan inputs.
+MODEL_SDC_func := constraints/ivh_func.sdc
+MODEL_SDC_shift := flow/shift_repair.sdc
+
+$(HANDOFF_DIR)/models.stamp: flow-stamp-force
+	$(call handoff_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES) $(MODEL_SDC_shift),$(HANDOFF_VTS))
+
+$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(model).lib): \
+  $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef $(HANDOFF_DIR)/models.stamp
+	$(call run_stage,6_views_model_$*,VIEW=model MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) $(VIEWS_ENV) \
+	  SDC_FILE=$(MODEL_SDC_$(call model_mode,$*)) \
+	  LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
+
+# DATABASE AND GDS
+# Hard links where the file system allows, so the hand-off folder costs no space.
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).odb: $(FINAL_DB)
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds: $(FINAL_GDS)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+# HOLD BUFFERS
+# The report stays as .next when the share is over its limit, and make stops there.
+$(HANDOFF_DIR)/hold_share.stamp: flow-stamp-force
+	$(call handoff_stamp,scripts/hold_share.py,)
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_hold_share.rpt: $(FINAL_DB) $(HANDOFF_DIR)/hold_share.stamp
+	$(call run_stage,6_views_hold_share,set -o pipefail; CHECK_DB=$(FINAL_DB) $(CHECKS_PYTHON) scripts/hold_share.py \
+	  | grep -v "^\[" > $@.next)
+	@mv $@.next $@
+	@grep "^CHECK" $@
 
 handoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	@ls -l $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).def $(HANDOFF_VIEWS)
@@ -101,3 +152,78 @@ scan-shift-fails: $(NETLIST)
 	@grep -E "chain $(SCAN_BROKEN_CHAIN) (broken|missing|shares)" $(SCAN_SHIFT_DIR)/broken/check.log || \
 	  { echo "scan-shift-fails: chain $(SCAN_BROKEN_CHAIN) not named"; cat $(SCAN_SHIFT_DIR)/broken/check.log; exit 1; }
 	@echo "scan-shift-fails: the cut in chain $(SCAN_BROKEN_CHAIN) was reported"
+
+# INTEGRATOR'S READ
+# Every view is read once as the chip's integrator would: the abstract and models against each
+# other, a top level around the abstract at each corner, and the block netlist with its parasitics
+# and each mode's SDC in OpenSTA, one corner a session. Another folder of views can be read with
+# READ_VIEWS, and it is then not remade.
+READ_VIEWS ?= $(HANDOFF_DIR)
+READ_OUT ?= build/handoff_read
+READ_SESSIONS := $(HANDOFF_MODELS)
+READ_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(HANDOFF_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+READ_TOP := tests/cases/handoff_top.v
+READ_WARNINGS := python3 scripts/handoff_warnings.py --done "handoff-read: done"
+READ_LOGS := $(foreach session,$(READ_SESSIONS),$(READ_OUT)/top_$(session).log $(READ_OUT)/block_$(session).log)
+
+.PHONY: handoff-read handoff-read-models handoff-read-force handoff-read-fails
+
+handoff-read-force:
+
+handoff-read: handoff-read-models $(READ_LOGS)
+	@grep -h "^handoff-read: .* worst" $(READ_LOGS) | tee $(READ_OUT)/summary.txt
+
+handoff-read-models: $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
+	@mkdir -p $(READ_OUT)
+	python3 scripts/handoff_models.py --lef $(READ_VIEWS)/$(HANDOFF_DESIGN).lef --netlist $(READ_VIEWS)/$(HANDOFF_DESIGN).v \
+	  --model $(foreach session,$(READ_SESSIONS),$(subst _,:,$(session)):$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(session).lib) \
+	  --kit $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(call upper,$(corner))_nldm_220123.lib) \
+	  --show func:snp_sw_valid shift:scan_out[0] --config $(SIGNOFF_CONFIG) > $(READ_OUT)/models.log 2>&1 || { cat $(READ_OUT)/models.log; exit 1; }
+	@grep -v "^handoff-models: FAIL" $(READ_OUT)/models.log
+
+# TOP LEVEL
+# The abstract and the mode's model at one corner, with only that corner's cells.
+$(READ_OUT)/top_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
+	@mkdir -p $(@D)
+	@echo "handoff-read: top $*"
+	@LEF_FILES="$(READ_LEF_FILES)" BLOCK_LEF=$(READ_VIEWS)/$(HANDOFF_DESIGN).lef \
+	  LIB_FILES="$(call corner_libs,$(call model_corner,$*))" BLOCK_LIB=$(READ_VIEWS)/$(HANDOFF_DESIGN)_$*.lib \
+	  TOP_NETLIST=$(READ_TOP) MODE=$(call model_mode,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	  openroad -exit -no_splash -threads 1 scripts/handoff_top.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@set -o pipefail; $(READ_WARNINGS) --mode $(call model_mode,$*) $@ | grep -v "^  explained"
+
+# BLOCK
+# The SDC is read ahead of the parasitics, with nothing but the netlist and the corner's Liberty.
+$(READ_OUT)/block_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
+	@mkdir -p $(@D)
+	@echo "handoff-read: block $*"
+	@LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" NETLIST=$(READ_VIEWS)/$(HANDOFF_DESIGN).v \
+	  DESIGN=$(HANDOFF_DESIGN) SDC_FILE=$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(call model_mode,$*).sdc \
+	  SPEF_FILE=$(READ_VIEWS)/$(HANDOFF_DESIGN).spef MODE=$(call model_mode,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	  sta -threads 4 -no_splash -exit scripts/handoff_block.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@set -o pipefail; $(READ_WARNINGS) --mode $(call model_mode,$*) $@ | grep -v "^  explained"
+
+# Each read must fail on a copy of the views with planted faults, and name the fault: the models
+# check the missing pin and the slow model at FF, the top the missing pin, the block the SDC port.
+READ_FAULTS := build/handoff_read_faults
+READ_FAULT_MAKE := $(MAKE) -s READ_VIEWS=$(READ_FAULTS)/views READ_OUT=$(READ_FAULTS)/read
+
+handoff-read-fails: $(HANDOFF_VIEWS)
+	python3 tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --output $(READ_FAULTS)/views
+	@if $(READ_FAULT_MAKE) handoff-read-models > $(READ_FAULTS)/models.log 2>&1; then \
+	  echo "handoff-read-fails: the models passed the faulty views"; exit 1; fi
+	@grep "FAIL" $(READ_FAULTS)/models.log
+	@grep -q "FAIL func ff: library is named ivh_func_ss" $(READ_FAULTS)/models.log || \
+	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the slow model at FF not named"; exit 1; }
+	@grep -q "FAIL abstract: 1 pins missing against netlist: req00_valid" $(READ_FAULTS)/models.log || \
+	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the missing pin not named"; exit 1; }
+	@if $(READ_FAULT_MAKE) $(READ_FAULTS)/read/top_func_ss.log > $(READ_FAULTS)/top.log 2>&1; then \
+	  echo "handoff-read-fails: the top level passed the abstract without req00_valid"; exit 1; fi
+	@grep "FLW-0046" $(READ_FAULTS)/read/top_func_ss.log || \
+	  { tail $(READ_FAULTS)/read/top_func_ss.log; echo "handoff-read-fails: the top level did not name req00_valid"; exit 1; }
+	@if $(READ_FAULT_MAKE) $(READ_FAULTS)/read/block_func_ss.log > $(READ_FAULTS)/block.log 2>&1; then \
+	  echo "handoff-read-fails: the block read passed the SDC with an unknown port"; exit 1; fi
+	@grep "UNEXPLAINED.*req00_valid_q" $(READ_FAULTS)/block.log || \
+	  { cat $(READ_FAULTS)/block.log; echo "handoff-read-fails: the unknown port not named"; exit 1; }
+	@echo "handoff-read-fails: every read failed on its planted fault and named it"
