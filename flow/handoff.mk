@@ -1,14 +1,6 @@
 # HAND-OFF INPUTS
 # The views are taken from the final database. Another database can be tried with FINAL_DB, and
 # its GDS and views are then written beside it.
-# A build folder that holds a final database copied from another run, without the stage before it,
-# hands that database off as it stands. Named by its own path, it has no rule, so make does not
-# start the flow again from synthesis to remake it.
-ifeq ($(wildcard $(IVH_BUILD)/6_3_eco_vt.odb),)
-ifneq ($(wildcard $(IVH_BUILD)/6_final.odb),)
-FINAL_DB ?= $(abspath $(IVH_BUILD)/6_final.odb)
-endif
-endif
 FINAL_DB ?= $(IVH_BUILD)/6_final.odb
 FINAL_GDS ?= $(FINAL_DB:.odb=.gds)
 HANDOFF_DIR ?= $(dir $(FINAL_DB))handoff
