@@ -35,9 +35,19 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
-# The SRAM supply pins are M4 bars across the macro, joined to the M5 straps that pass over it.
+# The SRAM supply pins are M4 bars across the macro, 1.536 um apart. Fed only by the core's M5
+# straps crossing them (0.12 um every 5.4 um), the east link SRAMs' pins sat 11 mV below the cells
+# beside them, and VDD dropped 3.08% (full run 8), because the eight SRAMs draw three quarters of
+# the block's power. Over each SRAM an M5 pair every 1.08 um feeds every bar at four times as many
+# points, and M6 and M7 pairs at half the core's pitch carry the current up to the M8 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {2 2 2 2} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
