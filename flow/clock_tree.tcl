@@ -58,6 +58,102 @@ clock_tree_synthesis \
   -apply_ndr none
 repair_clock_nets
 
+# GATED LEAVES
+# The tree builder ends its H-tree at 15 sinks a leaf whatever the cluster settings, and leaves its
+# leaf buffers at the tree's branch points. Under the ingress entry gates, whose 80 flops spread
+# over 40 x 56 um, a leaf of 8 to 10 sinks then spanned up to 27 x 30 um with its buffer at one
+# corner, and the far sinks' clock slew at TT read up to 70.4 ps on extracted wires (full run 8,
+# limit 60). Each leaf behind a clock gate has its buffer moved to the middle of its sinks. One
+# whose sinks still lie more than LEAF_REACH from it is cut in two across its longer side, and
+# the second half gets a copy of the buffer in its middle, fed from the same parent net, so every
+# sink keeps the number of stages that the tree balanced.
+set leaf_reach [expr {$::env(LEAF_REACH) * $dbu}]
+
+proc gated {net} {
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return 1
+    }
+    if {![string match BUF* $cell]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc sink_middle {sinks} {
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc reach {point sinks} {
+  lassign $point x y
+  set far 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  return $far
+}
+
+set moved_count 0
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set buffer [$driver getInst]
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && ![string match clkload* [[$iterm getInst] getName]]} {
+      set leaf 0
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] == 0 || ![gated [[$buffer findITerm A] getNet]]} continue
+
+  $buffer setLocation {*}[sink_middle $sinks]
+  incr moved_count
+  if {[reach [sink_middle $sinks] $sinks] <= $leaf_reach || [llength $sinks] < 4} continue
+
+  # Cut at the median of the longer side.
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set ordered [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  set kept [lrange $ordered 0 [expr {$half - 1}]]
+  set moved [lrange $ordered $half end]
+
+  incr split_count
+  $buffer setLocation {*}[sink_middle $kept]
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split_count]
+  $copy setLocation {*}[sink_middle $moved]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block clknet_split_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $moved {
+    $sink disconnect
+    $sink connect $copy_net
+  }
+}
+utl::info FLW 26 "$moved_count gated leaf buffers moved to their sinks, $split_count leaves split at $::env(LEAF_REACH) um"
+
 # SRAM CLOCK LEAVES
 # A leaf is usable only if it comes from the pin's own root without a clock gate on the way,
 # since a gated leaf would stop the SRAM clock whenever its flops are idle.
