@@ -13,8 +13,123 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# EDGE CELLS
+# The agent and snoop ports' buffers go beside their pins, and the registers behind them a little
+# further in, held there while the rest is placed. Left to timing-driven placement, request input
+# buffers landed up to 127.7 um from their pins (full run 3), and the snoop registers, which the
+# snoop budgets need at the edges, were near them only by chance. Link ports are left out, because
+# the link SRAMs stand against their edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+proc edge_point {bterm inset} {
+  set core $::core
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
+proc is_flop {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+
+# Flops behind a net, directly or through one gate.
+proc flops_behind {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend flops $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [is_flop [$load getInst]]} {
+          lappend flops [$load getInst]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# Flops that drive a net, directly or through up to three cells (inverters after the QN-only scan
+# flops, and synthesis buffers).
+proc flops_ahead {net {depth 3}} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[is_flop $inst]} {
+    return [list $inst]
+  }
+  set flops {}
+  if {$depth == 0} {
+    return $flops
+  }
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    lappend flops {*}[flops_ahead [$input getNet] [expr {$depth - 1}]]
+  }
+  return $flops
+}
+
+set buffer_inset [expr {1 * $dbu}]
+set flop_inset [expr {3 * $dbu}]
+set edge_cells {}
+set flop_targets [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(req\d+_|prsp\d+_|snp_|crsp_)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    set flops [flops_behind [[$buffer findITerm Y] getNet]]
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    set flops [flops_ahead [[$buffer findITerm A] getNet]]
+  }
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  $buffer setLocation {*}[edge_point $bterm $buffer_inset]
+  $buffer setPlacementStatus FIRM
+  lappend edge_cells $buffer
+  foreach flop $flops {
+    dict lappend flop_targets [$flop getName] [edge_point $bterm $flop_inset]
+  }
+}
+# A register shared by several pins goes to the middle of their points, unless they lie far apart,
+# as for the reset synchronizer behind every ready output.
+set spread_limit [expr {30 * $dbu}]
+dict for {name points} $flop_targets {
+  set flop [$block findInst $name]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $spread_limit || \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $spread_limit} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $points]}]
+  $flop setLocation [expr {int($x)}] [expr {int($y)}]
+  $flop setPlacementStatus FIRM
+  lappend edge_cells $flop
+}
+utl::info FLW 30 "[llength $edge_cells] port buffers and registers held at the agent and snoop edges"
+
 # PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# The edge cells are legalized with the rest.
+foreach inst $edge_cells {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_tns

@@ -8,6 +8,7 @@ HALO = 2.0             # rows end this far from a macro
 MIN_CHANNEL = 14.0     # narrower rows between macros get no taps
 ABUTTED = 0.3          # closer than one row counts as abutted
 TOP_LAYER = 7          # signals on M1 to M7
+EDGE_REACH = 10.0      # snoop registers from their pins
 
 failures = []
 
@@ -238,6 +239,68 @@ for setting in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
     if not match or int(match.group(2)) > TOP_LAYER:
         problems.append(f"flow setting {setting} is '{value}', not within M1-M{TOP_LAYER}")
 report("layer", problems, f"pins and flow routing layers within M1-M{TOP_LAYER}")
+
+# EDGE REGISTERS
+# The snoop budgets leave 389 ps inside the block, so every snp and crsp output register and every
+# prsp capture register must stand within EDGE_REACH of its pin. Up to three cells on the way
+# (port buffer, inverter, gate or repair buffer) are traced through.
+def is_flop(inst):
+    return inst.findITerm("CLK") is not None and not inst.getMaster().getName().startswith("ICG")
+
+
+def flops_behind(net, depth=3):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_flop(inst):
+            found.append(inst)
+        elif depth > 0:
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found += flops_behind(output.getNet(), depth - 1)
+    return found
+
+
+def flops_ahead(net, depth=3):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_flop(inst):
+            found.append(inst)
+        elif depth > 0:
+            for input_pin in inst.getITerms():
+                if input_pin.isInputSignal() and input_pin.getNet() is not None:
+                    found += flops_ahead(input_pin.getNet(), depth - 1)
+    return found
+
+
+problems = []
+checked = 0
+worst = 0.0
+for name, (edge, x, y, layer) in pins.items():
+    bterm = block.findBTerm(name)
+    if name.startswith(("snp_", "crsp_")):
+        flops = flops_ahead(bterm.getNet())
+    elif name.startswith("prsp"):
+        flops = flops_behind(bterm.getNet())
+    else:
+        continue
+    if not flops:
+        problems.append(f"{name} has no register within three cells")
+        continue
+    for flop in flops:
+        fx, fy = flop.getLocation()
+        distance = abs(um(block, fx) - x) + abs(um(block, fy) - y)
+        worst = max(worst, distance)
+        checked += 1
+        if distance > EDGE_REACH:
+            problems.append(f"{flop.getName()} stands {distance:.1f} um from {name}")
+report("edge_register", problems,
+       f"{checked} snoop registers within {EDGE_REACH:.0f} um of their pins, farthest {worst:.1f} um")
 
 # SCAN
 # Every flop is a scan flop, except the asynchronous reset and link ready synchronizers.

@@ -59,6 +59,15 @@ for inst in block.getInsts():
             plain.findITerm(pin).connect(net)
         break
 
+# edge_register: the register behind snp_nw_valid moves to the middle of the core
+net = block.findBTerm("snp_nw_valid").getNet()
+driver = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()][0]
+while driver.findITerm("CLK") is None:
+    source = driver.findITerm("A").getNet()
+    driver = [iterm.getInst() for iterm in source.getITerms() if iterm.isOutputSignal()][0]
+core = block.getCoreArea()
+driver.setLocation((core.xMin() + core.xMax()) // 2, (core.yMin() + core.yMax()) // 2)
+
 # supply: one cell loses its VDD connection
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
