@@ -34,7 +34,7 @@ early: $(PLACED_DB)
 # project's own checks on the final database, each with its planted-fault run.
 OWN_CHECKS := fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails \
   slvt-share-final slvt-share-fails clock-report-tree clock-report-final clock-report-fails \
-  check-floorplan-final check-floorplan-fails
+  check-floorplan-final check-floorplan-fails handoff-read handoff-read-fails
 
 hold-share-final: $(FINAL_DB)
 	$(MAKE) hold-share DB=$(FINAL_DB)

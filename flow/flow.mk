@@ -72,7 +72,7 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final eco eco-shift eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final eco-shift eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
@@ -150,7 +150,8 @@ place-report: $(IVH_REPORTS)/3_place_timing.rpt
 # 292.3 to 271.1 ps, for 164 more clock buffers.
 CTS_CLUSTER_SIZE := 16
 CTS_CLUSTER_DIAMETER := 20
-SETUP_MARGIN := 0
+LEAF_REACH := 14
+SETUP_MARGIN := 15
 HOLD_MARGIN := 5
 ROUTE_ADJUSTMENT := 0.25
 # Hold read on global routes came out short once extracted. In full run 1, func missed by 1.4 ps
@@ -168,13 +169,13 @@ LATE_INPUTS := flow/setup.tcl flow/corners.tcl $(FLOW_SDC_FILES)
 LATE_SETTINGS := $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(DONT_USE_CELLS) $(FLOW_THREADS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 $(IVH_BUILD)/4_1_cts.stamp: flow-stamp-force
-	$(call write_stamp,flow/clock_tree.tcl $(LATE_INPUTS),$(SS_LIBS) $(DONT_USE_CELLS) $(FLOW_THREADS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER))
+	$(call write_stamp,flow/clock_tree.tcl $(LATE_INPUTS),$(SS_LIBS) $(DONT_USE_CELLS) $(FLOW_THREADS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(LEAF_REACH))
 
 # The tree is built at the slow corner alone.
 $(IVH_BUILD)/4_1_cts.odb: $(IVH_BUILD)/3_3_dplace.odb $(IVH_BUILD)/4_1_cts.stamp
 	$(call run_stage,4_1_cts,INPUT_DB=$< OUTPUT_DB=$@ LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
-	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) $(OPENROAD) flow/clock_tree.tcl)
+	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) LEAF_REACH=$(LEAF_REACH) $(OPENROAD) flow/clock_tree.tcl)
 
 $(IVH_BUILD)/4_2_stitch.stamp: flow-stamp-force
 	$(call write_stamp,flow/scan_stitch.py,)
@@ -230,18 +231,6 @@ route: $(IVH_BUILD)/6_1_fill.odb
 
 
 # ECO
-# Repairs slew, then func setup and hold read on extracted wires, on the routed database, and
-# routes the changed nets again. In full run 4 it stood ahead of the threshold swaps, and shift
-# hold at SS fell from -22 to -110 ps, so it stays outside make signoff.
-$(IVH_BUILD)/6_2_eco.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS))
-
-$(IVH_BUILD)/6_2_eco.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco.stamp
-	$(call run_stage,6_2_eco,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(OPENROAD) flow/eco.tcl)
-
-eco: $(IVH_BUILD)/6_2_eco.odb
-
 # Shift hold and slew once more on extracted wires, with the changed nets routed again.
 $(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
 	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN))
@@ -324,7 +313,7 @@ check-floorplan-fails: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/3_3_dplace.odb
 	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) \
 	  $(FLOORPLAN_CHECK) > $(FLOW_SCRATCH)/bad_placed.log 2>&1; then \
 	  echo "check-floorplan-fails: the check passed a faulty database"; exit 1; fi
-	@for fault in overlap orientation pin_side agent_order scan_flop supply; do \
+	@for fault in overlap orientation pin_side agent_order edge_register scan_flop supply; do \
 	  grep -q "FAIL $$fault" $(FLOW_SCRATCH)/bad_placed.log || \
 	  { echo "check-floorplan-fails: fault $$fault not reported"; cat $(FLOW_SCRATCH)/bad_placed.log; exit 1; }; done
 	@echo "check-floorplan-fails: every planted fault was reported"
