@@ -624,3 +624,10 @@ link has emptied its FIFOs. Outgoing ``valid`` outputs are 0 in reset.
   with a remote completion marked retry.
 - Neither reset changes the session number (see Link flush).
 - The first cycle after a reset ends, with ``ready`` at 1, accepts a transfer.
+
+Both clocks must run while either reset is asserted, because each domain
+empties its side of the link FIFOs only on its own clock edges. A simulation of
+the link unit alone with ``lclk`` stopped across a reset showed the ``fclk``
+side leaving reset on a stale write pointer and reading words that the reset
+should have emptied. The bench keeps both clocks running, and nothing in the
+block detects a stopped clock.

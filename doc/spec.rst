@@ -62,7 +62,12 @@ under `Sizes and margins`_.
   quadrant registers, the partial-response capture, the request port and
   ``ready`` registers, and the link port registers. The snoop budgets leave
   389 ps inside the block, so nothing else fits between these registers and
-  the pins.
+  the pins. The flow places the agent and snoop ports' buffers 1 um inside
+  their pins and the registers behind them 3 um inside, and holds them there
+  through global placement. The floorplan check requires every ``snp`` and
+  ``crsp`` register and every ``prsp`` capture register within 10 um of its
+  pin. The link port is left to placement, because the link SRAMs stand
+  against the east edge behind it.
 
 Signals use M1 to M7. The router works on M2 to M7 and leaves M1 to the
 cells' own pins. The power grid uses the M1 and M2 rails and straps up to M9,
@@ -72,7 +77,11 @@ VDD and VSS pairs 3 um apart at a 10.8 um pitch, starting at the core's west
 edge. Every bump site therefore lies over a strap of each rail,
 including the columns that the die edges cut in half. The static IR-drop
 analysis adds 1.2 mW per replay macro and 0.8 mW per link macro to the power
-of their typical-only Liberty views, so its figure is an estimate. The grid's
+of their typical-only Liberty views, so its figure is an estimate. The eight
+SRAMs then draw about three quarters of the block's power through their M4
+supply bars, so each SRAM gets a grid of its own: M5 pairs every 1.08 um
+across the bars, and M6 and M7 pairs at half the core's pitch up to the M8
+straps. The grid's
 layers and the feed that the top must provide are given in *Integration of the
 invalidation hub*, section Power grid.
 
@@ -451,6 +460,14 @@ cells (about 600) as the only SLVT cells, near 1% of cells. Repair after the
 tree and the threshold swaps after routing also take SLVT where LVT is too
 slow, and full run 8 measured 4.84% of cells, against the specification's
 28%.
+
+The tree builder ends its H-tree at 15 sinks a leaf and leaves each leaf
+buffer at a branch point. Behind the ingress entry clock gates, whose 80 flops
+spread over about 40 by 56 um, such a leaf spanned up to 27 by 30 um, and its
+far sinks missed the clock slew limit at TT in full run 8. After the tree,
+every leaf behind a clock gate has its buffer moved to the middle of its
+sinks, and a leaf that still reaches more than 14 um is cut in two, the second
+half on a copy of the buffer fed from the same parent net.
 
 Each SRAM clock pin is clocked at leaf level, beside the flops that launch
 into it. The pin takes the leaf of its launch registers (write data, address
