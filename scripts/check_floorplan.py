@@ -242,13 +242,17 @@ report("layer", problems, f"pins and flow routing layers within M1-M{TOP_LAYER}"
 
 # EDGE REGISTERS
 # The snoop budgets leave 389 ps inside the block, so every snp and crsp output register and every
-# prsp capture register must stand within EDGE_REACH of its pin. Up to three cells on the way
-# (port buffer, inverter, gate or repair buffer) are traced through.
+# prsp capture register must stand within EDGE_REACH of its pin. Buffers, hold buffers and
+# inverters on the way are traced through, and at most one other gate.
 def is_flop(inst):
     return inst.findITerm("CLK") is not None and not inst.getMaster().getName().startswith("ICG")
 
 
-def flops_behind(net, depth=3):
+def passes_through(inst):
+    return inst.getMaster().getName().startswith(("BUF", "HB", "INV"))
+
+
+def flops_behind(net, gates=1, steps=12):
     found = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
@@ -256,14 +260,17 @@ def flops_behind(net, depth=3):
         inst = iterm.getInst()
         if is_flop(inst):
             found.append(inst)
-        elif depth > 0:
-            for output in inst.getITerms():
-                if output.isOutputSignal() and output.getNet() is not None:
-                    found += flops_behind(output.getNet(), depth - 1)
+            continue
+        through = passes_through(inst)
+        if steps == 0 or not (through or gates > 0):
+            continue
+        for output in inst.getITerms():
+            if output.isOutputSignal() and output.getNet() is not None:
+                found += flops_behind(output.getNet(), gates if through else gates - 1, steps - 1)
     return found
 
 
-def flops_ahead(net, depth=3):
+def flops_ahead(net, gates=1, steps=12):
     found = []
     for iterm in net.getITerms():
         if not iterm.isOutputSignal():
@@ -271,10 +278,13 @@ def flops_ahead(net, depth=3):
         inst = iterm.getInst()
         if is_flop(inst):
             found.append(inst)
-        elif depth > 0:
-            for input_pin in inst.getITerms():
-                if input_pin.isInputSignal() and input_pin.getNet() is not None:
-                    found += flops_ahead(input_pin.getNet(), depth - 1)
+            continue
+        through = passes_through(inst)
+        if steps == 0 or not (through or gates > 0):
+            continue
+        for input_pin in inst.getITerms():
+            if input_pin.isInputSignal() and input_pin.getNet() is not None:
+                found += flops_ahead(input_pin.getNet(), gates if through else gates - 1, steps - 1)
     return found
 
 
@@ -290,7 +300,7 @@ for name, (edge, x, y, layer) in pins.items():
     else:
         continue
     if not flops:
-        problems.append(f"{name} has no register within three cells")
+        problems.append(f"{name} has no register behind buffers and one gate")
         continue
     for flop in flops:
         fx, fy = flop.getLocation()
