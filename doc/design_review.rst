@@ -167,9 +167,9 @@ Findings
        on its launch flops' leaf, chains ordered after the tree, and hold area
        budgeted by source in the specification.
      - Hold-buffer share script on the routed netlist, by source
-       (``make hold-share-final`` in ``make signoff``). Full run 8 measured
-       3.69% of standard-cell area (ports 2.23%, SRAM inputs 0.26%, scan
-       0.88%, other 0.32%), within the 8% budget. The port share grew from
+       (``make hold-share-final`` in ``make signoff``). Full run 9 measured
+       3.94% of standard-cell area (ports 2.46%, SRAM inputs 0.26%, scan
+       0.91%, other 0.32%), within the 8% budget. The port share grew from
        0.10% (full run 3) with the shift ECO, which repairs every input
        against the locked 0 ps shift minimum with a 15 ps margin.
    * - B4
@@ -180,9 +180,11 @@ Findings
      - The arbiter keeps a local copy of occupancy, level, queue select and
        global flag, updated by the grant and by registered enqueue pulses. The
        dequeue goes back registered.
-     - Sign-off setup at SS on extracted wires. Full run 8 meets it with
-       +0.2 ps on its worst path, from ``req12_data[0]`` into the ingress
-       band, so every path of the grant loop has at least that slack.
+     - Sign-off setup at SS on extracted wires. Full run 9 meets it with
+       +1.2 ps on its worst path, inside a replay queue, so every path of the
+       grant loop has at least that slack. On the global routes of the
+       closure trials all 50 worst fclk paths ran through the arbiter's local
+       copies, repaired to a 15 ps margin.
        ``make depth`` streamed at 1.000 at depth 2 (commit 2e5a07a).
    * - B5
      - Clock insertion at SS with a mux and an ICG stage in LVT is about
@@ -195,7 +197,9 @@ Findings
        clock-report-tree`` and ``clock-report-final`` in ``make signoff``),
        and the SLVT share script (``make slvt-share-final``). Full run 8
        measured fclk skew 65.6 ps and insertion 295.5 ps, lclk 25.7 and
-       138.9 ps, and SLVT 4.84%. The SRAM clock pins far from a leaf have a
+       138.9 ps, and SLVT 4.84%. Full run 9 missed fclk skew with 95.2 ps
+       (insertion 324.0 ps, lclk 15.6 and 125.3 ps, SLVT 5.36%), which stays
+       open in the sign-off. The SRAM clock pins far from a leaf have a
        ``BUFx12`` of their own, which took fclk skew from 95.0 ps (full
        run 1) within the limit.
    * - R1

@@ -7,15 +7,14 @@ three clocks and two asynchronous resets. The abstract view obstructs M1 to M9
 over the whole die, so the top routes nothing across the block and reaches it
 only through its pins.
 
-Every figure in this note comes from full run 8 at commit 56c0ed1, the latest
-complete run, and each table names it. The figures will be renewed from later
-runs in these tables only. Figures that rest on the SRAM models are estimates
+Every figure in this note comes from full run 9 at commit 7b43eee (release
+1.0) unless a table names another run. Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
 Outline
 -------
 
-.. list-table:: Outline, full run 8 (commit 56c0ed1)
+.. list-table:: Outline, full run 9 (commit 7b43eee)
    :header-rows: 1
 
    * - item
@@ -46,7 +45,7 @@ evenly over the span given, in the order listed, from west to east on the north
 and south edges and from south to north on the west and east edges. Bits of a
 bus go from bit 0 upwards.
 
-.. list-table:: Pin groups, full run 8 (commit 56c0ed1)
+.. list-table:: Pin groups, full run 9 (commit 7b43eee)
    :header-rows: 1
 
    * - group
@@ -99,7 +98,7 @@ bus go from bit 0 upwards.
      - y 92.80 to 119.77
      - as quadrant ``sw``
 
-.. list-table:: Agent pin spans on the north and south edges, full run 8 (commit 56c0ed1)
+.. list-table:: Agent pin spans on the north and south edges, full run 9 (commit 7b43eee)
    :header-rows: 1
 
    * - north
@@ -181,7 +180,7 @@ with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
 SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
 in one session per corner with that corner's cell libraries.
 
-.. list-table:: Clock arrival from the clock port in ps, full run 8 (commit 56c0ed1)
+.. list-table:: Clock arrival from the clock port in ps, full run 9 (commit 7b43eee)
    :header-rows: 1
 
    * - clock
@@ -195,63 +194,63 @@ in one session per corner with that corner's cell libraries.
      - SS
      - registers
      - 12,951
-     - 245.4
-     - 218.9
-     - 281.4
+     - 265.1
+     - 217.9
+     - 308.6
    * - ``fclk``
      - SS
      - SRAM clock pins
      - 12
-     - 251.3
-     - 234.6
-     - 258.2
+     - 279.4
+     - 255.2
+     - 301.4
    * - ``fclk``
      - FF
      - registers
      - 12,951
-     - 155.9
-     - 136.6
-     - 181.9
+     - 165.3
+     - 134.6
+     - 201.8
    * - ``fclk``
      - FF
      - SRAM clock pins
      - 12
-     - 161.2
-     - 148.9
-     - 167.5
+     - 180.7
+     - 159.7
+     - 200.5
    * - ``lclk``
      - SS
      - registers
      - 517
-     - 112.9
-     - 107.8
-     - 131.3
+     - 109.6
+     - 104.5
+     - 114.3
    * - ``lclk``
      - SS
      - SRAM clock pins
      - 4
-     - 122.4
-     - 116.3
-     - 132.3
+     - 115.9
+     - 113.6
+     - 119.3
    * - ``lclk``
      - FF
      - registers
      - 517
-     - 70.4
-     - 66.3
-     - 80.5
+     - 69.2
+     - 64.5
+     - 72.7
    * - ``lclk``
      - FF
      - SRAM clock pins
      - 4
-     - 76.1
-     - 72.2
-     - 81.5
+     - 72.7
+     - 70.7
+     - 75.8
 
 The port registers are held close to their domain's mean. Sign-off reads their
 largest offset from the mean as follows.
 
-.. list-table:: Port registers' offset from their mean clock arrival, full run 8 (commit 56c0ed1)
+.. list-table:: Port registers' offset from their mean clock arrival, full run 9 (commit 7b43eee)
    :header-rows: 1
 
    * - clock
@@ -260,12 +259,12 @@ largest offset from the mean as follows.
      - FF (ps)
    * - ``fclk``
      - 1,761
-     - 25.8
-     - 18.3
+     - 39.5
+     - 21.2
    * - ``lclk``
      - 156
-     - 16.5
-     - 8.4
+     - 4.7
+     - 4.2
 
 ``scan_clk`` was not measured for this note. In ``shift`` it reaches the flops
 through the same trees as ``fclk`` and ``lclk``.
@@ -389,7 +388,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop passes its
 flop. One load of 842 ``scan_clk`` cycles takes 8.42 us at 100 MHz. The reset
 and link ready synchronizers (8 flops) are on no chain.
 
-.. list-table:: Scan chains, full run 8 (commit 56c0ed1)
+.. list-table:: Scan chains, full run 9 (commit 7b43eee)
    :header-rows: 1
 
    * - chain
@@ -456,8 +455,11 @@ side by side on every layer.
      - 1.600, VDD and VSS 3.0 um apart
      - 10.8, the first pair 0.2 um inside the core's west edge
 
-M3 and M4 carry no core straps. The SRAM grid joins each SRAM's M4 supply bars
-from M5.
+M3 and M4 carry no core straps. Each SRAM has a grid of its own over it and a
+2 um halo, which replaces the core straps there: M5 pairs every 1.08 um that
+cross the SRAM's M4 supply bars, M6 pairs every 2.7 um and M7 pairs every
+5.4 um, joined to the core's M8 straps. The eight SRAMs draw about three
+quarters of the block's power, so they need the denser feed.
 
 The block is fed from above M9 at modelled bump sites. The sites form a 25 um
 checkerboard centred on the die, VDD and VSS alternating, each a 16 um pad.
@@ -474,27 +476,26 @@ adds to it. The power is read on the workload run of the testbench, in
 plus 1.2 mW per replay SRAM and 0.8 mW per link SRAM, as the specification
 assumes, so power and drop are estimates.
 
-.. list-table:: Power and static IR drop at TT (0.7 V), full run 8 (commit 56c0ed1), estimates
+.. list-table:: Power and static IR drop at TT (0.7 V), full run 9 (commit 7b43eee), estimates
    :header-rows: 1
 
    * - item
      - value
    * - total power, workload run
-     - 64.7 mW
+     - 64.9 mW
    * - of which the eight SRAMs
      - 48.8 mW
    * - of which the clock network
-     - 5.9 mW
+     - 6.0 mW
    * - of which leakage
      - 1.2 mW
    * - VDD drop
-     - 3.08% (21.6 mV) at the supply pins of ``u_link.u_tx_rsp_ram.u_ram``,
-       over the 3% limit
+     - 1.72% (12.1 mV) at the supply pins of ``u_link.u_rx_rsp_ram.u_ram``
    * - VSS drop
-     - 1.86% (13.0 mV) at the same SRAM
+     - 0.95% (6.6 mV) at a clock buffer beside the replay SRAMs
 
-The VDD miss is open in the sign-off. About half of it lies between the grid
-and the SRAM's M4 supply bars.
+Full run 8, without the SRAM grids, dropped 3.08% on VDD at the east link
+SRAMs.
 
 SRAM models
 -----------
@@ -507,7 +508,7 @@ bounded by their LEF pins. Every figure that rests on them is an estimate:
 their arcs in the SS and FF timing models, setup and hold on the paths into
 and out of them, and the power and IR drop above.
 
-.. list-table:: SRAM instances, full run 8 (commit 56c0ed1)
+.. list-table:: SRAM instances, full run 9 (commit 7b43eee)
    :header-rows: 1
 
    * - instance
@@ -550,49 +551,51 @@ and out of them, and the power and IR drop above.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS and every view from the final database. The
-files below are under ``build/ivh/``. ``FINAL_DB`` names another database,
-whose views are then written beside it.
+``make handoff`` builds the GDS and every view from the final database into
+``build/ivh/handoff/``. ``FINAL_DB`` names another database, whose views are
+then written beside it. Every timing model is written in a session of its own
+with only its corner's libraries, because with several corners loaded the fast
+model takes the slow clock-to-output and hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - make target
+     - file in ``build/ivh/handoff/``
    * - routed database
-     - ``6_final.odb``
-     - ``make final``
+     - ``ivh.odb``
    * - GDS, with the kit's cells and empty SRAM cells
-     - ``6_final.gds``
-     - ``make gds``
+     - ``ivh.gds``
    * - DEF
-     - ``handoff/ivh.def``
-     - ``make handoff``
+     - ``ivh.def``
    * - abstract LEF
-     - ``handoff/ivh.lef``
-     - ``make handoff``
+     - ``ivh.lef``
    * - netlist without taps and fill
-     - ``handoff/ivh.v``
-     - ``make handoff``
+     - ``ivh.v``
    * - netlist with supply pins
-     - ``handoff/ivh_power.v``
-     - ``make handoff``
+     - ``ivh_power.v``
    * - SPEF, one RC corner, which serves every corner
-     - ``handoff/ivh.spef``
-     - ``make build/ivh/handoff/ivh.spef``
-   * - constraints of ``func`` and ``shift``
-     - ``handoff/ivh_func.sdc``, ``handoff/ivh_shift.sdc``
-     - ``make build/ivh/handoff/ivh_func.sdc`` (and ``_shift``)
-   * - Liberty timing models at SS, TT and FF, ``func`` only
-     - ``handoff/ivh_ss.lib``, ``ivh_tt.lib``, ``ivh_ff.lib``
-     - ``make build/ivh/handoff/ivh_ss.lib`` (and ``_tt``, ``_ff``)
-   * - hold-buffer share by source
-     - printed by the target
-     - ``make hold-share-final``
-   * - scan chain order
-     - ``reports/scan_chains.txt``
-     - ``make cts``
+     - ``ivh.spef``
+   * - constraints of ``func`` and ``shift``, written by the timer
+     - ``ivh_func.sdc``, ``ivh_shift.sdc``
+   * - Liberty models of ``func`` and ``shift`` at SS, TT and FF
+     - ``ivh_func_ss.lib`` to ``ivh_shift_ff.lib``
+   * - hold-buffer share by source, on the routed netlist
+     - ``ivh_hold_share.rpt``
 
-The timing models hold ``func`` alone, so the top times ``shift`` with the
-netlist, the SPEF and ``ivh_shift.sdc``.
+The shift models are written with ``scan_en`` left free, as in the flow's
+shift repair. With ``ivh_shift.sdc``, which holds it at 1, OpenSTA passes no
+clock through the clock gates, so a top that times ``shift`` from the netlist
+with that SDC leaves the registers behind the gates untimed (16,128 endpoints
+in full run 8). The scan chain order is in ``build/ivh/reports/scan_chains.txt``.
+
+``make handoff-read`` reads every view once as a top would: the abstract
+against the netlist and the six models, a top level around the abstract at
+each corner (``tests/cases/handoff_top.v``), and the block netlist with the
+SPEF and each mode's SDC in OpenSTA, one corner a session. It fails on any
+warning that is not in its explained list. ``make handoff-read-fails`` plants
+a missing pin, a wrong corner and an unknown port, and each read must fail.
+The top's clock tree must be balanced to the block's register arrivals in
+`Clocks`_. Timed with the block's clock pins as plain sinks, the top in full
+run 8 missed hold at ``req00_valid`` by 31.0 ps and at ``scan_in[0]`` by up to
+63.9 ps at FF. The record of that read is ``runs/handoff_read.rst``.

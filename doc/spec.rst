@@ -739,7 +739,9 @@ In ``shift`` every port has 3.0 ns each way against ``scan_clk``, with a 0 ps
 minimum, the request and partial-response inputs included. Their shift hold
 buffers therefore lengthen the func paths behind them. In full run 2 they cost
 78.8 ps of func setup at SS. The threshold swaps after the shift ECO win it
-back, and full run 8 met func setup at SS with +0.2 ps. The scan inputs have
+back, and full run 8 met func setup at SS with +0.2 ps. Full run 9 repairs
+after the tree and at global route to a 15 ps margin instead, and met it
+with +1.2 ps and no threshold swap. The scan inputs have
 no budget in func, where they are only bounded like the resets.
 
 Hold-buffer budget
@@ -805,11 +807,11 @@ because chains are ordered after the tree. The lockup latches are not counted
 as hold buffers.
 
 The hold-buffer share script reports the routed figure by these sources.
-Full run 8 measured 323.7 um2 in all (3.69% of cell area), within the budget,
-but not within its split. Buffers behind input ports took 195.5 um2 against
+Full run 9 measured 349.2 um2 in all (3.94% of cell area), within the budget,
+but not within its split (full run 8: 323.7 um2). Buffers behind input ports took 217.5 um2 against
 the 50 um2 planned for the link and fabric inputs, because ``shift`` holds
 every input to a 0 ps minimum while this budget counted only the 60 ps of
-``func``. Scan shift took 77.3 um2 against 45 um2, SRAM inputs 22.6 um2 and
+``func``. Scan shift took 80.1 um2 against 45 um2, SRAM inputs 23.2 um2 and
 other paths 28.4 um2.
 
 .. include:: spec_protocol.rst

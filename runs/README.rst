@@ -163,3 +163,22 @@ are estimates.
      - 0 router violations; routing, DRC and LVS pass
      - 8,762.7
      - ``full_run_8.rst``
+   * - closure trials: SRAM grid, gated leaves, held edge cells
+     - placement, global route (on full run 8's synthesis)
+     - -7.5 / -19.1 (placement, ideal clocks); +0.36 at global route with a
+       setup margin of 0
+     - +38.9 / 0 (global route)
+     - +24.3 (global route, SS)
+     - 0
+     - not run
+     - not recorded
+     - ``closure_trials.rst``
+   * - full run 9, one ``make signoff`` from a clean clone (commit 7b43eee)
+     - routed, ECO, GDS, sign-off, own checks
+     - +1.2 / 0 (extracted, sign-off)
+     - +61.3 / 0
+     - met in both modes at SS, TT and FF, worst +5.1 ps at FF
+     - 0
+     - 0 router violations; routing, DRC and LVS pass
+     - 8,851.7
+     - ``full_run_9.rst``

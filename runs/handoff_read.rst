@@ -13,9 +13,11 @@ Build folder
 The build folder held copies of full run 8's ``1_synth.v``, ``1_synth.stamp``,
 ``6_final.odb``, ``6_final.gds`` and its hand-off folder, and none of the
 stage databases in between. Make would have remade those stages from
-synthesis to reach ``6_final.odb``, so a build folder that holds the final
-database without the threshold-swap stage before it now hands the database off
-under its own path, which has no rule. The hand-off stamps are also written
+synthesis to reach ``6_final.odb``, so for this read a build folder that held
+the final database without the threshold-swap stage before it handed the
+database off under its own path. That rule was taken out of the flow
+afterwards, and the hand-off is now made from the flow's own final database
+only (full run 9). The hand-off stamps are also written
 under ``make -n``, so a dry run lists only the views whose inputs changed.
 With full run 8's views and the views script of main, ``make -n handoff``
 listed only the outputs that full run 8 does not have (the models under their

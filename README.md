@@ -12,65 +12,68 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Routed layout](runs/full_run_8.png)
+![Routed layout](runs/full_run_9.png)
 
-The picture is the routed design of full run 8: the four replay SRAMs in a row across the
-centre, the four link SRAMs in two columns at the east edge, agent ports on the
-north and south edges.
+The picture is the routed design of full run 9, drawn by the flow without
+wires: the four replay SRAMs in a row across the centre, the four link SRAMs
+in two columns of two at the east edge, and the standard cells around them. The
+agents' port buffers and registers form the bands along the north and south
+edges. Release 1.0 is commit 7b43eee, the commit of full run 9, from which
+every figure below comes unless another run is named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run | e26a442 |
-| combined response after partial responses | at most 4 cycles | 3 | testbench, workload run | e26a442 |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench, workload run | e26a442 |
+| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full run 9 | 7b43eee |
+| combined response after partial responses | at most 4 cycles | 3 | testbench, full run 9 | 7b43eee |
+| replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 9 | 7b43eee |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 8, sign-off | 56c0ed1 |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.5% (full run 3); the check passes in full run 8 | sign-off | 113518a, 56c0ed1 |
-| cells as placed | about 48,000 | 50,659 routed (no taps or fill), 8,762.7 um2, at `INGRESS_DEPTH` 5 | full run 8 | 56c0ed1 |
-| floorplan | 1.2:1, 54% | 1.200, 54.03%, die 151.362 x 126.090 um | full run 1 | bddeda1 |
-| setup at SS, both modes | met | met, func +0.2 ps, lclk +32.9 ps | full run 8, sign-off | 56c0ed1 |
-| hold at SS, TT, FF, func | met | met, worst +5.6 ps at FF | full run 8, sign-off | 56c0ed1 |
-| hold at SS, TT, FF, shift | met | met, worst +5.6 ps at FF | full run 8, sign-off | 56c0ed1 |
-| hold buffers | under 8% of cell area | 3.69% (323.7 um2): ports 2.23%, SRAM inputs 0.26%, scan 0.88%, other 0.32% | full run 8, `make hold-share` | 56c0ed1 |
-| clock skew | at most 80 ps | fclk 65.6 ps, lclk 25.7 ps | full run 8, `make clock-report` | 56c0ed1 |
-| clock insertion | at most 350 ps | fclk 295.5 ps, lclk 138.9 ps | full run 8, `make clock-report` | 56c0ed1 |
-| SLVT share | at most 28% | 4.84% | full run 8, `make slvt-share` | 56c0ed1 |
-| static IR drop | at most 3% per rail | VDD 3.08%, VSS 1.86% (estimate) | full run 8, sign-off | 56c0ed1 |
-| slew, capacitance, fanout | Liberty limits | met | full run 8, sign-off | 56c0ed1 |
-| clock-pin slew at TT | 60 ps | 70.4 ps on 4 of 13,468 pins | full run 8, sign-off | 56c0ed1 |
-| DRC, LVS, routing, antennas | clean | clean. DRC ran on 42 of 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 8, sign-off | 56c0ed1 |
-| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 8, sign-off | 56c0ed1 |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 9, sign-off | 7b43eee |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 9, sign-off | 7b43eee |
+| cells as placed | about 48,000 | 51,508 routed (no taps or fill), 8,851.7 um2, at `INGRESS_DEPTH` 5 | full run 9 | 7b43eee |
+| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full run 9, sign-off goal and floorplan check | 7b43eee |
+| setup at SS, both modes | met | met; fclk +1.2 ps, lclk +61.3 ps, shift +4,632 ps | full run 9, sign-off | 7b43eee |
+| hold at SS, TT, FF, func | met | met; +23.7, +14.5, +5.1 ps | full run 9, sign-off | 7b43eee |
+| hold at SS, TT, FF, shift | met | met; +23.7, +14.5, +5.1 ps | full run 9, sign-off | 7b43eee |
+| hold buffers | under 8% of cell area | 3.94% (349.2 um2): ports 2.46%, SRAM inputs 0.26%, scan 0.91%, other 0.32% | full run 9, `make hold-share` | 7b43eee |
+| clock skew | at most 80 ps | **fclk 95.2 ps, missed**; lclk 15.6 ps | full run 9, `make clock-report` | 7b43eee |
+| clock insertion | at most 350 ps | fclk 324.0 ps, lclk 125.3 ps | full run 9, `make clock-report` | 7b43eee |
+| SLVT share | at most 28% | 5.36% | full run 9, `make slvt-share` | 7b43eee |
+| static IR drop | at most 3% per rail | VDD 1.72%, VSS 0.95% (estimates) | full run 9, sign-off | 7b43eee |
+| slew, capacitance, fanout | Liberty limits | met | full run 9, sign-off | 7b43eee |
+| clock-pin slew at TT | 60 ps | 37.1 ps | full run 9, sign-off | 7b43eee |
+| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.1 um | full run 9, floorplan check | 415d07c |
+| DRC, LVS, routing, antennas | clean | clean. DRC left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 9, sign-off | 7b43eee |
+| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 9, sign-off | 7b43eee |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
-the SRAMs' typical-only timing view. Full run 8 took full run 7's stages
-through fill and ran the ECO stages, the hand-off, the sign-off and the own
-checks at commit 56c0ed1, whose flow is that of main; its run record says
-which runs built the earlier stages.
+the SRAMs' typical-only views.
 
 ## Status
 
-The design is not signed off. Full run 6 was one `make signoff` from an empty
-build folder to GDS and through the whole sign-off in both modes. Full runs 7
-and 8 took its placement, and full run 8 full run 7's routes, through the
-changed later stages of the current flow. In full run 8, function, logic,
-layout, decks, constraints, the electrical limits, setup and hold in both
-modes at every corner, and the skew, insertion, hold-buffer and SLVT targets
-pass. These items are open, each in `signoff/pending` with its figure:
+The design is not signed off. Full run 9 was one `make signoff` from a clean
+clone of commit 7b43eee with an empty build folder, at 8 threads. The sign-off
+command gave `SIGNOFF PASS ivh: 28 passed` in both modes, with setup and hold
+met at SS, TT and FF, the IR drop and the TT clock slew within their limits,
+and DRC, LVS and routing clean. Of the own checks, the four-state reset run,
+scan shift through all 16 chains, the hold-buffer and SLVT shares, lclk skew
+and insertion, fclk insertion and the hand-off read pass. These stay open,
+each in `signoff/pending` with its figure and cause:
 
-- clock-pin slew of 70.4 ps at TT on 4 pins, at the far sinks of leaf nets under
-  the ingress entry clock gates
-- a VDD drop of 3.08% at the supply pins of the east link SRAMs, half of it
-  between the grid and the SRAMs' M4 supply bars
+- fclk skew of 95.2 ps once routed (80.7 ps after the tree), against 80 ps.
+  The branches behind the ingress clock gates end up to 30 ps later than the
+  ungated ones, because each agent's entry flops spread over up to 50 um of
+  the die's height.
 - one mutant survivor, which inverts the write clock of the inbound response
-  SRAM
+  SRAM and changes no output while both clocks run.
 
-The func rerouting ECO (`make eco`) routes clean (full run 4) but worsened
-shift hold, so it stays outside `make signoff`. The records
-`runs/full_run_3.rst` to `runs/full_run_8.rst` have the figures and the
-causes.
+The floorplan check failed on full run 9's final database because its trace
+from a partial-response pin stopped at the port hold buffers. The trace was
+corrected at commit 415d07c and passes on that database. The records
+`runs/full_run_9.rst` and `runs/closure_trials.rst` have the figures and the
+causes, and `runs/release_1.0.rst` lists the release.
 
 ## RTL freeze
 
@@ -95,8 +98,8 @@ database with planted faults, which must fail).
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
 | `make eco-shift`, `make eco-vt` | the ECO stages of every run on the routed database: two rounds of shift hold and slew with rerouting, then threshold swaps alone |
-| `make eco` | func repair with rerouting on the routed database, outside `make signoff` |
-| `make gds`, `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC of both modes, Liberty models at SS, TT and FF |
+| `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes, Liberty models of both modes at SS, TT and FF, hold-buffer report |
+| `make handoff-read` | every hand-off view read once as the integrator would, with a `-fails` run on planted faults |
 | `make early` | constraints and taps judged on the placed database |
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
 | `make signoff` | the whole flow to GDS and the hand-off views, the sign-off command, then every own check on the final database (several hours) |
@@ -117,4 +120,6 @@ content of its inputs changes.
   meet.
 - `doc/design_review.rst`: the review of the plan, with the test or run that
   covers each finding.
+- `doc/integration.rst`: what the chip's integrator needs to place and time the
+  block, and the hand-off views.
 - `runs/`: the run table and a record of each run that decided something.
