@@ -125,3 +125,34 @@ arbiter (``link_pending``, ``table_pending`` and ``push_queue`` to the
 arbiter's local copies), with none from a request port. Full run 9 repairs
 after the tree and at global route with a setup margin of 15 ps, so that
 the sign-off does not rest on the threshold swaps.
+
+fclk skew after full run 9
+--------------------------
+
+Full run 9 missed fclk skew (95.2 ps routed, 80.7 ps after the tree). Its
+record reads the arrivals by branch: after the tree, the ingress entry and
+port branches end at 362.7 and 351.8 ps, against 333.3 and 334.4 ps in full
+run 8, while the ungated branches stay at 282 to 335 ps. Two trials followed,
+each from full run 9's synthesis and floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - only the gated leaves that reach beyond 14 um get their buffer moved
+       (251 instead of 944 moved, 100 cut)
+     - after the tree, entry branches 301.1 to 362.8 ps, port branches 300.6
+       to 351.6 ps, ungated 282.2 to 334.8 ps: the same as full run 9, so the
+       moves are not the cause; the run was stopped after the tree
+   * - each agent's ingress cells held in a region behind its pins, one eighth
+       of the core wide
+     - 28 um deep: ``GPL-0301 Utilization 106.640 % exceeds 100%``, since the
+       placer keeps every other cell out of the regions; 16 and 22 um deep:
+       ``GPL-0305 RePlAce diverged``, with each region's overflow stuck near
+       0.2
+
+The late branches come from the spread of each agent's entry flops
+(``g_ingress[11]`` from y = 39 to 92 um in full run 9), which grew once the
+port buffers and registers were held at the edges. Neither trial changed it,
+and the miss stays open in the sign-off with full run 9's figure.

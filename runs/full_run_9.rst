@@ -165,12 +165,12 @@ reading of each run's database in OpenSTA with the func SDC)::
    replay slots                         310.7 .. 342.3    315.9 .. 391.3
 
 After the tree, the ungated branches are where full run 8 had them, but the
-entry branches end up to 30 ps later. Moving all 944 gated leaf buffers to
-the middle of their sinks lengthened the wires from their parents, which the
-tree builder had balanced with the buffers at its branch points. The latest
-sinks sit in ``g_ingress[11]``, whose entry flops spread from y = 39 to
-y = 92 um. Routing then added to both ends, since all branches came out 30
-to 50 ps later than in full run 8.
+entry and port branches end up to 30 ps later. The latest sinks sit in
+``g_ingress[11]``, whose entry flops spread from y = 39 to y = 92 um, and the
+gate's tree grows with that spread. Routing then added to both ends, since
+all branches came out 30 to 50 ps later than in full run 8.
 
-The next run moves only the buffers of leaves that reach beyond 14 um, which
-leaves most gated branches as the tree balanced them.
+The trials that followed are in ``closure_trials.rst``. Moving only the
+buffers of far-reaching leaves, instead of all 944, gave the same arrivals
+after the tree, so the moves are not the cause. Holding each agent's ingress
+cells in a region behind its pins stopped global placement.
