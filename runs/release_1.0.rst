@@ -11,10 +11,13 @@ Verdict
 ``signoff run signoff/ivh.toml -j 5 -D build=build/ivh --release`` on full
 run 9's build folder::
 
-   VERDICT_LINE
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ivh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The sign-off of the run itself (without ``--release``) gave ``SIGNOFF PASS
-ivh: 28 passed`` in both modes.
+The release bars passed with nothing open in the sign-off's own checks. The
+sign-off of the run itself (without ``--release``) gave ``SIGNOFF PASS ivh:
+28 passed`` in both modes. The project's own checks are outside these
+verdicts, and one of them, fclk skew, is missed (below).
 
 Hand-off views
 --------------
