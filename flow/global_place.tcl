@@ -14,8 +14,8 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # EDGE CELLS
-# The agent and snoop ports' buffers go beside their pins, and the registers behind them a little
-# further in, held there while the rest is placed. Left to timing-driven placement, request input
+# The agent and snoop ports' buffers go beside their pins, and the snoop and partial-response
+# registers behind them a little further in, held there while the rest is placed. Left to timing-driven placement, request input
 # buffers landed up to 127.7 um from their pins (full run 3), and the snoop registers, which the
 # snoop budgets need at the edges, were near them only by chance. Link ports are left out, because
 # the link SRAMs stand against their edge.
@@ -102,6 +102,10 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation {*}[edge_point $bterm $buffer_inset]
   $buffer setPlacementStatus FIRM
   lappend edge_cells $buffer
+  # Request port registers are left to placement. Held at the edge (full run 9), they stretched
+  # each agent's entry flops over up to 50 um of the die's height, and the entry clock gates'
+  # branches ended 30 ps late.
+  if {[string match req* [$bterm getName]]} continue
   foreach flop $flops {
     dict lappend flop_targets [$flop getName] [edge_point $bterm $flop_inset]
   }
