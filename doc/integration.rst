@@ -129,9 +129,10 @@ bus go from bit 0 upwards.
      - agent 15
      - 132.73 to 147.28
 
-The snoop, combined-response, partial-response and request port registers are
-placed against their pins, because the snoop budgets leave 389 ps inside the
-block. The top should likewise keep the agents' and quadrants' registers close
+The snoop, combined-response and partial-response registers are placed within
+10 um of their pins, because the snoop budgets leave 389 ps inside the block.
+Every agent and snoop port has its buffer 1 um inside its pin. The request
+port registers stand behind their buffers, where placement puts them. The top should likewise keep the agents' and quadrants' registers close
 to these edges.
 
 Clocks

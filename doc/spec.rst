@@ -58,16 +58,21 @@ under `Sizes and margins`_.
   single column would be 112 um tall, nearly the whole core height (B1).
 - Macros abut or keep channels of at least 14 um, because narrower channels
   get no tap cells.
-- Edge registers are placed against their pins: the ``snp`` and ``crsp``
-  quadrant registers, the partial-response capture, the request port and
-  ``ready`` registers, and the link port registers. The snoop budgets leave
-  389 ps inside the block, so nothing else fits between these registers and
-  the pins. The flow places the agent and snoop ports' buffers 1 um inside
-  their pins and the registers behind them 3 um inside, and holds them there
-  through global placement. The floorplan check requires every ``snp`` and
-  ``crsp`` register and every ``prsp`` capture register within 10 um of its
-  pin. The link port is left to placement, because the link SRAMs stand
-  against the east edge behind it.
+- The snoop edge registers are placed against their pins: the ``snp`` and
+  ``crsp`` quadrant registers and the partial-response capture. The snoop
+  budgets leave 389 ps inside the block, so nothing else fits between these
+  registers and the pins. The flow places every agent and snoop port buffer
+  1 um inside its pin and the snoop registers 3 um inside, and holds them
+  there through global placement. The floorplan check requires every ``snp``
+  and ``crsp`` register and every ``prsp`` capture register within 10 um of
+  its pin.
+- The request port and ``ready`` registers are left to placement behind
+  their buffers, since the request budgets leave 556 ps inside the block.
+  Held at the edge (full run 9), they stretched each agent's entry flops over
+  up to 50 um of the die's height, and the entry clock gates' branches ended
+  30 ps late, so fclk skew reached 95.2 ps. The link port is left to
+  placement too, because the link SRAMs stand against the east edge behind
+  it.
 
 Signals use M1 to M7. The router works on M2 to M7 and leaves M1 to the
 cells' own pins. The power grid uses the M1 and M2 rails and straps up to M9,
