@@ -197,9 +197,10 @@ Findings
        clock-report-tree`` and ``clock-report-final`` in ``make signoff``),
        and the SLVT share script (``make slvt-share-final``). Full run 8
        measured fclk skew 65.6 ps and insertion 295.5 ps, lclk 25.7 and
-       138.9 ps, and SLVT 4.84%. Full run 9 missed fclk skew with 95.2 ps
-       (insertion 324.0 ps, lclk 15.6 and 125.3 ps, SLVT 5.36%), which stays
-       open in the sign-off. The SRAM clock pins far from a leaf have a
+       138.9 ps, and SLVT 4.84%. Full run 9 missed fclk skew with 95.2 ps,
+       with the request port registers held at the edges. Full run 10, with
+       them left to placement, measured fclk skew 73.8 ps and insertion
+       341.5 ps, lclk 14.6 and 126.7 ps. The SRAM clock pins far from a leaf have a
        ``BUFx12`` of their own, which took fclk skew from 95.0 ps (full
        run 1) within the limit.
    * - R1

@@ -7,14 +7,14 @@ three clocks and two asynchronous resets. The abstract view obstructs M1 to M9
 over the whole die, so the top routes nothing across the block and reaches it
 only through its pins.
 
-Every figure in this note comes from full run 9 at commit 7b43eee (release
+Every figure in this note comes from full run 10 at commit 49ff8b5 (release
 1.0) unless a table names another run. Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
 Outline
 -------
 
-.. list-table:: Outline, full run 9 (commit 7b43eee)
+.. list-table:: Outline, full run 10 (commit 49ff8b5)
    :header-rows: 1
 
    * - item
@@ -45,7 +45,7 @@ evenly over the span given, in the order listed, from west to east on the north
 and south edges and from south to north on the west and east edges. Bits of a
 bus go from bit 0 upwards.
 
-.. list-table:: Pin groups, full run 9 (commit 7b43eee)
+.. list-table:: Pin groups, full run 10 (commit 49ff8b5)
    :header-rows: 1
 
    * - group
@@ -98,7 +98,7 @@ bus go from bit 0 upwards.
      - y 92.80 to 119.77
      - as quadrant ``sw``
 
-.. list-table:: Agent pin spans on the north and south edges, full run 9 (commit 7b43eee)
+.. list-table:: Agent pin spans on the north and south edges, full run 10 (commit 49ff8b5)
    :header-rows: 1
 
    * - north
@@ -181,7 +181,7 @@ with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
 SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
 in one session per corner with that corner's cell libraries.
 
-.. list-table:: Clock arrival from the clock port in ps, full run 9 (commit 7b43eee)
+.. list-table:: Clock arrival from the clock port in ps, full run 10 (commit 49ff8b5)
    :header-rows: 1
 
    * - clock
@@ -195,63 +195,63 @@ in one session per corner with that corner's cell libraries.
      - SS
      - registers
      - 12,951
-     - 265.1
-     - 217.9
-     - 308.6
+     - 285.7
+     - 255.0
+     - 325.3
    * - ``fclk``
      - SS
      - SRAM clock pins
      - 12
-     - 279.4
-     - 255.2
-     - 301.4
+     - 296.6
+     - 284.2
+     - 304.6
    * - ``fclk``
      - FF
      - registers
      - 12,951
-     - 165.3
-     - 134.6
-     - 201.8
+     - 175.9
+     - 155.4
+     - 204.4
    * - ``fclk``
      - FF
      - SRAM clock pins
      - 12
-     - 180.7
-     - 159.7
-     - 200.5
+     - 183.3
+     - 174.2
+     - 189.7
    * - ``lclk``
      - SS
      - registers
      - 517
-     - 109.6
-     - 104.5
-     - 114.3
+     - 111.5
+     - 106.8
+     - 117.0
    * - ``lclk``
      - SS
      - SRAM clock pins
      - 4
-     - 115.9
-     - 113.6
-     - 119.3
+     - 119.7
+     - 118.0
+     - 120.7
    * - ``lclk``
      - FF
      - registers
      - 517
-     - 69.2
-     - 64.5
-     - 72.7
+     - 69.7
+     - 66.0
+     - 74.2
    * - ``lclk``
      - FF
      - SRAM clock pins
      - 4
-     - 72.7
-     - 70.7
-     - 75.8
+     - 75.1
+     - 74.1
+     - 75.7
 
 The port registers are held close to their domain's mean. Sign-off reads their
 largest offset from the mean as follows.
 
-.. list-table:: Port registers' offset from their mean clock arrival, full run 9 (commit 7b43eee)
+.. list-table:: Port registers' offset from their mean clock arrival, full run 10 (commit 49ff8b5)
    :header-rows: 1
 
    * - clock
@@ -260,12 +260,12 @@ largest offset from the mean as follows.
      - FF (ps)
    * - ``fclk``
      - 1,761
-     - 39.5
-     - 21.2
+     - 30.3
+     - 21.9
    * - ``lclk``
      - 156
-     - 4.7
-     - 4.2
+     - 5.2
+     - 4.4
 
 ``scan_clk`` was not measured for this note. In ``shift`` it reaches the flops
 through the same trees as ``fclk`` and ``lclk``.
@@ -389,7 +389,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop passes its
 flop. One load of 842 ``scan_clk`` cycles takes 8.42 us at 100 MHz. The reset
 and link ready synchronizers (8 flops) are on no chain.
 
-.. list-table:: Scan chains, full run 9 (commit 7b43eee)
+.. list-table:: Scan chains, full run 10 (commit 49ff8b5)
    :header-rows: 1
 
    * - chain
@@ -477,7 +477,7 @@ adds to it. The power is read on the workload run of the testbench, in
 plus 1.2 mW per replay SRAM and 0.8 mW per link SRAM, as the specification
 assumes, so power and drop are estimates.
 
-.. list-table:: Power and static IR drop at TT (0.7 V), full run 9 (commit 7b43eee), estimates
+.. list-table:: Power and static IR drop at TT (0.7 V), full run 10 (commit 49ff8b5), estimates
    :header-rows: 1
 
    * - item
@@ -491,9 +491,9 @@ assumes, so power and drop are estimates.
    * - of which leakage
      - 1.2 mW
    * - VDD drop
-     - 1.72% (12.1 mV) at the supply pins of ``u_link.u_rx_rsp_ram.u_ram``
+     - 1.73% (12.1 mV) at the supply pins of ``u_link.u_rx_rsp_ram.u_ram``
    * - VSS drop
-     - 0.95% (6.6 mV) at a clock buffer beside the replay SRAMs
+     - 1.08% (7.6 mV) at a clock buffer beside the replay SRAMs
 
 Full run 8, without the SRAM grids, dropped 3.08% on VDD at the east link
 SRAMs.
@@ -509,7 +509,7 @@ bounded by their LEF pins. Every figure that rests on them is an estimate:
 their arcs in the SS and FF timing models, setup and hold on the paths into
 and out of them, and the power and IR drop above.
 
-.. list-table:: SRAM instances, full run 9 (commit 7b43eee)
+.. list-table:: SRAM instances, full run 10 (commit 49ff8b5)
    :header-rows: 1
 
    * - instance

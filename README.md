@@ -12,40 +12,39 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Routed layout](runs/full_run_9.png)
+![Routed layout](runs/full_run_10.png)
 
-The picture is the routed design of full run 9, drawn by the flow without
+The picture is the routed design of full run 10, drawn by the flow without
 wires: the four replay SRAMs in a row across the centre, the four link SRAMs
-in two columns of two at the east edge, and the standard cells around them. The
-agents' port buffers and registers form the bands along the north and south
-edges. Release 1.0 is commit 7b43eee, the commit of full run 9, from which
-every figure below comes unless another run is named.
+in two columns of two at the east edge, and the standard cells around them.
+Release 1.0 is commit 49ff8b5, the commit of full run 10, from which every
+figure below comes unless another run is named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full run 9 | 7b43eee |
-| combined response after partial responses | at most 4 cycles | 3 | testbench, full run 9 | 7b43eee |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 9 | 7b43eee |
+| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full run 10 | 49ff8b5 |
+| combined response after partial responses | at most 4 cycles | 3 | testbench, full run 10 | 49ff8b5 |
+| replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 10 | 49ff8b5 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 9, sign-off | 7b43eee |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 9, sign-off | 7b43eee |
-| cells as placed | about 48,000 | 51,508 routed (no taps or fill), 8,851.7 um2, at `INGRESS_DEPTH` 5 | full run 9 | 7b43eee |
-| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full run 9, sign-off goal and floorplan check | 7b43eee |
-| setup at SS, both modes | met | met; fclk +1.2 ps, lclk +61.3 ps, shift +4,632 ps | full run 9, sign-off | 7b43eee |
-| hold at SS, TT, FF, func | met | met; +23.7, +14.5, +5.1 ps | full run 9, sign-off | 7b43eee |
-| hold at SS, TT, FF, shift | met | met; +23.7, +14.5, +5.1 ps | full run 9, sign-off | 7b43eee |
-| hold buffers | under 8% of cell area | 3.94% (349.2 um2): ports 2.46%, SRAM inputs 0.26%, scan 0.91%, other 0.32% | full run 9, `make hold-share` | 7b43eee |
-| clock skew | at most 80 ps | **fclk 95.2 ps, missed**; lclk 15.6 ps | full run 9, `make clock-report` | 7b43eee |
-| clock insertion | at most 350 ps | fclk 324.0 ps, lclk 125.3 ps | full run 9, `make clock-report` | 7b43eee |
-| SLVT share | at most 28% | 5.36% | full run 9, `make slvt-share` | 7b43eee |
-| static IR drop | at most 3% per rail | VDD 1.72%, VSS 0.95% (estimates) | full run 9, sign-off | 7b43eee |
-| slew, capacitance, fanout | Liberty limits | met | full run 9, sign-off | 7b43eee |
-| clock-pin slew at TT | 60 ps | 37.1 ps | full run 9, sign-off | 7b43eee |
-| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.1 um | full run 9, floorplan check | 415d07c |
-| DRC, LVS, routing, antennas | clean | clean. DRC left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 9, sign-off | 7b43eee |
-| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 9, sign-off | 7b43eee |
+| mutants caught | 85%, and 70% in control logic | XX_MUT | full run 10, sign-off | 49ff8b5 |
+| RTL coverage | 90% of lines and branches | XX_COV | full run 10, sign-off | 49ff8b5 |
+| cells as placed | about 48,000 | XX_CELLS | full run 10 | 49ff8b5 |
+| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full run 10, sign-off goal and floorplan check | 49ff8b5 |
+| setup at SS, both modes | met | met; fclk +2.2 ps, lclk +52.9 ps, shift +4,613 ps | full run 10, sign-off | 49ff8b5 |
+| hold at SS, TT, FF, func | met | met; +23.0, +11.9, +5.1 ps | full run 10, sign-off | 49ff8b5 |
+| hold at SS, TT, FF, shift | met | met; +23.0, +11.9, +5.1 ps | full run 10, sign-off | 49ff8b5 |
+| hold buffers | under 8% of cell area | XX_HOLD | full run 10, `make hold-share` | 49ff8b5 |
+| clock skew | at most 80 ps | fclk 73.8 ps, lclk 14.6 ps | full run 10, `make clock-report` | 49ff8b5 |
+| clock insertion | at most 350 ps | fclk 341.5 ps, lclk 126.7 ps | full run 10, `make clock-report` | 49ff8b5 |
+| SLVT share | at most 28% | XX_SLVT | full run 10, `make slvt-share` | 49ff8b5 |
+| static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.08% (estimates) | full run 10, sign-off | 49ff8b5 |
+| slew, capacitance, fanout | Liberty limits | met | full run 10, sign-off | 49ff8b5 |
+| clock-pin slew at TT | 60 ps | XX_SLEW | full run 10, sign-off | 49ff8b5 |
+| snoop registers at the edges | against their pins | XX_EDGE | full run 10, floorplan check | 49ff8b5 |
+| DRC, LVS, routing, antennas | clean | clean. DRC left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 10, sign-off | 49ff8b5 |
+| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 10, sign-off | 49ff8b5 |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
@@ -53,27 +52,7 @@ the SRAMs' typical-only views.
 
 ## Status
 
-The design is not signed off. Full run 9 was one `make signoff` from a clean
-clone of commit 7b43eee with an empty build folder, at 8 threads. The sign-off
-command gave `SIGNOFF PASS ivh: 28 passed` in both modes, with setup and hold
-met at SS, TT and FF, the IR drop and the TT clock slew within their limits,
-and DRC, LVS and routing clean. Of the own checks, the four-state reset run,
-scan shift through all 16 chains, the hold-buffer and SLVT shares, lclk skew
-and insertion, fclk insertion and the hand-off read pass. These stay open,
-each in `signoff/pending` with its figure and cause:
-
-- fclk skew of 95.2 ps once routed (80.7 ps after the tree), against 80 ps.
-  The branches behind the ingress clock gates end up to 30 ps later than the
-  ungated ones, because each agent's entry flops spread over up to 50 um of
-  the die's height.
-- one mutant survivor, which inverts the write clock of the inbound response
-  SRAM and changes no output while both clocks run.
-
-The floorplan check failed on full run 9's final database because its trace
-from a partial-response pin stopped at the port hold buffers. The trace was
-corrected at commit 415d07c and passes on that database. The records
-`runs/full_run_9.rst` and `runs/closure_trials.rst` have the figures and the
-causes, and `runs/release_1.0.rst` lists the release.
+XX_STATUS
 
 ## RTL freeze
 
