@@ -182,3 +182,12 @@ are estimates.
      - 0 router violations; routing, DRC and LVS pass
      - 8,851.7
      - ``full_run_9.rst``
+   * - full run 10, request port registers left to placement (commit 49ff8b5)
+     - routed, ECO, GDS, sign-off, own checks
+     - +2.2 / 0 (extracted, sign-off)
+     - +52.9 / 0
+     - met in both modes at SS, TT and FF, worst +5.1 ps at FF
+     - 0
+     - 0 router violations; routing, DRC and LVS pass
+     - 8,846.7
+     - ``full_run_10.rst``

@@ -154,5 +154,7 @@ each from full run 9's synthesis and floorplan.
 
 The late branches come from the spread of each agent's entry flops
 (``g_ingress[11]`` from y = 39 to 92 um in full run 9), which grew once the
-port buffers and registers were held at the edges. Neither trial changed it,
-and the miss stays open in the sign-off with full run 9's figure.
+port buffers and registers were held at the edges. Neither trial changed it.
+Full run 10 then left the request port registers to placement, holding only
+their buffers at the pins, and fclk skew came to 53.5 ps after the tree and
+73.8 ps routed (``full_run_10.rst``).

@@ -6,7 +6,7 @@ commit 49ff8b5 with an empty build folder, at 8 threads, with no stage copied
 from another run. Its one change against full run 9: the request port
 registers are left to placement, and only the request port buffers are held
 at their pins. The snoop and partial-response registers stay held 3 um inside
-their pins. It took TOTAL from synthesis to the last own check.
+their pins. It took 1 h 53 min from synthesis to the last own check.
 
 The routed layout is ``full_run_10.png``.
 
@@ -124,7 +124,7 @@ global routes and +2.2 ps on extracted wires, after 6 threshold swaps.
      - full run 10
    * - fclk skew, after the tree (placement estimate)
      - 80.7 ps
-     - OWN_TREE_SKEW
+     - 53.5 ps (insertion 299.1 ps)
    * - fclk skew, routed
      - 95.2 ps
      - 73.8 ps
@@ -160,4 +160,32 @@ were.
 Own checks
 ----------
 
-OWN_CHECKS
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset run
+     - pass; the planted fault fails and is named
+   * - scan shift
+     - 16 of 16 chains, 841 and 842 flops, 13,459 scan flops; pass
+   * - hold buffers
+     - 3.93% (347.8 um2): ports 2.32%, SRAM inputs 0.27%, scan 1.00%, other
+       0.34%; pass
+   * - SLVT share
+     - 5.23%; pass
+   * - fclk after the tree (placement estimate)
+     - skew 53.5 ps, insertion 299.1 ps; pass
+   * - fclk routed
+     - skew 73.8 ps (348.2 to 422.1 ps), insertion 341.5 ps; pass
+   * - lclk after the tree, routed
+     - skew 14.7 and 14.6 ps, insertion 132.4 and 126.7 ps; pass
+   * - floorplan check, final database
+     - pass; 368 snoop registers within 10 um of their pins, farthest 6.5 um
+   * - hand-off read
+     - 13 checks pass with no unexplained warning; every planted fault fails
+
+Every planted-fault run failed and named its fault.
+
+The pending row for fclk skew that commit 49ff8b5 still carried was taken
+out after this run.

@@ -1,29 +1,27 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7b43eee, from which full run 9 built the block in one
+Release 1.0 is commit 49ff8b5, from which full run 10 built the block in one
 ``make signoff`` from a clean clone. Every figure of the README's table of
 targets comes from that run unless it names another.
 
 Verdict
 -------
 
-``signoff run signoff/ivh.toml -j 5 -D build=build/ivh --release`` on full
-run 9's build folder::
+``signoff run signoff/ivh.toml -j 6 -D build=build/ivh --release`` on full
+run 10's build folder::
 
-   PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS ivh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   RELEASE_VERDICT
 
-The release bars passed with nothing open in the sign-off's own checks. The
-sign-off of the run itself (without ``--release``) gave ``SIGNOFF PASS ivh:
-28 passed`` in both modes. The project's own checks are outside these
-verdicts, and one of them, fclk skew, is missed (below).
+The sign-off of the run itself (without ``--release``) gave ``SIGNOFF PASS
+ivh: 28 passed`` in both modes, and every own check passed on its final
+database.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes them into ``build/ivh/handoff/`` from the final
-database. Full run 9's files:
+database. Full run 10's files:
 
 .. list-table::
    :header-rows: 1
@@ -33,25 +31,25 @@ database. Full run 9's files:
      - size (bytes)
    * - routed database
      - ``ivh.odb``
-     - 134,615,611
+     - 134,115,641
    * - GDS
      - ``ivh.gds``
-     - 91,722,818
+     - 90,808,352
    * - DEF
      - ``ivh.def``
-     - 80,227,030
+     - 79,817,322
    * - abstract LEF
      - ``ivh.lef``
      - 317,193
    * - netlist, and netlist with supplies
      - ``ivh.v``, ``ivh_power.v``
-     - 7,177,606 and 21,932,669
+     - 7,151,511 and 21,939,743
    * - SPEF
      - ``ivh.spef``
-     - 105,208,145
+     - 104,256,214
    * - constraints of ``func`` and ``shift``
      - ``ivh_func.sdc``, ``ivh_shift.sdc``
-     - 910,708 and 897,072
+     - 874,276 and 865,360
    * - Liberty models of ``func`` and ``shift`` at SS, TT and FF, each
        written in a session of its own corner
      - ``ivh_func_ss.lib`` to ``ivh_shift_ff.lib``
@@ -64,17 +62,14 @@ database. Full run 9's files:
 would, with no unexplained warning, and each planted fault of ``make
 handoff-read-fails`` failed.
 
-Misses that stand
------------------
+What stands
+-----------
 
-- fclk skew is 95.2 ps once routed (80.7 ps after the tree), against 80 ps.
-  Insertion is 324.0 ps. The record of full run 9 and the closure trials give
-  the cause and the two trials that did not close it.
 - One mutant survivor, which inverts the write clock of the inbound response
   SRAM. No output changes while both clocks run, and the bench may not reach
-  inside the design.
-- Full run 9's own floorplan check failed on its final database because its
-  trace from the partial-response pins stopped at the port hold buffers. The
-  trace was corrected at commit 415d07c and passes on that database.
-
-The design is therefore not signed off.
+  inside the design. The mutant check itself passes (29 of 30, 20 of 20).
+- Thin margins: func setup at SS +2.2 ps after 6 threshold swaps, hold
+  +5.1 ps at FF, fclk insertion 341.5 ps against 350.
+- Full run 9 (commit 7b43eee), the first clean run of this flow, passed the
+  sign-off and its ``--release`` (``SIGNOFF PASS ivh: 29 passed``) but missed
+  fclk skew with 95.2 ps. Its record gives the cause.

@@ -5,16 +5,16 @@ ivh,bench_ingress_latency_cycles,4
 ivh,bench_replay_latency_cycles,6
 ivh,bench_snoop_ops_per_cycle,1
 ivh,bench_stream_ops_per_cycle,1
-ivh,cell_area_um2,8851.69
+ivh,cell_area_um2,8846.66
 ivh,core_area_um2,17905.3
 ivh,die_area_um2,19085.2
 ivh,excepted_endpoints,290
 ivh,exceptions,14
-ivh,hold_slack_ns,0.005061
+ivh,hold_slack_ns,0.005071
 ivh,max_delays_ns,1.555
 ivh,period_ns,1.111
-ivh,power_mw,64.9489
-ivh,setup_slack_ns,0.001218
+ivh,power_mw,64.8644
+ivh,setup_slack_ns,0.002243
 ivh,synth_cells,41991
 ivh,timed_endpoints,55963
-ivh,wire_length_um,521311
+ivh,wire_length_um,514038

@@ -28,21 +28,21 @@ figure below comes unless another run is named.
 | combined response after partial responses | at most 4 cycles | 3 | testbench, full run 10 | 49ff8b5 |
 | replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 10 | 49ff8b5 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
-| mutants caught | 85%, and 70% in control logic | XX_MUT | full run 10, sign-off | 49ff8b5 |
-| RTL coverage | 90% of lines and branches | XX_COV | full run 10, sign-off | 49ff8b5 |
-| cells as placed | about 48,000 | XX_CELLS | full run 10 | 49ff8b5 |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 10, sign-off | 49ff8b5 |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 10, sign-off | 49ff8b5 |
+| cells as placed | about 48,000 | 51,295 routed (no taps or fill), 8,846.7 um2, at `INGRESS_DEPTH` 5 | full run 10 | 49ff8b5 |
 | floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full run 10, sign-off goal and floorplan check | 49ff8b5 |
 | setup at SS, both modes | met | met; fclk +2.2 ps, lclk +52.9 ps, shift +4,613 ps | full run 10, sign-off | 49ff8b5 |
 | hold at SS, TT, FF, func | met | met; +23.0, +11.9, +5.1 ps | full run 10, sign-off | 49ff8b5 |
 | hold at SS, TT, FF, shift | met | met; +23.0, +11.9, +5.1 ps | full run 10, sign-off | 49ff8b5 |
-| hold buffers | under 8% of cell area | XX_HOLD | full run 10, `make hold-share` | 49ff8b5 |
+| hold buffers | under 8% of cell area | 3.93% (347.8 um2): ports 2.32%, SRAM inputs 0.27%, scan 1.00%, other 0.34% | full run 10, `make hold-share` | 49ff8b5 |
 | clock skew | at most 80 ps | fclk 73.8 ps, lclk 14.6 ps | full run 10, `make clock-report` | 49ff8b5 |
 | clock insertion | at most 350 ps | fclk 341.5 ps, lclk 126.7 ps | full run 10, `make clock-report` | 49ff8b5 |
-| SLVT share | at most 28% | XX_SLVT | full run 10, `make slvt-share` | 49ff8b5 |
+| SLVT share | at most 28% | 5.23% | full run 10, `make slvt-share` | 49ff8b5 |
 | static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.08% (estimates) | full run 10, sign-off | 49ff8b5 |
 | slew, capacitance, fanout | Liberty limits | met | full run 10, sign-off | 49ff8b5 |
-| clock-pin slew at TT | 60 ps | XX_SLEW | full run 10, sign-off | 49ff8b5 |
-| snoop registers at the edges | against their pins | XX_EDGE | full run 10, floorplan check | 49ff8b5 |
+| clock-pin slew at TT | 60 ps | 41.9 ps | full run 10, sign-off | 49ff8b5 |
+| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.5 um | full run 10, floorplan check | 49ff8b5 |
 | DRC, LVS, routing, antennas | clean | clean. DRC left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 10, sign-off | 49ff8b5 |
 | constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 10, sign-off | 49ff8b5 |
 
@@ -52,7 +52,28 @@ the SRAMs' typical-only views.
 
 ## Status
 
-XX_STATUS
+The design is signed off at release 1.0. Full run 10 was one `make
+signoff` from a clean clone of commit 49ff8b5 with an empty build folder, at
+8 threads, with no stage copied from another run. The sign-off command gave
+`SIGNOFF PASS ivh: 28 passed` in both modes, and `--release` on the same
+build passed too (`runs/release_1.0.rst`). Setup and hold are met at SS, TT
+and FF in both modes, and every own check passed on the run's final
+database: the four-state reset run, scan shift through all 16 chains, the
+hold-buffer and SLVT shares, skew and insertion of both domains after the
+tree and once routed, the floorplan check and the read of the hand-off views.
+Each check also failed on its planted fault.
+
+What stays listed in `signoff/pending`, as a weakness rather than a missed
+target: one mutant survivor, which inverts the write clock of the inbound
+response SRAM and changes no output while both clocks run. Margins are thin
+in places: func setup at SS is +2.2 ps after 6 threshold swaps, hold +5.1 ps
+at FF, and fclk insertion 341.5 ps against 350. The shift ECO's detailed
+route needed its fourth and last try after three DRT-1231 stops.
+
+Full run 9 (commit 7b43eee) passed the sign-off too but missed fclk skew
+with 95.2 ps, because the request port registers held at the edges spread
+the entry flops. The records `runs/full_run_9.rst`, `runs/full_run_10.rst`
+and `runs/closure_trials.rst` have the figures and the causes.
 
 ## RTL freeze
 
