@@ -11,7 +11,9 @@ Verdict
 ``signoff run signoff/ivh.toml -j 6 -D build=build/ivh --release`` on full
 run 10's build folder::
 
-   RELEASE_VERDICT
+   PASS  clocks       13 of 13 items passed, 1412 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ivh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The sign-off of the run itself (without ``--release``) gave ``SIGNOFF PASS
 ivh: 28 passed`` in both modes, and every own check passed on its final
