@@ -7,15 +7,10 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-if {$::env(MODE) eq "func"} {
-  # Every endpoint must be constrained in the functional mode. In shift the ICGs, held open by
-  # scan_en, pass no edge in OpenSTA, so their registers are left to sign-off there.
-  # check_setup returns 1 when it finds nothing.
-  set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
-  if {!$clean} {
-    utl::error FLW 30 "check_setup found unconstrained or unclocked endpoints in func"
-  }
-  puts "constraints: func clean"
-} else {
-  puts "constraints: $::env(MODE) read"
+# Every endpoint must be constrained in both modes.
+# check_setup returns 1 when it finds nothing.
+set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+if {!$clean} {
+  utl::error FLW 30 "check_setup found unconstrained or unclocked endpoints in $::env(MODE)"
 }
+puts "constraints: $::env(MODE) clean"

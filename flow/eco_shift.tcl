@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # from the wires that this session routes further and writes.
 set ::env(SPEF_FILE) $::env(REPORTS)/6_2_eco_shift.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-read_routed flow/shift_repair.sdc $::env(SPEF_FILE)
+read_routed constraints/ivh_shift.sdc $::env(SPEF_FILE)
 report_corners
 utl::info FLW 90 "routed, shift: worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
@@ -17,15 +17,9 @@ utl::info FLW 90 "routed, shift: worst hold [format %.1f [sta::time_sta_ui [sta:
 # redone below change the coupling on the long port nets. In full run 5 three request inputs that
 # this stage had left 5 ps over the hold limit at FF missed it by up to 8.5 ps at sign-off, and one
 # such port net's extracted load fell from 11.0 to 6.7 fF. Every input is therefore repaired here
-# against a minimum of minus PORT_HOLD_MARGIN. scan_en is left out, since sign-off holds it at 1.
-set margin_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
-    lappend margin_inputs $port
-  }
-}
+# against a minimum of minus PORT_HOLD_MARGIN.
 set scan_clk_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] $margin_inputs
+set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
 
 # PLACES BEFORE REPAIR
 set before [dict create]

@@ -191,7 +191,7 @@ $(IVH_BUILD)/4_3_repair.odb: $(IVH_BUILD)/4_2_stitch.odb $(IVH_BUILD)/4_3_repair
 	$(call run_stage,4_3_repair,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/cts_repair.tcl)
 
 $(IVH_BUILD)/4_4_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/shift_hold.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS))
+	$(call write_stamp,flow/shift_hold.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
 
 $(IVH_BUILD)/4_4_shift.odb: $(IVH_BUILD)/4_3_repair.odb $(IVH_BUILD)/4_4_shift.stamp
 	$(call run_stage,4_4_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/shift_hold.tcl)
@@ -208,7 +208,7 @@ $(IVH_BUILD)/5_1_groute.odb: $(IVH_BUILD)/4_4_shift.odb $(IVH_BUILD)/5_1_groute.
 
 # Shift hold once more on the global routes, with the flow's shift SDC.
 $(IVH_BUILD)/5_1_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/shift_route_hold.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(SHIFT_PORT_HOLD_MARGIN) $(SIGNAL_LAYERS))
+	$(call write_stamp,flow/shift_route_hold.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(SHIFT_PORT_HOLD_MARGIN) $(SIGNAL_LAYERS))
 
 $(IVH_BUILD)/5_1_shift.odb: $(IVH_BUILD)/5_1_groute.odb $(IVH_BUILD)/5_1_shift.stamp
 	$(call run_stage,5_1_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) \
@@ -233,7 +233,7 @@ route: $(IVH_BUILD)/6_1_fill.odb
 # ECO
 # Shift hold and slew once more on extracted wires, with the changed nets routed again.
 $(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN))
 
 $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_shift.stamp
 	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
@@ -245,7 +245,7 @@ $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_s
 # fell from 15.2 to 8.0 fF. The second round changes few nets, and so moves few neighbours. Its extraction and
 # router report go to a folder of their own.
 $(IVH_BUILD)/6_2_eco_shift2.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/shift_repair.sdc $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2))
 
 $(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2_eco_shift2.stamp
 	@mkdir -p $(IVH_REPORTS)/6_2_eco_shift2
@@ -276,8 +276,8 @@ final: $(IVH_BUILD)/6_final.odb
 final-report: $(IVH_REPORTS)/6_final_timing.rpt
 
 # CHECKS
-# Both modes are read on the placed database. Every name must match, and in func every endpoint
-# must be constrained.
+# Both modes are read on the placed database. Every name must match and every endpoint must be
+# constrained.
 check-constraints: $(IVH_BUILD)/3_3_dplace.odb
 	$(call run_stage,check_func,INPUT_DB=$< MODE=func SDC_FILE=constraints/ivh_func.sdc \
 	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
@@ -290,8 +290,8 @@ check-constraints: $(IVH_BUILD)/3_3_dplace.odb
 	@! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)" $(IVH_LOGS)/check_*.log
 	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func.log
 	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func_tree.log
-	@grep -q "^constraints: shift read" $(IVH_LOGS)/check_shift.log
-	@grep -q "^constraints: shift read" $(IVH_LOGS)/check_shift_tree.log
+	@grep -q "^constraints: shift clean" $(IVH_LOGS)/check_shift.log
+	@grep -q "^constraints: shift clean" $(IVH_LOGS)/check_shift_tree.log
 
 FLOORPLAN_CHECK := $(OPENROAD_PYTHON) scripts/check_floorplan.py
 

@@ -80,11 +80,8 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 model_mode = $(firstword $(subst _, ,$(1)))
 model_corner = $(call upper,$(lastword $(subst _, ,$(1))))
 
-# The shift models are written with scan_en free, as in the flow's shift repair. With the shift SDC,
-# which holds it at 1, OpenSTA passes no clock through the ICGs, and the models of full run 8's
-# database had no arc at 11 of the 16 scan outputs and no check at 12 of the 16 scan inputs.
 MODEL_SDC_func := constraints/ivh_func.sdc
-MODEL_SDC_shift := flow/shift_repair.sdc
+MODEL_SDC_shift := constraints/ivh_shift.sdc
 
 $(HANDOFF_DIR)/models.stamp: flow-stamp-force
 	$(call handoff_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES) $(MODEL_SDC_shift),$(HANDOFF_VTS))

@@ -1,12 +1,12 @@
 source flow/setup.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc flow/shift_repair.sdc
+read_sdc constraints/ivh_shift.sdc
 estimate_parasitics -placement
 
 # SCAN ENABLE
-# Both sign-off modes hold scan_en constant, and so does the func SDC of the earlier stages, so
-# only here, with the enable free, does its net get a buffer tree to every scan flop.
+# The func SDC of the earlier stages holds scan_en at 0, so only here, where the shift SDC leaves
+# it free, does its net get a buffer tree to every scan flop.
 repair_design
 
 # HOLD IN SHIFT

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc flow/shift_repair.sdc
+read_sdc constraints/ivh_shift.sdc
 
 # TIMING ON ROUTES
 # The global routes saved with the database give the clock and scan wires their routed lengths.
