@@ -83,14 +83,20 @@ model_corner = $(call upper,$(lastword $(subst _, ,$(1))))
 MODEL_SDC_func := constraints/ivh_func.sdc
 MODEL_SDC_shift := constraints/ivh_shift.sdc
 
-$(HANDOFF_DIR)/models.stamp: flow-stamp-force
-	$(call handoff_stamp,flow/views.tcl flow/setup.tcl $(FLOW_SDC_FILES) $(MODEL_SDC_shift),$(HANDOFF_VTS))
+# The supplies take the voltage of the corner's kit Liberty.
+supply_lib = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 
+$(HANDOFF_DIR)/models.stamp: flow-stamp-force
+	$(call handoff_stamp,flow/views.tcl flow/setup.tcl flow/model_supplies.py $(FLOW_SDC_FILES) $(MODEL_SDC_shift),$(HANDOFF_VTS))
+
+# The model stays as .next until its supplies are pg pins.
 $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(model).lib): \
   $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef $(HANDOFF_DIR)/models.stamp
 	$(call run_stage,6_views_model_$*,VIEW=model MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) $(VIEWS_ENV) \
-	  SDC_FILE=$(MODEL_SDC_$(call model_mode,$*)) \
-	  LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl)
+	  SDC_FILE=$(MODEL_SDC_$(call model_mode,$*)) MODEL_FILE=$@.next \
+	  LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" $(OPENROAD) flow/views.tcl && \
+	  python3 flow/model_supplies.py --kit $(call supply_lib,$(call model_corner,$*)) --model $@.next)
+	@mv $@.next $@
 
 # DATABASE AND GDS
 # Hard links where the file system allows, so the hand-off folder costs no space.
@@ -161,13 +167,13 @@ READ_LOGS := $(foreach session,$(READ_SESSIONS),$(READ_OUT)/top_$(session).log $
 handoff-read-force:
 
 handoff-read: handoff-read-models $(READ_LOGS)
-	@grep -h "^handoff-read: .* worst" $(READ_LOGS) | tee $(READ_OUT)/summary.txt
+	@grep -h -E "^handoff-read: .* (worst|endpoints:|clock gates)" $(READ_LOGS) | tee $(READ_OUT)/summary.txt
 
 handoff-read-models: $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
 	@mkdir -p $(READ_OUT)
 	python3 scripts/handoff_models.py --lef $(READ_VIEWS)/$(HANDOFF_DESIGN).lef --netlist $(READ_VIEWS)/$(HANDOFF_DESIGN).v \
 	  --model $(foreach session,$(READ_SESSIONS),$(subst _,:,$(session)):$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(session).lib) \
-	  --kit $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(call upper,$(corner))_nldm_220123.lib) \
+	  --kit $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(call supply_lib,$(call upper,$(corner)))) \
 	  --show func:snp_sw_valid shift:scan_out[0] --config $(SIGNOFF_CONFIG) > $(READ_OUT)/models.log 2>&1 || { cat $(READ_OUT)/models.log; exit 1; }
 	@grep -v "^handoff-models: FAIL" $(READ_OUT)/models.log
 

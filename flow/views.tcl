@@ -57,8 +57,10 @@ switch $::env(VIEW) {
     read_sdc $::env(SDC_FILE)
     # The fakeregfile SRAMs have only a typical view, which every corner's session reads. The SRAM
     # arcs of each model rest on it, so at SS and FF they are estimates.
+    # write_timing_model gives VDD and VSS as plain inputs. flow/model_supplies.py then makes them
+    # pg pins at the corner's voltage before the model takes its name in the hand-off folder.
     set model ${design}_$::env(MODE)_[string tolower $::env(CORNER)]
-    write_timing_model -library_name $model -cell_name $design $views/$model.lib
+    write_timing_model -library_name $model -cell_name $design $::env(MODEL_FILE)
   }
 
   default {

@@ -30,6 +30,11 @@ def read_text(path):
         return handle.read()
 
 
+def voltage_map(text):
+    return {name: float(value) for name, value in
+            re.findall(r"^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)\s*;", text, re.M)}
+
+
 def nominal(text):
     found = {}
     for key in ("nom_voltage", "nom_temperature"):
@@ -41,14 +46,25 @@ def nominal(text):
 # LIBERTY MODEL
 def read_model(path):
     text = read_text(path)
-    model = {"library": None, "pins": {}, "arcs": {}, "checks": set(), "nominal": nominal(text)}
+    model = {"library": None, "pins": {}, "arcs": {}, "checks": set(), "nominal": nominal(text),
+             "voltages": voltage_map(text), "supplies": {}, "related": {}}
     match = re.search(r"^library\s*\(\s*(\S+?)\s*\)", text, re.M)
     model["library"] = match.group(1) if match else None
-    pin = related = kind = None
+    pin = related = kind = supply = None
     for line in text.splitlines():
         line = line.strip()
         if match := re.match(r'pin\("(.+)"\)', line):
-            pin, related, kind = match.group(1), None, None
+            pin, related, kind, supply = match.group(1), None, None, None
+            model["related"][pin] = {}
+        elif match := re.match(r'pg_pin\s*\(\s*"?(\w+)"?\s*\)', line):
+            pin = None
+            supply = model["supplies"].setdefault(match.group(1), {})
+        elif match := re.match(r'(pg_type|voltage_name)\s*:\s*"?(\w+)"?\s*;', line):
+            if supply is not None:
+                supply[match.group(1)] = match.group(2)
+        elif match := re.match(r'(related_power_pin|related_ground_pin)\s*:\s*"?(\w+)"?\s*;', line):
+            if pin is not None:
+                model["related"][pin][match.group(1)] = match.group(2)
         elif match := re.match(r"direction\s*:\s*(\w+);", line):
             if pin is not None:
                 model["pins"].setdefault(pin, match.group(1))
@@ -76,7 +92,7 @@ def read_model(path):
 # ABSTRACT AND NETLIST
 def lef_pins(path):
     pins = {}
-    supplies = set()
+    supplies = {}
     name = None
     for line in read_text(path).splitlines():
         words = line.split()
@@ -86,7 +102,7 @@ def lef_pins(path):
             pins[name] = words[1].lower()
         elif words[:1] == ["USE"] and name and words[1] in ("POWER", "GROUND"):
             pins.pop(name, None)
-            supplies.add(name)
+            supplies[name] = words[1]
         elif words[:1] == ["END"] and len(words) > 1 and words[1] == name:
             name = None
     return pins, supplies
@@ -144,6 +160,46 @@ def unexpected(pins, listed, extra):
     return [pin for pin in pins if pin not in listed and not any(fnmatch.fnmatchcase(pin, name) for name in extra)]
 
 
+# SUPPLIES
+# Each supply of the abstract must be a pg_pin of its type at the voltage that the kit's Liberty of
+# the corner maps it to, and every signal pin must name both supplies.
+PG_TYPES = {"POWER": "primary_power", "GROUND": "primary_ground"}
+
+
+def check_supplies(label, model, supplies, kit_map):
+    for supply, use in sorted(supplies.items()):
+        if supply in model["pins"]:
+            fail(f"{label}: supply {supply} is a plain {model['pins'][supply]} pin, not a pg_pin")
+            model["pins"].pop(supply)
+            continue
+        found = model["supplies"].get(supply)
+        if found is None:
+            fail(f"{label}: no pg_pin {supply}")
+            continue
+        if found.get("pg_type") != PG_TYPES[use]:
+            fail(f"{label}: pg_pin {supply} has pg_type {found.get('pg_type')}, not {PG_TYPES[use]}")
+        voltage = model["voltages"].get(found.get("voltage_name"))
+        if supply not in kit_map:
+            fail(f"{label}: the kit's Liberty maps no voltage to {supply}")
+        elif voltage != kit_map[supply]:
+            fail(f"{label}: pg_pin {supply} at {voltage} V, the kit's corner has {kit_map[supply]} V")
+    extra = sorted(set(model["supplies"]) - set(supplies))
+    if extra:
+        fail(f"{label}: pg_pins {', '.join(extra)} are not supplies of the abstract")
+    power = [supply for supply, use in supplies.items() if use == "POWER"]
+    ground = [supply for supply, use in supplies.items() if use == "GROUND"]
+    unrelated = [pin for pin, related in model["related"].items() if pin not in supplies
+                 and (related.get("related_power_pin") not in power or related.get("related_ground_pin") not in ground)]
+    if unrelated:
+        shown = ", ".join(unrelated[:5]) + (" ..." if len(unrelated) > 5 else "")
+        fail(f"{label}: {len(unrelated)} signal pins without related_power_pin and related_ground_pin"
+             f" of the abstract's supplies: {shown}")
+    described = ", ".join(f"{supply} {model['voltages'].get(found.get('voltage_name'))} V"
+                          for supply, found in sorted(model["supplies"].items()))
+    print(f"handoff-models: {label} pg_pin {described or 'none'},"
+          f" {len(model['related']) - len(unrelated)} signal pins related to them")
+
+
 lef, supplies = lef_pins(args.lef)
 ports = netlist_ports(args.netlist, args.design)
 if not lef:
@@ -155,9 +211,12 @@ print(f"handoff-models: {len(lef)} signal pins and {len(supplies)} supply pins i
       f" {len(ports)} ports in the netlist")
 
 kit = {}
+kit_voltages = {}
 for entry in args.kit:
     corner, path = entry.split(":", 1)
-    kit[corner] = nominal(read_text(path))
+    text = read_text(path)
+    kit[corner] = nominal(text)
+    kit_voltages[corner] = voltage_map(text)
 
 models = {}
 for entry in args.model:
@@ -169,11 +228,7 @@ for entry in args.model:
         fail(f"{label}: library is named {model['library']}, not {args.design}_{mode}_{corner}")
     if model["nominal"] != kit[corner]:
         fail(f"{label}: nominal {model['nominal']} in {path}, the kit's {corner} cells have {kit[corner]}")
-    # write_timing_model gives the supplies as plain inputs. They must carry no arc.
-    for supply in sorted(supplies & set(model["pins"])):
-        if any(supply in arc for arc in model["arcs"]) or any(supply in check for check in model["checks"]):
-            fail(f"{label}: supply {supply} has a timing arc")
-        model["pins"].pop(supply)
+    check_supplies(label, model, supplies, kit_voltages[corner])
     compare_pins(label, lef, model["pins"], "abstract")
     clocks = {related for _, related in model["arcs"]} | {related for _, related, _ in model["checks"]}
     if clocks != MODE_CLOCKS[mode]:
