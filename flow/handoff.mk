@@ -190,6 +190,8 @@ $(READ_OUT)/top_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VI
 
 # BLOCK
 # The SDC is read ahead of the parasitics, with nothing but the netlist and the corner's Liberty.
+# The session fails on any unclocked register or unconstrained endpoint, and in shift on any clock
+# gate or SRAM pin that scan_clk does not time.
 $(READ_OUT)/block_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
 	@mkdir -p $(@D)
 	@echo "handoff-read: block $*"

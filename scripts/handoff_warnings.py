@@ -14,10 +14,6 @@ EXPLAINED = [
      "The SI pins of the 16 chain heads are reached only from scan_in, which has no clock in func. "
      "The func SDC bounds them with set_max_delay 555 -ignore_clock_latency, reported in the path "
      "delay group."),
-    ("gated registers unclocked", ("shift",), r"Warning: There are 16128 unconstrained endpoints\.",
-     "The shift SDC holds scan_en at 1, and OpenSTA passes no clock edge through an ICG whose test "
-     "enable is held at 1, so the registers behind the clock gates (and the 11 scan outputs that "
-     "they end) are untimed in this read. The flow times shift with scan_en free for this reason."),
 ]
 
 WARNING = re.compile(r"^(\[(WARNING|ERROR) [A-Z]+-\d+\]|Warning|Error)")
