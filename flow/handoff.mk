@@ -202,12 +202,14 @@ $(READ_OUT)/block_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_
 	@set -o pipefail; $(READ_WARNINGS) --mode $(call model_mode,$*) $@ | grep -v "^  explained"
 
 # Each read must fail on a copy of the views with planted faults, and name the fault: the models
-# check the missing pin and the slow model at FF, the top the missing pin, the block the SDC port.
+# check the missing pin, the slow model at FF and the supplies of the shift models, the top the
+# missing pin, the block the SDC port and the shift SDC that holds scan_en at 1.
 READ_FAULTS := build/handoff_read_faults
 READ_FAULT_MAKE := $(MAKE) -s READ_VIEWS=$(READ_FAULTS)/views READ_OUT=$(READ_FAULTS)/read
+READ_HELD_SDC := tests/cases/ivh_shift_scan_en_held.sdc
 
 handoff-read-fails: $(HANDOFF_VIEWS)
-	python3 tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --output $(READ_FAULTS)/views
+	python3 tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --output $(READ_FAULTS)/views --held-sdc $(READ_HELD_SDC)
 	@if $(READ_FAULT_MAKE) handoff-read-models > $(READ_FAULTS)/models.log 2>&1; then \
 	  echo "handoff-read-fails: the models passed the faulty views"; exit 1; fi
 	@grep "FAIL" $(READ_FAULTS)/models.log
@@ -215,6 +217,10 @@ handoff-read-fails: $(HANDOFF_VIEWS)
 	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the slow model at FF not named"; exit 1; }
 	@grep -q "FAIL abstract: 1 pins missing against netlist: req00_valid" $(READ_FAULTS)/models.log || \
 	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the missing pin not named"; exit 1; }
+	@grep -q "FAIL shift tt: supply VDD is a plain input pin, not a pg_pin" $(READ_FAULTS)/models.log || \
+	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the plain VDD pin not named"; exit 1; }
+	@grep -q "FAIL shift ff: pg_pin VDD at 0.7 V, the kit's corner has 0.77 V" $(READ_FAULTS)/models.log || \
+	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the wrong supply voltage not named"; exit 1; }
 	@if $(READ_FAULT_MAKE) $(READ_FAULTS)/read/top_func_ss.log > $(READ_FAULTS)/top.log 2>&1; then \
 	  echo "handoff-read-fails: the top level passed the abstract without req00_valid"; exit 1; fi
 	@grep "FLW-0046" $(READ_FAULTS)/read/top_func_ss.log || \
@@ -223,4 +229,12 @@ handoff-read-fails: $(HANDOFF_VIEWS)
 	  echo "handoff-read-fails: the block read passed the SDC with an unknown port"; exit 1; fi
 	@grep "UNEXPLAINED.*req00_valid_q" $(READ_FAULTS)/block.log || \
 	  { cat $(READ_FAULTS)/block.log; echo "handoff-read-fails: the unknown port not named"; exit 1; }
+	@if $(READ_FAULT_MAKE) $(READ_FAULTS)/read/block_shift_ss.log > $(READ_FAULTS)/block_shift.log 2>&1; then \
+	  echo "handoff-read-fails: the block read passed the shift SDC with scan_en held"; exit 1; fi
+	@grep -E "^handoff-read: shift ss (endpoints|[0-9]+ clock gates)" $(READ_FAULTS)/read/block_shift_ss.log
+	@grep -qE "^handoff-read: shift ss endpoints: .*, [1-9][0-9]* unconstrained endpoints" $(READ_FAULTS)/read/block_shift_ss.log || \
+	  { tail -20 $(READ_FAULTS)/read/block_shift_ss.log; echo "handoff-read-fails: no unconstrained endpoint counted"; exit 1; }
+	@grep -qE "^handoff-read: shift ss [0-9]+ clock gates and [0-9]+ SRAMs, [1-9][0-9]* of their pins untimed" \
+	  $(READ_FAULTS)/read/block_shift_ss.log || \
+	  { tail -20 $(READ_FAULTS)/read/block_shift_ss.log; echo "handoff-read-fails: no untimed clock gate named"; exit 1; }
 	@echo "handoff-read-fails: every read failed on its planted fault and named it"

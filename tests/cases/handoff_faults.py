@@ -5,16 +5,22 @@ import shutil
 import sys
 
 # PLANTED FAULTS
-# The abstract loses req00_valid, the fast func model is the slow one under the fast one's name, and
-# the func SDC names a port that the netlist does not have. Every other view is linked unchanged.
+# The abstract loses req00_valid, the fast func model is the slow one under the fast one's name, the
+# typical shift model gives VDD as a plain input, the fast shift model maps VDD to the typical
+# voltage, the func SDC names a port that the netlist does not have, and the shift SDC holds scan_en
+# at 1. Every other view is linked unchanged.
 MISSING_PIN = "req00_valid"
 SDC_PORT = "req00_valid"
 SDC_BAD_PORT = "req00_valid_q"
+PLAIN_SUPPLY_MODEL = "shift_tt"
+WRONG_VOLTAGE_MODEL = "shift_ff"
+WRONG_VOLTAGE = "0.7"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--design", default="ivh")
+parser.add_argument("--held-sdc", required=True, help="shift SDC that holds scan_en at 1")
 args = parser.parse_args()
 
 if os.path.isdir(args.output):
@@ -49,6 +55,23 @@ replace(f"{args.design}.lef", lef)
 # SLOW MODEL UNDER THE FAST NAME
 replace(f"{args.design}_func_ff.lib", read(f"{args.design}_func_ss.lib"))
 
+# SUPPLY AS A PLAIN PIN
+model = read(f"{args.design}_{PLAIN_SUPPLY_MODEL}.lib")
+model, plain = re.subn(r"^(\s*)pg_pin \(VDD\) \{\n.*?^\1\}\n",
+                       r'\1pin("VDD") {\n\1  direction : input;\n\1  capacitance : 0.0000;\n\1}\n', model,
+                       count=1, flags=re.M | re.S)
+if plain != 1:
+    sys.exit(f"handoff-faults: no pg_pin VDD in the {PLAIN_SUPPLY_MODEL} model")
+replace(f"{args.design}_{PLAIN_SUPPLY_MODEL}.lib", model)
+
+# SUPPLY AT ANOTHER CORNER'S VOLTAGE
+model = read(f"{args.design}_{WRONG_VOLTAGE_MODEL}.lib")
+model, mapped = re.subn(r"^(\s*voltage_map \(VDD, )[-0-9.eE+]+\);", rf"\g<1>{WRONG_VOLTAGE});", model, count=1,
+                        flags=re.M)
+if mapped != 1:
+    sys.exit(f"handoff-faults: no voltage_map for VDD in the {WRONG_VOLTAGE_MODEL} model")
+replace(f"{args.design}_{WRONG_VOLTAGE_MODEL}.lib", model)
+
 # SDC WITH AN UNKNOWN PORT
 sdc = read(f"{args.design}_func.sdc")
 sdc, renamed = re.subn(rf"\[get_ports \{{{re.escape(SDC_PORT)}\}}\]", f"[get_ports {{{SDC_BAD_PORT}}}]", sdc, count=1)
@@ -56,5 +79,10 @@ if renamed != 1:
     sys.exit(f"handoff-faults: port {SDC_PORT} not found in the func SDC")
 replace(f"{args.design}_func.sdc", sdc)
 
+# SHIFT SDC WITH SCAN_EN HELD
+os.remove(os.path.join(args.output, f"{args.design}_shift.sdc"))
+os.symlink(os.path.abspath(args.held_sdc), os.path.join(args.output, f"{args.design}_shift.sdc"))
+
 print(f"handoff-faults: {args.output}: abstract without {MISSING_PIN}, SS model as ivh_func_ff.lib,"
-      f" func SDC with {SDC_BAD_PORT}")
+      f" VDD a plain pin in the {PLAIN_SUPPLY_MODEL} model, VDD at {WRONG_VOLTAGE} V in the {WRONG_VOLTAGE_MODEL}"
+      f" model, func SDC with {SDC_BAD_PORT}, shift SDC {args.held_sdc}")
