@@ -384,6 +384,16 @@ opens every clock gate. Only two modes are timed, ``func`` (``test_mode`` and
 ``scan_en`` at 0) and ``shift`` (both at 1). Capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is not timed in this hand-off.
 
+The ``shift`` SDC (``ivh_shift.sdc``) holds ``test_mode`` and both resets at 1
+but leaves ``scan_en`` free, although it is 1 for the whole shift. Held at 1,
+it makes the condition of the clock gate's falling-only arc true, and OpenSTA
+then drops the gate's unconditioned arc, the only one with a rising edge, so
+every register behind a gate goes untimed. On full run 10's database a plain
+OpenSTA session with ``scan_en`` held at 1 left 16,128 endpoints unconstrained
+in ``shift``. Left free, both the scan input and the data input of every flop
+are timed against ``scan_clk``. The flow, the sign-off and the hand-off all use
+this one SDC, and a top that times ``shift`` should leave ``scan_en`` free too.
+
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop passes its
 ``QN`` output to the next scan input, so a chain inverts its data once per
 flop. One load of 842 ``scan_clk`` cycles takes 8.42 us at 100 MHz. The reset
@@ -584,19 +594,89 @@ model takes the slow clock-to-output and hides hold misses at the top.
    * - hold-buffer share by source, on the routed netlist
      - ``ivh_hold_share.rpt``
 
-The shift models are written with ``scan_en`` left free, as in the flow's
-shift repair. With ``ivh_shift.sdc``, which holds it at 1, OpenSTA passes no
-clock through the clock gates, so a top that times ``shift`` from the netlist
-with that SDC leaves the registers behind the gates untimed (16,128 endpoints
-in full run 8). The scan chain order is in ``build/ivh/reports/scan_chains.txt``.
+The ``shift`` SDC and models are written under ``ivh_shift.sdc``, with
+``scan_en`` free (see `Test`_). The scan chain order is in
+``build/ivh/reports/scan_chains.txt``.
+
+Every model gives ``VDD`` and ``VSS`` as ``pg_pin`` groups, of type
+``primary_power`` and ``primary_ground``, with a ``voltage_map`` at the supply of
+its corner as the kit's Liberty of that corner gives it. Every signal pin names
+them as its ``related_power_pin`` and ``related_ground_pin``.
+``write_timing_model`` writes the supplies as plain inputs, so
+``flow/model_supplies.py`` rewrites each model before it takes its name in the
+hand-off folder.
+
+.. list-table:: Corners of the timing models
+   :header-rows: 1
+
+   * - corner
+     - models
+     - ``VDD`` (V)
+     - ``VSS`` (V)
+     - temperature (C)
+   * - SS
+     - ``ivh_func_ss.lib``, ``ivh_shift_ss.lib``
+     - 0.63
+     - 0
+     - 100
+   * - TT
+     - ``ivh_func_tt.lib``, ``ivh_shift_tt.lib``
+     - 0.70
+     - 0
+     - 25
+   * - FF
+     - ``ivh_func_ff.lib``, ``ivh_shift_ff.lib``
+     - 0.77
+     - 0
+     - 0
 
 ``make handoff-read`` reads every view once as a top would: the abstract
 against the netlist and the six models, a top level around the abstract at
 each corner (``tests/cases/handoff_top.v``), and the block netlist with the
 SPEF and each mode's SDC in OpenSTA, one corner a session. It fails on any
-warning that is not in its explained list. ``make handoff-read-fails`` plants
-a missing pin, a wrong corner and an unknown port, and each read must fail.
+warning that is not in its explained list, on a model whose supplies are not
+``pg_pin`` groups at the kit's voltage of its corner, and on any unclocked
+register pin or unconstrained endpoint in a block session. An endpoint that a
+path delay alone bounds is counted apart, since it has a requirement. In
+``func`` these are the SI pins of the 16 chain heads, which only ``scan_in``
+reaches and the SDC bounds by 555 ps. In ``shift`` the read also fails on any
+clock gate that passes no rising ``scan_clk`` edge or whose enables are not
+checked, and on any SRAM pin, other than those held by tie cells, that
+``scan_clk`` does not time. The block sessions on full run 10's database
+counted as follows.
+
+.. list-table:: Block sessions of the hand-off read, full run 10's database
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - unclocked register pins
+     - unconstrained endpoints
+     - bounded by a path delay only
+     - untimed pins of the 118 clock gates and 8 SRAMs
+   * - ``func``
+     - SS, TT, FF
+     - 0
+     - 0
+     - 16
+     - not checked
+   * - ``shift``
+     - SS, TT, FF
+     - 0
+     - 0
+     - 0
+     - 0
+
+``make handoff-read-fails`` plants a missing pin, a wrong corner, a ``shift``
+model with ``VDD`` as a plain pin, one with ``VDD`` at another corner's
+voltage, an unknown port and the ``shift`` SDC with ``scan_en`` held at 1
+(``tests/cases/ivh_shift_scan_en_held.sdc``), and each read must fail. On full
+run 10's database the held SDC failed the block read at SS, with the clock
+output of every one of the 118 clock gates untimed.
+
 The top's clock tree must be balanced to the block's register arrivals in
-`Clocks`_. Timed with the block's clock pins as plain sinks, the top in full
-run 8 missed hold at ``req00_valid`` by 31.0 ps and at ``scan_in[0]`` by up to
-63.9 ps at FF. The record of that read is ``runs/handoff_read.rst``.
+`Clocks`_. Timed with the block's clock pins as plain sinks, the top on full
+run 10's database missed hold at FF by 51.3 ps at ``req00_valid`` in ``func``
+and by 80.7 ps at ``scan_in[0]`` in ``shift``. The record of these reads is
+``runs/handoff_read_10.rst``, and that of the first read, on full run 8, is
+``runs/handoff_read.rst``.
