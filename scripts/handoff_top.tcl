@@ -29,7 +29,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-  set_case_analysis 1 [get_ports {test_mode scan_en rst_n link_rst_n}]
+  # scan_en stays free, as in the block's shift SDC.
+  set_case_analysis 1 [get_ports {test_mode rst_n link_rst_n}]
 }
 set_load 5 [all_outputs]
 
