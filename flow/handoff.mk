@@ -203,13 +203,15 @@ $(READ_OUT)/block_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_
 
 # Each read must fail on a copy of the views with planted faults, and name the fault: the models
 # check the missing pin, the slow model at FF and the supplies of the shift models, the top the
-# missing pin, the block the SDC port and the shift SDC that holds scan_en at 1.
+# missing pin, the block the SDC port, the shift SDC that holds scan_en at 1 and, in a second copy,
+# an SRAM pin left untimed in shift.
 READ_FAULTS := build/handoff_read_faults
 READ_FAULT_MAKE := $(MAKE) -s READ_VIEWS=$(READ_FAULTS)/views READ_OUT=$(READ_FAULTS)/read
 READ_HELD_SDC := tests/cases/ivh_shift_scan_en_held.sdc
 
 handoff-read-fails: $(HANDOFF_VIEWS)
-	python3 tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --output $(READ_FAULTS)/views --held-sdc $(READ_HELD_SDC)
+	python3 tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --output $(READ_FAULTS)/views --held-sdc $(READ_HELD_SDC) \
+	  --sram-output $(READ_FAULTS)/views_sram
 	@if $(READ_FAULT_MAKE) handoff-read-models > $(READ_FAULTS)/models.log 2>&1; then \
 	  echo "handoff-read-fails: the models passed the faulty views"; exit 1; fi
 	@grep "FAIL" $(READ_FAULTS)/models.log
@@ -237,4 +239,9 @@ handoff-read-fails: $(HANDOFF_VIEWS)
 	@grep -qE "^handoff-read: shift ss [0-9]+ clock gates and [0-9]+ SRAMs, [1-9][0-9]* of their pins untimed" \
 	  $(READ_FAULTS)/read/block_shift_ss.log || \
 	  { tail -20 $(READ_FAULTS)/read/block_shift_ss.log; echo "handoff-read-fails: no untimed clock gate named"; exit 1; }
+	@if $(MAKE) -s READ_VIEWS=$(READ_FAULTS)/views_sram READ_OUT=$(READ_FAULTS)/read_sram $(READ_FAULTS)/read_sram/block_shift_tt.log \
+	  > $(READ_FAULTS)/block_sram.log 2>&1; then \
+	  echo "handoff-read-fails: the block read passed an SRAM pin untimed in shift"; exit 1; fi
+	@grep "^handoff-read: untimed u_link.u_rx_op_ram.u_ram/wen_in" $(READ_FAULTS)/read_sram/block_shift_tt.log || \
+	  { tail -20 $(READ_FAULTS)/read_sram/block_shift_tt.log; echo "handoff-read-fails: the untimed SRAM pin not named"; exit 1; }
 	@echo "handoff-read-fails: every read failed on its planted fault and named it"

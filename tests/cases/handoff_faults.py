@@ -8,32 +8,36 @@ import sys
 # The abstract loses req00_valid, the fast func model is the slow one under the fast one's name, the
 # typical shift model gives VDD as a plain input, the fast shift model maps VDD to the typical
 # voltage, the func SDC names a port that the netlist does not have, and the shift SDC holds scan_en
-# at 1. Every other view is linked unchanged.
+# at 1. A second copy has one SRAM write enable taken out of the shift SDC's timing. Every other view
+# is linked unchanged.
 MISSING_PIN = "req00_valid"
 SDC_PORT = "req00_valid"
 SDC_BAD_PORT = "req00_valid_q"
 PLAIN_SUPPLY_MODEL = "shift_tt"
 WRONG_VOLTAGE_MODEL = "shift_ff"
 WRONG_VOLTAGE = "0.7"
+UNTIMED_SRAM_PIN = "u_link.u_rx_op_ram.u_ram/wen_in"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--design", default="ivh")
 parser.add_argument("--held-sdc", required=True, help="shift SDC that holds scan_en at 1")
+parser.add_argument("--sram-output", required=True, help="copy with one SRAM pin untimed in shift")
 args = parser.parse_args()
 
-if os.path.isdir(args.output):
-    shutil.rmtree(args.output)
-os.makedirs(args.output)
-for name in sorted(os.listdir(args.views)):
-    source = os.path.join(args.views, name)
-    if os.path.isfile(source):
-        os.symlink(os.path.abspath(source), os.path.join(args.output, name))
+for folder in (args.output, args.sram_output):
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    for name in sorted(os.listdir(args.views)):
+        source = os.path.join(args.views, name)
+        if os.path.isfile(source):
+            os.symlink(os.path.abspath(source), os.path.join(folder, name))
 
 
-def replace(name, text):
-    target = os.path.join(args.output, name)
+def replace(name, text, folder=args.output):
+    target = os.path.join(folder, name)
     os.remove(target)
     with open(target, "w") as handle:
         handle.write(text)
@@ -83,6 +87,11 @@ replace(f"{args.design}_func.sdc", sdc)
 os.remove(os.path.join(args.output, f"{args.design}_shift.sdc"))
 os.symlink(os.path.abspath(args.held_sdc), os.path.join(args.output, f"{args.design}_shift.sdc"))
 
+# SRAM PIN UNTIMED IN SHIFT
+sdc = read(f"{args.design}_shift.sdc") + f"set_false_path -to [get_pins {{{UNTIMED_SRAM_PIN}}}]\n"
+replace(f"{args.design}_shift.sdc", sdc, args.sram_output)
+
 print(f"handoff-faults: {args.output}: abstract without {MISSING_PIN}, SS model as ivh_func_ff.lib,"
       f" VDD a plain pin in the {PLAIN_SUPPLY_MODEL} model, VDD at {WRONG_VOLTAGE} V in the {WRONG_VOLTAGE_MODEL}"
       f" model, func SDC with {SDC_BAD_PORT}, shift SDC {args.held_sdc}")
+print(f"handoff-faults: {args.sram_output}: shift SDC with {UNTIMED_SRAM_PIN} untimed")
