@@ -669,8 +669,9 @@ counted as follows.
 
 ``make handoff-read-fails`` plants a missing pin, a wrong corner, a ``shift``
 model with ``VDD`` as a plain pin, one with ``VDD`` at another corner's
-voltage, an unknown port and the ``shift`` SDC with ``scan_en`` held at 1
-(``tests/cases/ivh_shift_scan_en_held.sdc``), and each read must fail. On full
+voltage, an unknown port, the ``shift`` SDC with ``scan_en`` held at 1
+(``tests/cases/ivh_shift_scan_en_held.sdc``) and an SRAM write enable left
+untimed in ``shift``, and each read must fail. On full
 run 10's database the held SDC failed the block read at SS, with the clock
 output of every one of the 118 clock gates untimed.
 

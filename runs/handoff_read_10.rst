@@ -104,8 +104,9 @@ own read.
 Planted faults
 --------------
 
-``make handoff-read-fails`` read a copy of the views with six faults, and
-every read failed::
+``make handoff-read-fails`` read a copy of the views with six faults, and a
+second copy whose ``shift`` SDC takes one SRAM write enable out of timing with a
+false path. Every read failed::
 
    handoff-models: FAIL abstract: 1 pins missing against netlist: req00_valid
    handoff-models: FAIL func ff: library is named ivh_func_ss, not ivh_func_ff
@@ -115,19 +116,25 @@ every read failed::
    handoff-warnings: UNEXPLAINED Warning 366: ivh_func.sdc line 504, port 'req00_valid_q' not found.
    handoff-read: shift ss endpoints: 0 unclocked register pins, 16128 unconstrained endpoints, 0 bounded by a path delay only
    handoff-read: shift ss 118 clock gates and 8 SRAMs, 118 of their pins untimed
+   handoff-read: shift tt 118 clock gates and 8 SRAMs, 1 of their pins untimed
+   handoff-read: untimed u_link.u_rx_op_ram.u_ram/wen_in
 
-The last two lines come from ``tests/cases/ivh_shift_scan_en_held.sdc``, the
-``shift`` SDC with ``scan_en`` held at 1. The 118 untimed pins are the clock
-outputs of all 118 clock gates.
+The two ``shift ss`` lines come from ``tests/cases/ivh_shift_scan_en_held.sdc``,
+the ``shift`` SDC with ``scan_en`` held at 1. The 118 untimed pins are the clock
+outputs of all 118 clock gates. The second copy had no unconstrained endpoint
+and failed on the SRAM pin alone.
 
 Left open
 ---------
 
-- The held-SDC fault is read at SS only. The other corners were not run with
-  it.
-- The top level (``tests/cases/handoff_top.v``) still holds ``scan_en`` at 1 in
-  ``shift``. The model's arcs carry no condition, so this changes no figure,
-  but it does not follow the SDC.
+- The held-SDC fault is read at SS and the SRAM fault at TT. The other corners
+  were not run with them.
+- The top level (``tests/cases/handoff_top.v``) now leaves ``scan_en`` free in
+  ``shift``, as the SDC does, and every top figure stayed the same. It gives
+  ``scan_en`` no input delay, so the model's check at ``scan_en`` is not timed
+  at the top.
+- The enable checks of the clock gates were not seen to fail on their own. The
+  held SDC fails the gates at their clock outputs.
 - ``pg_pin`` is checked in the model text and by OpenSTA reading it. No
   power-aware tool read the models.
 - The GDS, the DEF, the netlist with supplies and the routed database were not
