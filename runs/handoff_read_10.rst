@@ -16,7 +16,7 @@ and hand-off folder, and no earlier stage. Every make command was given
 ``-o build/ivh/6_final.odb``, so make took the final database as it was and
 remade no stage of the flow. The views stamp covers the SDC files and the views
 script, both of which changed, so ``make handoff`` wrote every view again
-except the hold-buffer report. The DEF, the abstract and both netlists came out
+except the hold-buffer report and ``ivh.odb``, which were left as copied. The DEF, the abstract and both netlists came out
 byte for byte as in full run 10, and the SPEF differs only in its date line.
 The ``func`` SDC differs in the order of two derate lines.
 
