@@ -350,9 +350,13 @@ place-image: $(IVH_BUILD)/3_3_dplace.odb
 print-%:
 	@echo '$($*)'
 
-# The routed layout for the run records.
+# The routed layout for the run records, and the same cells coloured by unit with the pin groups.
 final-image: $(IVH_BUILD)/6_final.odb
-	@mkdir -p $(IVH_REPORTS)
+	@mkdir -p $(IVH_REPORTS) $(IVH_LOGS)
 	INPUT_DB=$< IMAGE=$(IVH_REPORTS)/6_final_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads 1 flow/save_image.tcl > $(IVH_LOGS)/final_image.log 2>&1
 	convert $(IVH_REPORTS)/6_final_full.png -resize 520x -colors 32 PNG8:$(IVH_REPORTS)/6_final.png
+	INPUT_DB=$< IMAGE=$(IVH_REPORTS)/6_final_units.mvg \
+	  openroad -python -exit -no_splash -threads 1 flow/unit_image.py > $(IVH_LOGS)/final_units_image.log 2>&1
+	convert mvg:$(IVH_REPORTS)/6_final_units.mvg -dither None -colors 128 -define png:exclude-chunks=date,time \
+	  PNG8:$(IVH_REPORTS)/6_final_units.png
