@@ -380,9 +380,10 @@ Test
 ``test_mode`` is static. At 1 it switches both clock muxes to ``scan_clk``,
 bypasses the reset synchronizers and lets ``scan_out`` through. At 0
 ``scan_out`` is held at 0. ``scan_en`` selects the scan inputs of every flop and
-opens every clock gate. Only two modes are timed, ``func`` (``test_mode`` and
-``scan_en`` at 0) and ``shift`` (both at 1). Capture with ``test_mode`` at 1 and
-``scan_en`` at 0 is not timed in this hand-off.
+opens every clock gate. Two modes are timed, ``func`` (``test_mode`` and
+``scan_en`` at 0) and ``shift`` (``test_mode`` at 1). Because ``shift`` leaves
+``scan_en`` free, it also times capture (``test_mode`` at 1, ``scan_en`` at 0)
+against ``scan_clk``.
 
 The ``shift`` SDC (``ivh_shift.sdc``) holds ``test_mode`` and both resets at 1
 but leaves ``scan_en`` free, although it is 1 for the whole shift. Held at 1,

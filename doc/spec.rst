@@ -118,7 +118,10 @@ Clocks and modes
 and ``ivh_sync``. An ``ivh_clock_mux`` at the root of each tree selects
 ``scan_clk`` when ``test_mode`` is 1, and no generated clocks are declared.
 The ``func`` mode sets ``test_mode`` and ``scan_en`` to 0 and times ``fclk`` and
-``lclk``. The ``shift`` mode sets both to 1 and times ``scan_clk`` alone. Each
+``lclk``. The ``shift`` mode sets ``test_mode`` to 1 and times ``scan_clk``
+alone. Its SDC leaves ``scan_en`` free, so both the scan and the data input of
+every flop are timed. Held at 1, ``scan_en`` would make OpenSTA drop the clock
+gate's only rising arc and leave every register behind a gate untimed. Each
 mode's case analysis leaves exactly one clock through each mux.
 
 Pipeline
