@@ -1,8 +1,8 @@
 source flow/setup.tcl
 
 # ECO ROUTE
-# The detailed route, fill and supply connection of an ECO stage, in a session of its own, so that
-# the stage can try again on its own database after a failure (see route_eco in eco_shift.tcl).
+# The detailed route, fill and supply connection of an ECO stage, on the database that the stage
+# writes.
 set_thread_count $::env(FLOW_THREADS)
 detailed_route \
   -output_drc $::env(DRC_REPORT) \

@@ -81,60 +81,65 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 92 "$touched more nets to route again"
+
+# WIRES ENDING ON A ROUTER WINDOW EDGE
+# The detailed router's first pass works in windows of 7 by 7 global-route cells laid from the
+# grid's origin, in every route of this block. An earlier route can leave a wire that ends flush,
+# without extension, on such a window edge on top of a long pin, such as the M2 bar of the SE and
+# SI pins of SDFHx1. The next route then stops with DRT-1231 on that pin in the window beyond the
+# edge, which holds a sliver of the pin but none of its access points. In full run 10 three scan
+# enable nets ended so, at the SE pins of g_ingress[14] entry[244], g_ingress[15] entry[264] and
+# g_replay[2] slot_data[9]. Such wires are destroyed too and routed again.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set origin_x [lindex $grid_x 0]
+set origin_y [lindex $grid_y 0]
+set window_x [expr {7 * ([lindex $grid_x 1] - $origin_x)}]
+set window_y [expr {7 * ([lindex $grid_y 1] - $origin_y)}]
+set decoder [odb::dbWireDecoder]
+set flush 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire == "NULL"} continue
+  $decoder begin $wire
+  set ends {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension == 0 && (($x - $origin_x) % $window_x == 0 || ($y - $origin_y) % $window_y == 0)} {
+      lappend ends $x $y
+    }
+  }
+  set on_pin {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach {x y} $ends {
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        set on_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $x $y"
+      }
+    }
+  }
+  if {$on_pin ne {}} {
+    utl::info FLW 98 "[$net getName] ends on a window edge at $on_pin"
+    odb::dbWire_destroy $wire
+    incr flush
+  }
+}
+utl::info FLW 99 "$flush more nets to route again"
 global_route -end_incremental -allow_congestion
 
 # ROUTE
-# The router may stop on a pin that has no access point (DRT-1231): in full run 6 it stopped 7 s
-# into its first pass on the scan input of u_arbiter.g_ingress[4].behind_write[2]. The route
-# therefore runs in a session of its own on the database written here. After such a stop, the
-# wires of every net on that pin's cell are destroyed too and given new global routes, and the
-# route runs again on the database written anew.
+# As in the main route, the router reads the written database in a session of its own.
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 set preroute [file rootname $::env(OUTPUT_DB)]_preroute.odb
-set routed 0
-for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
-  write_db $preroute
-  set log $::env(REPORTS)/${stage}_route_$attempt.log
-  set ::env(INPUT_DB) $preroute
-  set ::env(DRC_REPORT) $::env(REPORTS)/${stage}_drc.rpt
-  if {![catch {exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_route.tcl \
-                 |& tee $log >@ stdout} failure]} {
-    set routed 1
-    break
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    utl::error FLW 93 "detailed route failed on attempt $attempt, see $log: $failure"
-  }
-  global_route -start_incremental
-  set cleared 0
-  foreach {- pin} $pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst == "NULL"} {
-      utl::error FLW 94 "no instance for the pin $pin in $log"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net == "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    utl::info FLW 95 "attempt $attempt stopped at $pin without an access point"
-  }
-  utl::info FLW 96 "$cleared more nets to route again"
-  global_route -end_incremental -allow_congestion
-}
-if {!$routed} {
-  utl::error FLW 97 "detailed route failed four times"
+write_db $preroute
+set log $::env(REPORTS)/${stage}_route.log
+set ::env(INPUT_DB) $preroute
+set ::env(DRC_REPORT) $::env(REPORTS)/${stage}_drc.rpt
+if {[catch {exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_route.tcl \
+              |& tee $log >@ stdout} failure]} {
+  utl::error FLW 93 "detailed route failed, see $log: $failure"
 }
 file delete $preroute
