@@ -87,9 +87,9 @@ utl::info FLW 92 "$touched more nets to route again"
 # grid's origin, in every route of this block. An earlier route can leave a wire that ends flush,
 # without extension, on such a window edge on top of a long pin, such as the M2 bar of the SE and
 # SI pins of SDFHx1. The next route then stops with DRT-1231 on that pin in the window beyond the
-# edge, which holds a sliver of the pin but none of its access points. In full run 10 three scan
-# enable nets ended so, at the SE pins of g_ingress[14] entry[244], g_ingress[15] entry[264] and
-# g_replay[2] slot_data[9]. Such wires are destroyed too and routed again.
+# edge, which holds a sliver of the pin but not the access point chosen for it. In full run 10
+# three scan enable nets ended so, at the SE pins of g_ingress[14] entry[244], g_ingress[15]
+# entry[264] and g_replay[2] slot_data[9]. Such wires are destroyed too and routed again.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]

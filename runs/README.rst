@@ -191,3 +191,12 @@ are estimates.
      - 0 router violations; routing, DRC and LVS pass
      - 8,846.7
      - ``full_run_10.rst``
+   * - shift ECO route on full run 10's fill (commit 574cbca)
+     - both shift ECO rounds, each routed on its first try
+     - not run
+     - not run
+     - shift +5.1 ps at FF (flow extraction)
+     -
+     - 0 router violations
+     - not recorded
+     - ``shift_eco_route.rst``
