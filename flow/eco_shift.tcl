@@ -83,13 +83,11 @@ foreach inst [$block getInsts] {
 utl::info FLW 92 "$touched more nets to route again"
 
 # WIRES ENDING ON A ROUTER WINDOW EDGE
-# The detailed router's first pass works in windows of 7 by 7 global-route cells laid from the
-# grid's origin, in every route of this block. An earlier route can leave a wire that ends flush,
-# without extension, on such a window edge on top of a long pin, such as the M2 bar of the SE and
-# SI pins of SDFHx1. The next route then stops with DRT-1231 on that pin in the window beyond the
-# edge, which holds a sliver of the pin but not the access point chosen for it. In full run 10
-# three scan enable nets ended so, at the SE pins of g_ingress[14] entry[244], g_ingress[15]
-# entry[264] and g_replay[2] slot_data[9]. Such wires are destroyed too and routed again.
+# The router's first pass works in windows of 7 by 7 global-route cells from the grid's origin, in
+# every route. A wire that an earlier route left ending flush on such a window edge over a long pin
+# (the M2 bar of SE and SI on SDFHx1) stops the next route with DRT-1231 on that pin, since the
+# window beyond the edge holds a sliver of the pin but not its chosen access point. Full run 10
+# stopped so three times, on scan enable nets. Such wires are destroyed too and routed again.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]

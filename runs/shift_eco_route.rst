@@ -38,9 +38,12 @@ three flush ends on a standard cell pin were the three that stopped. A fourth en
 window and did not stop the route. Each retry in full run 10 destroyed the
 wires of the stopped pin's cell and moved the stop to the next of the three.
 
-The same stop was repeated once on main's stage with the new SDC: the route
+The same stop was repeated on main's stage with the new SDC: the route
 stopped at ``entry[244]/SE`` in its first pass, as the first try of full run
-10 did.
+10 did. The new stage's route section, given that database without the step
+below, stops the stage::
+
+   [ERROR FLW-0093] detailed route failed, see build/failcheck/6_2_eco_shift_route.log: child process exited abnormally
 
 Fix
 ---
