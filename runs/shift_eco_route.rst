@@ -17,11 +17,11 @@ time in its first pass::
    [ERROR DRT-1231] Pin g_ingress\[15\].u_ingress.entry\[264\]$_DFF_P_/SE does not have access point
    [ERROR DRT-1231] Pin g_replay\[2\].u_replay.g_slot\[1\].slot_data\[9\]$_DFF_P_/SE does not have access point
 
-The ECO's placement was not involved. No cell within 1 um of the three
-flops was added, moved or resized, and none of the 715 changed cells lay in
-the router windows beyond the wire ends described below. The pins had access before the ECO. The main
-route had stored an access point for each, and the ECO route's own pin access
-reported ``#stdCellPinNoAp = 0``.
+The ECO's placement was not involved. No cell within 1 um of the three flops
+was added, moved or resized, and none of the 715 changed cells lay in the
+router windows beyond the wire ends described below. The pins had access
+before the ECO. The main route had stored an access point for each, and the
+ECO route's own pin access reported ``#stdCellPinNoAp = 0``.
 
 What the three pins share is a kept scan enable wire (net8856, net8933 and
 net8942, about 54 loads each) that ends on the SE pin's M2 bar with no
@@ -29,11 +29,11 @@ extension, exactly on an edge of the router's first-pass windows. These
 windows are 7 by 7 global-route cells of 570 nm, laid from the origin, so
 their edges fall at multiples of 3,990 nm. The ends lie at x = 47,880 (twice)
 and x = 23,940, and the windows on the far side hold a 5 to 23 nm sliver of
-the pin but not its chosen access point. The main route's passes had left
-10 such flush ends on SDFHx1 pin bars, all on edges of its own windows: 3 of
-the first pass and 7 of the third, whose windows are offset by 5 cells. The
-first pass of an ECO route returns to the first pass's windows, and its
-three flush ends on a standard cell pin were the three that stopped. A fourth end there
+the pin but not its chosen access point. The main route's passes had left 10
+such flush ends on SDFHx1 pin bars, all on edges of its own windows: 3 of the
+first pass and 7 of the third, whose windows are offset by 5 cells. The first
+pass of an ECO route returns to the first pass's windows, and its three flush
+ends on a standard cell pin were the three that stopped. A fourth end there
 (entry[326], net8686) carries the usual half-width extension into the next
 window and did not stop the route. Each retry in full run 10 destroyed the
 wires of the stopped pin's cell and moved the stop to the next of the three.
