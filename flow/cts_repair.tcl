@@ -16,7 +16,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 # The kit's delay cells are barred with the other fractional-drive cells, but hold repair may use them.
 unset_dont_use [get_lib_cells HB*]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+hold_behind_port_buffers {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+}
 
 # LEGALIZE
 set_placement_padding -global -left 0 -right 0

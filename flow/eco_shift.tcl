@@ -42,7 +42,9 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30
 set_case_analysis 1 [get_ports test_mode]
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+hold_behind_port_buffers {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+}
 set_dont_use [get_lib_cells HB*]
 
 # Only new and resized cells may move, so that the wires of their neighbours stay valid.

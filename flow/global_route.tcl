@@ -24,7 +24,9 @@ global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+hold_behind_port_buffers {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+}
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 set violations [check_placement -verbose]

@@ -35,3 +35,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 # Clock wires go on M5 and above, whose resistance is far below the platform's clock estimate.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# The repair tool puts a hold buffer at the first driver of a short path, which for an input is the
+# port itself, and so delays every load of the bit. The wire from each input to its port buffer is
+# held while the body runs, so that hold buffers go behind the port buffer on the branches that need
+# them. In full run 10 two shift hold buffers on the port net of req09_data[1] added 219.9 ps at SS
+# to a func path that then met setup by 2.2 ps.
+proc hold_behind_port_buffers {body} {
+  set port_nets {}
+  foreach port [all_inputs -no_clocks] {
+    lappend port_nets [get_nets [get_full_name $port]]
+  }
+  set_dont_touch $port_nets
+  uplevel 1 $body
+  unset_dont_touch $port_nets
+}

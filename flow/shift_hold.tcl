@@ -13,7 +13,9 @@ repair_design
 # Shift paths run from each flop's output to the next flop's scan input, across leaves and trees.
 unset_dont_use [get_lib_cells HB*]
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+hold_behind_port_buffers {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+}
 
 # LEGALIZE
 set_placement_padding -global -left 0 -right 0

@@ -19,7 +19,9 @@ report_corners
 # HOLD IN SHIFT
 unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+hold_behind_port_buffers {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+}
 set_dont_use [get_lib_cells HB*]
 
 # The hold buffers and their legalization came after the last slew repair. In full run 2, 61 pins
