@@ -8,7 +8,24 @@ set block [ord::get_db_block]
 # from the wires that this session routes further and writes.
 set ::env(SPEF_FILE) $::env(REPORTS)/6_2_eco_shift.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+
+# FUNC PATHS LEFT ALONE
+# This session times shift alone, where every path has nanoseconds of setup slack, so its hold
+# repair cannot see what a buffer costs a func path. In full run 10 it put a hold buffer of 108 ps
+# at SS on the port net of req09_data[1], whose func path then met setup by 2.2 ps. A func session
+# on the same wires lists the nets on func paths with less than CRITICAL_SLACK of setup slack at
+# SS, and hold repair below leaves them alone.
+set ::env(CRITICAL_NETS) $::env(REPORTS)/[file rootname [file tail $::env(OUTPUT_DB)]]_func_critical.txt
+exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/func_critical.tcl >@ stdout 2>@ stderr
+
 read_routed constraints/ivh_shift.sdc $::env(SPEF_FILE)
+set channel [open $::env(CRITICAL_NETS)]
+set critical_names [split [string trim [read $channel]] \n]
+close $channel
+set critical_nets [get_nets -quiet $critical_names]
+if {[llength $critical_nets] != [llength $critical_names]} {
+  utl::error FLW 102 "[llength $critical_nets] of the [llength $critical_names] func-critical nets found"
+}
 report_corners
 utl::info FLW 90 "routed, shift: worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
@@ -44,7 +61,7 @@ set_case_analysis 1 [get_ports test_mode]
 unset_dont_use [get_lib_cells HB*]
 hold_behind_port_buffers {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-}
+} $critical_nets
 set_dont_use [get_lib_cells HB*]
 
 # Only new and resized cells may move, so that the wires of their neighbours stay valid.

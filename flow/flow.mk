@@ -161,6 +161,9 @@ ROUTE_ADJUSTMENT := 0.25
 ROUTE_HOLD_MARGIN := 10
 SHIFT_PORT_HOLD_MARGIN := 15
 SHIFT_PORT_HOLD_MARGIN_2 := 5
+# The shift ECO leaves func paths with less setup slack than this at SS alone. One HB4xp67, the
+# kit's largest delay cell, adds about 110 ps there.
+ECO_CRITICAL_SLACK := 120
 ROUTE_ITERATIONS := 64
 LATE_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" TYPICAL_LIB_FILES="$(TT_LIBS) $(MACRO_LIBS)" \
   FAST_LIB_FILES="$(FF_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
@@ -233,11 +236,11 @@ route: $(IVH_BUILD)/6_1_fill.odb
 # ECO
 # Shift hold and slew once more on extracted wires, with the changed nets routed again.
 $(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN) $(ECO_CRITICAL_SLACK))
 
 $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_shift.stamp
 	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) $(OPENROAD) flow/eco_shift.tcl)
+	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) $(OPENROAD) flow/eco_shift.tcl)
 
 # A second round on its own extracted wires. The first round's new routes change the coupling of
 # port nets that it did not touch: in a trial on full run 5's filled database, a request input that
@@ -245,12 +248,12 @@ $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_s
 # fell from 15.2 to 8.0 fF. The second round changes few nets, and so moves few neighbours. Its extraction and
 # router report go to a folder of their own.
 $(IVH_BUILD)/6_2_eco_shift2.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2) $(ECO_CRITICAL_SLACK))
 
 $(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2_eco_shift2.stamp
 	@mkdir -p $(IVH_REPORTS)/6_2_eco_shift2
 	$(call run_stage,6_2_eco_shift2,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN_2) REPORTS=$(IVH_REPORTS)/6_2_eco_shift2 $(OPENROAD) flow/eco_shift.tcl)
+	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN_2) CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) REPORTS=$(IVH_REPORTS)/6_2_eco_shift2 $(OPENROAD) flow/eco_shift.tcl)
 
 eco-shift: $(IVH_BUILD)/6_2_eco_shift2.odb
 

@@ -40,13 +40,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # port itself, and so delays every load of the bit. The wire from each input to its port buffer is
 # held while the body runs, so that hold buffers go behind the port buffer on the branches that need
 # them. In full run 10 two shift hold buffers on the port net of req09_data[1] added 219.9 ps at SS
-# to a func path that then met setup by 2.2 ps.
-proc hold_behind_port_buffers {body} {
+# to a func path that then met setup by 2.2 ps. Nets in held_nets are held as well.
+proc hold_behind_port_buffers {body {held_nets {}}} {
   set port_nets {}
   foreach port [all_inputs -no_clocks] {
     lappend port_nets [get_nets [get_full_name $port]]
   }
-  set_dont_touch $port_nets
+  set_dont_touch [concat $port_nets $held_nets]
   uplevel 1 $body
-  unset_dont_touch $port_nets
+  unset_dont_touch [concat $port_nets $held_nets]
 }
