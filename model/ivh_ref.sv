@@ -248,6 +248,7 @@ package ivh_ref;
     int          head_since;        // the cycle it may have become its queue's head
     bit          queue_empty;       // found its replay queue otherwise empty
     bit          second;            // second of two back-to-back retries into an empty queue
+    bit          bypassed;          // found at most two entries ahead, none of them through the SRAM
     logic [15:0] mask;              // agent mask at its last placement
     int          retries_planned;   // placements that the agents answer with retry
     int          done;
@@ -448,9 +449,16 @@ package ivh_ref;
         if (replay[q].size() == 0)
           continue;
         head = replay[q][0];
-        if (head == placed || now < head_eligible(q))
+        if (head == placed)
           continue;
         level = replay_level(head.count, regs.retry_step);
+        if (now < head_eligible(q)) begin
+          if (in_boost_window(q) && valid && !(word.kind == KIND_SNOOP && placed != null && placed.placements > 1)
+              && !boost_may_be_suspended(head) && !higher_replay_may_compete(head, level))
+            error($sformatf("%s, through the bypass, lost its first cycle at the head (%0d) to kind %0d source %0d",
+                            head.name(), now, word.kind, word.source));
+          continue;
+        end
         if (valid && word.kind == KIND_COMPLETION)
           head.passed_completions++;
         else if (valid && word.kind == KIND_SNOOP && placed != null && placed.placements > 1)
@@ -462,12 +470,24 @@ package ivh_ref;
         else if (placed_level(word, placed) < level)
           error($sformatf("%s at level %0d lost cycle %0d to a lower level (kind %0d source %0d count %0d)",
                           head.name(), level, now, word.kind, word.source, word.count));
-        else if (head.queue_empty && now <= head.presp + REPLAY_DELAY + 1 && !boost_may_be_suspended(head)
+        else if (in_boost_window(q) && !boost_may_be_suspended(head)
                  && !higher_replay_may_compete(head, level)
                  && !(word.kind == KIND_SNOOP && placed != null && placed.placements > 1))
-          error($sformatf("%s, straight into its empty queue, lost cycle %0d to kind %0d source %0d",
+          error($sformatf("%s, through the bypass, lost cycle %0d of its first two at the head to kind %0d source %0d",
                           head.name(), now, word.kind, word.source));
       end
+    endfunction
+
+    // A retry that bypassed the SRAM reaches the head 6 cycles after its partial responses, or the
+    // cycle after the entry before it left, and wins its first two cycles there.
+    function bit in_boost_window(int q);
+      ivh_ref_op head;
+      int        first;
+      head = replay[q][0];
+      if (!head.bypassed)
+        return 0;
+      first = later(head.presp + REPLAY_DELAY, last_replay_placed[q] + 1);
+      return now >= first && now <= first + 1;
     endfunction
 
     // A retry that went straight into its empty queue beats everything but replay heads of its level
@@ -502,12 +522,23 @@ package ivh_ref;
       return 0;
     endfunction
 
-    // Another queue's head may be at the arbiter from 6 cycles after its partial responses.
+    // Another queue's head may be at the arbiter from 6 cycles after its partial responses. Entries
+    // granted in the last three cycles are still listed, so the first four of each queue are
+    // considered, each at the highest level that ageing can have given it.
     function bit higher_replay_may_compete(ivh_ref_op head, int level);
       for (int q = 0; q < QUEUES; q++)
-        if (replay[q].size() != 0 && replay[q][0] != head && now >= replay[q][0].presp + REPLAY_DELAY
-            && replay_level(replay[q][0].count, regs.retry_step) > level)
-          return 1;
+        foreach (replay[q][i]) begin
+          ivh_ref_op other;
+          int        since;
+          if (i >= 4)
+            break;
+          other = replay[q][i];
+          if (other == head || now < other.presp + REPLAY_DELAY)
+            continue;
+          since = later(other.presp, last_replay_placed[q] - 4);
+          if (aged_level(replay_level(other.count, regs.retry_step), now - since, regs.age_step) > level)
+            return 1;
+        end
       return 0;
     endfunction
 
@@ -785,6 +816,10 @@ package ivh_ref;
         regs.add_retry();
         last_counter_event = now;
         op.queue_empty = replay[q].size() == 0 && last_replay_placed[q] <= op.presp;
+        op.bypassed = replay[q].size() <= 2;
+        foreach (replay[q][i])
+          if (!replay[q][i].bypassed)
+            op.bypassed = 0;
         op.second = (replay[q].size() == 0 && !op.queue_empty) || (replay[q].size() == 1 && replay[q][0].queue_empty);
         op.count = next_count(op.count);
         replay[q].push_back(op);
