@@ -92,6 +92,10 @@ module ivh_tb;
     .lnk_tx_rsp_valid(lnk_tx_rsp_valid), .lnk_tx_rsp_ready(lnk_tx_rsp_ready), .lnk_tx_rsp_data(lnk_tx_rsp_data)
   );
 
+  // Edges with lnk_tx_rsp free that a flush request may take from the port to its acknowledge: the
+  // inbound FIFO, the crossing to fclk and the flush handshake back, each a few cycles.
+  localparam int ACK_OWED_EDGES = 100;
+
   // RUN STATE
   ivh_ref_hub  model;
   string       test_name;
@@ -211,6 +215,7 @@ module ivh_tb;
   int          flush_from [$];           // earlier flushes of this hub
   int          flush_until [$];
   int          hub_acks_cycle [$];       // fclk cycle at which each was taken at the port
+  int          ack_owed_edges = 0;       // lclk edges since then at which lnk_tx_rsp could load a word
   int          purge_request_cycle = -1;
   int          purge_ack_cycle = -1;
   bit          purge_pins_valid = 1'b0;
@@ -785,6 +790,16 @@ module ivh_tb;
         default:            fail($sformatf("lnk_tx_rsp word %016h with message 3", rsp_word));
       endcase
     end
+
+    // An acknowledge goes ahead of every completion, so it must leave soon once the port moves.
+    if (hub_acks_owed.size() == 0) begin
+      ack_owed_edges = 0;
+    end else if (!lnk_tx_rsp_valid || lnk_tx_rsp_ready) begin
+      ack_owed_edges++;
+      if (ack_owed_edges == ACK_OWED_EDGES)
+        fail($sformatf("no acknowledge of the partner's flush request %0d after %0d lclk edges with lnk_tx_rsp free",
+                       hub_acks_owed[0], ACK_OWED_EDGES));
+    end
   endtask
 
   // A global operation combined done while this hub flushes is answered with retry and never
@@ -904,6 +919,8 @@ module ivh_tb;
       fail($sformatf("flush acknowledge %016h names no request that this hub has taken and not acknowledged", word));
       return;
     end
+
+    ack_owed_edges = 0;
 
     // Requests before the named one were taken as well, and their acknowledges replaced.
     for (int i = 0; i <= found; i++) begin
