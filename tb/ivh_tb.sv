@@ -1774,7 +1774,10 @@ module ivh_tb;
 
   // lrst_n alone in mid-traffic
   task automatic test_reset_lclk();
-    ivh_ref_op keep [int];
+    ivh_ref_op   keep [int];
+    ivh_ref_op   blocked;
+    logic [39:0] blocked_line;
+    int          release_cycle;
     watchdog_cycles = 30000;
     start(1);
     traffic_agents = 16'hFFFF;
@@ -1867,6 +1870,39 @@ module ivh_tb;
     read_register(3, REG_LINK_STATUS);
     drain();
     global_after_flush(8);
+
+    // A link operation waits behind a retry storm when lrst_n falls, and the storm ends while the
+    // reset is still asserted. The operation must stay off the bus until the reset has ended.
+    configure(0, REG_AGE_STEP, 16'd250);
+    storm_line = line_in_queue(3);
+    storm_on = 1'b1;
+    for (int a = 0; a < 12; a++)
+      for (int k = 0; k < 2; k++)
+        send(a, local_command(), storm_line);
+    wait_cycles(60);
+    blocked_line = line_in_queue(1);
+    remote_wanted.push_back('{zero: '0, tag: '0, command: 5'h07, address: blocked_line});
+    blocked = null;
+    while (blocked == null) begin
+      foreach (model.link_live[id])
+        if (model.link_live[id].address == blocked_line)
+          blocked = model.link_live[id];
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    lrst_n = 1'b0;
+    repeat (60) @(negedge lclk);
+    storm_on = 1'b0;
+    repeat (200) @(negedge lclk);
+    release_cycle = cycle;
+    lrst_n = 1'b1;
+    wait_for("both sessions after an lclk reset with a link operation held back", 3000, 1);
+    drain();
+    configure(0, REG_AGE_STEP, 16'd64);
+    if (blocked.placements == 0)
+      fail($sformatf("%s, held back at the lclk reset, never placed", blocked.name()));
+    else if (blocked.placed < release_cycle)
+      fail($sformatf("%s placed at cycle %0d, before lrst_n rose at cycle %0d", blocked.name(), blocked.placed, release_cycle));
   endtask
 
   // partial response errors
