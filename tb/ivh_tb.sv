@@ -1178,6 +1178,13 @@ module ivh_tb;
     return 1;
   endfunction
 
+  function automatic bit hub_ingress_empty();
+    for (int a = 0; a < AGENTS; a++)
+      if (model.ingress[a].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit all_quiet();
     return agents_empty() && model.idle() && snoops_in_flight == 0 && remote_wanted.size() == 0
            && !lnk_rx_op_valid && model.pending_link_words() == 0;
@@ -2090,7 +2097,14 @@ module ivh_tb;
     configure(0, REG_AGE_STEP, 16'd40);
     age = 40;
 
-    for (int round = 0; round < 2; round++) begin
+    // The third round takes an age step above 128 cycles, so the age counters run over their
+    // whole range before a head rises. The storm's own second placements then wait as long, and
+    // the waiting operations are sent only once they have left.
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        configure(0, REG_AGE_STEP, 16'd160);
+        age = 160;
+      end
       remote_hold = 1'b1;
       send(14, global_command(), random_line());
       seen = link_ops_seen;
@@ -2104,6 +2118,8 @@ module ivh_tb;
         for (int k = 0; k < 2; k++)
           send(a, local_command(), storm_line);
       wait_cycles(300);
+      while (!agents_empty() || !hub_ingress_empty())
+        wait_cycles(1);
 
       keys.delete();
       for (int a = 0; a < AGENTS; a++) begin
