@@ -1365,6 +1365,20 @@ module ivh_tb;
     drain();
     if (window_slots < window_cycles - 40)
       fail($sformatf("two streaming agents used %0d of %0d slots", window_slots, window_cycles));
+
+    // Every agent streams against one other, so that its head waits a cycle and a new word
+    // arrives as it is granted. Gaps let the queue run empty in between.
+    for (int a = 0; a < AGENTS; a++) begin
+      agent_gap[a] = 150;
+      agent_gap[(a + 5) % AGENTS] = 150;
+      for (int i = 0; i < 24; i++) begin
+        send(a, local_command(), random_line());
+        send((a + 5) % AGENTS, local_command(), random_line());
+      end
+      drain();
+      agent_gap[a] = 0;
+      agent_gap[(a + 5) % AGENTS] = 0;
+    end
   endtask
 
   // An operation retried 20 times climbs the levels, with level-0 traffic and bursts of
