@@ -1422,6 +1422,14 @@ module ivh_tb;
     escalate(1, 6);
     configure(0, REG_RETRY_STEP, 16'd3);
     escalate(4, 12);
+
+    // even steps, where count / step and count / (2 x step) part at other counts
+    configure(0, REG_RETRY_STEP, 16'd2);
+    escalate(1, 9);
+    configure(0, REG_RETRY_STEP, 16'd6);
+    escalate(4, 14);
+    configure(0, REG_RETRY_STEP, 16'd4);
+    escalate(1, 11);
   endtask
 
   // configuration registers
