@@ -2042,7 +2042,7 @@ module ivh_tb;
   // replay order and streams
   task automatic test_replay_order();
     logic [39:0] line;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 20000;
     start(0);
 
     // agent 3: A retried, the younger B done first
@@ -2083,6 +2083,43 @@ module ivh_tb;
       drain();
     end
     $display("FIGURE replay_latency_cycles %0d", model.worst_replay);
+
+    // A retry storm in one queue holds back the retries of the other queues. Their first entries
+    // bypass into the flops and the rest go to the SRAM. When the storm ends the queues drain
+    // against remote completions that trickle in, and are retried again, so that retries meet
+    // the last SRAM reads and bypassed entries reach the head behind others.
+    enable_link(1'b0);
+    remote_delay_min = 200;
+    remote_delay_max = 450;
+    for (int round = 0; round < 8; round++) begin
+      int sent;
+      int storm_queue;
+      storm_queue = 3 - round % 4;
+      configure(0, REG_RETRY_STEP, round < 4 ? 16'd7 : 16'd2);
+      sent = link_ops_seen;
+      for (int k = 0; k < 5; k++)
+        for (int a = 0; a < 12; a++)
+          send(a, global_command(), random_line());
+      for (int i = 0; i < 800 && link_ops_seen < sent + 60; i++)
+        wait_cycles(1);
+      storm_line = line_in_queue(storm_queue);
+      storm_on = 1'b1;
+      for (int a = 0; a < 12; a++)
+        for (int k = 0; k < 2; k++)
+          send(a, local_command(), storm_line);
+      for (int k = 0; k < 5; k++)
+        for (int a = 12; a < 16; a++)
+          send(a, local_command(), line_in_queue((storm_queue + 1 + (a + k + round) % 3) % 4), 1 + random_below(3));
+      wait_cycles(120 + random_below(80));
+      for (int a = 0; a < AGENTS; a++)
+        send(a, local_command(), random_line());
+      wait_cycles(40 + random_below(60));
+      storm_on = 1'b0;
+      drain();
+    end
+    remote_delay_min = 8;
+    remote_delay_max = 40;
+    configure(0, REG_RETRY_STEP, 16'd1);
   endtask
 
   // A retry storm on one line fills every slot at level 3. A writeback of every agent, a link
