@@ -95,6 +95,7 @@ module ivh_tb;
   // Edges with lnk_tx_rsp free that a flush request may take from the port to its acknowledge: the
   // inbound FIFO, the crossing to fclk and the flush handshake back, each a few cycles.
   localparam int ACK_OWED_EDGES = 100;
+  localparam logic [7:0] HELD_LINE = 8'hA5;
 
   // RUN STATE
   ivh_ref_hub  model;
@@ -203,6 +204,7 @@ module ivh_tb;
   int          remote_delay_max = 40;
   int          remote_retry_permille = 0;
   bit          remote_hold = 1'b0;
+  bit          remote_hold_marked = 1'b0; // the partner holds its answers to lines that start with HELD_LINE
   bit          remote_traffic_on = 1'b0;
   int          remote_traffic_depth = 4;
   bit          remote_tag_noise = 1'b0;
@@ -1039,7 +1041,8 @@ module ivh_tb;
         lnk_rx_rsp_data <= flush_word(MESSAGE_FLUSH, partner_number, partner_request_restart);
       end else begin
         foreach (remote_rsp_word[i]) begin
-          if (remote_rsp_due[i] > lcycle || remote_hold)
+          if (remote_rsp_due[i] > lcycle || remote_hold
+              || (remote_hold_marked && remote_rsp_op[i] != null && remote_rsp_op[i].address[39:32] == HELD_LINE))
             continue;
           pick = i;
           break;
@@ -2237,7 +2240,7 @@ module ivh_tb;
   // table of outstanding global operations
   task automatic test_global_table();
     int start_cycle;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 30000;
     start(1);
     for (int a = 0; a < AGENTS; a++)
       agent_tag[a] = 10'h2A0;
@@ -2260,6 +2263,59 @@ module ivh_tb;
     for (int a = 0; a < AGENTS; a++)
       send(a, global_command(), random_line());
     drain();
+
+    // Full tables answered in bursts of done and retry, against local traffic, so that every
+    // entry is reused soon after its completion and waits a varying time before it is placed.
+    traffic_agents = 16'h0003;
+    traffic_depth = 2;
+    for (int round = 0; round < 6; round++) begin
+      int sent;
+      sent = link_ops_seen;
+      remote_hold = 1'b1;
+      for (int k = 0; k < 5; k++)
+        for (int a = 2; a < AGENTS; a++)
+          send(a, global_command(), random_line());
+      start_cycle = cycle;
+      while (link_ops_seen < sent + TABLE_ENTRIES && cycle - start_cycle < 3000)
+        wait_cycles(1);
+      remote_retry_permille = 500;
+      remote_delay_max = 12 + random_below(120);
+      traffic_on = round % 2 == 1;
+      remote_hold = 1'b0;
+      wait_cycles(300);
+      traffic_on = 1'b0;
+      drain();
+    end
+
+    // The table fills one held operation at a time. Before each, a trickle of global operations
+    // completes while new ones are combined done, and retries that take their first cycles at the
+    // head hold remote completions back, so that entries are freed and taken again around the
+    // remote completions at every index.
+    remote_retry_permille = 500;
+    remote_delay_max = 12;
+    remote_hold_marked = 1'b1;
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      for (int i = 0; i < 14; i++) begin
+        logic [39:0] line;
+        line = random_line();
+        line[39:32] = ~HELD_LINE;
+        send((k + i) % AGENTS, global_command(), line);
+        if (i >= 6)
+          send((k + i + 8) % AGENTS, local_command(), random_line(), 1 + random_below(2));
+        wait_cycles(1 + random_below(5));
+      end
+      start_cycle = cycle;
+      while ((model.awaiting.size() > k || !agents_empty()) && cycle - start_cycle < 600)
+        wait_cycles(1);
+      if (model.awaiting.size() > k)
+        fail($sformatf("%0d global operations outstanding with %0d held in the table", model.awaiting.size(), k));
+      if (k < TABLE_ENTRIES - 1)
+        send(k % AGENTS, global_command(), {HELD_LINE, 32'(random_word())});
+    end
+    remote_hold_marked = 1'b0;
+    drain();
+    remote_retry_permille = 0;
+    remote_delay_max = 40;
   endtask
 
   // RUN
