@@ -2045,7 +2045,7 @@ module ivh_tb;
   // replay order and streams
   task automatic test_replay_order();
     logic [39:0] line;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     start(0);
 
     // agent 3: A retried, the younger B done first
@@ -2092,13 +2092,13 @@ module ivh_tb;
     // against remote completions that trickle in, and are retried again, so that retries meet
     // the last SRAM reads and bypassed entries reach the head behind others.
     enable_link(1'b0);
-    remote_delay_min = 200;
-    remote_delay_max = 450;
-    for (int round = 0; round < 8; round++) begin
+    remote_delay_min = 300;
+    remote_delay_max = 420;
+    for (int round = 0; round < 24; round++) begin
       int sent;
       int storm_queue;
       storm_queue = 3 - round % 4;
-      configure(0, REG_RETRY_STEP, round < 4 ? 16'd7 : 16'd2);
+      configure(0, REG_RETRY_STEP, round % 8 < 4 ? 16'd7 : 16'd2);
       sent = link_ops_seen;
       for (int k = 0; k < 5; k++)
         for (int a = 0; a < 12; a++)
@@ -2113,7 +2113,7 @@ module ivh_tb;
       for (int k = 0; k < 5; k++)
         for (int a = 12; a < 16; a++)
           send(a, local_command(), line_in_queue((storm_queue + 1 + (a + k + round) % 3) % 4), 1 + random_below(3));
-      wait_cycles(120 + random_below(80));
+      wait_cycles(200 + random_below(20));
       for (int a = 0; a < AGENTS; a++)
         send(a, local_command(), random_line());
       wait_cycles(40 + random_below(60));
