@@ -92,6 +92,11 @@ module ivh_tb;
     .lnk_tx_rsp_valid(lnk_tx_rsp_valid), .lnk_tx_rsp_ready(lnk_tx_rsp_ready), .lnk_tx_rsp_data(lnk_tx_rsp_data)
   );
 
+  // Edges with lnk_tx_rsp free that a flush request may take from the port to its acknowledge: the
+  // inbound FIFO, the crossing to fclk and the flush handshake back, each a few cycles.
+  localparam int ACK_OWED_EDGES = 100;
+  localparam logic [7:0] HELD_LINE = 8'hA5;
+
   // RUN STATE
   ivh_ref_hub  model;
   string       test_name;
@@ -199,6 +204,7 @@ module ivh_tb;
   int          remote_delay_max = 40;
   int          remote_retry_permille = 0;
   bit          remote_hold = 1'b0;
+  bit          remote_hold_marked = 1'b0; // the partner holds its answers to lines that start with HELD_LINE
   bit          remote_traffic_on = 1'b0;
   int          remote_traffic_depth = 4;
   bit          remote_tag_noise = 1'b0;
@@ -211,6 +217,7 @@ module ivh_tb;
   int          flush_from [$];           // earlier flushes of this hub
   int          flush_until [$];
   int          hub_acks_cycle [$];       // fclk cycle at which each was taken at the port
+  int          ack_owed_edges = 0;       // lclk edges since then at which lnk_tx_rsp could load a word
   int          purge_request_cycle = -1;
   int          purge_ack_cycle = -1;
   bit          purge_pins_valid = 1'b0;
@@ -785,6 +792,16 @@ module ivh_tb;
         default:            fail($sformatf("lnk_tx_rsp word %016h with message 3", rsp_word));
       endcase
     end
+
+    // An acknowledge goes ahead of every completion, so it must leave soon once the port moves.
+    if (hub_acks_owed.size() == 0) begin
+      ack_owed_edges = 0;
+    end else if (!lnk_tx_rsp_valid || lnk_tx_rsp_ready) begin
+      ack_owed_edges++;
+      if (ack_owed_edges == ACK_OWED_EDGES)
+        fail($sformatf("no acknowledge of the partner's flush request %0d after %0d lclk edges with lnk_tx_rsp free",
+                       hub_acks_owed[0], ACK_OWED_EDGES));
+    end
   endtask
 
   // A global operation combined done while this hub flushes is answered with retry and never
@@ -905,6 +922,8 @@ module ivh_tb;
       return;
     end
 
+    ack_owed_edges = 0;
+
     // Requests before the named one were taken as well, and their acknowledges replaced.
     for (int i = 0; i <= found; i++) begin
       model.partner_flush_acknowledged();
@@ -1022,7 +1041,8 @@ module ivh_tb;
         lnk_rx_rsp_data <= flush_word(MESSAGE_FLUSH, partner_number, partner_request_restart);
       end else begin
         foreach (remote_rsp_word[i]) begin
-          if (remote_rsp_due[i] > lcycle || remote_hold)
+          if (remote_rsp_due[i] > lcycle || remote_hold
+              || (remote_hold_marked && remote_rsp_op[i] != null && remote_rsp_op[i].address[39:32] == HELD_LINE))
             continue;
           pick = i;
           break;
@@ -1157,6 +1177,13 @@ module ivh_tb;
   function automatic bit agents_empty();
     for (int a = 0; a < AGENTS; a++)
       if (agent_words[a].size() != 0 || req_valid[a])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit hub_ingress_empty();
+    for (int a = 0; a < AGENTS; a++)
+      if (model.ingress[a].size() != 0)
         return 0;
     return 1;
   endfunction
@@ -1341,6 +1368,20 @@ module ivh_tb;
     drain();
     if (window_slots < window_cycles - 40)
       fail($sformatf("two streaming agents used %0d of %0d slots", window_slots, window_cycles));
+
+    // Every agent streams against one other, so that its head waits a cycle and a new word
+    // arrives as it is granted. Gaps let the queue run empty in between.
+    for (int a = 0; a < AGENTS; a++) begin
+      agent_gap[a] = 150;
+      agent_gap[(a + 5) % AGENTS] = 150;
+      for (int i = 0; i < 24; i++) begin
+        send(a, local_command(), random_line());
+        send((a + 5) % AGENTS, local_command(), random_line());
+      end
+      drain();
+      agent_gap[a] = 0;
+      agent_gap[(a + 5) % AGENTS] = 0;
+    end
   endtask
 
   // An operation retried 20 times climbs the levels, with level-0 traffic and bursts of
@@ -1384,6 +1425,14 @@ module ivh_tb;
     escalate(1, 6);
     configure(0, REG_RETRY_STEP, 16'd3);
     escalate(4, 12);
+
+    // even steps, where count / step and count / (2 x step) part at other counts
+    configure(0, REG_RETRY_STEP, 16'd2);
+    escalate(1, 9);
+    configure(0, REG_RETRY_STEP, 16'd6);
+    escalate(4, 14);
+    configure(0, REG_RETRY_STEP, 16'd4);
+    escalate(1, 11);
   endtask
 
   // configuration registers
@@ -1757,7 +1806,10 @@ module ivh_tb;
 
   // lrst_n alone in mid-traffic
   task automatic test_reset_lclk();
-    ivh_ref_op keep [int];
+    ivh_ref_op   keep [int];
+    ivh_ref_op   blocked;
+    logic [39:0] blocked_line;
+    int          release_cycle;
     watchdog_cycles = 30000;
     start(1);
     traffic_agents = 16'hFFFF;
@@ -1850,6 +1902,39 @@ module ivh_tb;
     read_register(3, REG_LINK_STATUS);
     drain();
     global_after_flush(8);
+
+    // A link operation waits behind a retry storm when lrst_n falls, and the storm ends while the
+    // reset is still asserted. The operation must stay off the bus until the reset has ended.
+    configure(0, REG_AGE_STEP, 16'd250);
+    storm_line = line_in_queue(3);
+    storm_on = 1'b1;
+    for (int a = 0; a < 12; a++)
+      for (int k = 0; k < 2; k++)
+        send(a, local_command(), storm_line);
+    wait_cycles(60);
+    blocked_line = line_in_queue(1);
+    remote_wanted.push_back('{zero: '0, tag: '0, command: 5'h07, address: blocked_line});
+    blocked = null;
+    while (blocked == null) begin
+      foreach (model.link_live[id])
+        if (model.link_live[id].address == blocked_line)
+          blocked = model.link_live[id];
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    lrst_n = 1'b0;
+    repeat (60) @(negedge lclk);
+    storm_on = 1'b0;
+    repeat (200) @(negedge lclk);
+    release_cycle = cycle;
+    lrst_n = 1'b1;
+    wait_for("both sessions after an lclk reset with a link operation held back", 3000, 1);
+    drain();
+    configure(0, REG_AGE_STEP, 16'd64);
+    if (blocked.placements == 0)
+      fail($sformatf("%s, held back at the lclk reset, never placed", blocked.name()));
+    else if (blocked.placed < release_cycle)
+      fail($sformatf("%s placed at cycle %0d, before lrst_n rose at cycle %0d", blocked.name(), blocked.placed, release_cycle));
   endtask
 
   // partial response errors
@@ -1960,7 +2045,7 @@ module ivh_tb;
   // replay order and streams
   task automatic test_replay_order();
     logic [39:0] line;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 40000;
     start(0);
 
     // agent 3: A retried, the younger B done first
@@ -2001,6 +2086,43 @@ module ivh_tb;
       drain();
     end
     $display("FIGURE replay_latency_cycles %0d", model.worst_replay);
+
+    // A retry storm in one queue holds back the retries of the other queues. Their first entries
+    // bypass into the flops and the rest go to the SRAM. When the storm ends the queues drain
+    // against remote completions that trickle in, and are retried again, so that retries meet
+    // the last SRAM reads and bypassed entries reach the head behind others.
+    enable_link(1'b0);
+    remote_delay_min = 300;
+    remote_delay_max = 420;
+    for (int round = 0; round < 24; round++) begin
+      int sent;
+      int storm_queue;
+      storm_queue = 3 - round % 4;
+      configure(0, REG_RETRY_STEP, round % 8 < 4 ? 16'd7 : 16'd2);
+      sent = link_ops_seen;
+      for (int k = 0; k < 5; k++)
+        for (int a = 0; a < 12; a++)
+          send(a, global_command(), random_line());
+      for (int i = 0; i < 800 && link_ops_seen < sent + 60; i++)
+        wait_cycles(1);
+      storm_line = line_in_queue(storm_queue);
+      storm_on = 1'b1;
+      for (int a = 0; a < 12; a++)
+        for (int k = 0; k < 2; k++)
+          send(a, local_command(), storm_line);
+      for (int k = 0; k < 5; k++)
+        for (int a = 12; a < 16; a++)
+          send(a, local_command(), line_in_queue((storm_queue + 1 + (a + k + round) % 3) % 4), 1 + random_below(3));
+      wait_cycles(200 + random_below(20));
+      for (int a = 0; a < AGENTS; a++)
+        send(a, local_command(), random_line());
+      wait_cycles(40 + random_below(60));
+      storm_on = 1'b0;
+      drain();
+    end
+    remote_delay_min = 8;
+    remote_delay_max = 40;
+    configure(0, REG_RETRY_STEP, 16'd1);
   endtask
 
   // A retry storm on one line fills every slot at level 3. A writeback of every agent, a link
@@ -2037,7 +2159,14 @@ module ivh_tb;
     configure(0, REG_AGE_STEP, 16'd40);
     age = 40;
 
-    for (int round = 0; round < 2; round++) begin
+    // The third round takes an age step above 128 cycles, so the age counters run over their
+    // whole range before a head rises. The storm's own second placements then wait as long, and
+    // the waiting operations are sent only once they have left.
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        configure(0, REG_AGE_STEP, 16'd160);
+        age = 160;
+      end
       remote_hold = 1'b1;
       send(14, global_command(), random_line());
       seen = link_ops_seen;
@@ -2051,6 +2180,8 @@ module ivh_tb;
         for (int k = 0; k < 2; k++)
           send(a, local_command(), storm_line);
       wait_cycles(300);
+      while (!agents_empty() || !hub_ingress_empty())
+        wait_cycles(1);
 
       keys.delete();
       for (int a = 0; a < AGENTS; a++) begin
@@ -2109,7 +2240,7 @@ module ivh_tb;
   // table of outstanding global operations
   task automatic test_global_table();
     int start_cycle;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 30000;
     start(1);
     for (int a = 0; a < AGENTS; a++)
       agent_tag[a] = 10'h2A0;
@@ -2132,6 +2263,59 @@ module ivh_tb;
     for (int a = 0; a < AGENTS; a++)
       send(a, global_command(), random_line());
     drain();
+
+    // Full tables answered in bursts of done and retry, against local traffic, so that every
+    // entry is reused soon after its completion and waits a varying time before it is placed.
+    traffic_agents = 16'h0003;
+    traffic_depth = 2;
+    for (int round = 0; round < 6; round++) begin
+      int sent;
+      sent = link_ops_seen;
+      remote_hold = 1'b1;
+      for (int k = 0; k < 5; k++)
+        for (int a = 2; a < AGENTS; a++)
+          send(a, global_command(), random_line());
+      start_cycle = cycle;
+      while (link_ops_seen < sent + TABLE_ENTRIES && cycle - start_cycle < 3000)
+        wait_cycles(1);
+      remote_retry_permille = 500;
+      remote_delay_max = 12 + random_below(120);
+      traffic_on = round % 2 == 1;
+      remote_hold = 1'b0;
+      wait_cycles(300);
+      traffic_on = 1'b0;
+      drain();
+    end
+
+    // The table fills one held operation at a time. Before each, a trickle of global operations
+    // completes while new ones are combined done, and retries that take their first cycles at the
+    // head hold remote completions back, so that entries are freed and taken again around the
+    // remote completions at every index.
+    remote_retry_permille = 500;
+    remote_delay_max = 12;
+    remote_hold_marked = 1'b1;
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      for (int i = 0; i < 14; i++) begin
+        logic [39:0] line;
+        line = random_line();
+        line[39:32] = ~HELD_LINE;
+        send((k + i) % AGENTS, global_command(), line);
+        if (i >= 6)
+          send((k + i + 8) % AGENTS, local_command(), random_line(), 1 + random_below(2));
+        wait_cycles(1 + random_below(5));
+      end
+      start_cycle = cycle;
+      while ((model.awaiting.size() > k || !agents_empty()) && cycle - start_cycle < 600)
+        wait_cycles(1);
+      if (model.awaiting.size() > k)
+        fail($sformatf("%0d global operations outstanding with %0d held in the table", model.awaiting.size(), k));
+      if (k < TABLE_ENTRIES - 1)
+        send(k % AGENTS, global_command(), {HELD_LINE, 32'(random_word())});
+    end
+    remote_hold_marked = 1'b0;
+    drain();
+    remote_retry_permille = 0;
+    remote_delay_max = 40;
   endtask
 
   // RUN
