@@ -744,13 +744,25 @@ clock to output (84) and the port buffer (37). The link inputs have no minimum
 delay, so each of the 132 needs about 36 ps of hold delay at FF.
 
 In ``shift`` every port has 3.0 ns each way against ``scan_clk``, with a 0 ps
-minimum, the request and partial-response inputs included. Their shift hold
-buffers therefore lengthen the func paths behind them. In full run 2 they cost
-78.8 ps of func setup at SS. The threshold swaps after the shift ECO win it
-back, and full run 8 met func setup at SS with +0.2 ps. Full run 9 repairs
-after the tree and at global route to a 15 ps margin instead, and met it
-with +1.2 ps and no threshold swap. The scan inputs have
-no budget in func, where they are only bounded like the resets.
+minimum, the request and partial-response inputs included. The reference
+register sits at the mean ``scan_clk`` arrival over both trees, and the lclk
+registers, whose tree is about 200 ps shorter, pull that mean early. In full
+run 10 at FF the reference arrived at 195.0 ps and the request and
+partial-response registers at 218.5 to 246.2 ps, so their inputs need hold
+delay in ``shift`` that ``func`` does not.
+
+The shift hold repair runs in sessions that time ``shift`` alone, where every
+path has nanoseconds of setup slack. Left to itself it puts the delay at the
+first driver of the path, the port, so every load of the bit is delayed, the
+decode registers of the request word included. In full run 10 two
+``HB4xp67`` on the port net of ``req09_data[1]`` added 219.9 ps at SS, and the
+func path to ``push_global`` met setup by 2.2 ps. Every hold repair therefore
+holds the wire from each input to its port buffer, so that the delay goes on
+the branch that needs it. The shift ECO also leaves alone every net of a func
+path with less than 120 ps of setup slack at SS, which a func session lists on
+the same extracted wires, because one ``HB4xp67`` adds about 110 ps there. The
+scan inputs have no budget in func, where they are only bounded like the
+resets.
 
 Hold-buffer budget
 ~~~~~~~~~~~~~~~~~~
