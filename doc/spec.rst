@@ -746,7 +746,8 @@ delay, so each of the 132 needs about 36 ps of hold delay at FF.
 In ``shift`` every port has 3.0 ns each way against ``scan_clk``, with a 0 ps
 minimum, the request and partial-response inputs included. The reference
 register sits at the mean ``scan_clk`` arrival over both trees, and the lclk
-registers, whose tree is about 200 ps shorter, pull that mean early. In full
+registers, whose tree is shorter (full run 10 in ``func`` at SS: 126.7 against
+341.5 ps of insertion), pull that mean early. In full
 run 10 at FF the reference arrived at 195.0 ps and the request and
 partial-response registers at 218.5 to 246.2 ps, so their inputs need hold
 delay in ``shift`` that ``func`` does not.
