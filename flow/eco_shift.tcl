@@ -14,7 +14,7 @@ exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/extract.tcl >@
 # repair cannot see what a buffer costs a func path. In full run 10 it put a hold buffer of 108 ps
 # at SS on the port net of req09_data[1], whose func path then met setup by 2.2 ps. A func session
 # on the same wires lists the nets on func paths with less than CRITICAL_SLACK of setup slack at
-# SS, and hold repair below leaves them alone.
+# SS, and the margins below are not repaired on them.
 set ::env(CRITICAL_NETS) $::env(REPORTS)/[file rootname [file tail $::env(OUTPUT_DB)]]_func_critical.txt
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/func_critical.tcl >@ stdout 2>@ stderr
 
@@ -62,6 +62,12 @@ unset_dont_use [get_lib_cells HB*]
 hold_behind_port_buffers {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 } $critical_nets
+
+# Misses without the margins are still repaired on the nets left alone above.
+set_input_delay {*}$scan_clk_outside -min 0 [all_inputs -no_clocks]
+hold_behind_port_buffers {
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+}
 set_dont_use [get_lib_cells HB*]
 
 # Only new and resized cells may move, so that the wires of their neighbours stay valid.

@@ -161,9 +161,11 @@ ROUTE_ADJUSTMENT := 0.25
 ROUTE_HOLD_MARGIN := 10
 SHIFT_PORT_HOLD_MARGIN := 15
 SHIFT_PORT_HOLD_MARGIN_2 := 5
-# The shift ECO leaves func paths with less setup slack than this at SS alone. One HB4xp67, the
-# kit's largest delay cell, adds about 110 ps there.
-ECO_CRITICAL_SLACK := 120
+# The shift ECO repairs its hold margins only off func paths with less setup slack than this at
+# SS. One HB4xp67, the kit's largest delay cell, adds 105 to 130 ps there. At 120 ps, read with
+# all three corners loaded, a partial-response input of a trial on this flow was left out of the
+# list and its func path then missed setup by 5.8 ps.
+ECO_CRITICAL_SLACK := 150
 ROUTE_ITERATIONS := 64
 LATE_ENV := LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" TYPICAL_LIB_FILES="$(TT_LIBS) $(MACRO_LIBS)" \
   FAST_LIB_FILES="$(FF_LIBS) $(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \

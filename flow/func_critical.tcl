@@ -1,7 +1,11 @@
+# One corner only, as the sign-off times it, so that the port budgets' reference register is the
+# one that the sign-off picks at SS.
+unset -nocomplain ::env(TYPICAL_LIB_FILES) ::env(FAST_LIB_FILES)
 source flow/setup.tcl
-source flow/corners.tcl
 set ::clock_tree_built 1
-read_routed constraints/ivh_func.sdc $::env(SPEF_FILE)
+read_spef $::env(SPEF_FILE)
+read_sdc constraints/ivh_func.sdc
+read_spef $::env(SPEF_FILE)
 
 # NETS ON FUNC PATHS WITH LITTLE SETUP SLACK
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -31,4 +35,4 @@ if {$unread > 0} {
 set channel [open $::env(CRITICAL_NETS) w]
 puts $channel [join [dict keys $nets] \n]
 close $channel
-utl::info FLW 100 "[llength $paths] func endpoints under $::env(CRITICAL_SLACK) ps of setup slack, [dict size $nets] nets on their worst paths"
+utl::info FLW 100 "[llength $paths] func endpoints under $::env(CRITICAL_SLACK) ps of setup slack at SS, [dict size $nets] nets on their worst paths"
