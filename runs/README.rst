@@ -200,3 +200,21 @@ are estimates.
      - 0 router violations
      - not recorded
      - ``shift_eco_route.rst``
+   * - trial on commit 9a7e947, flow to the final report
+     - routed, ECO, threshold swaps
+     - -5.8 / -5.8 (flow's three-corner report); +8.3 read at SS alone
+     -
+     - met in the flow's report at SS, TT and FF
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``full_run_11.rst``
+   * - full run 11, one ``make signoff`` from a clean clone (commit a8cbac3)
+     - routed, ECO, GDS, sign-off, own checks
+     - +7.1 / 0 (extracted, sign-off)
+     - +56.9 / 0
+     - met in both modes at SS, TT and FF, worst +5.1 ps at FF
+     - 0
+     - 0 router violations; routing, DRC (42 of 208 windows) and LVS pass
+     - 8,829.9
+     - ``full_run_11.rst``

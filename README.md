@@ -12,39 +12,44 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Routed layout](runs/full_run_10.png)
+![Placed design by unit](runs/full_run_11_units.png)
 
-The picture is the routed design of full run 10, drawn by the flow without
-wires: the four replay SRAMs in a row across the centre, the four link SRAMs
-in two columns of two at the east edge, and the standard cells around them.
-Release 1.0 is commit 49ff8b5, the commit of full run 10, from which every
-figure below comes unless another run is named.
+The picture is the placed design of full run 11, drawn by the flow from its
+final database (`make final-image`), with the cells coloured by unit, the
+eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
+stand in a row across the centre and the four link SRAMs in two columns at
+the east edge. The ingress logic of agents 0 to 7 lies behind the north
+edge and that of agents 8 to 11 behind the south edge, but the ingress logic
+of agents 12 to 15 lies west of its pins, because the link logic fills the
+south-east quadrant, and the arbiter sits in the north-east. Release 1.1 is
+commit a8cbac3, the commit of full run 11, from which every figure below
+comes unless another run is named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full run 10 | 49ff8b5 |
-| combined response after partial responses | at most 4 cycles | 3 | testbench, full run 10 | 49ff8b5 |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 10 | 49ff8b5 |
-| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 2e5a07a |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | full run 10, sign-off | 49ff8b5 |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 10, sign-off | 49ff8b5 |
-| cells as placed | about 48,000 | 51,295 routed (no taps or fill), 8,846.7 um2, at `INGRESS_DEPTH` 5 | full run 10 | 49ff8b5 |
-| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full run 10, sign-off goal and floorplan check | 49ff8b5 |
-| setup at SS, both modes | met | met; fclk +2.2 ps, lclk +52.9 ps, shift +4,613 ps | full run 10, sign-off | 49ff8b5 |
-| hold at SS, TT, FF, func | met | met; +23.0, +11.9, +5.1 ps | full run 10, sign-off | 49ff8b5 |
-| hold at SS, TT, FF, shift | met | met; +23.0, +11.9, +5.1 ps | full run 10, sign-off | 49ff8b5 |
-| hold buffers | under 8% of cell area | 3.93% (347.8 um2): ports 2.32%, SRAM inputs 0.27%, scan 1.00%, other 0.34% | full run 10, `make hold-share` | 49ff8b5 |
-| clock skew | at most 80 ps | fclk 73.8 ps, lclk 14.6 ps | full run 10, `make clock-report` | 49ff8b5 |
-| clock insertion | at most 350 ps | fclk 341.5 ps, lclk 126.7 ps | full run 10, `make clock-report` | 49ff8b5 |
-| SLVT share | at most 28% | 5.23% | full run 10, `make slvt-share` | 49ff8b5 |
-| static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.08% (estimates) | full run 10, sign-off | 49ff8b5 |
-| slew, capacitance, fanout | Liberty limits | met | full run 10, sign-off | 49ff8b5 |
-| clock-pin slew at TT | 60 ps | 41.9 ps | full run 10, sign-off | 49ff8b5 |
-| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.5 um | full run 10, floorplan check | 49ff8b5 |
-| DRC, LVS, routing, antennas | clean | clean. DRC left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 10, sign-off | 49ff8b5 |
-| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 10, sign-off | 49ff8b5 |
+| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full run 11 | a8cbac3 |
+| combined response after partial responses | at most 4 cycles | 3 | testbench, full run 11 | a8cbac3 |
+| replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 11 | a8cbac3 |
+| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 7c22056 |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 (default draw); draws 2, 3 and 4: 28, 28 and 29 of 30 | full run 11, sign-off; other draws in `runs/full_run_11.rst` | a8cbac3 |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 11, sign-off | a8cbac3 |
+| cells as placed | about 48,000 | 51,144 routed (no taps or fill), 8,829.9 um2, at `INGRESS_DEPTH` 5 | full run 11 | a8cbac3 |
+| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full run 11, sign-off goal and floorplan check | a8cbac3 |
+| setup at SS, both modes | met | met; fclk +7.1 ps, lclk +56.9 ps, shift +4,520 ps | full run 11, sign-off | a8cbac3 |
+| hold at SS, TT, FF, func | met | met; +21.6, +13.1, +6.0 ps | full run 11, sign-off | a8cbac3 |
+| hold at SS, TT, FF, shift | met | met; +21.6, +13.1, +5.1 ps | full run 11, sign-off | a8cbac3 |
+| hold buffers | under 8% of cell area | 3.73% (329.2 um2): ports 2.14%, SRAM inputs 0.28%, scan 1.00%, other 0.32% | full run 11, `make hold-share` | a8cbac3 |
+| clock skew | at most 80 ps | fclk 74.4 ps, lclk 15.5 ps | full run 11, `make clock-report` | a8cbac3 |
+| clock insertion | at most 350 ps | fclk 325.5 ps, lclk 129.0 ps | full run 11, `make clock-report` | a8cbac3 |
+| SLVT share | at most 28% | 5.24% | full run 11, `make slvt-share` | a8cbac3 |
+| static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.08% (estimates) | full run 11, sign-off | a8cbac3 |
+| slew, capacitance, fanout | Liberty limits | met | full run 11, sign-off | a8cbac3 |
+| clock-pin slew at TT | 60 ps | 41.4 ps | full run 11, sign-off | a8cbac3 |
+| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.5 um | full run 11, floorplan check | a8cbac3 |
+| DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of 42 of the die's 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 11, sign-off | a8cbac3 |
+| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 11, sign-off | a8cbac3 |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
@@ -52,28 +57,32 @@ the SRAMs' typical-only views.
 
 ## Status
 
-The design is signed off at release 1.0. Full run 10 was one `make
-signoff` from a clean clone of commit 49ff8b5 with an empty build folder, at
+The design is signed off at release 1.1. Full run 11 was one `make
+signoff` from a clean clone of commit a8cbac3 with an empty build folder, at
 8 threads, with no stage copied from another run. The sign-off command gave
 `SIGNOFF PASS ivh: 28 passed` in both modes, and `--release` on the same
-build passed too (`runs/release_1.0.rst`). Setup and hold are met at SS, TT
-and FF in both modes, and every own check passed on the run's final
-database: the four-state reset run, scan shift through all 16 chains, the
-hold-buffer and SLVT shares, skew and insertion of both domains after the
-tree and once routed, the floorplan check and the read of the hand-off views.
-Each check also failed on its planted fault.
+build is recorded in `runs/release_1.1.rst`. Setup and hold are met at SS,
+TT and FF in both modes, and every own check passed on the run's final
+database, each also failing on its planted fault.
 
-What stays listed in `signoff/pending`, as a weakness rather than a missed
-target: one mutant survivor, which inverts the write clock of the inbound
-response SRAM and changes no output while both clocks run. Margins are thin
-in places: func setup at SS is +2.2 ps after 6 threshold swaps, hold +5.1 ps
-at FF, and fclk insertion 341.5 ps against 350. The shift ECO's detailed
-route needed its fourth and last try after three DRT-1231 stops.
+Against release 1.0, the `shift` SDC leaves `scan_en` free, so a plain
+OpenSTA session on the hand-off views times every register behind a clock
+gate. Hold repair no longer puts buffers on the shared wire from an input to
+its port buffer, and the shift ECO keeps its hold margins off func paths
+with little setup slack, so func setup at SS rose from +2.2 to +7.1 ps. The
+shift ECO routes on its first try. The Liberty models carry `pg_pin`
+supplies, and the testbench passes the bar on mutant draws 2, 3 and 4.
 
-Full run 9 (commit 7b43eee) passed the sign-off too but missed fclk skew
-with 95.2 ps, because the request port registers held at the edges spread
-the entry flops. The records `runs/full_run_9.rst`, `runs/full_run_10.rst`
-and `runs/closure_trials.rst` have the figures and the causes.
+What stands:
+
+- Func setup at SS is +7.1 ps at `req14_ready`, short of the 10 ps aimed at.
+  The ingress logic of agents 12 to 15 sits west of its pins.
+- Three mutant survivors that no port can show are listed in
+  `signoff/pending`, and others of draws 2 to 4 that the runs do not reach
+  are in `runs/full_run_11.rst`.
+- Hold at FF is +5.1 ps, and fclk skew 74.4 ps against 80.
+- A top that does not balance its tree to the block's register arrivals
+  misses hold (see `doc/integration.rst`).
 
 ## RTL freeze
 
