@@ -8,7 +8,10 @@ over the whole die, so the top routes nothing across the block and reaches it
 only through its pins.
 
 Every figure in this note comes from full run 10 at commit 49ff8b5 (release
-1.0) unless a table names another run. Figures that rest on the SRAM models are estimates
+1.0) unless a table or sentence names another run. Full run 12 (commit
+df5eb39, release 1.1) gave the same outline, SRAM places, scan chain lengths,
+power and IR drop; its clock arrivals and port-register offsets were not
+measured again. Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
 Outline
@@ -679,6 +682,7 @@ output of every one of the 118 clock gates untimed.
 The top's clock tree must be balanced to the block's register arrivals in
 `Clocks`_. Timed with the block's clock pins as plain sinks, the top on full
 run 10's database missed hold at FF by 51.3 ps at ``req00_valid`` in ``func``
-and by 80.7 ps at ``scan_in[0]`` in ``shift``. The record of these reads is
+and by 80.7 ps at ``scan_in[0]`` in ``shift``. On full run 12's database the same top missed
+hold by up to 79.2 ps in ``func`` (at SS) and 71.6 ps in ``shift`` (at FF). The record of these reads is
 ``runs/handoff_read_10.rst``, and that of the first read, on full run 8, is
 ``runs/handoff_read.rst``.

@@ -218,3 +218,12 @@ are estimates.
      - 0 router violations; routing, DRC (42 of 208 windows) and LVS pass
      - 8,829.9
      - ``full_run_11.rst``
+   * - full run 12 (release 1.1), one ``make signoff`` from a clean clone (commit df5eb39)
+     - routed, ECO, GDS, sign-off, own checks, ``--release``
+     - +7.1 / 0 (extracted, sign-off)
+     - +56.9 / 0
+     - met in both modes at SS, TT and FF, worst +5.1 ps at FF
+     - 0
+     - 0 router violations; routing, DRC (42 of 208 windows) and LVS pass
+     - 8,829.9
+     - ``full_run_12.rst``, ``release_1.1.rst``

@@ -22,34 +22,35 @@ the east edge. The ingress logic of agents 0 to 7 lies behind the north
 edge and that of agents 8 to 11 behind the south edge, but the ingress logic
 of agents 12 to 15 lies west of its pins, because the link logic fills the
 south-east quadrant, and the arbiter sits in the north-east. Release 1.1 is
-commit a8cbac3, the commit of full run 11, from which every figure below
-comes unless another run is named.
+commit df5eb39, built by full run 12 from a clean clone. It adds only records
+to commit a8cbac3, whose clean build, full run 11, gave the same figures.
+Every figure below comes from these two runs unless another run is named.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full run 11 | a8cbac3 |
-| combined response after partial responses | at most 4 cycles | 3 | testbench, full run 11 | a8cbac3 |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 11 | a8cbac3 |
+| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full runs 11 and 12 | a8cbac3, df5eb39 |
+| combined response after partial responses | at most 4 cycles | 3 | testbench, full runs 11 and 12 | a8cbac3, df5eb39 |
+| replay latency after partial responses | at most 7 cycles | 6 | testbench, full runs 11 and 12 | a8cbac3, df5eb39 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 7c22056 |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 (default draw); draws 2, 3 and 4: 28, 28 and 29 of 30 | full run 11, sign-off; other draws in `runs/full_run_11.rst` | a8cbac3 |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full run 11, sign-off | a8cbac3 |
-| cells as placed | about 48,000 | 51,144 routed (no taps or fill), 8,829.9 um2, at `INGRESS_DEPTH` 5 | full run 11 | a8cbac3 |
-| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full run 11, sign-off goal and floorplan check | a8cbac3 |
-| setup at SS, both modes | met | met; fclk +7.1 ps, lclk +56.9 ps, shift +4,520 ps | full run 11, sign-off | a8cbac3 |
-| hold at SS, TT, FF, func | met | met; +21.6, +13.1, +6.0 ps | full run 11, sign-off | a8cbac3 |
-| hold at SS, TT, FF, shift | met | met; +21.6, +13.1, +5.1 ps | full run 11, sign-off | a8cbac3 |
-| hold buffers | under 8% of cell area | 3.73% (329.2 um2): ports 2.14%, SRAM inputs 0.28%, scan 1.00%, other 0.32% | full run 11, `make hold-share` | a8cbac3 |
-| clock skew | at most 80 ps | fclk 74.4 ps, lclk 15.5 ps | full run 11, `make clock-report` | a8cbac3 |
-| clock insertion | at most 350 ps | fclk 325.5 ps, lclk 129.0 ps | full run 11, `make clock-report` | a8cbac3 |
-| SLVT share | at most 28% | 5.24% | full run 11, `make slvt-share` | a8cbac3 |
-| static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.08% (estimates) | full run 11, sign-off | a8cbac3 |
-| slew, capacitance, fanout | Liberty limits | met | full run 11, sign-off | a8cbac3 |
-| clock-pin slew at TT | 60 ps | 41.4 ps | full run 11, sign-off | a8cbac3 |
-| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.5 um | full run 11, floorplan check | a8cbac3 |
-| DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of 42 of the die's 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 11, sign-off | a8cbac3 |
-| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 11, sign-off | a8cbac3 |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 (default draw); draws 2, 3 and 4: 28, 28 and 29 of 30 | full runs 11 and 12, sign-off; other draws in `runs/full_run_11.rst` | a8cbac3, df5eb39 |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| cells as placed | about 48,000 | 51,144 routed (no taps or fill), 8,829.9 um2, at `INGRESS_DEPTH` 5 | full runs 11 and 12 | a8cbac3, df5eb39 |
+| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full runs 11 and 12, sign-off goal and floorplan check | a8cbac3, df5eb39 |
+| setup at SS, both modes | met | met; fclk +7.1 ps, lclk +56.9 ps, shift +4,520 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| hold at SS, TT, FF, func | met | met; +21.6, +13.1, +6.0 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| hold at SS, TT, FF, shift | met | met; +21.6, +13.1, +5.1 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| hold buffers | under 8% of cell area | 3.73% (329.2 um2): ports 2.14%, SRAM inputs 0.28%, scan 1.00%, other 0.32% | full runs 11 and 12, `make hold-share` | a8cbac3, df5eb39 |
+| clock skew | at most 80 ps | fclk 74.4 ps, lclk 15.5 ps | full runs 11 and 12, `make clock-report` | a8cbac3, df5eb39 |
+| clock insertion | at most 350 ps | fclk 325.5 ps, lclk 129.0 ps | full runs 11 and 12, `make clock-report` | a8cbac3, df5eb39 |
+| SLVT share | at most 28% | 5.24% | full runs 11 and 12, `make slvt-share` | a8cbac3, df5eb39 |
+| static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.08% (estimates) | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| slew, capacitance, fanout | Liberty limits | met | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| clock-pin slew at TT | 60 ps | 41.4 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.5 um | full runs 11 and 12, floorplan check | a8cbac3, df5eb39 |
+| DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of 42 of the die's 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| constraints | the specification's budgets | sdc, constrained and exceptions pass | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
@@ -57,11 +58,13 @@ the SRAMs' typical-only views.
 
 ## Status
 
-The design is signed off at release 1.1. Full run 11 was one `make
-signoff` from a clean clone of commit a8cbac3 with an empty build folder, at
-8 threads, with no stage copied from another run. The sign-off command gave
-`SIGNOFF PASS ivh: 28 passed` in both modes, and `--release` on the same
-build is recorded in `runs/release_1.1.rst`. Setup and hold are met at SS,
+The design is signed off at release 1.1. Full run 12 was one `make
+signoff` from a clean clone of commit df5eb39 with an empty build folder, at
+8 threads, with no stage copied from another run, and repeated every figure
+of full run 11 (commit a8cbac3, the same flow and design). The sign-off
+command gave `SIGNOFF PASS ivh: 28 passed` in both modes, and `--release` on
+the same build gave `SIGNOFF PASS ivh: 29 passed`, as recorded in
+`runs/release_1.1.rst`. Setup and hold are met at SS,
 TT and FF in both modes, and every own check passed on the run's final
 database, each also failing on its planted fault.
 
