@@ -4,6 +4,7 @@
     "rtl/ivh_clock_gate.sv",
     "rtl/ivh_clock_mux.sv",
     "rtl/ivh_sync.sv",
+    "rtl/ivh_port_release.sv",
     "rtl/ivh_reset_sync.sv",
     "rtl/ivh_sram_replay.sv",
     "rtl/ivh_sram_link.sv",

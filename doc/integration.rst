@@ -284,6 +284,10 @@ held at 1, and ``test_mode`` bypasses the synchronizers.
 
 No port accepts a transfer while the logic behind it is in reset, and the
 first cycle after a reset ends, with ``ready`` at 1, accepts a transfer. The
+edge on which ``reqNN_ready``, ``snp_Q_valid`` and ``crsp_Q_valid`` may first
+be 1 after ``frst_n`` rises is stated in *Interface of the invalidation hub*,
+section Resets: each has a port release register of its own beside its pin,
+one ``fclk`` edge behind the synchronizer. The
 table shows what the ports do while one domain alone is in reset. The full
 rules are in *Interface of the invalidation hub*, section Resets.
 
@@ -401,7 +405,8 @@ this one SDC, and a top that times ``shift`` should leave ``scan_en`` free too.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop passes its
 ``QN`` output to the next scan input, so a chain inverts its data once per
 flop. One load of 842 ``scan_clk`` cycles takes 8.42 us at 100 MHz. The reset
-and link ready synchronizers (8 flops) are on no chain.
+and link ready synchronizers (8 flops) and the 24 port release registers are
+on no chain.
 
 .. list-table:: Scan chains, full run 10 (commit 49ff8b5)
    :header-rows: 1

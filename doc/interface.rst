@@ -609,8 +609,12 @@ Resets
 
 Both resets are asserted asynchronously and released through a synchronizer
 of their own domain. No port accepts a transfer while the logic behind it is in
-reset. ``reqNN_ready`` is 0 while ``frst_n`` or its synchronizer is low, and
-``lnk_rx_op_ready`` and ``lnk_rx_rsp_ready`` are 0 while either reset or its
+reset. ``reqNN_ready`` is 0 while ``frst_n`` is low and until its port
+release register rises: with E1 the first ``fclk`` edge that sees ``frst_n``
+high, the logic behind the port leaves reset at E3, and ``reqNN_ready``,
+``snp_Q_valid`` and ``crsp_Q_valid`` may first be 1 after E3. This is the one
+statement of the release edge; the specification, section Resets, gives the
+registers. ``lnk_rx_op_ready`` and ``lnk_rx_rsp_ready`` are 0 while either reset or its
 synchronizer in the ``lclk`` domain is low, and until the ``lclk`` side of the
 link has emptied its FIFOs. Outgoing ``valid`` outputs are 0 in reset.
 

@@ -46,7 +46,11 @@ under `Sizes and margins`_.
   and ``crsp_se`` at the bottom. The link port, ``lclk`` and ``lrst_n`` are in
   the middle.
 - The arbiter, the central bus register, the in-flight record and the
-  combination logic are placed in the centre.
+  combination logic are placed in the centre. The die centre lies on
+  ``g_replay[2]``, so they can sit only around the replay row; the plan puts
+  them in the band north or south of it. Placement does not hold them there
+  (see `Placement steering`_), and each run record gives where they stand
+  and their distances to the four bus copy registers.
 - The four replay macros (``fakeregfile_128x64``, 8.36 by 33.6 um, every pin
   on one long side) stand in one row across the centre, west of the link
   columns. They form two facing pairs, one macro of each pair mirrored, so
@@ -73,6 +77,38 @@ under `Sizes and margins`_.
   30 ps late, so fclk skew reached 95.2 ps. The link port is left to
   placement too, because the link SRAMs stand against the east edge behind
   it.
+
+Placement steering
+~~~~~~~~~~~~~~~~~~
+
+The plan holds the link unit in a placement region around its four SRAMs and
+its port, and the arbiter, bus register and combination in a region in the
+band north or south of the replay row, both during global placement only, so
+that each agent's ingress logic lies behind its own pins. Trials of both
+regions, recorded in ``runs/placement_trials.rst``, were not taken:
+
+- The placer counts each cell with one site of padding on either side, which
+  adds about a third to its area, and does not count the SRAMs inside a
+  region. The link unit's 1,713 um2 (2,360 um2 padded) in the rows east of
+  the replay row and between the ingress bands (3,626 um2 with the SRAMs,
+  2,690 um2 without) left it 88% full, and the centre logic's 1,374 um2
+  (1,829 um2 padded) fits one band beside the replay row only at 85% or more
+  and with an ingress band under 20 um deep, against the 26.6 um that eight
+  ingress units need at the placement density.
+- With both regions, global routing met no overflow, but the link table's
+  and completion paths missed setup at SS by 196 to 537 ps on the global
+  routes, against +16.2 ps without regions.
+- Regions for the ingress bands of both edges stopped global placement
+  (GPL-0305), as sixteen ingress regions did in release 1.1.
+
+A seed of global placement was tried too: each agent's ingress cells start
+behind the middle of its eighth of its edge, 12 um inside the core, and the
+centre logic and the link unit at points of their own. Without regions the
+placer does not keep the seed, and the fclk skew after the tree rose to
+85.6 ps. The release flow therefore places as release 1.1 did, with no region
+and no seed, and the ingress bands are a listed miss (row ``ingress-bands``
+of ``signoff/pending``). The region and seed settings stay in the flow, off,
+so that each trial can be repeated.
 
 Signals use M1 to M7. The router works on M2 to M7 and leaves M1 to the
 cells' own pins. The power grid uses the M1 and M2 rails and straps up to M9,
@@ -399,8 +435,23 @@ flop has a synchronous reset, because the ASAP7 scan flop has no asynchronous
 one. In test mode the reset pin bypasses the synchronizer.
 
 No port accepts a transfer while the logic behind it is in reset (L5). Each
-``ready`` output is its register ANDed with the asynchronously asserted output
-of the reset synchronizer of every domain behind the port. ``lnk_rx_op_ready``
+``reqNN_ready``, ``snp_Q_valid`` and ``crsp_Q_valid`` output (24 in all) is its
+register ANDed with a port release register of its own, an ``ivh_port_release``
+instance under the ``fclk`` reset synchronizer (``u_fclk_reset.release_port[i]``:
+``i`` 0 to 15 for ``reqNN_ready``, 16 to 19 for ``snp_nw``, ``sw``, ``ne`` and
+``se``, 20 to 23 for ``crsp`` in the same order). Each is cleared
+asynchronously by ``frst_n`` and samples the synchronizer's second stage, so
+every copy releases on the same edge, and never before the logic behind its
+port. With E1 the first ``fclk`` edge that sees ``frst_n`` high, the internal
+logic leaves reset at E3, and a gated output may first be 1 after E3. In test
+mode the reset pin bypasses each copy, as it bypasses the synchronizer. The
+copies are not scan flops. Each stands beside its output's pin, because the
+pins of one edge spread over 105 um, and one shared flop gated all 24 outputs
+through the tree that carries the synchronous reset of every ``fclk`` flop:
+in release 1.1 (full run 11) the five worst ``fclk`` paths at SS all started
+at that flop. Synthesis would merge the copies, which share their inputs, so
+each copy's flop carries a keep, and the floorplan check counts 24.
+``lnk_rx_op_ready``
 and ``lnk_rx_rsp_ready`` are gated by a synchronizer in the ``lclk`` domain that
 either reset asserts asynchronously. It is released only after the ``lclk``
 side of the link FIFOs has left its emptying state (R5). Outbound ``valid``
@@ -494,7 +545,8 @@ assume.
 Scan
 ----
 
-Every flop except those of the reset and link ready synchronizers is an
+Every flop except those of the reset and link ready synchronizers and the 24
+port release registers is an
 ``SDFH`` scan flop. There are 16 chains of balanced length, 841 or 842 flops
 each at the frozen depth of 5 (every full run of the frozen RTL), so one load
 takes about 8.4 us at 100 MHz. One lockup latch (``DLLx1``) joins the fclk and
@@ -657,7 +709,19 @@ depth 2 it shrinks to about 13 um.
 
 Height at depth 4 is shared as two bands of 20 um, the replay row of 33.6 um
 and 48 um for the centre logic and the channels around the row. At depth 6 the
-centre keeps 28 um.
+centre keeps 28 um. At the frozen depth of 5, placement pads each cell, and
+the band is about 26.6 um deep (`Placement steering`_).
+
+The floorplan check measures each agent's ingress unit by the centroid of the
+registers named under it (``g_ingress[a]``). The centroid must lie within the
+agent's eighth of the core's width (18.4 um), widened by half an eighth
+(9.2 um) on either side, and within 20 um of the agent's edge. A band filled
+evenly to its depth of 26.6 um has its centroid 13.3 um deep, and one whose
+deeper half holds more registers, as the head multiplexers pull them towards
+the bus, lies up to about 20 um deep. Half an eighth lets a unit lean towards
+a neighbour but keeps its centroid nearer its own pins than its neighbour's
+centre. In release 1.1 (full run 11) the units of agents 12 to 15 lay 40 to
+80 um west of their pins.
 
 Snoop port timing
 ~~~~~~~~~~~~~~~~~

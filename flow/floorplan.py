@@ -64,6 +64,14 @@ core_height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
 core_width = core_area / core_height
 core_height = snap(core_height, ROW_HEIGHT)
 core_width = snap(core_width, SITE_WIDTH)
+# The outline was fixed at RTL freeze. A later netlist keeps it, as long as its utilization stays
+# within half a point of the target.
+if os.environ.get("CORE_SIZE"):
+    print(f"core from the netlist {core_width:.3f} x {core_height:.3f} um, kept at the frozen outline")
+    core_width, core_height = (float(value) for value in os.environ["CORE_SIZE"].split())
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    if abs(utilization - UTILIZATION) > 0.005:
+        sys.exit(f"floorplan: {100 * utilization:.2f}% in the frozen outline, target {100 * UTILIZATION:.0f}%")
 die_width = core_width + 2 * MARGIN
 die_height = core_height + 2 * MARGIN
 print(f"cells {len(cells)} area {cell_area:.1f} um2, macros {len(macros)} area {macro_area:.1f} um2")
@@ -138,7 +146,9 @@ free = west_column_x - core_x0 - 2 * pair_width
 gaps = [0.32 * free, 0.36 * free, 0.32 * free]
 if min(gaps) < MIN_CHANNEL:
     sys.exit(f"floorplan: gaps {gaps} around the replay pairs are under {MIN_CHANNEL} um")
-row_y = snap(middle_y - replay_height / 2, MACRO_GRID_Y)
+# The row stands REPLAY_ROW_SHIFT um south of the core's middle (north if negative), which leaves
+# the band on the other side deep enough for the arbiter, bus register and combination.
+row_y = snap(middle_y - replay_height / 2 - float(os.environ.get("REPLAY_ROW_SHIFT", "0")), MACRO_GRID_Y)
 pair_x = [core_x0 + gaps[0], core_x0 + gaps[0] + pair_width + gaps[1]]
 for index, inst in enumerate(replay):
     x = pair_x[index // 2]

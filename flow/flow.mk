@@ -33,8 +33,21 @@ SYNTH_PERIOD := 1111
 # Empty keeps the RTL's own parameters. The depth study sets INGRESS_DEPTH here.
 SYNTH_PARAMS :=
 CORE_UTILIZATION := 0.54
+# The core outline fixed at RTL freeze (commit 79c9d76), kept for every later netlist.
+CORE_SIZE := 147.042 121.770
+REPLAY_ROW_SHIFT := 0
 DIE_ASPECT := 1.2
 PLACE_DENSITY := 0.65
+# Placement steering, as tried in runs/placement_trials.rst and not taken (the specification,
+# Placement steering): regions that hold a unit during global placement, as boxes x0 y0 x1 y1 in
+# um; BAND_SEED, the depth in um at which each agent's ingress cells start behind its eighth of its
+# edge; SEED_ONLY, the regions' boxes used as seed points only; TWO_PHASE, a first pass without the
+# regions. Empty for none; the release flow uses none.
+LINK_REGION :=
+CENTRE_REGION :=
+BAND_SEED :=
+TWO_PHASE :=
+SEED_ONLY :=
 SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M5-M7
 FLOW_SDC := constraints/ivh_func.sdc
@@ -91,11 +104,11 @@ synth: $(IVH_BUILD)/1_synth.v
 
 # FLOORPLAN, SCAN AND POWER GRID
 $(IVH_BUILD)/2_1_floorplan.stamp: flow-stamp-force
-	$(call write_stamp,flow/floorplan.py,$(CORE_UTILIZATION) $(DIE_ASPECT) $(LEF_FILES))
+	$(call write_stamp,flow/floorplan.py,$(CORE_UTILIZATION) $(CORE_SIZE) $(REPLAY_ROW_SHIFT) $(DIE_ASPECT) $(LEF_FILES))
 
 $(IVH_BUILD)/2_1_floorplan.odb: $(IVH_BUILD)/1_synth.v $(IVH_BUILD)/2_1_floorplan.stamp
 	$(call run_stage,2_1_floorplan,NETLIST=$< OUTPUT_DB=$@ LEF_FILES="$(LEF_FILES)" \
-	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) $(OPENROAD_PYTHON) flow/floorplan.py)
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_SIZE="$(CORE_SIZE)" REPLAY_ROW_SHIFT=$(REPLAY_ROW_SHIFT) DIE_ASPECT=$(DIE_ASPECT) $(OPENROAD_PYTHON) flow/floorplan.py)
 
 $(IVH_BUILD)/2_2_scan.stamp: flow-stamp-force
 	$(call write_stamp,flow/scan_swap.py,)
@@ -116,10 +129,12 @@ floorplan: $(IVH_BUILD)/2_3_pdn.odb
 PLACE_INPUTS := flow/setup.tcl constraints/ivh_func.sdc constraints/environment.sdc $(wildcard constraints/func/*.sdc)
 
 $(IVH_BUILD)/3_1_gplace.stamp: flow-stamp-force
-	$(call write_stamp,flow/global_place.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(PLACE_DENSITY) $(FLOW_THREADS))
+	$(call write_stamp,flow/global_place.tcl flow/regions.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(PLACE_DENSITY) $(FLOW_THREADS) $(LINK_REGION) $(CENTRE_REGION) $(BAND_SEED) $(TWO_PHASE) $(SEED_ONLY))
 
 $(IVH_BUILD)/3_1_gplace.odb: $(IVH_BUILD)/2_3_pdn.odb $(IVH_BUILD)/3_1_gplace.stamp
-	$(call run_stage,3_1_gplace,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) $(OPENROAD) flow/global_place.tcl)
+	$(call run_stage,3_1_gplace,INPUT_DB=$< OUTPUT_DB=$@ $(FLOW_ENV) LINK_REGION="$(LINK_REGION)" \
+	  CENTRE_REGION="$(CENTRE_REGION)" BAND_SEED="$(BAND_SEED)" TWO_PHASE="$(TWO_PHASE)" SEED_ONLY="$(SEED_ONLY)" \
+	  $(OPENROAD) flow/global_place.tcl)
 
 $(IVH_BUILD)/3_2_repair.stamp: flow-stamp-force
 	$(call write_stamp,flow/repair.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(FLOW_THREADS))
@@ -318,7 +333,7 @@ check-floorplan-fails: $(IVH_BUILD)/2_2_scan.odb $(IVH_BUILD)/3_3_dplace.odb
 	  CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) \
 	  $(FLOORPLAN_CHECK) > $(FLOW_SCRATCH)/bad_placed.log 2>&1; then \
 	  echo "check-floorplan-fails: the check passed a faulty database"; exit 1; fi
-	@for fault in overlap orientation pin_side agent_order edge_register scan_flop supply; do \
+	@for fault in overlap orientation pin_side agent_order edge_register release_register ingress_band scan_flop supply; do \
 	  grep -q "FAIL $$fault" $(FLOW_SCRATCH)/bad_placed.log || \
 	  { echo "check-floorplan-fails: fault $$fault not reported"; cat $(FLOW_SCRATCH)/bad_placed.log; exit 1; }; done
 	@echo "check-floorplan-fails: every planted fault was reported"

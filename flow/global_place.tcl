@@ -104,14 +104,14 @@ foreach bterm [$block getBTerms] {
   lappend edge_cells $buffer
   # Request port registers are left to placement. Held at the edge (full run 9), they stretched
   # each agent's entry flops over up to 50 um of the die's height, and the entry clock gates'
-  # branches ended 30 ps late.
-  if {[string match req* [$bterm getName]]} continue
+  # branches ended 30 ps late. Each ready output's port release register is held behind its pin,
+  # as the snoop registers are.
   foreach flop $flops {
+    if {[string match req* [$bterm getName]] && ![string match {u_fclk_reset.release_port*} [$flop getName]]} continue
     dict lappend flop_targets [$flop getName] [edge_point $bterm $flop_inset]
   }
 }
-# A register shared by several pins goes to the middle of their points, unless they lie far apart,
-# as for the reset synchronizer behind every ready output.
+# A register shared by several pins goes to the middle of their points, unless they lie far apart.
 set spread_limit [expr {30 * $dbu}]
 dict for {name points} $flop_targets {
   set flop [$block findInst $name]
@@ -127,8 +127,40 @@ dict for {name points} $flop_targets {
 }
 utl::info FLW 30 "[llength $edge_cells] port buffers and registers held at the agent and snoop edges"
 
+# REGIONS AND SEED
+# Trial settings only (runs/placement_trials.rst); the release flow sets none. A region holds a unit
+# during global placement only, as boxes x0 y0 x1 y1 in um, of which the placer takes the bounding
+# box.
+source flow/regions.tcl
+set created {}
+set regions [list link $::env(LINK_REGION) centre $::env(CENTRE_REGION)]
+set steered [expr {$::env(LINK_REGION) ne "" || $::env(CENTRE_REGION) ne "" || $::env(BAND_SEED) ne ""}]
+set units [expr {$steered ? [regions::units $block] : {}}]
+dict for {name boxes} $regions {
+  if {$boxes eq "" || $::env(SEED_ONLY) ne ""} continue
+  lappend created {*}[regions::create $block $name $boxes [dict get $units $name]]
+}
+
 # PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+set place_options {}
+if {$::env(BAND_SEED) ne ""} {
+  regions::seed $block $units $regions $::env(BAND_SEED)
+  lappend place_options -skip_initial_place
+}
+if {$::env(TWO_PHASE) ne ""} {
+  regions::remove $created
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$place_options
+  set created {}
+  dict for {name boxes} $regions {
+    if {$boxes eq ""} continue
+    lappend created {*}[regions::create $block $name $boxes [dict get $units $name]]
+  }
+  set place_options -incremental
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$place_options
+
+# The regions are removed before any detailed placement.
+regions::remove $created
 
 # The edge cells are legalized with the rest.
 foreach inst $edge_cells {

@@ -30,6 +30,15 @@ setattr -unset init
 
 hierarchy -check -top ivh
 
+# PORT RELEASE REGISTERS
+# The 24 copies share their D, clock and clear, and the front end flattens their wrapper, so opt
+# would merge them into one flop. A keep on each copy's flop cell stops that; a keep on the
+# variable alone lands on the wire and does not.
+setattr -set keep 1 w:u_fclk_reset.release_port*.u_register.released_n %ci1 c:* %i
+# The copies' input is the second stage's own net: a keep on the stage's wire makes its name the
+# one that the flop takes below.
+setattr -set keep 1 w:u_fclk_reset.stage2_n
+
 # GENERIC SYNTHESIS
 # No adder map and no ABC inside synth: the kit's full adders are slow at the slow corner, and the
 # one ABC run below maps for delay.

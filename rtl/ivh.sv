@@ -155,13 +155,21 @@ module ivh #(
   );
 
   // FCLK RESET
-  logic fclk_rst_n;
+  // The internal logic leaves reset on the third fclk edge that sees frst_n high. Each gated output
+  // has its own port release register, beside that output's register, which lets it rise one edge
+  // later: bits 0 to 15 gate reqNN_ready, 16 to 19 snp_nw, sw, ne and se valid, 20 to 23 crsp_nw,
+  // sw, ne and se valid.
+  logic        fclk_rst_n;
+  logic [23:0] port_enable;
 
-  ivh_reset_sync u_fclk_reset (
-    .clk        (fclk_root),
-    .rst_n      (frst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (fclk_rst_n)
+  ivh_reset_sync #(
+    .PORTS (24)
+  ) u_fclk_reset (
+    .clk         (fclk_root),
+    .rst_n       (frst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (fclk_rst_n),
+    .port_enable (port_enable)
   );
 
   // SCAN
@@ -313,7 +321,7 @@ module ivh #(
   logic [6:0]       response_credit_return;
 
   // OUTGOING VALIDS
-  // Each is gated by the reset synchronizer output, which falls with frst_n, so no
+  // Each is gated by its port release register, which falls with frst_n, so no
   // valid is seen in the cycle in which the reset arrives.
   logic snp_nw_valid_q;
   logic snp_sw_valid_q;
@@ -324,14 +332,14 @@ module ivh #(
   logic crsp_ne_valid_q;
   logic crsp_se_valid_q;
 
-  assign snp_nw_valid = snp_nw_valid_q & fclk_rst_n;
-  assign snp_sw_valid = snp_sw_valid_q & fclk_rst_n;
-  assign snp_ne_valid = snp_ne_valid_q & fclk_rst_n;
-  assign snp_se_valid = snp_se_valid_q & fclk_rst_n;
-  assign crsp_nw_valid = crsp_nw_valid_q & fclk_rst_n;
-  assign crsp_sw_valid = crsp_sw_valid_q & fclk_rst_n;
-  assign crsp_ne_valid = crsp_ne_valid_q & fclk_rst_n;
-  assign crsp_se_valid = crsp_se_valid_q & fclk_rst_n;
+  assign snp_nw_valid = snp_nw_valid_q & port_enable[16];
+  assign snp_sw_valid = snp_sw_valid_q & port_enable[17];
+  assign snp_ne_valid = snp_ne_valid_q & port_enable[18];
+  assign snp_se_valid = snp_se_valid_q & port_enable[19];
+  assign crsp_nw_valid = crsp_nw_valid_q & port_enable[20];
+  assign crsp_sw_valid = crsp_sw_valid_q & port_enable[21];
+  assign crsp_ne_valid = crsp_ne_valid_q & port_enable[22];
+  assign crsp_se_valid = crsp_se_valid_q & port_enable[23];
 
   // INGRESS QUEUES
   for (genvar a = 0; a < 16; a++) begin : g_ingress
@@ -340,6 +348,7 @@ module ivh #(
     ) u_ingress (
       .clk         (fclk_root),
       .rst_n       (fclk_rst_n),
+      .port_enable (port_enable[a]),
       .scan_en     (scan_en),
       .req_valid   (req_valid[a]),
       .req_data    (req_data[a]),

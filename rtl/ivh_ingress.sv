@@ -4,6 +4,7 @@ module ivh_ingress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,                 // fclk reset, asserted asynchronously by its synchronizer
+  input  logic        port_enable,           // the port's release register, one edge after rst_n
   input  logic        scan_en,
 
   // REQUEST PORT
@@ -39,9 +40,10 @@ module ivh_ingress #(
   logic [INGRESS_DEPTH-1:0][79:0] entry;
 
   // READY AT THE PIN
-  // The register is ANDed with the reset synchronizer output, which falls as soon
-  // as frst_n does, so no word is taken while the domain is in reset.
-  assign req_ready = ready & rst_n;
+  // The register is ANDed with the port's release register, which falls as soon
+  // as frst_n does and rises one edge after rst_n, so no word is taken while the
+  // domain is in reset.
+  assign req_ready = ready & port_enable;
   assign accept = req_valid & req_ready;
 
   // PORT REGISTER

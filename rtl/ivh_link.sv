@@ -106,21 +106,24 @@ module ivh_link (
     .clk        (lclk),
     .rst_n      (lrst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (lclk_rst_n)
+    .rst_sync_n (lclk_rst_n),
+    .port_enable ()
   );
 
   ivh_reset_sync u_lclk_fclk_reset (
     .clk        (lclk),
     .rst_n      (frst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (lclk_frst_n)
+    .rst_sync_n (lclk_frst_n),
+    .port_enable ()
   );
 
   ivh_reset_sync u_fclk_lclk_reset (
     .clk        (fclk),
     .rst_n      (lrst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (fclk_lrst_n)
+    .rst_sync_n (fclk_lrst_n),
+    .port_enable ()
   );
 
   assign lclk_side_rst_n = lclk_rst_n & lclk_frst_n;

@@ -24,8 +24,8 @@ FOURSTATE_CHECK := python3 scripts/fourstate.py --cell-libs "$(SS_LIBS)" --cell-
 fourstate:
 	@$(FOURSTATE_CHECK) --rtl rtl --build $(CHECKS_BUILD)/fourstate
 
-# The copy of the RTL keeps the ingress ready register without reset, so every reqNN_ready is
-# unknown in the first cycle after the reset ends.
+# The copy of the RTL keeps the ingress port register's valid flag without reset, so every
+# reqNN_ready is unknown after the reset ends.
 fourstate-fails:
 	@mkdir -p $(CHECKS_BUILD)/fourstate_fault
 	python3 tests/cases/fourstate_reset_fault.py rtl $(CHECKS_BUILD)/fourstate_fault/rtl

@@ -68,6 +68,26 @@ while driver.findITerm("CLK") is None:
 core = block.getCoreArea()
 driver.setLocation((core.xMin() + core.xMax()) // 2, (core.yMin() + core.yMax()) // 2)
 
+# release_register: the port release registers are merged into the first one, as synthesis would
+# merge them without their keep
+copies = sorted((i for i in block.getInsts()
+                 if re.match(r"u_fclk_reset\.release_port\[\d+\]\.u_register\.released_n", i.getName().replace("\\", ""))),
+                key=lambda i: i.getName())
+kept = copies[0].findITerm("QN").getNet()
+for copy in copies[1:]:
+    net = copy.findITerm("QN").getNet()
+    for iterm in list(net.getITerms()):
+        if iterm.getInst() != copy:
+            iterm.disconnect()
+            iterm.connect(kept)
+    odb.dbInst_destroy(copy)
+
+# ingress_band: agent 12's ingress registers move 60 um west, as in release 1.1
+for inst in block.getInsts():
+    if inst.getName().replace("\\", "").startswith("g_ingress[12].") and inst.findITerm("CLK") is not None:
+        x, y = inst.getLocation()
+        inst.setLocation(max(x - 60 * block.getDbUnitsPerMicron(), core.xMin()), y)
+
 # supply: one cell loses its VDD connection
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
