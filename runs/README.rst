@@ -227,3 +227,12 @@ are estimates.
      - 0 router violations; routing, DRC (42 of 208 windows) and LVS pass
      - 8,829.9
      - ``full_run_12.rst``, ``release_1.1.rst``
+   * - placement trials A to Q of release 1.2 (commit bad166a's netlist), regions and seeds for the link, centre and ingress units
+     - global placement; G, M, N and Q to global route
+     - -85.7 to -246.4 at global placement; at global route after repair -536.6 (G), -195.9 (M), +16.2 (N), +12.4 (Q)
+     - N +18.8, Q +17.5 at global route
+     - N and Q met at global route; M -1.1 ps at FF
+     - 0 (G, M, N, Q)
+     -
+     -
+     - ``placement_trials.rst``

@@ -333,7 +333,8 @@ GATED = re.compile(r"req\d\d_ready|(snp|crsp)_(nw|sw|ne|se)_valid")
 GATED_OUTPUTS = 24
 
 problems = []
-netlist_copies = [i.getName() for i in floorplan.getInsts() if RELEASE.match(i.getName().replace("\\", ""))]
+netlist_copies = [i.getName() for i in floorplan.getInsts()
+                  if is_flop(i) and RELEASE.match(i.getName().replace("\\", ""))]
 if len(netlist_copies) != GATED_OUTPUTS:
     problems.append(f"{len(netlist_copies)} release registers in the netlist, not {GATED_OUTPUTS}")
 owners = {}

@@ -70,11 +70,12 @@ driver.setLocation((core.xMin() + core.xMax()) // 2, (core.yMin() + core.yMax())
 
 # release_register: the port release registers are merged into the first one, as synthesis would
 # merge them without their keep
-copies = sorted((i for i in block.getInsts()
-                 if re.match(r"u_fclk_reset\.release_port\[\d+\]\.u_register\.released_n", i.getName().replace("\\", ""))),
-                key=lambda i: i.getName())
-kept = copies[0].findITerm("QN").getNet()
-for copy in copies[1:]:
+# (by name, since a destroyed instance leaves the other handles stale)
+copies = sorted(i.getName() for i in block.getInsts()
+                if i.getMaster().getName().startswith("DFFASR") and re.match(r"u_fclk_reset\.release_port\[\d+\]\.u_register\.released_n", i.getName().replace("\\", "")))
+kept = block.findInst(copies[0]).findITerm("QN").getNet()
+for name in copies[1:]:
+    copy = block.findInst(name)
     net = copy.findITerm("QN").getNet()
     for iterm in list(net.getITerms()):
         if iterm.getInst() != copy:
