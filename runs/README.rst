@@ -236,3 +236,12 @@ are estimates.
      -
      -
      - ``placement_trials.rst``
+   * - full run 13 (release 1.2 attempt), one ``make signoff`` from a clean clone (commits bad166a and 184432e)
+     - routed, ECO, GDS, sign-off, own checks, ``--release``
+     - +11.3 / 0 (extracted, sign-off)
+     - +42.7 / 0
+     - met in both modes at SS, TT and FF, worst +5.3 ps at FF
+     - 0
+     - routing, DRC (sample) and LVS pass; fclk skew 97.4 ps routed, over 80
+     - 8,896.5
+     - ``full_run_13.rst``, ``release_1.2_attempt.rst``

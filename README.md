@@ -26,7 +26,35 @@ commit df5eb39, built by full run 12 from a clean clone. It adds only records
 to commit a8cbac3, whose clean build, full run 11, gave the same figures.
 Every figure below comes from these two runs unless another run is named.
 
-## Targets and results
+## Release 1.2 attempt (main, not released)
+
+![Placed design by unit, full run 13](runs/full_run_13_units.png)
+
+The main branch holds the release 1.2 change: each of the 24 fclk outputs
+that are gated in reset has its own port release register beside its pin,
+so no output path starts at the reset synchronizer any more (the five worst
+paths of release 1.1 all did). Full run 13 built commit bad166a (with
+184432e's check fixes for the own checks) from a clean clone: `SIGNOFF PASS
+ivh: 28 passed` in both modes, func setup at SS +11.3 ps (release 1.1: +7.1),
+hold +5.3 ps at FF, and every own check passing except one. **The routed fclk
+skew reads 97.4 ps against the required 80 ps**, so this build is not a
+release, and release 1.1 (tag v1.1, commit df5eb39) stays the signed-off
+design whose figures the table below gives.
+
+The picture above is full run 13's final database. The placement regions
+that the plan adds for the link unit and the centre logic were tried (trials
+A to Q in `runs/placement_trials.rst`) and not taken: held in regions, the
+link table's and completion paths missed setup at SS by 196 to 537 ps on the
+global routes. Without them the arbiter stands in the north-east and the link
+logic in the south-east, agents 4 to 7 and 12 to 15 lie 18 to 52 um outside
+their eighths of their edges, and agent 7's entry registers, spread across
+the middle, sit on the longest gated clock branch. That placement causes both
+the skew miss and the worst setup path (agent 14's bus multiplexer, +11.3 ps
+against an aim of +20). The full record is `runs/full_run_13.rst`; the open
+items are rows `fclk-skew`, `ingress-bands` and the mutant rows of
+`signoff/pending`.
+
+## Targets and results (release 1.1)
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -87,12 +115,32 @@ What stands:
 - A top that does not balance its tree to the block's register arrivals
   misses hold (see `doc/integration.rst`).
 
+What stands on main after full run 13 (release 1.2 attempt):
+
+- fclk skew 97.4 ps routed against the required 80 ps (row `fclk-skew`).
+- Func setup at SS +11.3 ps against the aim of +20 ps, at agent 14's bus
+  multiplexer; one attempt (the port release registers) was run in full,
+  and the placement trials that were to shorten the ingress paths failed on
+  setup at global route.
+- The ingress bands: the floorplan check's `ingress_band` measure fails and
+  is waived by its pending row `ingress-bands`, which it prints.
+- Mutants: default draw 27 of 30 and 20 of 20; fresh draw `--seed 5` 26 of
+  30 and 19 of 20 (measured once). The testbench is locked for this release,
+  so the survivors are rows of `signoff/pending`.
+- The integration note still gives release 1.1's clock-arrival and port
+  tables; its reset text states the release edge of the port release
+  registers, which only main has.
+
 ## RTL freeze
 
 The RTL is frozen at commit 79c9d76 (`INGRESS_DEPTH` 5). At this netlist
 (41,999 cells after synthesis) the floorplan at 54% utilization and 1.2:1
 gives a die of 151.362 x 126.090 um and a core of 147.042 x 121.770 um. Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL changes need a reason from a report, a review or a failing test. The port
+release registers (commit bad166a) are such a change: release 1.1's worst-path
+report had all five worst fclk paths starting at the reset synchronizer. The
+flow keeps the frozen core (`CORE_SIZE` in `flow/flow.mk`) for every later
+netlist, within half a point of the 54% utilization (54.11% at bad166a).
 
 ## Using the repository
 
