@@ -528,6 +528,23 @@ every leaf behind a clock gate has its buffer moved to the middle of its
 sinks, and a leaf that still reaches more than 14 um is cut in two, the second
 half on a copy of the buffer fed from the same parent net.
 
+The tree is balanced on the placement estimate, on which a long clock wire is
+about half as slow as once routed and extracted. Where an agent's entry
+registers spread across the die's middle, the one buffer under each entry gate
+drives about a dozen leaf buffers over up to 40 by 80 um; in full run 13 that
+stage took 70 to 94 ps routed against 48 ps estimated, and the routed fclk skew
+read 97.4 ps. The flow therefore ends routing with a clock ECO in two rounds,
+each on its own extracted wires. A clock gate whose latest sink lies more than
+70 ps after the domain's earliest sink is clocked one level higher, from the
+input of the buffer that drove it, where its earliest sink then still lies at
+least 5 ps after the domain's earliest; otherwise the buffer under the gate is
+split, and the half of its loads that is reached last gets a copy of it. A
+change is made only where every path that it shortens keeps 10 ps of hold and
+setup beyond the change, over the paths that do not start and end in the same
+group; the scan chain's hops are left to the shift ECO that follows, which
+repairs their hold. The 70 ps target leaves 10 ps of the requirement to the
+later ECO routes.
+
 Each SRAM clock pin is clocked at leaf level, beside the flops that launch
 into it. The pin takes the leaf of its launch registers (write data, address
 and enable for ``wclk``, read address for ``rclk``) when that leaf's buffer is

@@ -15,9 +15,11 @@ report_corners
 
 # THRESHOLD SWAPS
 # Only threshold swaps: the three flavours of a cell share one footprint and pin shapes, so the
-# routed wires stay as they are and no cell moves. A setup miss takes a faster flavour, and a hold
-# miss a slower one, on the data cell nearest its endpoint that has one, as long as the other
-# check of that cell keeps 30 ps. repair_timing -sequence vt_swap crashed here.
+# routed wires stay as they are and no cell moves. A path under SETUP_AIM ps of setup slack takes a
+# faster flavour, and a hold miss a slower one, on the data cell nearest its endpoint that has
+# one, as long as the other check of that cell keeps 30 ps. repair_timing -sequence vt_swap
+# crashed here. The setup aim is the release's 20 ps at SS: full run 13 ended at +11.3 ps, with
+# 5.2% of the cell area in SLVT against a limit of 28%.
 proc faster {name} {
   if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next]} {
     return $next
@@ -38,12 +40,12 @@ proc slower {name} {
   return ""
 }
 
-proc swap_on_paths {delay choose other} {
+proc swap_on_paths {delay choose other target} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped 0
   for {set round 0} {$round < 40} {incr round} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 20 -slack_max 0]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 20 -slack_max $target]
     if {[llength $paths] == 0} break
 
     # The pins of every path are read before any slack query or swap: either can update the
@@ -85,8 +87,8 @@ proc swap_on_paths {delay choose other} {
   return $swapped
 }
 
-utl::info FLW 80 "[swap_on_paths max faster slack_min] cells took a faster flavour for setup"
-utl::info FLW 81 "[swap_on_paths min slower slack_max] cells took a slower flavour for hold"
+utl::info FLW 80 "[swap_on_paths max faster slack_min $::env(SETUP_AIM)] cells took a faster flavour for setup"
+utl::info FLW 81 "[swap_on_paths min slower slack_max 0] cells took a slower flavour for hold"
 
 # REPORT
 report_corners

@@ -85,7 +85,7 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final eco-shift eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final eco-clock eco-shift eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
@@ -251,11 +251,38 @@ route: $(IVH_BUILD)/6_1_fill.odb
 
 
 # ECO
+# fclk skew on extracted wires: clock gates whose sinks come more than CLOCK_SKEW_TARGET ps after
+# the domain's earliest sink are clocked one level higher, or have their buffer split (see the
+# stage's script). The target leaves 10 ps of the 80 ps requirement to the later stages' routes.
+CLOCK_SKEW_TARGET := 70
+CLOCK_FLOOR_MARGIN := 5
+CLOCK_KEEP_SLACK := 10
+
+$(IVH_BUILD)/6_1_eco_clock.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco_clock.tcl flow/eco_window.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(CLOCK_SKEW_TARGET) $(CLOCK_FLOOR_MARGIN) $(CLOCK_KEEP_SLACK))
+
+$(IVH_BUILD)/6_1_eco_clock.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_1_eco_clock.stamp
+	$(call run_stage,6_1_eco_clock,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  SKEW_TARGET=$(CLOCK_SKEW_TARGET) FLOOR_MARGIN=$(CLOCK_FLOOR_MARGIN) KEEP_SLACK=$(CLOCK_KEEP_SLACK) \
+	  $(OPENROAD) flow/eco_clock.tcl)
+
+# A second round on its own extracted wires: the gates lifted in the first load the nets above
+# them, and on full run 13's routes that brought gates beside them up to 9 ps later.
+$(IVH_BUILD)/6_1_eco_clock2.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco_clock.tcl flow/eco_window.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(CLOCK_SKEW_TARGET) $(CLOCK_FLOOR_MARGIN) $(CLOCK_KEEP_SLACK))
+
+$(IVH_BUILD)/6_1_eco_clock2.odb: $(IVH_BUILD)/6_1_eco_clock.odb $(IVH_BUILD)/6_1_eco_clock2.stamp
+	$(call run_stage,6_1_eco_clock2,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  SKEW_TARGET=$(CLOCK_SKEW_TARGET) FLOOR_MARGIN=$(CLOCK_FLOOR_MARGIN) KEEP_SLACK=$(CLOCK_KEEP_SLACK) \
+	  $(OPENROAD) flow/eco_clock.tcl)
+
+eco-clock: $(IVH_BUILD)/6_1_eco_clock2.odb
+
 # Shift hold and slew once more on extracted wires, with the changed nets routed again.
 $(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN) $(ECO_CRITICAL_SLACK))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_window.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN) $(ECO_CRITICAL_SLACK))
 
-$(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_shift.stamp
+$(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_eco_clock2.odb $(IVH_BUILD)/6_2_eco_shift.stamp
 	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) $(OPENROAD) flow/eco_shift.tcl)
 
@@ -265,7 +292,7 @@ $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_fill.odb $(IVH_BUILD)/6_2_eco_s
 # fell from 15.2 to 8.0 fF. The second round changes few nets, and so moves few neighbours. Its extraction and
 # router report go to a folder of their own.
 $(IVH_BUILD)/6_2_eco_shift2.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2) $(ECO_CRITICAL_SLACK))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_window.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2) $(ECO_CRITICAL_SLACK))
 
 $(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2_eco_shift2.stamp
 	@mkdir -p $(IVH_REPORTS)/6_2_eco_shift2
@@ -275,11 +302,14 @@ $(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2
 eco-shift: $(IVH_BUILD)/6_2_eco_shift2.odb
 
 # Threshold swaps alone after the shift ECO, which keep every wire and cell place as routed.
+# Setup is swapped up to the release's aim at SS.
+VT_SETUP_AIM := 20
+
 $(IVH_BUILD)/6_3_eco_vt.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_vt.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS))
+	$(call write_stamp,flow/eco_vt.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(VT_SETUP_AIM))
 
 $(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_2_eco_shift2.odb $(IVH_BUILD)/6_3_eco_vt.stamp
-	$(call run_stage,6_3_eco_vt,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) $(OPENROAD) flow/eco_vt.tcl)
+	$(call run_stage,6_3_eco_vt,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) SETUP_AIM=$(VT_SETUP_AIM) $(OPENROAD) flow/eco_vt.tcl)
 
 eco-vt: $(IVH_BUILD)/6_3_eco_vt.odb
 
