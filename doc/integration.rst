@@ -10,8 +10,10 @@ only through its pins.
 Every figure in this note comes from full run 10 at commit 49ff8b5 (release
 1.0) unless a table or sentence names another run. Full run 12 (commit
 df5eb39, release 1.1) gave the same outline, SRAM places, scan chain lengths,
-power and IR drop; its clock arrivals and port-register offsets were not
-measured again. Figures that rest on the SRAM models are estimates
+power and IR drop. Full run 14 (commit 29477d2, release 1.2) gave the same
+outline, SRAM places and scan chain lengths; its clock arrivals are in the
+table of `Clocks`_, and its port-register offsets were not measured again for
+this note. Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
 Outline
@@ -184,7 +186,7 @@ with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
 SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
 in one session per corner with that corner's cell libraries.
 
-.. list-table:: Clock arrival from the clock port in ps, full run 10 (commit 49ff8b5)
+.. list-table:: Clock arrival from the clock port in ps, full run 14 (commit 29477d2), read by ``runs/clock_arrival.tcl``
    :header-rows: 1
 
    * - clock
@@ -197,59 +199,59 @@ in one session per corner with that corner's cell libraries.
    * - ``fclk``
      - SS
      - registers
-     - 12,951
-     - 285.7
-     - 255.0
-     - 325.3
+     - 12,975
+     - 264.8
+     - 239.8
+     - 304.3
    * - ``fclk``
      - SS
      - SRAM clock pins
      - 12
-     - 296.6
-     - 284.2
-     - 304.6
+     - 273.6
+     - 251.7
+     - 288.7
    * - ``fclk``
      - FF
      - registers
-     - 12,951
-     - 175.9
-     - 155.4
-     - 204.4
+     - 12,975
+     - 166.6
+     - 148.8
+     - 207.8
    * - ``fclk``
      - FF
      - SRAM clock pins
      - 12
-     - 183.3
-     - 174.2
-     - 189.7
+     - 175.2
+     - 156.5
+     - 189.0
    * - ``lclk``
      - SS
      - registers
      - 517
-     - 111.5
-     - 106.8
-     - 117.0
+     - 113.4
+     - 109.2
+     - 118.9
    * - ``lclk``
      - SS
      - SRAM clock pins
      - 4
      - 119.7
-     - 118.0
-     - 120.7
+     - 118.1
+     - 121.1
    * - ``lclk``
      - FF
      - registers
      - 517
-     - 69.7
-     - 66.0
-     - 74.2
+     - 71.1
+     - 67.6
+     - 76.5
    * - ``lclk``
      - FF
      - SRAM clock pins
      - 4
      - 75.1
-     - 74.1
-     - 75.7
+     - 74.2
+     - 76.8
 
 The port registers are held close to their domain's mean. Sign-off reads their
 largest offset from the mean as follows.

@@ -518,7 +518,9 @@ it needs fewer levels. Full run 8 has 517 registers on it. The plan counted the 
 cells (about 600) as the only SLVT cells, near 1% of cells. Repair after the
 tree and the threshold swaps after routing also take SLVT where LVT is too
 slow, and full run 8 measured 4.84% of cells, against the specification's
-28%.
+28%. The threshold swaps take every func path under 20 ps of setup slack at
+SS to a faster flavour where the cell keeps 30 ps of hold; full run 14 swapped
+11 cells and ended at +20.0 ps with 5.22% of the cells in SLVT.
 
 The tree builder ends its H-tree at 15 sinks a leaf and leaves each leaf
 buffer at a branch point. Behind the ingress entry clock gates, whose 80 flops
@@ -543,7 +545,9 @@ change is made only where every path that it shortens keeps 10 ps of hold and
 setup beyond the change, over the paths that do not start and end in the same
 group; the scan chain's hops are left to the shift ECO that follows, which
 repairs their hold. The 70 ps target leaves 10 ps of the requirement to the
-later ECO routes.
+later ECO routes. In full run 14 the two rounds lifted seven entry gates of
+agents 6, 7 and 15 and split three gate buffers, and the routed skew read
+67.7 ps with 319.5 ps of insertion.
 
 Each SRAM clock pin is clocked at leaf level, beside the flops that launch
 into it. The pin takes the leaf of its launch registers (write data, address

@@ -245,3 +245,21 @@ are estimates.
      - routing, DRC (sample) and LVS pass; fclk skew 97.4 ps routed, over 80
      - 8,896.5
      - ``full_run_13.rst``, ``release_1.2_attempt.rst``
+   * - clock skew trials R, R2, S and T on full run 13's databases (tree changes, routed clock ECO)
+     - R, R2, S to global route; T routed, ECO, threshold swaps
+     - T: +20.1 / 0 after the threshold swaps (flow's extraction)
+     -
+     - T: +5.1 ps at FF (flow's extraction)
+     - 0
+     - T: fclk skew 67.7 ps routed (97.2 before)
+     -
+     - ``clock_skew_trials.rst``
+   * - full run 14 (release 1.2), one ``make signoff`` from a clean clone (commit 29477d2)
+     - routed, clock ECO, shift ECO, threshold swaps, GDS, sign-off, own checks, ``--release``
+     - +20.0 / 0 (extracted, sign-off)
+     - +42.7 / 0
+     - met in both modes at SS, TT and FF, worst +5.1 ps at FF
+     - 0
+     - routing, DRC (42 of 208 windows) and LVS pass; fclk skew 67.7 ps routed
+     - 8,900.9
+     - ``full_run_14.rst``, ``release_1.2.rst``

@@ -1,6 +1,9 @@
 Release 1.2 attempt
 ===================
 
+This attempt was not released; ``release_1.2.rst`` (full run 14) is the
+release.
+
 Commit 184432e (the port release registers of bad166a, with the floorplan
 check's fixes) was built by full run 13 from a clean clone with an empty
 build folder at 8 threads (``full_run_13.rst``). On that build::

@@ -5,16 +5,16 @@ ivh,bench_ingress_latency_cycles,4
 ivh,bench_replay_latency_cycles,6
 ivh,bench_snoop_ops_per_cycle,1
 ivh,bench_stream_ops_per_cycle,1
-ivh,cell_area_um2,8829.85
+ivh,cell_area_um2,8900.9
 ivh,core_area_um2,17905.3
 ivh,die_area_um2,19085.2
-ivh,excepted_endpoints,290
+ivh,excepted_endpoints,338
 ivh,exceptions,13
 ivh,hold_slack_ns,0.005089
 ivh,max_delays_ns,1.555
 ivh,period_ns,1.111
-ivh,power_mw,64.8623
-ivh,setup_slack_ns,0.007085
-ivh,synth_cells,41991
-ivh,timed_endpoints,69540
-ivh,wire_length_um,513335
+ivh,power_mw,64.9513
+ivh,setup_slack_ns,0.020047
+ivh,synth_cells,42036
+ivh,timed_endpoints,69612
+ivh,wire_length_um,514348

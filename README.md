@@ -12,73 +12,68 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Placed design by unit](runs/full_run_11_units.png)
+![Placed design by unit, full run 14](runs/full_run_14_units.png)
 
-The picture is the placed design of full run 11, drawn by the flow from its
+The picture is the placed design of full run 14, drawn by the flow from its
 final database (`make final-image`), with the cells coloured by unit, the
 eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
 stand in a row across the centre and the four link SRAMs in two columns at
-the east edge. The ingress logic of agents 0 to 7 lies behind the north
-edge and that of agents 8 to 11 behind the south edge, but the ingress logic
-of agents 12 to 15 lies west of its pins, because the link logic fills the
-south-east quadrant, and the arbiter sits in the north-east. Release 1.1 is
-commit df5eb39, built by full run 12 from a clean clone. It adds only records
-to commit a8cbac3, whose clean build, full run 11, gave the same figures.
-Every figure below comes from these two runs unless another run is named.
+the east edge. Release 1.2 is the flow and design of commit 29477d2, built by
+full run 14 from a clean clone; the commit that lands it adds only records
+and documents. Every figure below comes from full run 14 unless another run
+is named.
 
-## Release 1.2 attempt (main, not released)
+## Release 1.2
 
-![Placed design by unit, full run 13](runs/full_run_13_units.png)
+Against release 1.1 (tag v1.1, commit df5eb39):
 
-The main branch holds the release 1.2 change: each of the 24 fclk outputs
-that are gated in reset has its own port release register beside its pin,
-so no output path starts at the reset synchronizer any more (the five worst
-paths of release 1.1 all did). Full run 13 built commit bad166a (with
-184432e's check fixes for the own checks) from a clean clone: `SIGNOFF PASS
-ivh: 28 passed` in both modes, func setup at SS +11.3 ps (release 1.1: +7.1),
-hold +5.3 ps at FF, and every own check passing except one. **The routed fclk
-skew reads 97.4 ps against the required 80 ps**, so this build is not a
-release, and release 1.1 (tag v1.1, commit df5eb39) stays the signed-off
-design whose figures the table below gives.
+- Each of the 24 fclk outputs that are gated in reset has its own port
+  release register beside its pin, so no output path starts at the reset
+  synchronizer (release 1.1's five worst paths all did). This is the one RTL
+  change after the freeze.
+- After routing, a clock ECO in two rounds on extracted wires clocks a late
+  clock gate one level higher, or splits the buffer under it. The tree is
+  balanced on the placement estimate, on which the long gated branches to
+  agents 6, 7 and 15, whose entry registers spread across the die's middle,
+  were about half as slow as routed: full run 13, without the ECO, read
+  97.4 ps of fclk skew.
+- The threshold swaps after the shift ECO take func setup at SS up to 20 ps.
 
-The picture above is full run 13's final database. The placement regions
-that the plan adds for the link unit and the centre logic were tried (trials
-A to Q in `runs/placement_trials.rst`) and not taken: held in regions, the
-link table's and completion paths missed setup at SS by 196 to 537 ps on the
-global routes. Without them the arbiter stands in the north-east and the link
-logic in the south-east, agents 4 to 7 and 12 to 15 lie 18 to 52 um outside
-their eighths of their edges, and agent 7's entry registers, spread across
-the middle, sit on the longest gated clock branch. That placement causes both
-the skew miss and the worst setup path (agent 14's bus multiplexer, +11.3 ps
-against an aim of +20). The full record is `runs/full_run_13.rst`; the open
-items are rows `fclk-skew`, `ingress-bands` and the mutant rows of
-`signoff/pending`.
+The placement regions that the plan adds for the link unit and the centre
+logic were tried and not taken (trials A to Q in `runs/placement_trials.rst`):
+held in regions, the link table's and completion paths missed setup at SS by
+196 to 537 ps on the global routes. The arbiter therefore stands in the
+north-east and the link logic in the south-east, and agents 4 to 7 and 12 to
+15 lie 18 to 52 um outside their eighths of their edges, a listed miss (row
+`ingress-bands` of `signoff/pending`).
 
-## Targets and results (release 1.1)
+## Targets and results (release 1.2)
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full runs 11 and 12 | a8cbac3, df5eb39 |
-| combined response after partial responses | at most 4 cycles | 3 | testbench, full runs 11 and 12 | a8cbac3, df5eb39 |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench, full runs 11 and 12 | a8cbac3, df5eb39 |
+| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run, full run 14 | 29477d2 |
+| combined response after partial responses | at most 4 cycles | 3 | testbench, full run 14 | 29477d2 |
+| replay latency after partial responses | at most 7 cycles | 6 | testbench, full run 14 | 29477d2 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` | 7c22056 |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 (default draw); draws 2, 3 and 4: 28, 28 and 29 of 30 | full runs 11 and 12, sign-off; other draws in `runs/full_run_11.rst` | a8cbac3, df5eb39 |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.5% | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| cells as placed | about 48,000 | 51,144 routed (no taps or fill), 8,829.9 um2, at `INGRESS_DEPTH` 5 | full runs 11 and 12 | a8cbac3, df5eb39 |
-| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.03% | full runs 11 and 12, sign-off goal and floorplan check | a8cbac3, df5eb39 |
-| setup at SS, both modes | met | met; fclk +7.1 ps, lclk +56.9 ps, shift +4,520 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| hold at SS, TT, FF, func | met | met; +21.6, +13.1, +6.0 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| hold at SS, TT, FF, shift | met | met; +21.6, +13.1, +5.1 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| hold buffers | under 8% of cell area | 3.73% (329.2 um2): ports 2.14%, SRAM inputs 0.28%, scan 1.00%, other 0.32% | full runs 11 and 12, `make hold-share` | a8cbac3, df5eb39 |
-| clock skew | at most 80 ps | fclk 74.4 ps, lclk 15.5 ps | full runs 11 and 12, `make clock-report` | a8cbac3, df5eb39 |
-| clock insertion | at most 350 ps | fclk 325.5 ps, lclk 129.0 ps | full runs 11 and 12, `make clock-report` | a8cbac3, df5eb39 |
-| SLVT share | at most 28% | 5.24% | full runs 11 and 12, `make slvt-share` | a8cbac3, df5eb39 |
-| static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.08% (estimates) | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| slew, capacitance, fanout | Liberty limits | met | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| clock-pin slew at TT | 60 ps | 41.4 ps | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.5 um | full runs 11 and 12, floorplan check | a8cbac3, df5eb39 |
-| DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of 42 of the die's 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
-| constraints | the specification's budgets | sdc, constrained and exceptions pass | full runs 11 and 12, sign-off | a8cbac3, df5eb39 |
+| mutants caught | 85%, and 70% in control logic | 27 of 30, 20 of 20 (default draw); `--seed 5` once: 26 of 30, 19 of 20 | full run 14, sign-off; full run 13 for the fresh draw | 29477d2, 184432e |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.2% | full run 14, sign-off | 29477d2 |
+| cells as placed | about 48,000 | 51,757 routed (no taps or fill), 8,900.9 um2, at `INGRESS_DEPTH` 5 | full run 14 | 29477d2 |
+| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.11% | full run 14, sign-off goal and floorplan check | 29477d2 |
+| setup at SS, both modes | met (release aim: fclk at least +20 ps) | met; fclk +20.0 ps, lclk +42.7 ps, shift +4,653 ps | full run 14, sign-off | 29477d2 |
+| hold at SS, TT, FF, func | met | met; +19.4, +10.1, +5.1 ps | full run 14, sign-off | 29477d2 |
+| hold at SS, TT, FF, shift | met | met; +8.5, +10.1, +5.1 ps | full run 14, sign-off | 29477d2 |
+| hold buffers | under 8% of cell area | 4.21% (374.6 um2): ports 2.57%, SRAM inputs 0.25%, scan 1.06%, other 0.33% | full run 14, `make hold-share` | 29477d2 |
+| clock skew | at most 80 ps | fclk 67.7 ps, lclk 12.5 ps | full run 14, `make clock-report` | 29477d2 |
+| clock insertion | at most 350 ps | fclk 319.5 ps, lclk 127.2 ps | full run 14, `make clock-report` | 29477d2 |
+| SLVT share | at most 28% | 5.22% | full run 14, `make slvt-share` | 29477d2 |
+| static IR drop | at most 3% per rail | VDD 1.73%, VSS 1.13% (estimates) | full run 14, sign-off | 29477d2 |
+| slew, capacitance, fanout | Liberty limits | met | full run 14, sign-off | 29477d2 |
+| clock-pin slew at TT | 60 ps | 43.4 ps | full run 14, sign-off | 29477d2 |
+| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.4 um | full run 14, floorplan check | 29477d2 |
+| port release registers | one per gated output, beside its pin | 24, farthest 6.0 um from its pin | full run 14, floorplan check | 29477d2 |
+| ingress bands | each agent's logic behind its own eighth of its edge | missed: agents 4 to 7 and 12 to 15 18 to 52 um outside (listed in `signoff/pending`) | full run 14, floorplan check | 29477d2 |
+| DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of 42 of the die's 208 windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | full run 14, sign-off | 29477d2 |
+| constraints | the specification's budgets | sdc, constrained and exceptions pass | full run 14, sign-off | 29477d2 |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
@@ -86,50 +81,31 @@ the SRAMs' typical-only views.
 
 ## Status
 
-The design is signed off at release 1.1. Full run 12 was one `make
-signoff` from a clean clone of commit df5eb39 with an empty build folder, at
-8 threads, with no stage copied from another run, and repeated every figure
-of full run 11 (commit a8cbac3, the same flow and design). The sign-off
-command gave `SIGNOFF PASS ivh: 28 passed` in both modes, and `--release` on
-the same build gave `SIGNOFF PASS ivh: 29 passed`, as recorded in
-`runs/release_1.1.rst`. Setup and hold are met at SS,
-TT and FF in both modes, and every own check passed on the run's final
-database, each also failing on its planted fault.
-
-Against release 1.0, the `shift` SDC leaves `scan_en` free, so a plain
-OpenSTA session on the hand-off views times every register behind a clock
-gate. Hold repair no longer puts buffers on the shared wire from an input to
-its port buffer, and the shift ECO keeps its hold margins off func paths
-with little setup slack, so func setup at SS rose from +2.2 to +7.1 ps. The
-shift ECO routes on its first try. The Liberty models carry `pg_pin`
-supplies, and the testbench passes the bar on mutant draws 2, 3 and 4.
+The design is signed off at release 1.2. Full run 14 was one `make
+signoff` from a clean clone of commit 29477d2 with an empty build folder, at
+8 threads, with no stage copied from another run. The sign-off command gave
+`SIGNOFF PASS ivh: 28 passed` in both modes, and `--release` on the same
+build gave the line recorded in `runs/release_1.2.rst`. Setup and hold are
+met at SS, TT and FF in both modes, and every own check passed on the run's
+final database, each also failing on its planted fault. Release 1.1 stays
+buildable from its tag; its record is `runs/release_1.1.rst`.
 
 What stands:
 
-- Func setup at SS is +7.1 ps at `req14_ready`, short of the 10 ps aimed at.
-  The ingress logic of agents 12 to 15 sits west of its pins.
-- Three mutant survivors that no port can show are listed in
-  `signoff/pending`, and others of draws 2 to 4 that the runs do not reach
-  are in `runs/full_run_11.rst`.
-- Hold at FF is +5.1 ps, and fclk skew 74.4 ps against 80.
+- The ingress bands are missed (above). The fclk skew is met by moving
+  clocks after routing, not by moving the ingress logic, so the tree that
+  the flow builds is not the tree that is signed off: the own clock report
+  reads both (74.0 ps after the tree, 67.7 ps routed).
+- Func setup at SS is +20.0 ps, at the aim with nothing to spare, and hold at
+  FF +5.1 ps in both modes, as in release 1.1.
+- Mutants: default draw 27 of 30 and 20 of 20; fresh draw `--seed 5` 26 of
+  30 and 19 of 20 (measured once, full run 13's RTL, which is this
+  release's). The testbench is locked for this release, so the survivors
+  are rows of `signoff/pending`.
+- The integration note gives full run 14's clock arrivals, but release 1.0's
+  port-register offsets, which were not measured again.
 - A top that does not balance its tree to the block's register arrivals
   misses hold (see `doc/integration.rst`).
-
-What stands on main after full run 13 (release 1.2 attempt):
-
-- fclk skew 97.4 ps routed against the required 80 ps (row `fclk-skew`).
-- Func setup at SS +11.3 ps against the aim of +20 ps, at agent 14's bus
-  multiplexer; one attempt (the port release registers) was run in full,
-  and the placement trials that were to shorten the ingress paths failed on
-  setup at global route.
-- The ingress bands: the floorplan check's `ingress_band` measure fails and
-  is waived by its pending row `ingress-bands`, which it prints.
-- Mutants: default draw 27 of 30 and 20 of 20; fresh draw `--seed 5` 26 of
-  30 and 19 of 20 (measured once). The testbench is locked for this release,
-  so the survivors are rows of `signoff/pending`.
-- The integration note still gives release 1.1's clock-arrival and port
-  tables; its reset text states the release edge of the port release
-  registers, which only main has.
 
 ## RTL freeze
 
