@@ -318,6 +318,15 @@ rules are in *Interface of the invalidation hub*, section Resets.
 
 Agents on ``fclk`` are expected to be reset with the hub.
 
+``fclk`` must run while either reset is asserted, because the ``fclk`` side of
+the link FIFOs empties only on its own edges. ``lclk`` may be stopped across
+either reset and after it, as the link layer does while the link is down.
+With ``lclk`` stopped after a reset, global operations wait until it has run
+two edges, also with ``LINK_CTRL.enable`` at 0. The order of the releases is
+stated in *Interface of the invalidation hub*, section Resets. Release 1.2
+needed both clocks running in reset, and release 1.3 lifts that rule for
+``lclk``.
+
 Port budgets
 ------------
 

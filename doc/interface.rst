@@ -599,6 +599,10 @@ Where requests meet
      - The acknowledge is lost with the link FIFOs and flush registers. The request that starts the new session carries the restart flag, so the remote hub, if still flushing, sends its request again and gets its acknowledge.
    * - ``frst_n`` asserted in mid-traffic
      - All fclk state is cleared, including the table, epoch and generation, but not the session number. Agents on ``fclk`` are expected to be reset with the hub.
+   * - ``lrst_n`` asserted and released with ``lclk`` stopped, in mid-traffic
+     - As for ``lrst_n`` with both clocks running. The link stays in reset until ``lclk`` has run again (section Resets), so no global or link operation is granted first and no inbound word is read meanwhile. The first access after ``lclk`` starts again is accepted.
+   * - ``frst_n`` asserted and released with ``lclk`` stopped
+     - The ``fclk`` side leaves reset at E3 with the link still in reset, and the link follows once ``lclk`` has run (section Resets). Local operations proceed, and global ones wait.
    * - ``frst_n`` asserted after a flush request left and before its acknowledge arrived
      - The new session's request has the next session number, so the late acknowledge of the earlier request is dropped and the flush ends only on the new one.
    * - flush requests of both hubs cross on the link
@@ -629,9 +633,17 @@ link has emptied its FIFOs. Outgoing ``valid`` outputs are 0 in reset.
 - Neither reset changes the session number (see Link flush).
 - The first cycle after a reset ends, with ``ready`` at 1, accepts a transfer.
 
-Both clocks must run while either reset is asserted, because each domain
-empties its side of the link FIFOs only on its own clock edges. A simulation of
-the link unit alone with ``lclk`` stopped across a reset showed the ``fclk``
-side leaving reset on a stale write pointer and reading words that the reset
-should have emptied. The bench keeps both clocks running, and nothing in the
-block detects a stopped clock.
+The ``fclk`` side of the link leaves reset only after the ``lclk`` side has.
+Either reset clears it at once, and it is released two ``fclk`` edges after
+the ``lclk`` side, which is released two ``lclk`` edges after both resets are
+high. Until then the link counts as in reset: ``LINK_STATUS`` bit 2 is set, no
+global or link operation gets its first grant, and table entries are answered
+with retry. After ``frst_n`` with both clocks running this lasts until about
+E4 or E5. ``lclk`` may stop while either reset is asserted and after it. With
+``lclk`` stopped after a reset, global operations wait until ``lclk`` has run
+two edges, also with ``LINK_CTRL.enable`` at 0. ``fclk`` must run while either
+reset is asserted, because the ``fclk`` side empties only on its own edges.
+Nothing in the block detects a stopped clock. This order is new in release
+1.3. Release 1.2 needed both clocks running in reset, and with ``lclk``
+stopped its ``fclk`` side left reset on the old pointers and read words that
+the reset should have emptied.

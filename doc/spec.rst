@@ -483,6 +483,75 @@ A reset of ``lclk`` alone has these effects:
 Ingress traffic continues throughout an ``lclk`` reset, and ``reqNN_ready`` is
 not affected.
 
+Link reset sequencing
+---------------------
+
+Release 1.3 changes one connection of the link unit, as an ECO on release
+1.2's routed database. Release 1.2 required both clocks to run while either
+reset was asserted, because each side of the link FIFOs empties only on its own
+clock edges. The socket's link layer stops ``lclk`` while the link is down, and
+a platform can stop it across a socket reset too. With ``lclk`` stopped across
+``lrst_n`` or ``frst_n``, the ``fclk`` side left reset while the ``lclk`` side
+still held its old pointers. It then read words of the receive FIFOs that the
+reset should have emptied, and took a stale read pointer of the transmit FIFOs
+for free space.
+
+The ``fclk`` side of the link now leaves reset only after the ``lclk`` side has:
+
+- ``u_link.u_fclk_lclk_reset``, the synchronizer that releases the link reset
+  into ``fclk``, is cleared by ``lclk_side_rst_n`` (the AND of the ``lclk``
+  releases of ``lrst_n`` and ``frst_n``) in place of ``lrst_n``. Either reset
+  still clears it at once, because both ``lclk`` synchronizers are cleared
+  asynchronously by their pins.
+- It releases two ``fclk`` edges after the ``lclk`` side. While it is low the
+  ``fclk`` side of the FIFOs is held empty and the link counts as in reset
+  (``LINK_STATUS`` bit 2 set, no first grant of a global or link operation,
+  table entries answered with retry).
+- The ``lclk`` side is unchanged and never waits for ``fclk``, so the two
+  sides cannot wait on each other. ``fclk`` must still run while either reset
+  is asserted. It is the memory controller's clock and runs whenever the socket
+  does.
+- In test mode the synchronizers are bypassed as before, so the synchronizer's
+  output follows ``lrst_n & frst_n``. This differs from release 1.2 only while
+  ``frst_n`` is low, when every ``fclk`` flop is in reset anyway.
+
+After ``frst_n`` with both clocks running, the ``lclk`` side releases on its
+second ``lclk`` edge and the ``fclk`` synchronizer two ``fclk`` edges later, so
+the link counts as in reset until about E4 or E5 (E5 of the design review). A
+global operation accepted in the first cycle after E3 can be granted a cycle
+or two later than in release 1.2. After ``lrst_n`` the flush starts about two
+``lclk`` cycles later than in release 1.2. With ``lclk`` stopped after a reset, global
+operations wait until ``lclk`` has run two edges, also with
+``LINK_CTRL.enable`` at 0.
+
+``lclk_side_rst_n`` is formed by ``lclk`` flops and clears two ``fclk`` flops,
+so it is a reset crossing of its own, released by the synchronizer's two
+stages. The ``func`` SDC already bounds every path from ``lclk`` to ``fclk`` by
+1,000 ps with no hold check, which covers the recovery path. The sign-off
+configuration of the ECO lists the crossing with the reset scheme.
+
+How the change reaches the layout:
+
+- Release 1.2's RTL, flow and scripts are kept, and make rebuilds its routed
+  database from them. The RTL change, the bench additions and any model change
+  are patches in ``eco/`` that make applies to copies in the build folder.
+- Synthesis keeps ``lclk_side_rst_n`` as one net, because it is the
+  synchronous clear of the ``lclk`` side. In release 1.2's netlist it is an
+  ``AOI21`` output with four buffered copies. The clear pins of both stages go
+  to the copy nearest the synchronizer.
+- Synthesis folds the synchronizer's test-mode multiplexer into the two cells
+  that read its second stage. Each takes ``test_mode``, the stage and
+  NAND(``test_mode``, ``lrst_n``), which the ``lclk`` synchronizer's bypass
+  shares. Those two inputs go to one new ``NAND2x1`` of ``test_mode`` and
+  ``lclk_side_rst_n``, placed where three fillers stood beside the
+  synchronizer, in their threshold flavour. No other cell is added, moved or
+  removed.
+- The ECO script (``eco/link_reset.py``) finds these pins and nets by their
+  logic function, read from the Liberty files, and checks the two cells'
+  outputs against the new release over every input state before routing. It
+  routes the changed nets incrementally, and never reruns placement, the clock
+  tree or the full router.
+
 Clock trees
 -----------
 

@@ -25,10 +25,12 @@ fourstate:
 	@$(FOURSTATE_CHECK) --rtl rtl --build $(CHECKS_BUILD)/fourstate
 
 # The copy of the RTL keeps the ingress port register's valid flag without reset, so every
-# reqNN_ready is unknown after the reset ends.
+# reqNN_ready is unknown after the reset ends. FOURSTATE_RTL names another RTL folder to copy.
+FOURSTATE_RTL ?= rtl
+
 fourstate-fails:
 	@mkdir -p $(CHECKS_BUILD)/fourstate_fault
-	python3 tests/cases/fourstate_reset_fault.py rtl $(CHECKS_BUILD)/fourstate_fault/rtl
+	python3 tests/cases/fourstate_reset_fault.py $(FOURSTATE_RTL) $(CHECKS_BUILD)/fourstate_fault/rtl
 	@if $(FOURSTATE_CHECK) --rtl $(CHECKS_BUILD)/fourstate_fault/rtl --build $(CHECKS_BUILD)/fourstate_fault \
 	  > $(CHECKS_BUILD)/fourstate_fault/check.log 2>&1; then \
 	  cat $(CHECKS_BUILD)/fourstate_fault/check.log; echo "fourstate-fails: the check passed the faulty RTL"; exit 1; fi

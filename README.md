@@ -122,7 +122,8 @@ netlist, within half a point of the 54% utilization (54.11% at bad166a).
 
 The test command is `make ci`, which CI runs from `.ci/run`. It runs the
 sign-off command on the lock, the design description, the testbench and its
-coverage, then the mutation check, the four-state reset run and its planted
+coverage, then on the lock, the design description and the testbench of the
+release 1.3 ECO (with its patches applied to copies), then the mutation check, the four-state reset run and its planted
 fault, the flow through detailed placement, an early sign-off of the
 constraints on the placed database, and the floorplan check (also on a
 database with planted faults, which must fail).
@@ -138,7 +139,9 @@ database with planted faults, which must fail).
 | `make handoff-read` | every hand-off view read once as the integrator would, with a `-fails` run on planted faults |
 | `make early` | constraints and taps judged on the placed database |
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
-| `make signoff` | the whole flow to GDS and the hand-off views, the sign-off command, then every own check on the final database (several hours) |
+| `make eco` | the release 1.3 ECO: the patches in `eco/` applied to copies under `build/ivh_eco1/src/`, the patched RTL synthesized, and release 1.2's final database edited and routed incrementally into `build/ivh_eco1/6_final.odb` |
+| `make eco-sim`, `eco-check-design`, `eco-fourstate`, `eco-bench-fails` | the patched bench on the patched RTL, the ECO's sign-off of lock, design and bench, the four-state run on the patched RTL, and the patched bench's reset runs on release 1.2's RTL, which must fail |
+| `make -j2 -k signoff` | the whole flow to GDS and the hand-off views, then the ECO and its views, the sign-off command on both configurations side by side, then every own check on each final database (several hours) |
 
 Required tools: the `signoff` command (the project's sign-off, installed on the
 machine), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
