@@ -582,9 +582,11 @@ and out of them, and the power and IR drop above.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS and every view from the final database into
-``build/ivh/handoff/``. ``FINAL_DB`` names another database, whose views are
-then written beside it. Every timing model is written in a session of its own
+The views of release 1.3 come from the ECO's database. ``make eco-handoff``
+builds them into ``build/ivh_eco1/handoff/``, under the same names as the
+table gives. ``make handoff`` builds release 1.2's views from its final
+database into ``build/ivh/handoff/``. ``FINAL_DB`` names another database,
+whose views are then written beside it. Every timing model is written in a session of its own
 with only its corner's libraries, because with several corners loaded the fast
 model takes the slow clock-to-output and hides hold misses at the top.
 

@@ -13,7 +13,7 @@ ECO_COPIED := $(SYNTH_RTL) $(sort $(wildcard rtl/sram/*.sv)) tb/ivh_tb.sv model/
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(SYNTH_RTL))
 ECO_DB := $(ECO_BUILD)/6_final.odb
 
-.PHONY: eco-sources eco-synth eco eco-check-design eco-sim eco-bench-fails eco-report eco-handoff eco-own-checks \
+.PHONY: eco-sources eco-synth eco eco-check-design eco-sim eco-bench-fails eco-report eco-handoff eco-own-checks eco-image \
   eco-fourstate eco-fourstate-fails eco-check-floorplan-final signoff-eco
 
 # PATCHED SOURCES
@@ -126,3 +126,11 @@ eco-bench-fails: eco-sources
 	    echo "eco-bench-fails: $$name passed on release 1.2's RTL"; exit 1; fi; \
 	  echo "eco-bench-fails: $$name on release 1.2's RTL: $$(grep -m1 -e '^ERROR' -e 'Assertion failed' -e 'BENCH FAIL' $(ECO_OLD_TB)/$$name.log)"; \
 	done
+
+# PICTURE
+# The ECO's window of the routed layout for its run record.
+eco-image: eco-handoff
+	python3 eco/eco_image.py $(ECO_BUILD)/handoff/$(HANDOFF_DESIGN).def $(ECO_REPORTS)/eco_link_reset.txt $(LEF_FILES) \
+	  > $(ECO_REPORTS)/eco_link_reset.mvg
+	convert mvg:$(ECO_REPORTS)/eco_link_reset.mvg -colors 32 -define png:exclude-chunks=date,time \
+	  PNG8:$(ECO_REPORTS)/eco_link_reset.png
