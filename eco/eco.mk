@@ -14,6 +14,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(SYNTH_RTL))
 ECO_DB := $(ECO_BUILD)/6_final.odb
 
 .PHONY: eco-sources eco-synth eco eco-check-design eco-sim eco-bench-fails eco-report eco-handoff eco-own-checks eco-image \
+  eco-clock-arrival \
   eco-fourstate eco-fourstate-fails eco-check-floorplan-final signoff-eco
 
 # PATCHED SOURCES
@@ -134,3 +135,15 @@ eco-image: eco-handoff
 	  > $(ECO_REPORTS)/eco_link_reset.mvg
 	convert mvg:$(ECO_REPORTS)/eco_link_reset.mvg -colors 32 -define png:exclude-chunks=date,time \
 	  PNG8:$(ECO_REPORTS)/eco_link_reset.png
+
+# CLOCK ARRIVALS
+# The integration note's clock arrival table on the ECO's database and its hand-off SPEF, one
+# session per corner (runs/clock_arrival.tcl).
+eco-clock-arrival: eco-handoff
+	INPUT_DB=$(ECO_DB) SPEF=$(ECO_BUILD)/handoff/$(HANDOFF_DESIGN).spef CORNER=SS \
+	  LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" openroad -exit -no_splash -threads 4 runs/clock_arrival.tcl \
+	  > $(ECO_REPORTS)/clock_arrival_ss.log 2>&1 || { tail -5 $(ECO_REPORTS)/clock_arrival_ss.log; exit 1; }
+	INPUT_DB=$(ECO_DB) SPEF=$(ECO_BUILD)/handoff/$(HANDOFF_DESIGN).spef CORNER=FF \
+	  LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS)" openroad -exit -no_splash -threads 4 runs/clock_arrival.tcl \
+	  > $(ECO_REPORTS)/clock_arrival_ff.log 2>&1 || { tail -5 $(ECO_REPORTS)/clock_arrival_ff.log; exit 1; }
+	@grep -h "^clock-arrival:" $(ECO_REPORTS)/clock_arrival_ss.log $(ECO_REPORTS)/clock_arrival_ff.log
