@@ -11,9 +11,11 @@ Every figure in this note comes from full run 10 at commit 49ff8b5 (release
 1.0) unless a table or sentence names another run. Full run 12 (commit
 df5eb39, release 1.1) gave the same outline, SRAM places, scan chain lengths,
 power and IR drop. Full run 14 (commit 29477d2, release 1.2) gave the same
-outline, SRAM places and scan chain lengths; its clock arrivals are in the
-table of `Clocks`_, and its port-register offsets were not measured again for
-this note. Figures that rest on the SRAM models are estimates
+outline, SRAM places and scan chain lengths. Release 1.3 is release 1.2's
+database after one ECO, which adds one gate and moves no cell: full run 15
+(commit b82b2e4) built it from a clean clone, and the clock arrivals and the
+port registers' offsets in `Clocks`_ were read on that ECO's database.
+Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
 Outline
@@ -186,7 +188,7 @@ with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
 SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
 in one session per corner with that corner's cell libraries.
 
-.. list-table:: Clock arrival from the clock port in ps, full run 14 (commit 29477d2), read by ``runs/clock_arrival.tcl``
+.. list-table:: Clock arrival from the clock port in ps, release 1.3's ECO database of full run 15 (commit b82b2e4), read by ``make eco-clock-arrival`` (``runs/clock_arrival.tcl``)
    :header-rows: 1
 
    * - clock
@@ -207,7 +209,7 @@ in one session per corner with that corner's cell libraries.
      - SS
      - SRAM clock pins
      - 12
-     - 273.6
+     - 273.7
      - 251.7
      - 288.7
    * - ``fclk``
@@ -228,22 +230,22 @@ in one session per corner with that corner's cell libraries.
      - SS
      - registers
      - 517
-     - 113.4
-     - 109.2
-     - 118.9
+     - 113.5
+     - 109.4
+     - 119.0
    * - ``lclk``
      - SS
      - SRAM clock pins
      - 4
-     - 119.7
-     - 118.1
-     - 121.1
+     - 119.8
+     - 118.3
+     - 121.2
    * - ``lclk``
      - FF
      - registers
      - 517
-     - 71.1
-     - 67.6
+     - 71.2
+     - 67.7
      - 76.5
    * - ``lclk``
      - FF
@@ -251,26 +253,29 @@ in one session per corner with that corner's cell libraries.
      - 4
      - 75.1
      - 74.2
-     - 76.8
+     - 76.9
 
 The port registers are held close to their domain's mean. Sign-off reads their
 largest offset from the mean as follows.
 
-.. list-table:: Port registers' offset from their mean clock arrival, full run 10 (commit 49ff8b5)
+.. list-table:: Port registers' offset from their mean clock arrival, release 1.3's ECO database of full run 15 (commit b82b2e4), from the sign-off's ``port_skew`` items
    :header-rows: 1
 
    * - clock
      - port registers
      - SS (ps)
+     - TT (ps)
      - FF (ps)
    * - ``fclk``
-     - 1,761
-     - 30.3
-     - 21.9
+     - 1,784
+     - 23.4
+     - 23.6
+     - 23.8
    * - ``lclk``
      - 156
-     - 5.2
-     - 4.4
+     - 4.7
+     - 4.5
+     - 4.6
 
 ``scan_clk`` was not measured for this note. In ``shift`` it reaches the flops
 through the same trees as ``fclk`` and ``lclk``.

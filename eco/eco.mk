@@ -14,7 +14,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(SYNTH_RTL))
 ECO_DB := $(ECO_BUILD)/6_final.odb
 
 .PHONY: eco-sources eco-synth eco eco-check-design eco-sim eco-bench-fails eco-report eco-handoff eco-own-checks eco-image \
-  eco-clock-arrival \
+  eco-clock-arrival eco-recovery \
   eco-fourstate eco-fourstate-fails eco-check-floorplan-final signoff-eco
 
 # PATCHED SOURCES
@@ -147,3 +147,10 @@ eco-clock-arrival: eco-handoff
 	  LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS)" openroad -exit -no_splash -threads 4 runs/clock_arrival.tcl \
 	  > $(ECO_REPORTS)/clock_arrival_ff.log 2>&1 || { tail -5 $(ECO_REPORTS)/clock_arrival_ff.log; exit 1; }
 	@grep -h "^clock-arrival:" $(ECO_REPORTS)/clock_arrival_ss.log $(ECO_REPORTS)/clock_arrival_ff.log
+
+# The recovery check of the new reset crossing at SS (runs/eco_recovery.tcl).
+eco-recovery: eco-handoff
+	INPUT_DB=$(ECO_DB) SPEF=$(ECO_BUILD)/handoff/$(HANDOFF_DESIGN).spef LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
+	  openroad -exit -no_splash -threads 4 runs/eco_recovery.tcl > $(ECO_REPORTS)/eco_recovery.log 2>&1 \
+	  || { tail -5 $(ECO_REPORTS)/eco_recovery.log; exit 1; }
+	@grep -A3 "^Endpoint" $(ECO_REPORTS)/eco_recovery.log | grep RESETN | head -2

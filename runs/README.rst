@@ -263,3 +263,21 @@ are estimates.
      - routing, DRC (42 of 208 windows) and LVS pass; fclk skew 67.7 ps routed
      - 8,900.9
      - ``full_run_14.rst``, ``release_1.2.rst``
+   * - release 1.3 ECO on full run 14's database (commit b82b2e4, working checkout), link reset clears and bypass, one gate added
+     - ECO stage, views, sign-off of ``ivh_eco1``, own checks
+     - +20.0 / 0 (extracted, sign-off)
+     - +42.7 / 0
+     - met in both modes at SS, TT and FF, worst +5.1 ps at FF
+     - 0
+     - 0 router violations; routing, DRC (42 of 208 windows) and LVS pass; cells added 1, moved 0, nets rerouted 5
+     - 8,901.0
+     - ``eco_link_reset.rst``, ``stopped_clock_runs.rst``
+   * - full run 15 (release 1.3), one ``make signoff`` from a clean clone (commit b82b2e4): release 1.2's database rebuilt, then the ECO
+     - routed, clock ECO, shift ECO, threshold swaps, link reset ECO, GDS, sign-off of ``ivh`` and ``ivh_eco1``, own checks, ``--release``
+     - +20.0 / 0 on both databases (extracted, sign-off)
+     - +42.7 / 0
+     - met in both modes at SS, TT and FF on both, worst +5.1 ps at FF
+     - 0
+     - routing, DRC (42 of 208 windows) and LVS pass on both; fclk skew 67.7 ps routed
+     - 8,900.9 (``ivh``), 8,901.0 (``ivh_eco1``)
+     - ``full_run_15.rst``, ``release_1.3.rst``

@@ -6,7 +6,10 @@ database. It was first run on full run 14's database (commit b82b2e4, in the
 build folder of a working checkout, 8 threads, 531 s), which is the database
 that full run 15 rebuilt. The sign-off of ``signoff/ivh_eco1.toml`` on that
 result gave ``SIGNOFF PASS ivh_eco1: 29 passed``. Full run 15
-(``full_run_15.rst``) ran the same stage from a clean clone.
+(``full_run_15.rst``) ran the same stage from a clean clone in 584 s, beside
+release 1.2's views, and printed the same lines, changed the same cells, nets
+and layers, drew the same picture and gave the same sign-off figures as
+below.
 
 .. image:: eco_link_reset.png
 
@@ -70,9 +73,10 @@ Timing of the new paths
 -----------------------
 
 The clears of the two ``fclk`` stages now come from ``lclk`` flops through
-``_60287_`` and ``place6989``. At SS, in the flow's own timing on the hand-off
-SPEF, the recovery check from ``u_link.u_lclk_fclk_reset.stage2_n`` has
-+631.5 ps against the crossing bound of 1,000 ps. The path through the new
+``_60287_`` and ``place6989``. At SS, in OpenSTA on the hand-off SPEF
+(``make eco-recovery``, ``runs/eco_recovery.tcl``), the recovery check from
+``u_link.u_lclk_fclk_reset.stage2_n`` has +631.5 ps against the crossing
+bound of 1,000 ps. The path through the new
 gate is constant in ``func``, where ``test_mode`` is 0.
 
 Before and after
@@ -154,5 +158,9 @@ the patched RTL (and its planted fault), the floorplan check (the ingress
 bands stay a listed miss), scan shift through all 16 chains, hold share,
 SLVT share, the clock report and the integrator's read of the views.
 
-Not checked: the fresh mutant draw ``--seed 5`` was not run on the ECO's
-configuration.
+The fresh draw ``--seed 5`` on the ECO's configuration (commit b82b2e4, in
+a working checkout, ``--only mutants``) caught 28 of 30 and 19 of 20 in control
+logic. Its survivors are the three arbiter mutants that release 1.2's RTL
+left with the same draw. The port release register's test-mode select
+inverted, which survived there, was caught by the patched ``fclk`` reset run
+(row ``mutant-seed-5`` of ``signoff/pending``).
