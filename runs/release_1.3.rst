@@ -79,7 +79,8 @@ Items of the plan
        arbiter survivors, row ``mutant-seed-5``
    * - CI: patches applied, ``lock,design,bench`` on both configurations,
        about 20 minutes
-     - done (``make ci``); REHEARSAL
+     - done (``make ci``); a rehearsal from a clean clone of 8e6cd42 with an
+       empty HOME passed in 12.0 minutes
    * - integration note: port-register offsets and clock arrivals measured
        again on the ECO's database
      - done: both tables name full run 15's ECO database
