@@ -14,7 +14,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(SYNTH_RTL))
 ECO_DB := $(ECO_BUILD)/6_final.odb
 
 .PHONY: eco-sources eco-synth eco eco-check-design eco-sim eco-bench-fails eco-report eco-handoff eco-own-checks eco-image \
-  eco-clock-arrival eco-recovery \
+  eco-clock-arrival eco-recovery eco-depth \
   eco-fourstate eco-fourstate-fails eco-check-floorplan-final signoff-eco
 
 # PATCHED SOURCES
@@ -88,6 +88,17 @@ eco-check-design: eco-sources
 eco-sim: eco-sources
 	$(MAKE) sim TB_BUILD=$(ECO_BUILD)/tb TB_SOURCES="$(ECO_SOURCES)/model/ivh_ref.sv $(ECO_SOURCES)/tb/ivh_tb.sv" \
 	  TB_RTL="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)) $(sort $(wildcard $(ECO_SOURCES)/rtl/sram/*.sv))"
+
+# Single-agent streaming at the smallest and largest ingress depth on the patched RTL. The depth
+# copies are made from rtl/ivh.sv, which the patches must leave as it is.
+ECO_RTL_BELOW_TOP := $(filter-out $(ECO_SOURCES)/rtl/ivh.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)) \
+  $(sort $(wildcard $(ECO_SOURCES)/rtl/sram/*.sv)))
+
+eco-depth: eco-sources
+	@cmp -s rtl/ivh.sv $(ECO_SOURCES)/rtl/ivh.sv || { echo "eco-depth: the patches change rtl/ivh.sv"; exit 1; }
+	$(MAKE) depth TB_BUILD=$(ECO_BUILD)/tb TB_SOURCES="$(ECO_SOURCES)/model/ivh_ref.sv $(ECO_SOURCES)/tb/ivh_tb.sv" \
+	  TB_RTL="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)) $(sort $(wildcard $(ECO_SOURCES)/rtl/sram/*.sv))" \
+	  TB_RTL_BELOW_TOP="$(ECO_RTL_BELOW_TOP)"
 
 eco-fourstate: eco-sources
 	@$(FOURSTATE_CHECK) --rtl $(ECO_SOURCES)/rtl --build $(CHECKS_BUILD)/$(ECO_NAME)/fourstate

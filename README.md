@@ -85,7 +85,7 @@ unless the row names another run or configuration.
 | snoop operations per cycle | 1.0 | 1.000 | patched testbench, workload run, full run 15 | b82b2e4 |
 | combined response after partial responses | at most 4 cycles | 3 | patched testbench, full run 15 | b82b2e4 |
 | replay latency after partial responses | at most 7 cycles | 6 | patched testbench, full run 15 | b82b2e4 |
-| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release RTL; not run on the patched RTL) | `make depth` | 7c22056 |
+| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 on the patched RTL | `make eco-depth`, working checkout | b82b2e4 |
 | lclk stopped across `lrst_n` and `frst_n` | the link leaves reset empty, and the fclk side after the lclk side | both reset runs pass on the patched RTL and fail on release 1.2's (`response_slots_bound`) | full run 15, sign-off bench and `make eco-bench-fails` | b82b2e4 |
 | mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 (default draw, one more of each proved equivalent); `--seed 5`: 28 of 30, 19 of 20 | full run 15, sign-off; `--seed 5` in a working checkout | b82b2e4 |
 | RTL coverage | 90% of lines and branches | 99.5% and 98.8% | full run 15, sign-off | b82b2e4 |
@@ -181,7 +181,7 @@ database with planted faults, which must fail).
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
 | `make eco` | the release 1.3 ECO: the patches in `eco/` applied to copies under `build/ivh_eco1/src/`, the patched RTL synthesized, and release 1.2's final database edited and routed incrementally into `build/ivh_eco1/6_final.odb` |
 | `make eco-sim`, `eco-check-design`, `eco-fourstate`, `eco-bench-fails` | the patched bench on the patched RTL, the ECO's sign-off of lock, design and bench, the four-state run on the patched RTL, and the patched bench's reset runs on release 1.2's RTL, which must fail |
-| `make eco-image`, `eco-clock-arrival`, `eco-recovery` | the ECO's window picture for its run record, the integration note's clock arrival table and the recovery of the new reset crossing, each read on the ECO's database |
+| `make eco-image`, `eco-clock-arrival`, `eco-recovery`, `eco-depth` | the ECO's window picture for its run record, the integration note's clock arrival table and the recovery of the new reset crossing, each read on the ECO's database, and single-agent streaming at depths 2 and 6 on the patched RTL |
 | `make -j2 -k signoff` | the whole flow to GDS and the hand-off views, then the ECO and its views, the sign-off command on both configurations side by side, then every own check on each final database (several hours) |
 
 Required tools: the `signoff` command (the project's sign-off, installed on the
