@@ -85,7 +85,8 @@ Items of the plan
        again on the ECO's database
      - done: both tables name full run 15's ECO database
    * - single-agent streaming at depths 2 and 6 on the patched RTL
-     - 1.000 and 1.000 operations per cycle (``make eco-depth``, in a working
-       checkout of b82b2e4 with the patches applied, after full run 15)
+     - 1.000 and 1.000 operations per cycle (``make eco-depth`` of commit
+       7dc7fa4 in a working checkout, on b82b2e4's RTL and patches, after
+       full run 15)
    * - design review table E1 to E5
      - in ``doc/design_review.rst``, each naming its test or run
