@@ -10,7 +10,6 @@ include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 .PHONY: help ci check-design mutants early signoff signoff-ivh hold-share-final slvt-share-final clock-report-tree clock-report-final
 
@@ -19,8 +18,7 @@ help:
 	@echo "make sim       testbench runs in Verilator"
 	@echo "make depth     single-agent streaming at INGRESS_DEPTH 2 and 6"
 	@echo "make place     flow through detailed placement"
-	@echo "make signoff   every sign-off check on release 1.2 and on the ECO (make -j2 -k signoff)"
-	@echo "make eco       the release 1.3 ECO on release 1.2's final database"
+	@echo "make signoff   every stage to GDS, the hand-off views and every sign-off check"
 
 # SIGN-OFF
 check-design:
@@ -55,13 +53,11 @@ clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 
-# Release 1.2's configuration judges its own database, and the ECO's configuration the ECO's; the
-# two run side by side under make -j2.
-signoff: signoff-ivh signoff-eco
+signoff: signoff-ivh
 
 signoff-ivh: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(IVH_BUILD) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(notdir $(IVH_BUILD)); \
 	  status=$$?; $(MAKE) -k $(OWN_CHECKS); exit $$(( status || $$? ))
 
-ci: check-design eco-check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails
+ci: check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails

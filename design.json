@@ -2,6 +2,7 @@
   "top": "ivh",
   "files": [
     "rtl/ivh_clock_gate.sv",
+    "rtl/ivh_sram_clock_gate.sv",
     "rtl/ivh_clock_mux.sv",
     "rtl/ivh_sync.sv",
     "rtl/ivh_port_release.sv",
@@ -31,7 +32,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

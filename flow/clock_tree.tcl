@@ -3,22 +3,28 @@ read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would put the eight SRAMs on a macro tree of their own, clocked well ahead of
-# the flops. Their clock pins are taken off the root nets here and hung on the leaf of the flops
-# that launch into them once the tree is built, because their inputs need 50 ps of hold.
-set macro_clock_pins {}
+# SRAM CLOCK GATES
+# Each SRAM clock pin is driven by its own gate in the SRAM wrapper. The tree builder would put
+# those gates on a tree of their own, clocked well ahead of the flops, so their clock pins are
+# taken off the root nets here. Once the tree is built, each gate is hung one level above the leaf
+# of the flops that launch into its SRAM port, because the port's inputs need 50 ps of hold.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {$pin ni {rclk wclk}} continue
-    set net [$iterm getNet]
-    lappend macro_clock_pins [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver == "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 27 "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    lappend sram_gates [list [$gate getName] [$inst getName] $pin [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
-utl::info FLW 20 "[llength $macro_clock_pins] SRAM clock pins taken off the tree"
+utl::info FLW 20 "[llength $sram_gates] SRAM clock gates taken off the tree"
 
 # CLOCK MUXES
 # Each tree starts at its clock mux, which is moved next to its clock pin so that the port's net
@@ -37,7 +43,7 @@ foreach {mux pin} {u_fclk_mux fclk u_lclk_mux lclk} {
 }
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(AO22x2|ICGx1)_ASAP7_75t_R$} $name -> cell]} {
+  if {[regexp {^(AO22x2|ICGx1|ICGx8DC)_ASAP7_75t_R$} $name -> cell]} {
     if {[string match ICG* $cell] || [string match *_mux.u_mux [$inst getName]]} {
       $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
     }
@@ -226,18 +232,18 @@ foreach net [$block getNets] {
   dict lappend leaves [$top getName] [list $net [$driver getInst]]
 }
 
-# Each pin takes the leaf that clocks most of its launch flops if that leaf's buffer is near and
-# drives no other SRAM. Otherwise it takes the nearest free leaf of its root, whose arrival the
-# tree balances with the launch flops' leaves. A leaf that reaches several SRAMs across the macro
-# row was seen 190 ps late.
+# Each gate hangs on the parent net of the leaf that clocks most of its port's launch flops, if
+# that leaf's buffer is near. Otherwise it hangs on the parent of the nearest leaf of its root,
+# whose arrival the tree balances with the launch flops' leaves. The gate is placed at the SRAM
+# pin and drives only that pin, so the pin arrives at leaf level. A leaf that reaches several
+# SRAMs across the macro row was seen 190 ps late.
 set reach [expr {20 * [$block getDbUnitsPerMicron]}]
-set near [expr {8 * [$block getDbUnitsPerMicron]}]
 set macro_inputs(rclk) {ren_in raddr_in*}
 set macro_inputs(wclk) {wen_in waddr_in* wdata_in*}
-set taken {}
-foreach entry $macro_clock_pins {
-  lassign $entry inst_name pin root_name
+foreach entry $sram_gates {
+  lassign $entry gate_name inst_name pin root_name
   set inst [$block findInst $inst_name]
+  set gate [$block findInst $gate_name]
   set pin_box [[$inst findITerm $pin] getBBox]
   set votes [dict create]
   foreach iterm [$inst getITerms] {
@@ -260,7 +266,7 @@ foreach entry $macro_clock_pins {
   foreach {leaf_name count} $candidates {
     foreach pair [dict get $leaves $root_name] {
       lassign $pair net buffer
-      if {[$net getName] ne $leaf_name || [lsearch -exact $taken $leaf_name] >= 0} continue
+      if {[$net getName] ne $leaf_name} continue
       if {[distance $buffer $pin_box] <= $reach} {
         set chosen $leaf_name
         set how "launch leaf, $count input pins"
@@ -272,7 +278,6 @@ foreach entry $macro_clock_pins {
     set best 1e18
     foreach pair [dict get $leaves $root_name] {
       lassign $pair net buffer
-      if {[lsearch -exact $taken [$net getName]] >= 0} continue
       set d [distance $buffer $pin_box]
       if {$d < $best} {
         set best $d
@@ -282,33 +287,16 @@ foreach entry $macro_clock_pins {
     set how "nearest leaf, [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um"
   }
   if {$chosen eq ""} {
-    utl::error FLW 21 "$inst_name/$pin: no free ungated leaf on $root_name"
-  }
-  lappend taken $chosen
-  set leaf_net [$block findNet $chosen]
-  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-  if {[distance $leaf_buffer $pin_box] <= $near} {
-    [$inst findITerm $pin] connect $leaf_net
-    utl::info FLW 22 "$inst_name/$pin on $chosen ($how)"
-    continue
+    utl::error FLW 21 "$inst_name/$pin: no ungated leaf on $root_name"
   }
 
-  # A distant leaf would drive the SRAM pin over a long wire, slowing its own flops' edges and
-  # making the pin the latest sink. The pin gets a buffer of its own beside it instead, a sibling
-  # of that leaf's buffer on the same parent net, so it arrives at leaf level. A BUFx4 took 58 ps
-  # to drive the pin's 25 fF, which made a replay SRAM the latest fclk sink, 83 ps after the
-  # earliest (placement estimate); a BUFx12 brought the spread to 66 ps.
+  set leaf_buffer [[[$block findNet $chosen] getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set index [llength $taken]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] sram_clkbuf_$index]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block sram_clknet_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm $pin] connect $net
-  utl::info FLW 25 "$inst_name/$pin on its own buffer beside it, fed beside the buffer of $chosen ($how)"
+  $gate setLocation [$pin_box xMin] [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  utl::info FLW 22 "$inst_name/$pin: $gate_name on [$parent getName], beside the buffer of $chosen ($how)"
 }
 
 # LEGALIZE

@@ -500,6 +500,7 @@ module ivh #(
     .lrst_n                 (lrst_n),
     .fclk_rst_n             (fclk_rst_n),
     .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .lnk_rx_op_valid        (lnk_rx_op_valid),
     .lnk_rx_op_ready        (lnk_rx_op_ready),
     .lnk_rx_op_data         (lnk_rx_op_data),

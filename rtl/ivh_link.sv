@@ -6,6 +6,7 @@ module ivh_link (
   input  logic        lrst_n,                // pin, asserted asynchronously
   input  logic        fclk_rst_n,            // fclk domain reset, released by the top's synchronizer
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // LINK PORT (lclk)
   input  logic        lnk_rx_op_valid,
@@ -97,7 +98,7 @@ module ivh_link (
   // RESETS
   logic lclk_rst_n;          // lrst_n released in lclk
   logic lclk_frst_n;         // frst_n released in lclk
-  logic fclk_lrst_n;         // lrst_n released in fclk
+  logic fclk_lrst_n;         // lclk side's release, seen in fclk
   logic lclk_side_rst_n;     // lclk side of the FIFOs, emptied by either reset
   logic fclk_fifo_rst_n;     // fclk side of the FIFOs
   logic in_reset;            // lclk side in reset, seen in fclk
@@ -118,9 +119,11 @@ module ivh_link (
     .port_enable ()
   );
 
+  // The fclk side leaves reset only after the lclk side has, because lclk may be stopped
+  // across either reset and the lclk side empties only on its own edges.
   ivh_reset_sync u_fclk_lclk_reset (
     .clk        (fclk),
-    .rst_n      (lrst_n),
+    .rst_n      (lclk_side_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (fclk_lrst_n),
     .port_enable ()
@@ -235,6 +238,7 @@ module ivh_link (
   logic [63:0] tx_rsp_ram_data;
 
   ivh_sram_link u_rx_op_ram (
+    .scan_en       (scan_en),
     .write_clock   (lclk),
     .write_enable  (rx_op_write),
     .write_address (rx_op_wptr[5:0]),
@@ -246,6 +250,7 @@ module ivh_link (
   );
 
   ivh_sram_link u_rx_rsp_ram (
+    .scan_en       (scan_en),
     .write_clock   (lclk),
     .write_enable  (rx_rsp_write),
     .write_address (rx_rsp_wptr[5:0]),
@@ -257,6 +262,7 @@ module ivh_link (
   );
 
   ivh_sram_link u_tx_op_ram (
+    .scan_en       (scan_en),
     .write_clock   (fclk),
     .write_enable  (tx_op_write),
     .write_address (tx_op_wptr[5:0]),
@@ -268,6 +274,7 @@ module ivh_link (
   );
 
   ivh_sram_link u_tx_rsp_ram (
+    .scan_en       (scan_en),
     .write_clock   (fclk),
     .write_enable  (tx_rsp_write),
     .write_address (tx_rsp_wptr[5:0]),

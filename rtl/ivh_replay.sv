@@ -103,6 +103,7 @@ module ivh_replay (
   // STORAGE
   ivh_sram_replay u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_now),
     .read_address  (read_pointer),
     .read_data     (read_data),

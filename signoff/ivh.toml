@@ -68,3 +68,10 @@ scheme = "reset"
 from = ["frst_n", "lrst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through an ivh_reset_sync in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link.u_lclk_reset.stage2_n", "u_link.u_lclk_fclk_reset.stage2_n"]
+to = ["u_link.u_fclk_lclk_reset.stage1_n", "u_link.u_fclk_lclk_reset.stage2_n"]
+modes = ["func"]
+reason = "the lclk side's reset (the AND of the two lclk synchronizers' outputs) clears the fclk synchronizer of the link reset asynchronously, and is released into fclk by its two stages, so that the fclk side leaves reset only after the lclk side"

@@ -1,89 +1,0 @@
-kind = "block"
-kit = "asap7"
-cells = 96000                  # twice the planned 48,000 as placed
-
-[limits]
-ir_drop_pct = 3
-
-[routing]
-top_layer = "M7"
-
-[power.macro_mw]
-fakeregfile_128x64 = 1.2       # replay queue SRAM
-fakeregfile_64x64 = 0.8        # link FIFO SRAM
-
-# CLOCKS
-[[timing.clock]]
-name = ["fclk"]
-modes = ["func"]
-period_ns = 1.111
-uncertainty_ns = [0.010, 0.033]
-
-[[timing.clock]]
-name = ["lclk"]
-modes = ["func"]
-period_ns = 1.000
-uncertainty_ns = [0.010, 0.030]
-
-[[timing.clock]]
-name = ["scan_clk"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.033]
-
-# PORT BUDGETS, FUNCTIONAL MODE
-[[timing.port]]
-name = ["prsp*"]
-modes = ["func"]
-input_ns = [0.060, 0.722]
-
-[[timing.port]]
-name = ["snp_*", "crsp_*"]
-modes = ["func"]
-output_ns = [0.0, 0.722]
-
-[[timing.port]]
-name = ["req*"]
-modes = ["func"]
-input_ns = [0.060, 0.555]
-output_ns = [0.0, 0.555]
-
-[[timing.port]]
-name = ["lnk_*"]
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-# PORT BUDGETS, SCAN SHIFT
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# DRIVERS AND LOADS
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# THROUGHPUT AND LATENCY
-[[goal]]
-figure = "bench_snoop_ops_per_cycle"
-min = 1.0
-
-[[goal]]
-figure = "bench_crsp_latency_cycles"
-max = 4
-
-[[goal]]
-figure = "bench_replay_latency_cycles"
-max = 7
-
-# OUTLINE AT RTL FREEZE
-# 54% utilization at 1.2:1 on the frozen netlist: die 151.362 x 126.090 um.
-[[goal]]
-figure = "die_area_um2"
-min = 19085.1
-max = 19085.3
-
