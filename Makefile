@@ -34,6 +34,7 @@ early: $(PLACED_DB)
 # project's own checks on the final database, each with its planted-fault run.
 OWN_CHECKS := fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails \
   slvt-share-final slvt-share-fails clock-report-tree clock-report-final clock-report-fails \
+  sram-clock-report-tree sram-clock-report-final sram-clock-report-fails sram-toggles sram-toggles-fails \
   check-floorplan-final check-floorplan-fails handoff-read handoff-read-fails
 
 hold-share-final: $(FINAL_DB)
@@ -49,6 +50,12 @@ clock-report-tree: $(IVH_BUILD)/4_3_repair.odb
 clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	$(MAKE) clock-report DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 
+sram-clock-report-tree: $(IVH_BUILD)/4_3_repair.odb
+	$(MAKE) sram-clock-report DB=$<
+
+sram-clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+	$(MAKE) sram-clock-report DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
@@ -58,6 +65,6 @@ signoff: signoff-ivh
 signoff-ivh: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(IVH_BUILD) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(notdir $(IVH_BUILD)); \
-	  status=$$?; $(MAKE) -k $(OWN_CHECKS); exit $$(( status || $$? ))
+	  status=$$?; $(MAKE) -k $(OWN_CHECKS) SIGNOFF_OUT=build/signoff/$(notdir $(IVH_BUILD)); exit $$(( status || $$? ))
 
 ci: check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails

@@ -16,7 +16,7 @@ define need_start_db
 endef
 
 .PHONY: fourstate fourstate-fails hold-share hold-share-fails slvt-share slvt-share-fails \
-  clock-report clock-report-fails coverage
+  clock-report clock-report-fails sram-clock-report sram-clock-report-fails sram-toggles sram-toggles-fails coverage
 
 # FOUR-STATE RESET RUN
 FOURSTATE_CHECK := python3 scripts/fourstate.py --cell-libs "$(SS_LIBS)" --cell-models "$(TB_CELL_MODELS)"
@@ -90,6 +90,61 @@ clock-report-fails:
 	    echo "clock-report-fails: $$sink not named as the earliest fclk sink"; exit 1; }
 	@grep -E "^clock-report: fclk|^CHECK clock-skew-fclk" $(CHECKS_BUILD)/clock_fault/check.log
 	@echo "clock-report-fails: the check failed and named the bypassed sink"
+
+# SRAM CLOCK PINS
+# Each corner is read in a session of its own, and all three run before the verdict.
+SRAM_CLOCK_REPORT = INPUT_DB=$(1) SPEF=$(2) CORNER=$(3) LIB_FILES="$(4) $(MACRO_LIBS)" \
+  $(CHECKS_OPENROAD) scripts/sram_clock_report.tcl
+sram_clock_corners = status=0; \
+  $(call SRAM_CLOCK_REPORT,$(1),$(2),ss,$(SS_LIBS)) || status=1; \
+  $(call SRAM_CLOCK_REPORT,$(1),$(2),tt,$(TT_LIBS)) || status=1; \
+  $(call SRAM_CLOCK_REPORT,$(1),$(2),ff,$(FF_LIBS)) || status=1; \
+  exit $$status
+
+sram-clock-report:
+	@$(call sram_clock_corners,$(DB),$(SPEF))
+
+# The fault needs the clock tree, so it starts from the repaired tree rather than from placement.
+SRAM_CLOCK_START_DB := $(IVH_BUILD)/4_3_repair.odb
+
+sram-clock-report-fails:
+	@test -f $(SRAM_CLOCK_START_DB) || { echo "$@: $(SRAM_CLOCK_START_DB) not found, run make cts first"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/sram_clock_fault
+	INPUT_DB=$(SRAM_CLOCK_START_DB) OUTPUT_DB=$(CHECKS_BUILD)/sram_clock_fault/planted.odb $(CHECKS_PYTHON) tests/cases/sram_clock_plant.py
+	@if ( $(call sram_clock_corners,$(CHECKS_BUILD)/sram_clock_fault/planted.odb,) ) \
+	  > $(CHECKS_BUILD)/sram_clock_fault/check.log 2>&1; then \
+	  grep "^CHECK" $(CHECKS_BUILD)/sram_clock_fault/check.log; \
+	  echo "sram-clock-report-fails: the check passed the early SRAM clock"; exit 1; fi
+	@pin=$$(cat $(CHECKS_BUILD)/sram_clock_fault/planted.odb.pin); \
+	  for corner in ss ff; do \
+	  grep -qF "sram-clock: $$corner worst offset -" $(CHECKS_BUILD)/sram_clock_fault/check.log && \
+	  grep -F "sram-clock: $$corner worst offset" $(CHECKS_BUILD)/sram_clock_fault/check.log | grep -qF "at $$pin" && \
+	  grep -qE "^CHECK sram-clock-offset-$$corner [0-9.]+ 40 FAIL" $(CHECKS_BUILD)/sram_clock_fault/check.log || \
+	  { grep "^sram-clock: .* worst\|^CHECK" $(CHECKS_BUILD)/sram_clock_fault/check.log; \
+	    echo "sram-clock-report-fails: $$pin not named as the worst offset at $$corner"; exit 1; }; done
+	@grep -E "^sram-clock: (ss|ff) worst offset|^CHECK sram-clock" $(CHECKS_BUILD)/sram_clock_fault/check.log
+	@echo "sram-clock-report-fails: the check failed and named the early SRAM clock pin"
+
+# SRAM CLOCK TOGGLES
+# Read from the sign-off's power run: its activity file and the workload's log of clock cycles.
+SIGNOFF_OUT ?= build/signoff/ivh
+SRAM_TOGGLES = python3 scripts/sram_toggles.py --activity $(1) --run-log $(SIGNOFF_OUT)/activity/run.log
+
+sram-toggles:
+	@$(call SRAM_TOGGLES,$(SIGNOFF_OUT)/activity/activity.tcl)
+
+# The copy gives one write clock the free-running clock's activity, as a gate held open would.
+sram-toggles-fails:
+	@mkdir -p $(CHECKS_BUILD)/toggle_fault
+	python3 tests/cases/sram_toggle_plant.py $(SIGNOFF_OUT)/activity/activity.tcl \
+	  $(CHECKS_BUILD)/toggle_fault/activity.tcl > $(CHECKS_BUILD)/toggle_fault/pin
+	@if $(call SRAM_TOGGLES,$(CHECKS_BUILD)/toggle_fault/activity.tcl) > $(CHECKS_BUILD)/toggle_fault/check.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/toggle_fault/check.log; echo "sram-toggles-fails: the check passed the open gate"; exit 1; fi
+	@pin=$$(cat $(CHECKS_BUILD)/toggle_fault/pin); \
+	  grep -E "^$$pin .* MISS$$" $(CHECKS_BUILD)/toggle_fault/check.log && \
+	  grep -E "^CHECK sram-toggles [0-9]+ 1 FAIL" $(CHECKS_BUILD)/toggle_fault/check.log || \
+	  { cat $(CHECKS_BUILD)/toggle_fault/check.log; echo "sram-toggles-fails: $$pin not named"; exit 1; }
+	@echo "sram-toggles-fails: the check failed and named the open gate's pin"
 
 # COVERAGE
 coverage:

@@ -75,3 +75,10 @@ from = ["u_link.u_lclk_reset.stage2_n", "u_link.u_lclk_fclk_reset.stage2_n"]
 to = ["u_link.u_fclk_lclk_reset.stage1_n", "u_link.u_fclk_lclk_reset.stage2_n"]
 modes = ["func"]
 reason = "the lclk side's reset (the AND of the two lclk synchronizers' outputs) clears the fclk synchronizer of the link reset asynchronously, and is released into fclk by its two stages, so that the fclk side leaves reset only after the lclk side"
+
+# POWER
+# The workload's power at TT in func with every SRAM clock pin behind its access gate. An estimate,
+# because the SRAMs have typical views only.
+[[goal]]
+figure = "power_mw"
+max = 35
