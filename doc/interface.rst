@@ -643,7 +643,10 @@ E4 or E5. ``lclk`` may stop while either reset is asserted and after it. With
 ``lclk`` stopped after a reset, global operations wait until ``lclk`` has run
 two edges, also with ``LINK_CTRL.enable`` at 0. ``fclk`` must run while either
 reset is asserted, because the ``fclk`` side empties only on its own edges.
-Nothing in the block detects a stopped clock. This order is new in release
+Nothing in the block detects a stopped clock. This order holds since release
 1.3. Release 1.2 needed both clocks running in reset, and with ``lclk``
 stopped its ``fclk`` side left reset on the old pointers and read words that
 the reset should have emptied.
+
+Release 1.4 gates each SRAM clock pin by its port's access enable. No port,
+register, latency or reset behaviour described in this note changes with it.

@@ -486,17 +486,15 @@ not affected.
 Link reset sequencing
 ---------------------
 
-Release 1.3 changes one connection of the link unit, as an ECO on release
-1.2's routed database. Release 1.2 required both clocks to run while either
-reset was asserted, because each side of the link FIFOs empties only on its own
-clock edges. The socket's link layer stops ``lclk`` while the link is down, and
-a platform can stop it across a socket reset too. With ``lclk`` stopped across
-``lrst_n`` or ``frst_n``, the ``fclk`` side left reset while the ``lclk`` side
-still held its old pointers. It then read words of the receive FIFOs that the
-reset should have emptied, and took a stale read pointer of the transmit FIFOs
-for free space.
+Each side of the link FIFOs empties only on its own clock edges. The socket's
+link layer stops ``lclk`` while the link is down, and a platform can stop it
+across a socket reset too. If the ``fclk`` side left reset while a stopped
+``lclk`` side still held its old pointers, it would read words of the receive
+FIFOs that the reset should have emptied, and take a stale read pointer of the
+transmit FIFOs for free space. Release 1.2 therefore required both clocks to
+run while either reset was asserted. Since release 1.3, only ``fclk`` must run.
 
-The ``fclk`` side of the link now leaves reset only after the ``lclk`` side has:
+The ``fclk`` side of the link leaves reset only after the ``lclk`` side has:
 
 - ``u_link.u_fclk_lclk_reset``, the synchronizer that releases the link reset
   into ``fclk``, is cleared by ``lclk_side_rst_n`` (the AND of the ``lclk``
@@ -507,50 +505,31 @@ The ``fclk`` side of the link now leaves reset only after the ``lclk`` side has:
   ``fclk`` side of the FIFOs is held empty and the link counts as in reset
   (``LINK_STATUS`` bit 2 set, no first grant of a global or link operation,
   table entries answered with retry).
-- The ``lclk`` side is unchanged and never waits for ``fclk``, so the two
-  sides cannot wait on each other. ``fclk`` must still run while either reset
+- The ``lclk`` side never waits for ``fclk``, so the two sides cannot wait
+  on each other. ``fclk`` must still run while either reset
   is asserted. It is the memory controller's clock and runs whenever the socket
   does.
-- In test mode the synchronizers are bypassed as before, so the synchronizer's
-  output follows ``lrst_n & frst_n``. This differs from release 1.2 only while
-  ``frst_n`` is low, when every ``fclk`` flop is in reset anyway.
+- In test mode the synchronizers are bypassed, so the synchronizer's output
+  follows ``lrst_n & frst_n``.
 
 After ``frst_n`` with both clocks running, the ``lclk`` side releases on its
 second ``lclk`` edge and the ``fclk`` synchronizer two ``fclk`` edges later, so
 the link counts as in reset until about E4 or E5 (E5 of the design review). A
 global operation accepted in the first cycle after E3 can be granted a cycle
-or two later than in release 1.2. After ``lrst_n`` the flush starts about two
-``lclk`` cycles later than in release 1.2. With ``lclk`` stopped after a reset, global
-operations wait until ``lclk`` has run two edges, also with
-``LINK_CTRL.enable`` at 0.
+or two later than with both synchronizers released together. With ``lclk``
+stopped after a reset, global operations wait until ``lclk`` has run two
+edges, also with ``LINK_CTRL.enable`` at 0.
 
 ``lclk_side_rst_n`` is formed by ``lclk`` flops and clears two ``fclk`` flops,
 so it is a reset crossing of its own, released by the synchronizer's two
 stages. The ``func`` SDC already bounds every path from ``lclk`` to ``fclk`` by
 1,000 ps with no hold check, which covers the recovery path. The sign-off
-configuration of the ECO lists the crossing with the reset scheme.
+configuration lists the crossing with the reset scheme.
 
-How the change reaches the layout:
-
-- Release 1.2's RTL, flow and scripts are kept, and make rebuilds its routed
-  database from them. The RTL change, the bench additions and any model change
-  are patches in ``eco/`` that make applies to copies in the build folder.
-- Synthesis keeps ``lclk_side_rst_n`` as one net, because it is the
-  synchronous clear of the ``lclk`` side. In release 1.2's netlist it is an
-  ``AOI21`` output with four buffered copies. The clear pins of both stages go
-  to the copy nearest the synchronizer.
-- Synthesis folds the synchronizer's test-mode multiplexer into the two cells
-  that read its second stage. Each takes ``test_mode``, the stage and
-  NAND(``test_mode``, ``lrst_n``), which the ``lclk`` synchronizer's bypass
-  shares. Those two inputs go to one new ``NAND2x1`` of ``test_mode`` and
-  ``lclk_side_rst_n``, placed where three fillers stood beside the
-  synchronizer, in their threshold flavour. No other cell is added, moved or
-  removed.
-- The ECO script (``eco/link_reset.py``) finds these pins and nets by their
-  logic function, read from the Liberty files, and checks the two cells'
-  outputs against the new release over every input state before routing. It
-  routes the changed nets incrementally, and never reruns placement, the clock
-  tree or the full router.
+Synthesis keeps ``lclk_side_rst_n`` as one net, because it is the synchronous
+clear of the ``lclk`` side. Release 1.3 made this change as an ECO on release
+1.2's routed database. Release 1.4 carries it in the RTL and builds it from
+synthesis.
 
 Clock trees
 -----------
@@ -618,19 +597,93 @@ later ECO routes. In full run 14 the two rounds lifted seven entry gates of
 agents 6, 7 and 15 and split three gate buffers, and the routed skew read
 67.7 ps with 319.5 ps of insertion.
 
-Each SRAM clock pin is clocked at leaf level, beside the flops that launch
-into it. The pin takes the leaf of its launch registers (write data, address
-and enable for ``wclk``, read address for ``rclk``) when that leaf's buffer is
-within 20 um and drives no other SRAM, and otherwise the nearest free leaf of
-flops on its own root. Leaves behind clock gates are never used. Where the
-chosen leaf buffer is more than 8 um from the pin, the pin gets a buffer of
-its own beside it, fed from the same parent net, because a leaf that reached
-one replay SRAM over 25 um arrived 95 ps after the earliest flop in full
-run 1. A link macro's write clock sits on the writing domain's tree and its
-read clock on the reading domain's. The macro inputs need 50 ps of hold in a
-typical-only view, which the hold repair at each corner covers. Port registers are
-held within 30 ps of the mean clock arrival, which the port budgets below
-assume.
+Each SRAM clock pin is driven by its own clock gate (see `SRAM clock
+gating`_), and the gate is clocked one level above the leaf of the flops that
+launch into its port, so that the pin arrives at leaf level. Before the tree
+is built, the clock stage takes the sixteen gates' clock pins off the root
+nets. Afterwards it hangs each gate on the parent net of its launch registers'
+leaf (write data, address and enable for ``wclk``, read address and enable for
+``rclk``) when that leaf's buffer is within 20 um of the pin, and otherwise on
+the parent of the nearest leaf of flops on its own root. Leaves behind clock
+gates are never used. The gate is placed at the pin, because a leaf that
+reached one replay SRAM over 25 um arrived 95 ps after the earliest flop in
+full run 1. A link macro's write clock sits on the writing domain's tree and
+its read clock on the reading domain's. The macro inputs need 50 ps of hold in
+a typical-only view, which the hold repair at each corner covers. Port
+registers are held within 30 ps of the mean clock arrival, which the port
+budgets below assume.
+
+SRAM clock gating
+-----------------
+
+The Liberty view of each SRAM charges 1.345 pJ on every edge of ``rclk`` and
+of ``wclk``, whether or not the port reads or writes. Up to release 1.3 all
+sixteen clock pins hung on the free-running trees, which cost 2.42 mW per
+``fclk`` pin and 2.69 mW per ``lclk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - count
+     - free-running (mW)
+   * - replay ``rclk``, ``wclk``
+     - ``fclk``
+     - 8
+     - 19.4
+   * - link ``fclk`` side
+     - ``fclk``
+     - 4
+     - 9.7
+   * - link ``lclk`` side
+     - ``lclk``
+     - 4
+     - 10.8
+   * - total
+     -
+     - 16
+     - 39.8
+
+That was 39.8 mW of the 64.95 mW that the workload run measured at TT in
+``func`` (full runs 14 and 15). The 1.2 and 0.8 mW per macro of the
+specification come on top and stay. The workload (10% global operations, 6%
+retries, remote traffic on) writes and reads each link FIFO in about 5% of its
+cycles, and every retry of that workload takes the replay bypass, so the
+replay SRAMs are not accessed at all. Gated by their accesses, the sixteen
+pins take about 1 mW, and we expect about 27 mW in all. The aim is at most
+35 mW.
+
+Each SRAM wrapper therefore gates each port's clock by that port's access
+enable:
+
+- ``ivh_sram_clock_gate`` holds one ``ICGx8DC``. ``wclk`` is gated by the
+  write enable and ``rclk`` by the read enable, so there are two ``fclk``
+  gates per replay SRAM and one gate per clock per link SRAM. Both enables
+  are existing conditions, and the macro's ``ren_in`` and ``wen_in`` are
+  still driven by them.
+- The gate opens in the cycle in which the enable is set up, the cycle in
+  which the macro samples ``ren_in`` and ``wen_in``. No latency moves.
+- An ``ICGx1`` would drive the 25 fF pin with about 120 ps of delay and 250 ps
+  of slew at SS, over the macro's 227 ps transition limit. The ``ICGx8DC``
+  takes 28 ps at SS and 16 ps at FF with 35 ps of slew at SS, close to the
+  ``BUFx12`` leaf buffer (34 and 22 ps) that it replaces beside the pin. The
+  clock stage gives it SLVT, as every other clock gate.
+- The enable is timed at the gate's own clock pin, one leaf level before the
+  flops, as a clock-gating check. Every enable starts at registers of the
+  port's own domain (the replay pointers and counts, ``rx_*_valid_q``, the
+  transmit FIFOs' ring state), not at pins.
+- In ``shift`` the gates open with ``scan_en``, as every other gate. No SRAM
+  is in a chain.
+
+With both clocks running, every enable is low after either reset, so a macro
+sees no edge until its first access. The exception is a receive FIFO whose
+``lclk`` stopped while a receive word was valid. ``rx_*_valid_q`` has a
+synchronous reset and keeps its 1 through the reset, so the first ``lclk``
+edge after the restart writes that stale word into a slot that the same
+edge's pointer reset leaves unreadable. This is harmless, and the same as
+before the gates. The pin then rises once more than the port's accepted
+transfers.
 
 Scan
 ----
@@ -640,8 +693,9 @@ port release registers is an
 ``SDFH`` scan flop. There are 16 chains of balanced length, 841 or 842 flops
 each at the frozen depth of 5 (every full run of the frozen RTL), so one load
 takes about 8.4 us at 100 MHz. One lockup latch (``DLLx1``) joins the fclk and
-lclk parts of the one chain that holds both. Every clock gate is an ``ICGx1``
-whose test enable is ``scan_en``, and ``scan_out`` is gated by ``test_mode``
+lclk parts of the one chain that holds both. Every clock gate is an ``ICGx1``,
+or an ``ICGx8DC`` in front of an SRAM clock pin, whose test enable is
+``scan_en``, and ``scan_out`` is gated by ``test_mode``
 so that it stays at 0 in ``func``.
 
 - The ``lclk`` domain holds fewer scan flops than one chain (513 in full
