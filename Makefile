@@ -11,7 +11,8 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help ci check-design mutants early signoff signoff-ivh hold-share-final slvt-share-final clock-report-tree clock-report-final
+.PHONY: help ci check-design mutants early signoff signoff-ivh hold-share-final slvt-share-final clock-report-tree clock-report-final \
+  sram-clock-report-tree sram-clock-report-final clock-arrival reset-recovery sram-pins
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -55,6 +56,26 @@ sram-clock-report-tree: $(IVH_BUILD)/4_3_repair.odb
 
 sram-clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	$(MAKE) sram-clock-report DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+
+# RUN RECORDS
+# Figures of the run records and the integration note, read on the final database and its SPEF.
+RECORD_READ = INPUT_DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef LIB_FILES="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
+  openroad -exit -no_splash -threads 4
+
+clock-arrival: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+	for corner in SS FF; do CORNER=$$corner $(call RECORD_READ,$$corner) runs/clock_arrival.tcl \
+	  > $(IVH_REPORTS)/clock_arrival_$$corner.log 2>&1 || { tail -5 $(IVH_REPORTS)/clock_arrival_$$corner.log; exit 1; }; done
+	@grep -h "^clock-arrival:" $(IVH_REPORTS)/clock_arrival_SS.log $(IVH_REPORTS)/clock_arrival_FF.log
+
+reset-recovery: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+	$(call RECORD_READ,SS) runs/reset_recovery.tcl > $(IVH_REPORTS)/reset_recovery.log 2>&1 \
+	  || { tail -5 $(IVH_REPORTS)/reset_recovery.log; exit 1; }
+	@grep -A3 "^Endpoint" $(IVH_REPORTS)/reset_recovery.log | grep RESETN | head -2
+
+sram-pins: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
+	for corner in SS FF; do CORNER=$$corner $(call RECORD_READ,$$corner) runs/sram_pins.tcl \
+	  > $(IVH_REPORTS)/sram_pins_$$corner.log 2>&1 || { tail -5 $(IVH_REPORTS)/sram_pins_$$corner.log; exit 1; }; done
+	@grep -h "^sram-" $(IVH_REPORTS)/sram_pins_SS.log $(IVH_REPORTS)/sram_pins_FF.log
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
