@@ -63,8 +63,10 @@ RECORD_READ = INPUT_DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef LI
   openroad -exit -no_splash -threads 4
 
 clock-arrival: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
-	for corner in SS FF; do CORNER=$$corner $(call RECORD_READ,$$corner) runs/clock_arrival.tcl \
-	  > $(IVH_REPORTS)/clock_arrival_$$corner.log 2>&1 || { tail -5 $(IVH_REPORTS)/clock_arrival_$$corner.log; exit 1; }; done
+	CORNER=SS $(call RECORD_READ,SS) runs/clock_arrival.tcl > $(IVH_REPORTS)/clock_arrival_SS.log 2>&1 \
+	  || { tail -5 $(IVH_REPORTS)/clock_arrival_SS.log; exit 1; }
+	CORNER=FF $(call RECORD_READ,FF) runs/clock_arrival.tcl > $(IVH_REPORTS)/clock_arrival_FF.log 2>&1 \
+	  || { tail -5 $(IVH_REPORTS)/clock_arrival_FF.log; exit 1; }
 	@grep -h "^clock-arrival:" $(IVH_REPORTS)/clock_arrival_SS.log $(IVH_REPORTS)/clock_arrival_FF.log
 
 reset-recovery: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
@@ -73,8 +75,10 @@ reset-recovery: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	@grep -A3 "^Endpoint" $(IVH_REPORTS)/reset_recovery.log | grep RESETN | head -2
 
 sram-pins: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
-	for corner in SS FF; do CORNER=$$corner $(call RECORD_READ,$$corner) runs/sram_pins.tcl \
-	  > $(IVH_REPORTS)/sram_pins_$$corner.log 2>&1 || { tail -5 $(IVH_REPORTS)/sram_pins_$$corner.log; exit 1; }; done
+	CORNER=SS $(call RECORD_READ,SS) runs/sram_pins.tcl > $(IVH_REPORTS)/sram_pins_SS.log 2>&1 \
+	  || { tail -5 $(IVH_REPORTS)/sram_pins_SS.log; exit 1; }
+	CORNER=FF $(call RECORD_READ,FF) runs/sram_pins.tcl > $(IVH_REPORTS)/sram_pins_FF.log 2>&1 \
+	  || { tail -5 $(IVH_REPORTS)/sram_pins_FF.log; exit 1; }
 	@grep -h "^sram-" $(IVH_REPORTS)/sram_pins_SS.log $(IVH_REPORTS)/sram_pins_FF.log
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
