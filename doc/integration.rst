@@ -11,10 +11,13 @@ Every figure in this note comes from full run 10 at commit 49ff8b5 (release
 1.0) unless a table or sentence names another run. Full run 12 (commit
 df5eb39, release 1.1) gave the same outline, SRAM places, scan chain lengths,
 power and IR drop. Full run 14 (commit 29477d2, release 1.2) gave the same
-outline, SRAM places and scan chain lengths. Release 1.3 is release 1.2's
-database after one ECO, which adds one gate and moves no cell: full run 15
-(commit b82b2e4) built it from a clean clone, and the clock arrivals and the
-port registers' offsets in `Clocks`_ were read on that ECO's database.
+outline, SRAM places and scan chain lengths. Release 1.3 was release 1.2's
+database after one ECO (full run 15, commit b82b2e4). Release 1.4 gates each
+SRAM clock pin by its port's accesses and carries release 1.3's link reset
+change in its RTL, built from synthesis: full run 17 (commit 0aeb9c5) gave the
+same outline, SRAM places and scan chain lengths, and the clock arrivals, the
+port registers' offsets and the power in this note were read on its
+database.
 Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
@@ -188,7 +191,7 @@ with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
 SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
 in one session per corner with that corner's cell libraries.
 
-.. list-table:: Clock arrival from the clock port in ps, release 1.3's ECO database of full run 15 (commit b82b2e4), read by ``make eco-clock-arrival`` (``runs/clock_arrival.tcl``)
+.. list-table:: Clock arrival from the clock port in ps, full run 17 (commit 0aeb9c5), read by ``make clock-arrival`` (``runs/clock_arrival.tcl``)
    :header-rows: 1
 
    * - clock
@@ -202,63 +205,63 @@ in one session per corner with that corner's cell libraries.
      - SS
      - registers
      - 12,975
-     - 264.8
-     - 239.8
-     - 304.3
+     - 266.4
+     - 235.9
+     - 295.8
    * - ``fclk``
      - SS
      - SRAM clock pins
      - 12
-     - 273.7
-     - 251.7
-     - 288.7
+     - 279.1
+     - 268.1
+     - 284.2
    * - ``fclk``
      - FF
      - registers
      - 12,975
-     - 166.6
-     - 148.8
-     - 207.8
+     - 166.1
+     - 149.0
+     - 187.7
    * - ``fclk``
      - FF
      - SRAM clock pins
      - 12
-     - 175.2
-     - 156.5
-     - 189.0
+     - 175.5
+     - 165.9
+     - 182.2
    * - ``lclk``
      - SS
      - registers
      - 517
-     - 113.5
-     - 109.4
-     - 119.0
+     - 111.6
+     - 108.5
+     - 115.1
    * - ``lclk``
      - SS
      - SRAM clock pins
      - 4
-     - 119.8
-     - 118.3
-     - 121.2
+     - 112.1
+     - 111.4
+     - 113.8
    * - ``lclk``
      - FF
      - registers
      - 517
-     - 71.2
+     - 70.3
      - 67.7
-     - 76.5
+     - 72.7
    * - ``lclk``
      - FF
      - SRAM clock pins
      - 4
-     - 75.1
-     - 74.2
-     - 76.9
+     - 69.7
+     - 68.9
+     - 71.0
 
 The port registers are held close to their domain's mean. Sign-off reads their
 largest offset from the mean as follows.
 
-.. list-table:: Port registers' offset from their mean clock arrival, release 1.3's ECO database of full run 15 (commit b82b2e4), from the sign-off's ``port_skew`` items
+.. list-table:: Port registers' offset from their mean clock arrival, full run 17 (commit 0aeb9c5), from the sign-off's ``port_skew`` items
    :header-rows: 1
 
    * - clock
@@ -268,14 +271,19 @@ largest offset from the mean as follows.
      - FF (ps)
    * - ``fclk``
      - 1,784
-     - 23.4
-     - 23.6
-     - 23.8
+     - 28.8
+     - 20.8
+     - 20.5
    * - ``lclk``
      - 156
-     - 4.7
-     - 4.5
-     - 4.6
+     - 3.3
+     - 2.4
+     - 2.1
+
+The SRAM clock pins arrive with the flops that launch into them, since each
+pin's clock gate hangs one level above their leaf. In full run 17 every pin
+lay within 17.5 ps of its latest launch flop at SS and 15.1 ps at FF
+(``make sram-clock-report``).
 
 ``scan_clk`` was not measured for this note. In ``shift`` it reaches the flops
 through the same trees as ``fclk`` and ``lclk``.
@@ -512,23 +520,39 @@ adds to it. The power is read on the workload run of the testbench, in
 plus 1.2 mW per replay SRAM and 0.8 mW per link SRAM, as the specification
 assumes, so power and drop are estimates.
 
-.. list-table:: Power and static IR drop at TT (0.7 V), full run 10 (commit 49ff8b5), estimates
+.. list-table:: Power and static IR drop at TT (0.7 V), estimates
    :header-rows: 1
 
    * - item
-     - value
+     - release 1.3, full run 15 (b82b2e4)
+     - release 1.4, full run 17 (0aeb9c5)
    * - total power, workload run
-     - 64.9 mW
+     - 64.95 mW
+     - 26.12 mW
    * - of which the eight SRAMs
-     - 48.8 mW
+     - 48.83 mW
+     - 10.18 mW
    * - of which the clock network
-     - 6.0 mW
+     - 6.07 mW
+     - 5.96 mW
    * - of which leakage
-     - 1.2 mW
+     - 1.20 mW
+     - 1.20 mW
    * - VDD drop
      - 1.73% (12.1 mV) at the supply pins of ``u_link.u_rx_rsp_ram.u_ram``
+     - 0.79% (5.5 mV) at a clock buffer near the west edge
    * - VSS drop
-     - 1.08% (7.6 mV) at a clock buffer beside the replay SRAMs
+     - 1.13% (7.9 mV) at a cell in the die's centre
+     - 0.87% (6.1 mV) at a clock buffer in the die's centre
+
+Up to release 1.3 each SRAM clock pin ran on every edge, and the SRAMs' views
+charge 1.345 pJ an edge, 39.8 mW for the sixteen pins. From release 1.4 each
+pin is gated by its port's accesses. In the workload run the link FIFO pins
+rose on 556 to 571 edges each in 9,589 ``fclk`` or 10,663 ``lclk`` cycles, and
+the replay SRAM pins on none, because every retry of that workload took the
+replay bypass. The SRAM figure of release 1.4 is mostly the specification's
+8 mW of fixed macro power. A workload that fills the replay queues will draw
+more, up to 2.42 mW for each replay pin clocked in every cycle.
 
 Full run 8, without the SRAM grids, dropped 3.08% on VDD at the east link
 SRAMs.
@@ -587,11 +611,9 @@ and out of them, and the power and IR drop above.
 Hand-off views
 --------------
 
-The views of release 1.3 come from the ECO's database. ``make eco-handoff``
-builds them into ``build/ivh_eco1/handoff/``, under the same names as the
-table gives. ``make handoff`` builds release 1.2's views from its final
-database into ``build/ivh/handoff/``. ``FINAL_DB`` names another database,
-whose views are then written beside it. Every timing model is written in a session of its own
+``make handoff`` builds the views from the final database into
+``build/ivh/handoff/``. ``FINAL_DB`` names another database, whose views are
+then written beside it. Every timing model is written in a session of its own
 with only its corner's libraries, because with several corners loaded the fast
 model takes the slow clock-to-output and hides hold misses at the top.
 

@@ -281,3 +281,21 @@ are estimates.
      - routing, DRC (42 of 208 windows) and LVS pass on both; fclk skew 67.7 ps routed
      - 8,900.9 (``ivh``), 8,901.0 (``ivh_eco1``)
      - ``full_run_15.rst``, ``release_1.3.rst``
+   * - full run 16, first run with the SRAM clock gates, clean clone of commit f6551b5 (fast-forwarded to 0aeb9c5 before sign-off)
+     - routed, clock ECO (no change), shift ECO, threshold swaps, GDS, sign-off, own checks
+     - +20.8 / 0 (extracted, sign-off); -26.7 at global route
+     - +82.5 / 0
+     - met in both modes at SS, TT and FF, worst +5.0 ps at FF
+     - 0
+     - routing, DRC and LVS pass; fclk skew 54.9 ps after the tree
+     - 8,841.1
+     - ``sram_clock_gates.rst``, ``full_run_16.rst``
+   * - full run 17 (release 1.4), one ``make signoff`` from a clean clone (commit 0aeb9c5)
+     - routed, clock ECO (no change), shift ECO, threshold swaps, GDS, sign-off, own checks, ``--release``
+     - +20.8 / 0 (extracted, sign-off)
+     - +82.5 / 0
+     - met in both modes at SS, TT and FF, worst +5.0 ps at FF
+     - 0
+     - routing, DRC (sampled windows) and LVS pass; fclk skew 62.9 ps routed; power 26.12 mW
+     - 8,841.1
+     - ``full_run_17.rst``, ``release_1.4.rst``
