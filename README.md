@@ -88,7 +88,7 @@ Measured on full run 17 (commit 0aeb9c5) unless the row names another run.
 | snoop operations per cycle | 1.0 | 1.000 | testbench, workload run |
 | combined response after partial responses | at most 4 cycles | 3 | testbench |
 | replay latency after partial responses | at most 7 cycles | 6 | testbench |
-| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.3's patched RTL, commit b82b2e4; `make depth` not rerun on 1.4) | `make eco-depth` at b82b2e4 |
+| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` in a working checkout of commit 537395d (same RTL and bench as 0aeb9c5) |
 | lclk stopped across `lrst_n` and `frst_n` | the link leaves reset empty, and the fclk side after the lclk side | both reset runs pass | sign-off bench |
 | power, workload run at TT (release aim) | at most 35 mW | 26.12 mW, of which SRAMs 10.18 and clock network 5.96 (estimates; 64.95 in release 1.3) | sign-off goal |
 | SRAM clock pins toggle only on access | edges equal accesses | equal on all 16 pins (0 on the replay SRAMs, 556 to 571 on the link SRAMs) | `make sram-toggles` |
