@@ -66,3 +66,8 @@ Items of the plan
      - ``make ci``, rehearsed from a clean clone (README)
 
 What stands is listed in the README and in ``full_run_17.rst``.
+
+CI was rehearsed on commit 537395d (the release records, with the flow and
+checks of 0aeb9c5 and the later make targets) from a fresh clone with an empty
+HOME: ``.ci/run`` ended with exit 0 in 10 min 7 s. Later commits change only
+the README and the specification.
