@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/ivh.toml
+GRADE_CONFIG := signoff/ivh_1000.toml
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -11,7 +12,7 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help ci check-design mutants early signoff signoff-ivh hold-share-final slvt-share-final clock-report-tree clock-report-final \
+.PHONY: help ci check-design mutants early signoff signoff-ivh signoff-ivh-1000 hold-share-final slvt-share-final clock-report-tree clock-report-final \
   sram-clock-report-tree sram-clock-report-final clock-arrival reset-recovery sram-pins
 
 help:
@@ -30,6 +31,7 @@ mutants:
 
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DB)
+	signoff run $(GRADE_CONFIG) -j 4 --early $(PLACED_DB)
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the final database, each with its planted-fault run.
@@ -85,11 +87,20 @@ sram-pins: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 
-signoff: signoff-ivh
+signoff: signoff-ivh signoff-ivh-1000
 
 signoff-ivh: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(IVH_BUILD) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(notdir $(IVH_BUILD)); \
 	  status=$$?; $(MAKE) -k $(OWN_CHECKS) SIGNOFF_OUT=build/signoff/$(notdir $(IVH_BUILD)); exit $$(( status || $$? ))
+
+# The same database at the 1,000 MHz grade. Of the own checks only the SRAM toggles depend on the
+# grade, since they read its power run.
+GRADE_OUT := build/signoff/$(notdir $(IVH_BUILD))_1000
+
+signoff-ivh-1000: handoff
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(IVH_BUILD) $(SIGNOFF_FLAGS) --out $(GRADE_OUT); \
+	  status=$$?; $(MAKE) -k sram-toggles sram-toggles-fails SIGNOFF_OUT=$(GRADE_OUT) CHECKS_BUILD=build/checks_1000; \
+	  exit $$(( status || $$? ))
 
 ci: check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails

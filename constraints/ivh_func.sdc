@@ -1,17 +1,4 @@
-set constraints [file dirname [info script]]
+# 900 MHZ GRADE
+set fclk_period 1111
 
-source $constraints/func/clocks.sdc
-
-# MODE
-# The clock muxes pass fclk and lclk, and the scan flops take D.
-set_case_analysis 0 [get_ports test_mode]
-# Clock gates follow their functional enables and scan flops take D.
-set_case_analysis 0 [get_ports scan_en]
-
-source $constraints/environment.sdc
-
-source /opt/signoff/sdc.tcl
-source $constraints/func/fabric.sdc
-source $constraints/func/link.sdc
-source $constraints/func/crossings.sdc
-source $constraints/func/test.sdc
+source [file dirname [info script]]/func/mode.sdc

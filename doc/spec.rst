@@ -13,7 +13,9 @@ of the other socket cross to and from the link through four two-clock SRAM
 FIFOs on ``lclk``.
 
 We implement the hub as one flat level in ASAP7 with eight macros, ``fclk`` at
-1.111 ns (900 MHz), ``lclk`` at 1.000 ns and ``scan_clk`` at 10 ns. There is no
+1.111 ns (900 MHz), ``lclk`` at 1.000 ns and ``scan_clk`` at 10 ns. One
+database is also signed off at a 1,000 MHz speed grade of ``fclk`` (see
+`Speed grades`_). There is no
 hierarchy, so timing needs no budgets between levels and the whole IR-drop
 limit of the specification (3% per rail) belongs to this level. The hub must
 place one snoop per cycle at every ``INGRESS_DEPTH`` from 2 to 6.
@@ -867,11 +869,83 @@ a neighbour but keeps its centroid nearer its own pins than its neighbour's
 centre. In release 1.1 (full run 11) the units of agents 12 to 15 lay 40 to
 80 um west of their pins.
 
+Speed grades
+~~~~~~~~~~~~
+
+``fclk`` is a quarter of the DRAM clock, so a socket with DDR5-8000 memory needs
+the hub at 1,000 MHz. The block is therefore signed off at two grades of
+``fclk`` from one final database, and the flow closes against the faster one.
+Ports, outline, floorplan, memories, modes and the other clocks are the same
+at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``fclk`` period
+     - func SDC
+     - sign-off configuration
+   * - 900 MHz (the specification's)
+     - 1.111 ns
+     - ``constraints/ivh_func.sdc``
+     - ``signoff/ivh.toml``
+   * - 1,000 MHz
+     - 1.000 ns
+     - ``constraints/ivh_1000_func.sdc``
+     - ``signoff/ivh_1000.toml``
+
+Each grade's SDC sets the period and sources the common ``func`` constraints,
+which take the agents' budgets as shares of the period, because the agents run
+on ``fclk`` too. The snoop interface gets 65% and the request ports 50%,
+rounded down to whole picoseconds. The link ports stay at 400 ps each way, as
+``lclk`` does not change, and ``shift`` is the same at both grades. The grade's
+design file passes the testbench the 1.000 ns period, so its power run, toggle
+check, coverage and mutants all run at the grade.
+
+.. list-table:: ``fclk`` budgets at the two grades (ps)
+   :header-rows: 1
+
+   * - item
+     - 900 MHz
+     - 1,000 MHz
+   * - period
+     - 1,111
+     - 1,000
+   * - ``prsp*`` input, ``snp_*`` and ``crsp_*`` output delay
+     - 722
+     - 650
+   * - left inside the block for the snoop ports
+     - 389
+     - 350
+   * - ``req*`` input and output delay
+     - 555
+     - 500
+   * - left inside the block for the request ports
+     - 556
+     - 500
+   * - minimum input delay of ``prsp*`` and ``req*``
+     - 60
+     - 60
+
+Every internal setup budget is wider at 900 MHz, and hold does not depend on
+the period, but the 900 MHz configuration is still run on every release
+because it is the specification's sign-off. The IR-drop analysis of the grade
+scales the macro powers with their clocks, 1.34 mW per replay SRAM and
+0.85 mW per link SRAM.
+
+Timing repair may use SLVT from placement on. On the placement estimate of
+the grade's first trial, repair with LVT and RVT alone ended 58.7 ps short,
+and with SLVT it met the grade with 227 threshold swaps
+(``runs/grade_trial.rst``). SLVT stays under 28% of the cells, and its leakage
+is part of the measured power.
+
 Snoop port timing
 ~~~~~~~~~~~~~~~~~
 
 The snoop interface takes 722 ps of the 1,111 ps period outside the block,
-which leaves 389 ps inside. Port budgets count from the mean clock arrival at
+which leaves 389 ps inside (350 of 1,000 at the 1,000 MHz grade, where the
+table below leaves 166 ps for the output wire and 232 ps for the input
+wire). Port budgets count from the mean clock arrival at
 the port registers. Cell delays below are for LVT at SS, with the 5% late
 derate applied.
 

@@ -1,8 +1,8 @@
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-# Synthesis maps to LVT and RVT. SLVT joins at the clock tree, for clock buffers and for repair
-# where LVT is too slow.
+# Synthesis maps to LVT and RVT. SLVT joins in timing repair from placement on, where LVT is too
+# slow for the 1,000 MHz grade, and in the clock tree's buffers.
 SYNTH_VTS := L R
 FLOW_VTS := L R SL
 
@@ -23,8 +23,10 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # DFFHQx4 has no scan twin. The fractional-drive cells stay out, as in the platform.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
-# Placement repairs with LVT and RVT only.
-PLACE_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
+# Placement repair may take SLVT too. With LVT and RVT alone it ended 58.7 ps short of the grade
+# on the placement estimate (runs/grade_trial.rst), so global route judged a design that the
+# later stages still had to swap.
+PLACE_DONT_USE := $(DONT_USE_CELLS)
 
 # SETTINGS
 # Threads are pinned so that every run repeats exactly.
@@ -50,7 +52,8 @@ TWO_PHASE :=
 SEED_ONLY :=
 SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M5-M7
-FLOW_SDC := constraints/ivh_func.sdc
+# The flow closes at the 1,000 MHz grade, and the same database is signed off at both grades.
+FLOW_SDC := constraints/ivh_1000_func.sdc
 
 IVH_BUILD := build/ivh
 IVH_LOGS := $(IVH_BUILD)/logs
@@ -126,7 +129,7 @@ floorplan: $(IVH_BUILD)/2_3_pdn.odb
 
 # PLACEMENT
 # Placement times func alone.
-PLACE_INPUTS := flow/setup.tcl constraints/ivh_func.sdc constraints/environment.sdc $(wildcard constraints/func/*.sdc)
+PLACE_INPUTS := flow/setup.tcl $(FLOW_SDC) constraints/environment.sdc $(wildcard constraints/func/*.sdc)
 
 $(IVH_BUILD)/3_1_gplace.stamp: flow-stamp-force
 	$(call write_stamp,flow/global_place.tcl flow/regions.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(PLACE_DENSITY) $(FLOW_THREADS) $(LINK_REGION) $(CENTRE_REGION) $(BAND_SEED) $(TWO_PHASE) $(SEED_ONLY))
@@ -331,15 +334,21 @@ final-report: $(IVH_REPORTS)/6_final_timing.rpt
 check-constraints: $(IVH_BUILD)/3_3_dplace.odb
 	$(call run_stage,check_func,INPUT_DB=$< MODE=func SDC_FILE=constraints/ivh_func.sdc \
 	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
+	$(call run_stage,check_func_1000,INPUT_DB=$< MODE=func SDC_FILE=constraints/ivh_1000_func.sdc \
+	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
 	$(call run_stage,check_shift,INPUT_DB=$< MODE=shift SDC_FILE=constraints/ivh_shift.sdc \
 	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
 	$(call run_stage,check_func_tree,INPUT_DB=$< MODE=func SDC_FILE=constraints/ivh_func.sdc CLOCK_TREE_BUILT=1 \
+	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
+	$(call run_stage,check_func_1000_tree,INPUT_DB=$< MODE=func SDC_FILE=constraints/ivh_1000_func.sdc CLOCK_TREE_BUILT=1 \
 	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
 	$(call run_stage,check_shift_tree,INPUT_DB=$< MODE=shift SDC_FILE=constraints/ivh_shift.sdc CLOCK_TREE_BUILT=1 \
 	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" $(OPENROAD) flow/check_constraints.tcl)
 	@! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)" $(IVH_LOGS)/check_*.log
 	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func.log
 	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func_tree.log
+	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func_1000.log
+	@grep -q "^constraints: func clean" $(IVH_LOGS)/check_func_1000_tree.log
 	@grep -q "^constraints: shift clean" $(IVH_LOGS)/check_shift.log
 	@grep -q "^constraints: shift clean" $(IVH_LOGS)/check_shift_tree.log
 

@@ -27,9 +27,11 @@ corner_libs = $(foreach vt,$(HANDOFF_VTS),\
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
+# The 1,000 MHz grade differs from func only in the fclk period and the agents' budgets.
+GRADE_MODES := 1000_func
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v _power.v .spef \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach model,$(HANDOFF_MODELS),_$(model).lib) _hold_share.rpt)
+  $(foreach mode,$(HANDOFF_MODES) $(GRADE_MODES),_$(mode).sdc) $(foreach model,$(HANDOFF_MODELS),_$(model).lib) _hold_share.rpt)
 
 VIEWS_ENV := HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(FINAL_DB)
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))

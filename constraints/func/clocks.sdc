@@ -1,5 +1,5 @@
 # FCLK
-create_clock -name fclk -period 1111 [get_ports fclk]
+create_clock -name fclk -period $fclk_period [get_ports fclk]
 set_clock_uncertainty -setup 33 [get_clocks fclk]
 set_clock_uncertainty -hold 10 [get_clocks fclk]
 
