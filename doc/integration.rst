@@ -17,7 +17,9 @@ SRAM clock pin by its port's accesses and carries release 1.3's link reset
 change in its RTL, built from synthesis: full run 17 (commit 0aeb9c5) gave the
 same outline, SRAM places and scan chain lengths, and the clock arrivals, the
 port registers' offsets and the power in this note were read on its
-database.
+database. Release 1.5 signs off the same block at two speed grades of
+``fclk``, 900 MHz and 1,000 MHz, on one database (full run 18, commit
+f74edaf); its figures are given where they are named.
 Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
@@ -394,6 +396,12 @@ as no driver or load was given for the block.
      - 400
      - 0
 
+At the 1,000 MHz grade the ``fclk`` budgets scale with the period: 500 ps on
+``reqNN_valid``, ``reqNN_data`` and ``reqNN_ready``, and 650 ps on
+``prspNN_*``, ``snp_Q_*`` and ``crsp_Q_*``. The minimum delays and the link
+budgets are the same at both grades. The top picks the grade's SDC from the
+hand-off folder (below).
+
 The request and partial-response inputs must not change earlier than 60 ps
 after the mean clock arrival at their port registers, at every corner. The
 block's hold repair in ``func`` counts on this minimum, so the top must meet it
@@ -636,15 +644,22 @@ model takes the slow clock-to-output and hides hold misses at the top.
      - ``ivh_power.v``
    * - SPEF, one RC corner, which serves every corner
      - ``ivh.spef``
-   * - constraints of ``func`` and ``shift``, written by the timer
+   * - constraints of ``func`` at 900 MHz and ``shift``, written by the timer
      - ``ivh_func.sdc``, ``ivh_shift.sdc``
+   * - constraints of ``func`` at the 1,000 MHz grade, written by the timer
+     - ``ivh_1000_func.sdc``
    * - Liberty models of ``func`` and ``shift`` at SS, TT and FF
      - ``ivh_func_ss.lib`` to ``ivh_shift_ff.lib``
    * - hold-buffer share by source, on the routed netlist
      - ``ivh_hold_share.rpt``
 
 The ``shift`` SDC and models are written under ``ivh_shift.sdc``, with
-``scan_en`` free (see `Test`_). The scan chain order is in
+``scan_en`` free (see `Test`_). Both grades share the Liberty models, which are
+written under the 900 MHz ``func`` SDC. Their arcs do not depend on the
+``fclk`` period, and a top at the 1,000 MHz grade times them under its own
+clock. The grades' source SDCs are ``constraints/ivh_func.sdc`` and
+``constraints/ivh_1000_func.sdc``, and each sets the period and sources the
+common ``func`` constraints. The scan chain order is in
 ``build/ivh/reports/scan_chains.txt``.
 
 Every model gives ``VDD`` and ``VSS`` as ``pg_pin`` groups, of type

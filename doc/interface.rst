@@ -30,7 +30,7 @@ memory home agents. Quadrant ``Q`` is one of ``nw``, ``sw``, ``ne``, ``se``.
      - in
      - 1
      -
-     - fabric clock, 900 MHz
+     - fabric clock, 900 MHz, or 1,000 MHz at the faster speed grade
    * - ``lclk``
      - in
      - 1
@@ -165,6 +165,51 @@ must take them.
 
 All four quadrant copies of a bus or combined-response word are equal and on
 the pins in the same cycle.
+
+Port timing
+-----------
+
+Budgets are the delay outside the block, counted from the mean clock arrival
+at the port registers. The agents' budgets are shares of the ``fclk`` period,
+so they differ between the two speed grades. The ports, their protocol and
+the link budgets do not.
+
+.. list-table:: Port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - 900 MHz, max
+     - 1,000 MHz, max
+     - min
+   * - ``reqNN_valid``, ``reqNN_data`` in
+     - ``fclk``
+     - 555
+     - 500
+     - 60
+   * - ``reqNN_ready`` out
+     - ``fclk``
+     - 555
+     - 500
+     - 0
+   * - ``prspNN_valid``, ``prspNN_retry`` in
+     - ``fclk``
+     - 722
+     - 650
+     - 60
+   * - ``snp_Q_*``, ``crsp_Q_*`` out
+     - ``fclk``
+     - 722
+     - 650
+     - 0
+   * - ``lnk_*`` in and out
+     - ``lclk``
+     - 400
+     - 400
+     - 0
+
+In ``shift`` every port has 3,000 ps maximum and 0 ps minimum against
+``scan_clk`` at both grades.
 
 Formats
 -------

@@ -299,3 +299,30 @@ are estimates.
      - routing, DRC (sampled windows) and LVS pass; fclk skew 62.9 ps routed; power 26.12 mW
      - 8,841.1
      - ``full_run_17.rst``, ``release_1.4.rst``
+   * - full run 17's final database timed at 1.000 ns (the 1,000 MHz grade's SDC)
+     - timing read only
+     - -90.2 / 849 endpoints failing (extracted, own read)
+     -
+     -
+     -
+     - stage B -90.2, grant loop -84.4, link -68.6, request inputs -8.7 ps
+     - 8,841.1
+     - ``grade_trial.rst``
+   * - grade trial 1: release 1.4's flow against the 1,000 MHz SDC, from full run 17's grid
+     - routed, clock ECO (no change), shift ECO, threshold swaps
+     - -9.9 / 25 under 20 ps, all at port inputs (extracted, own read); +15.5 after repair at global route
+     -
+     - 1,321 shift hold buffers after the tree
+     - 0
+     - routing clean; fclk skew 66.2 ps routed; SLVT 5.68%, hold buffers 3.77%
+     - 8,899
+     - ``grade_trial.rst``
+   * - grade trial 2: as trial 1 with SLVT in placement repair
+     - global route
+     - +0.1 at placement, -40.1 before and +15.3 after repair at global route
+     -
+     - 1,452 shift hold buffers after the tree
+     - 0
+     -
+     -
+     - ``grade_trial.rst``
