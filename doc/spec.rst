@@ -937,7 +937,9 @@ Timing repair may use SLVT from placement on. On the placement estimate of
 the grade's first trial, repair with LVT and RVT alone ended 58.7 ps short,
 and with SLVT it met the grade with 227 threshold swaps
 (``runs/grade_trial.rst``). SLVT stays under 28% of the cells, and its leakage
-is part of the measured power.
+is part of the measured power. Full run 18 closed the grade at +20.1 ps at SS
+with 5.74% SLVT cells, and drew 28.66 mW on the workload at 1.000 ns against
+26.20 mW at 1.111 ns (estimates).
 
 Snoop port timing
 ~~~~~~~~~~~~~~~~~

@@ -326,3 +326,12 @@ are estimates.
      -
      -
      - ``grade_trial.rst``
+   * - full run 18 (release 1.5), one ``make signoff`` from a clean clone (commit f74edaf), judged at both grades
+     - routed, clock ECO (3 gates lifted), shift ECO, threshold swaps, GDS, sign-off of ``ivh`` and ``ivh_1000``, own checks, ``--release`` of both
+     - +20.1 / 0 at 1.000 ns, +61.2 / 0 at 1.111 ns (extracted, sign-off); +15.3 after repair at global route
+     - met
+     - met in both modes at SS, TT and FF, worst +4.9 ps at FF
+     - 0
+     - routing, DRC (sampled windows) and LVS pass; fclk skew 67.4 ps routed; power 28.66 mW at the grade
+     - 8,865.0
+     - ``full_run_18.rst``, ``release_1.5.rst``

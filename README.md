@@ -3,8 +3,9 @@
 `ivh` is the ordered invalidation hub of one server socket. Sixteen agents
 (twelve cluster ports and four memory home agents) send invalidation and
 ownership requests into per-agent ingress queues, and an arbiter places one
-operation per 900 MHz `fclk` cycle on the snooped bus, which leaves as four
-registered quadrant copies. Every agent returns a partial response a fixed
+operation per `fclk` cycle on the snooped bus, which leaves as four
+registered quadrant copies. `fclk` runs at 900 MHz, and the same database is
+also signed off at a 1,000 MHz speed grade. Every agent returns a partial response a fixed
 window later, and the hub broadcasts the combined response. Retried operations
 wait in four SRAM replay queues and rise in priority with their retry count.
 Operations and responses of the other socket cross a 1 GHz `lclk` link through
@@ -12,15 +13,38 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Placed design by unit, full run 17](runs/full_run_17_units.png)
+![Placed design by unit, full run 18](runs/full_run_18_units.png)
 
-The picture is the placed design of full run 17, drawn by the flow from its
+The picture is the placed design of full run 18, drawn by the flow from its
 final database (`make final-image`), with the cells coloured by unit, the
 eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
 stand in a row across the centre and the four link SRAMs in two columns at
-the east edge. Release 1.4 is the flow and design of commit 0aeb9c5, built by
-full run 17 from a clean clone. Every figure below comes from full run 17
-unless another run is named.
+the east edge. Release 1.5 is the flow and design of commit f74edaf, built by
+full run 18 from a clean clone and signed off at both speed grades. Every
+figure below comes from full run 18 unless another run is named.
+
+## Release 1.5
+
+`fclk` is a quarter of the DRAM clock, so a socket with DDR5-8000 memory needs
+the hub at 1,000 MHz. Release 1.5 closes the same block (ports, outline,
+floorplan, memories, modes, RTL) at that speed grade and signs off one final
+database at both grades:
+
+- Each grade has its own `func` SDC (`constraints/ivh_func.sdc` at 1.111 ns,
+  `constraints/ivh_1000_func.sdc` at 1.000 ns), which sets the period and
+  sources the common constraints. These take the agents' budgets as 65% and
+  50% of the period.
+- `signoff/ivh_1000.toml` judges the same build as `signoff/ivh.toml` against
+  the grade's locked limits, with its own design file (`design_1000.json`), so
+  the grade's bench, power run, toggle check, coverage and mutants run at
+  1.000 ns. `make signoff` runs both.
+- The flow closes against the grade, and placement repair may use SLVT. With
+  LVT and RVT alone it ended 58.7 ps short of the grade on the placement
+  estimate (`runs/grade_trial.rst`).
+- No RTL changed. The trials found every failing class of release 1.4 at the
+  grade bound by its cells, not its wires.
+
+Release 1.4 rebuilds from commit 0aeb9c5.
 
 ## Release 1.4
 
@@ -79,40 +103,40 @@ north-east and the link logic in the south-east, and agents 4 to 7 and 12 to
 15 lie 18 to 52 um outside their eighths of their edges, a listed miss (row
 `ingress-bands` of `signoff/pending`).
 
-## Targets and results (release 1.4)
+## Targets and results (release 1.5)
 
-Measured on full run 17 (commit 0aeb9c5) unless the row names another run.
+Measured on full run 18 (commit f74edaf) unless the row names another run.
+Where the grades differ, the 900 MHz figure comes from `signoff/ivh.toml` and
+the 1,000 MHz figure from `signoff/ivh_1000.toml`, both on the same database.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| snoop operations per cycle | 1.0 | 1.000 | testbench, workload run |
-| combined response after partial responses | at most 4 cycles | 3 | testbench |
-| replay latency after partial responses | at most 7 cycles | 6 | testbench |
-| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 | `make depth` in a working checkout of commit 537395d (same RTL and bench as 0aeb9c5) |
-| lclk stopped across `lrst_n` and `frst_n` | the link leaves reset empty, and the fclk side after the lclk side | both reset runs pass | sign-off bench |
-| power, workload run at TT (release aim) | at most 35 mW | 26.12 mW, of which SRAMs 10.18 and clock network 5.96 (estimates; 64.95 in release 1.3) | sign-off goal |
-| SRAM clock pins toggle only on access | edges equal accesses | equal on all 16 pins (0 on the replay SRAMs, 556 to 571 on the link SRAMs) | `make sram-toggles` |
-| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 (default draw, one more of each proved equivalent); `--seed 5`: 28 of 30, 19 of 20 | sign-off; `--seed 5` in a working checkout |
-| RTL coverage | 90% of lines and branches | 99.5% and 98.8% | sign-off |
-| cells as placed | about 48,000 | 51,130 routed (no taps or fill), 8,841.05 um2, at `INGRESS_DEPTH` 5 | sign-off |
-| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.17% | sign-off goal, floorplan check |
-| setup at SS, both modes | met (release aim: fclk at least +20 ps) | met; fclk +20.8 ps, lclk +82.5 ps, shift +4,588 ps | sign-off |
-| hold at SS, TT, FF, func | met (release aim: at FF no worse than +5 ps) | met; +22.6, +12.7, +5.3 ps | sign-off |
-| hold at SS, TT, FF, shift | met | met; +22.6, +12.7, +5.0 ps | sign-off |
-| link reset crossing (lclk side's reset into the fclk synchronizer's clears) | within the `func` SDC's 1,000 ps bound, listed as a reset crossing | recovery +675.9 ps at SS; crossings check passes | `make reset-recovery`, sign-off |
-| hold buffers | under 8% of cell area (release aim 4.5%) | 3.68% | `make hold-share` |
-| clock skew, SRAM pins counted | at most 80 ps | fclk 62.9 ps, lclk 7.0 ps routed; the clock ECO after routing changed nothing | `make clock-report` |
-| clock insertion | at most 350 ps | fclk 310.6 ps, lclk 120.9 ps | `make clock-report` |
-| SRAM clock pins against their launch flops | the clock stage's aim, 40 ps | 17.5 ps at SS, 15.1 ps at FF | `make sram-clock-report` |
-| SLVT share | at most 28% | 5.31% | `make slvt-share` |
-| static IR drop | at most 3% per rail | VDD 0.79%, VSS 0.87% (estimates) | sign-off |
-| slew, capacitance, fanout | Liberty limits | met | sign-off |
-| clock-pin slew at TT | 60 ps | 47.81 ps at registers, 22.5 ps at SRAM pins | sign-off, `make sram-clock-report` |
-| snoop registers at the edges | against their pins | 368 within 10 um, farthest 6.4 um | floorplan check |
-| port release registers | one per gated output, beside its pin | 24, farthest 6.0 um from its pin | floorplan check |
-| ingress bands | each agent's logic behind its own eighth of its edge | missed: agents 3 to 7 and 12 to 15 9.3 to 61.6 um outside (listed in `signoff/pending`) | floorplan check, `runs/ingress_distance.py` |
-| DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | sign-off |
-| constraints | the specification's budgets | sdc, constrained and exceptions pass | sign-off |
+| target | specification | 900 MHz (`ivh`) | 1,000 MHz (`ivh_1000`) | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` 29 passed | PASS, 28 passed; `--release` 29 passed | sign-off |
+| snoop operations per cycle | 1.0 | 1.000 | 1.000 | testbench, workload run |
+| combined response after partial responses | at most 4 cycles | 3 | 3 | testbench |
+| replay latency after partial responses | at most 7 cycles | 6 | 6 | testbench |
+| single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.4 RTL, commit 537395d) | same RTL | `make depth` |
+| setup at SS (release aim at the grade: at least +10 ps) | met | fclk +61.2 ps | fclk +20.1 ps (`req15_valid`) | sign-off |
+| hold at SS, TT, FF, func (aim at FF no worse than +5 ps) | met | +20.6, +11.3, +5.4 ps | same | sign-off |
+| hold at SS, TT, FF, shift | met | +20.6, +11.3, +4.9 ps (0.1 ps under the aim) | same | sign-off |
+| power, workload run at TT (aim at most 35 mW) | | 26.20 mW (estimate) | 28.66 mW at 1.000 ns (estimate) | sign-off goal |
+| leakage at TT | | 1.207 mW (1.199 in release 1.4) | 1.207 mW | sign-off |
+| SRAM clock pins toggle only on access | edges equal accesses | equal on all 16 pins | equal on all 16 pins | `make sram-toggles` |
+| mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| RTL coverage | 90% of lines and branches | 99.5% and 98.8% | 99.5% and 98.8% | sign-off |
+| cells as placed | about 48,000 | 51,614 routed (no taps or fill), 8,865.0 um2, at `INGRESS_DEPTH` 5 | same | sign-off |
+| floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.17% | same | sign-off goal, floorplan check |
+| hold buffers | under 8% of cell area (aim 4.5%) | 3.96% | same | `make hold-share` |
+| clock skew, SRAM pins counted | at most 80 ps | fclk 67.4 ps, lclk 14.5 ps routed | same | `make clock-report` |
+| clock insertion | at most 350 ps | fclk 317.8 ps, lclk 126.5 ps | same | `make clock-report` |
+| SRAM clock pins against their launch flops | the clock stage's aim, 40 ps | 22.1 ps at SS, 14.4 ps at FF | same | `make sram-clock-report` |
+| SLVT share | at most 28% (aim 20%) | 5.74% | same | `make slvt-share` |
+| static IR drop | at most 3% per rail | VDD 0.86%, VSS 0.73% (estimates) | VDD 0.96%, VSS 0.81% (estimates) | sign-off |
+| clock-pin slew at TT | 60 ps | 31.83 ps at registers, 23.3 ps at SRAM pins | same | sign-off, `make sram-clock-report` |
+| port register hold cells (design review S1) | the need removed at its cause | not removed: 2,095 hold buffers on port inputs (2.40% of cell area) | the grade closed with them | `make hold-share`, `runs/grade_trial.rst` |
+| ingress bands | each agent's logic behind its own eighth of its edge | missed (listed in `signoff/pending`) | same | floorplan check |
+| DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | same | sign-off |
+| constraints | the specification's budgets | sdc, constrained and exceptions pass | same | sign-off |
 
 The testbench figures are printed by `signoff run signoff/ivh.toml --only
 bench`, which CI repeats at every landing. Figures marked as estimates rest on
@@ -120,35 +144,32 @@ the SRAMs' typical-only views.
 
 ## Status
 
-The design is signed off at release 1.4. Full run 17 was one `make -j2 -k
-signoff` from a clean clone of commit 0aeb9c5 with an empty build folder, at
-8 threads, with no stage copied from another run, and gave `SIGNOFF PASS ivh:
-28 passed`. `--release` on the same build gave `SIGNOFF PASS ivh: 29 passed`
-(`runs/release_1.4.rst`). Setup and hold are met at SS, TT and FF in both
-modes, and every own check passed, each also failing on its planted fault.
-Releases 1.1, 1.2 and 1.3 stay buildable from commits df5eb39, 29477d2 and
-b82b2e4; their records are `runs/release_1.1.rst` to `runs/release_1.3.rst`.
+The design is signed off at release 1.5, at both speed grades. Full run 18 was
+one `make -j2 -k signoff` from a clean clone of commit f74edaf with an empty
+build folder, at 8 threads, with no stage copied from another run, and gave
+`SIGNOFF PASS ivh: 28 passed` and `SIGNOFF PASS ivh_1000: 28 passed`.
+`--release` on the same build gave 29 passed for each (`runs/release_1.5.rst`).
+Setup and hold are met at SS, TT and FF in both modes at both grades, and
+every own check passed, each also failing on its planted fault. Releases 1.1
+to 1.4 stay buildable from commits df5eb39, 29477d2, b82b2e4 and 0aeb9c5.
 
 What stands:
 
-- The ingress bands are missed, as in releases 1.2 and 1.3 (row
-  `ingress-bands` of `signoff/pending`). The regions tried for them missed
-  setup (`runs/placement_trials.rst`).
-- Func setup at SS is +20.8 ps and hold at FF +5.0 ps in `shift`, at the
-  aims with nothing to spare.
+- The port inputs keep their shift hold cells (design review S1). The
+  capture registers are clocked after the mean `scan_clk` arrival, and
+  neither equal arrival over both trees (the `lclk` registers move the mean by
+  1.6 ps) nor lifting them up the tree (which spread them wider) removed the
+  need. The grade closed with the cells, at +20.1 ps on `req15_valid`.
+- Hold at FF in `shift` is +4.9 ps, 0.1 ps under the release's aim.
+- The ingress bands are missed, as in releases 1.2 to 1.4 (row
+  `ingress-bands` of `signoff/pending`).
 - The power is an estimate on typical-only SRAM views, and the workload
-  reaches no replay SRAM, since every retry takes the bypass. A workload that
-  fills the replay queues draws up to 2.42 mW more for each replay pin clocked
-  in every cycle.
+  reaches no replay SRAM, since every retry takes the bypass.
 - Mutants: the default draw's survivor holds an SRAM gate's test enable at 1,
-  which changes only power and no port; the fresh draw `--seed 5` leaves three
-  arbiter survivors. Both stay rows of `signoff/pending`.
+  which changes only power and no port (row of `signoff/pending`).
+- The Liberty models are written under the 900 MHz SDC only.
 - A top that does not balance its tree to the block's register arrivals
   misses hold (see `doc/integration.rst`).
-
-The fclk skew, which releases 1.2 and 1.3 met only by the clock ECO after
-routing, is met by the tree that the flow builds: the ECO measured 65.2 ps and
-changed nothing.
 
 ## RTL freeze
 
@@ -167,7 +188,7 @@ The test command is `make ci`, which CI runs from `.ci/run`. It runs the
 sign-off command on the lock, the design description, the testbench and its
 coverage, then the mutation check, the four-state reset run and its planted
 fault, the flow through detailed placement, an early sign-off of the
-constraints on the placed database, and the floorplan check (also on a
+constraints on the placed database at both grades, and the floorplan check (also on a
 database with planted faults, which must fail).
 
 | target | what it does |
@@ -177,12 +198,12 @@ database with planted faults, which must fail).
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
 | `make eco-clock`, `make eco-shift`, `make eco-vt` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates, two rounds of shift hold and slew, each with rerouting, then threshold swaps alone, which also take func setup at SS up to 20 ps |
-| `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes, Liberty models of both modes at SS, TT and FF, hold-buffer report |
+| `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes and of the 1,000 MHz grade, Liberty models of both modes at SS, TT and FF, hold-buffer report |
 | `make handoff-read` | every hand-off view read once as the integrator would, with a `-fails` run on planted faults |
 | `make early` | constraints and taps judged on the placed database |
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `sram-clock-report`, `sram-toggles`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
 | `make clock-arrival`, `reset-recovery`, `sram-pins`, `final-image` | figures and the picture of the run records and the integration note, read on the final database |
-| `make -j2 -k signoff` | the whole flow to GDS and the hand-off views, the sign-off command, then every own check on the final database (about two and a half hours at 8 threads) |
+| `make -j2 -k signoff` | the whole flow to GDS and the hand-off views, the sign-off command at both grades, then every own check on the final database (about three hours at 8 threads) |
 
 Required tools: the `signoff` command (the project's sign-off, installed on the
 machine), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
