@@ -1,14 +1,10 @@
 # One corner only, as the sign-off times it, so that the port budgets' reference register is the
 # one that the sign-off picks at SS.
-# The func SDC is the one that the flow closes against (SDC_FILE), the 1,000 MHz grade's. Full run
-# 18 read the 900 MHz SDC here, whose period is 111 ps longer and whose port budgets are up to 72 ps
-# longer, so a func path within 39 to 150 ps of the grade's limit was left off the list and could
-# take a shift hold buffer of 105 to 130 ps at SS.
 unset -nocomplain ::env(TYPICAL_LIB_FILES) ::env(FAST_LIB_FILES)
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_spef $::env(SPEF_FILE)
-read_sdc $::env(SDC_FILE)
+read_sdc constraints/ivh_func.sdc
 read_spef $::env(SPEF_FILE)
 
 # NETS ON FUNC PATHS WITH LITTLE SETUP SLACK
