@@ -335,3 +335,12 @@ are estimates.
      - routing, DRC (sampled windows) and LVS pass; fclk skew 67.4 ps routed; power 28.66 mW at the grade
      - 8,865.0
      - ``full_run_18.rst``, ``release_1.5.rst``
+   * - full run 19, as full run 18 with the shift ECO's func-critical list read at the grade (commit 4704279, reverted)
+     - routed, clock ECO, shift ECO, threshold swaps, GDS, sign-off of ``ivh`` and ``ivh_1000``, own checks
+     - +20.8 / 0 at 1.000 ns, +67.8 / 0 at 1.111 ns (extracted, sign-off)
+     - met
+     - met in both modes at SS, TT and FF, worst +2.0 ps at FF in ``shift``; not kept
+     - 0
+     - routing, DRC (sampled windows) and LVS pass
+     - 8,863.6
+     - ``full_run_19.rst``

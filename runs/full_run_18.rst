@@ -155,8 +155,13 @@ What failed or went unchecked
 - The shift hold at FF is +4.9 ps, 0.1 ps short of the release's aim of
   +5 ps. It is met.
 - The port inputs' hold cells stand, so S1 is open: the grade closed with
-  them. We did not trace why this run's port paths ended 20 ps better than
-  the first trial's.
+  them. Why this run's port paths ended 20 ps better than the first trial's
+  was not traced.
 - The floorplan check's ingress bands are missed as before (row
   ``ingress-bands`` of ``signoff/pending``).
 - The Liberty models were written under the 900 MHz SDC only.
+- The shift ECO read its list of func-critical nets under the 900 MHz SDC, so
+  a func path within 39 to 150 ps of the grade's limit was open to a shift hold
+  buffer of 105 to 130 ps. This run's grade setup (+20.1 ps) shows no such
+  miss. Full run 19 (``full_run_19.rst``) read the list at the grade and ended
+  at +2.0 ps of shift hold at FF, so that change was not kept.

@@ -48,7 +48,9 @@ Items of the plan
    * - ``fclk`` setup at SS at the grade at least +10 ps
      - +20.1 ps (``req15_valid``)
    * - hold met at SS, TT and FF in both modes, no worse than +5 ps at FF
-     - met; +5.4 ps in ``func``, +4.9 ps in ``shift``, 0.1 ps under the aim
+     - met; +5.4 ps in ``func``, +4.9 ps in ``shift``, 0.1 ps under the aim;
+       reading the shift ECO's func-critical list at the grade gave +2.0 ps
+       and was not kept (``full_run_19.rst``)
    * - skew at most 80 ps with the SRAM pins, insertion at most 350 ps
      - fclk 67.4 / 317.8 ps, lclk 14.5 / 126.5 ps
    * - clock-pin slew at TT within 60 ps, SRAM pins included

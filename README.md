@@ -161,6 +161,11 @@ What stands:
   1.6 ps) nor lifting them up the tree (which spread them wider) removed the
   need. The grade closed with the cells, at +20.1 ps on `req15_valid`.
 - Hold at FF in `shift` is +4.9 ps, 0.1 ps under the release's aim.
+- The shift ECO reads its list of func-critical nets under the 900 MHz SDC,
+  so a func path within 39 to 150 ps of the grade's limit is open to a shift
+  hold buffer. Full run 18 shows no such miss (+20.1 ps). Reading the list at
+  the grade (full run 19, `runs/full_run_19.rst`) gained 0.7 ps of setup and
+  lost 2.9 ps of shift hold at FF (+2.0 ps), so it was not kept.
 - The ingress bands are missed, as in releases 1.2 to 1.4 (row
   `ingress-bands` of `signoff/pending`).
 - The power is an estimate on typical-only SRAM views, and the workload
