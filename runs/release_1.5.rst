@@ -68,3 +68,6 @@ Items of the plan
      - 29 of 30 and 20 of 20 at both grades; 99.5% lines, 98.8% branches
 
 What stands is listed in the README and in ``full_run_18.rst``.
+
+CI rehearsal: ``.ci/run`` in a clean clone of commit 5b3c746 (full run 19's
+record, with the flow of f74edaf) with an empty HOME passed in 15 min 8 s.
