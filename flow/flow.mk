@@ -129,7 +129,7 @@ floorplan: $(IVH_BUILD)/2_3_pdn.odb
 
 # PLACEMENT
 # Placement times func alone.
-PLACE_INPUTS := flow/setup.tcl $(FLOW_SDC) constraints/environment.sdc $(wildcard constraints/func/*.sdc)
+PLACE_INPUTS := flow/setup.tcl $(FLOW_SDC) constraints/environment.sdc constraints/agents.sdc $(wildcard constraints/func/*.sdc)
 
 $(IVH_BUILD)/3_1_gplace.stamp: flow-stamp-force
 	$(call write_stamp,flow/global_place.tcl flow/regions.tcl $(PLACE_INPUTS),$(SS_LIBS) $(PLACE_DONT_USE) $(PLACE_DENSITY) $(FLOW_THREADS) $(LINK_REGION) $(CENTRE_REGION) $(BAND_SEED) $(TWO_PHASE) $(SEED_ONLY))

@@ -57,6 +57,14 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 # PORT BUDGETS, SCAN SHIFT
+# The agents' registers launch the request and partial-response inputs in capture, so the
+# 60 ps minimum of func holds here too.
+[[timing.port]]
+name = ["prsp*", "req*"]
+modes = ["shift"]
+input_ns = [0.060, 3.0]
+output_ns = [0.0, 3.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
