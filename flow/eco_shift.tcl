@@ -34,9 +34,19 @@ utl::info FLW 90 "routed, shift: worst hold [format %.1f [sta::time_sta_ui [sta:
 # redone below change the coupling on the long port nets. In full run 5 three request inputs that
 # this stage had left 5 ps over the hold limit at FF missed it by up to 8.5 ps at sign-off, and one
 # such port net's extracted load fell from 11.0 to 6.7 fF. Every input is therefore repaired here
-# against a minimum of minus PORT_HOLD_MARGIN.
+# against its own minimum of the shift SDC less PORT_HOLD_MARGIN: the agents' request and
+# partial-response inputs against their 60 ps less the margin, every other input against 0 ps
+# less the margin. A margin taken from 0 ps on every input would put back the hold buffers that
+# the agent inputs' minimum spares them.
+source constraints/agents.sdc
 set scan_clk_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_clk_outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
+set agent_inputs [get_ports {req*_valid req*_data* prsp*}]
+proc set_port_minimums {margin} {
+  global scan_clk_outside agent_inputs agent_input_min
+  set_input_delay {*}$scan_clk_outside -min [expr {-$margin}] [all_inputs -no_clocks]
+  set_input_delay {*}$scan_clk_outside -min [expr {$agent_input_min - $margin}] $agent_inputs
+}
+set_port_minimums $::env(PORT_HOLD_MARGIN)
 
 # PLACES BEFORE REPAIR
 set before [dict create]
@@ -63,8 +73,9 @@ hold_behind_port_buffers {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 } $critical_nets
 
-# Misses without the margins are still repaired on the nets left alone above.
-set_input_delay {*}$scan_clk_outside -min 0 [all_inputs -no_clocks]
+# Misses without the margins are still repaired on the nets left alone above, against the shift
+# SDC's own minimums.
+set_port_minimums 0
 hold_behind_port_buffers {
   repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 }

@@ -50,10 +50,10 @@ hold-share-fails:
 	@if CHECK_DB=$(CHECKS_BUILD)/hold_fault/planted.odb $(CHECKS_PYTHON) scripts/hold_share.py \
 	  > $(CHECKS_BUILD)/hold_fault/check.log 2>&1; then \
 	  cat $(CHECKS_BUILD)/hold_fault/check.log; echo "hold-share-fails: the check passed the planted buffers"; exit 1; fi
-	@for source in ports sram scan; do \
+	@for source in agent_ports link_ports scan_ports sram scan; do \
 	  grep -Eq "^$$source +[1-9]" $(CHECKS_BUILD)/hold_fault/check.log || \
 	  { cat $(CHECKS_BUILD)/hold_fault/check.log; echo "hold-share-fails: no buffers counted at $$source"; exit 1; }; done
-	@grep -E "^(ports|sram|scan|total) |^CHECK" $(CHECKS_BUILD)/hold_fault/check.log
+	@grep -E "^(agent_ports|link_ports|scan_ports|sram|scan|total) |^CHECK" $(CHECKS_BUILD)/hold_fault/check.log
 	@echo "hold-share-fails: the check failed and counted the planted buffers of every source"
 
 # SLVT

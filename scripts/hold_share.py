@@ -7,7 +7,16 @@ import odb
 # Hold repair in OpenROAD names each buffer it inserts hold<number>.
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 LIMIT_PERCENT = 8.0
-SOURCES = ["ports", "sram", "scan", "other"]
+# A buffer whose chain leads back to an input port is counted by that port: the agents' request
+# and partial-response inputs, the link inputs, the scan inputs and the rest (test and reset
+# inputs). The others by their loads: SRAM inputs, scan flops' scan inputs, and the rest.
+PORT_SOURCES = [
+    ("agent_ports", re.compile(r"(req\d\d_(valid|data\[\d+\])|prsp\d\d_\w+)")),
+    ("link_ports", re.compile(r"lnk_\w+(\[\d+\])?")),
+    ("scan_ports", re.compile(r"scan_in\w*(\[\d+\])?")),
+    ("other_ports", re.compile(r".*")),
+]
+SOURCES = [name for name, _ in PORT_SOURCES] + ["sram", "scan", "other"]
 
 
 def fail(message):
@@ -100,7 +109,7 @@ def chain_loads(inst):
 def source_of(inst):
     root = chain_root(inst)
     if isinstance(root, odb.dbBTerm):
-        return "ports"
+        return next(name for name, pattern in PORT_SOURCES if pattern.fullmatch(root.getName()))
     loads = chain_loads(inst)
     if any(load.getInst().getMaster().getName().startswith("fakeregfile") for load in loads):
         return "sram"
@@ -128,11 +137,11 @@ other_delay_cells = sum(1 for inst in cells
 
 print(f"hold-share: {path}")
 print(f"hold-share: standard cells {len(cells)}, {cell_area:.1f} um2 without macros, taps and fill")
-print(f"{'source':<8} {'buffers':>8} {'HB cells':>9} {'um2':>9} {'share':>7}")
+print(f"{'source':<12} {'buffers':>8} {'HB cells':>9} {'um2':>9} {'share':>7}")
 for source in SOURCES:
-    print(f"{source:<8} {count[source]:>8} {delay_cells[source]:>9} {source_area[source]:>9.2f}"
+    print(f"{source:<12} {count[source]:>8} {delay_cells[source]:>9} {source_area[source]:>9.2f}"
           f" {100.0 * source_area[source] / cell_area:>6.2f}%")
-print(f"{'total':<8} {len(hold):>8} {sum(delay_cells.values()):>9} {hold_area:>9.2f} {share:>6.2f}%")
+print(f"{'total':<12} {len(hold):>8} {sum(delay_cells.values()):>9} {hold_area:>9.2f} {share:>6.2f}%")
 print(f"hold-share: HB cells not named as hold buffers {other_delay_cells}")
 
 verdict = "pass" if share < LIMIT_PERCENT else "FAIL"

@@ -4,10 +4,12 @@ import re
 import odb
 
 # Plants hold buffers, named as OpenROAD's hold repair names them, in a copy of the database:
-# 3% of the standard-cell area behind input ports, 3% in front of SRAM inputs and 3% in front of
-# scan inputs, 9% in all against the 8% that the check allows.
+# 3% of the standard-cell area behind the agents' request inputs, 3% in front of SRAM inputs and 3%
+# in front of scan inputs, 9% in all against the 8% that the check allows, and a few behind link
+# inputs and scan input ports, each of which the check must count as its own source.
 SHARE_PER_SOURCE = 0.03
 PLANT_MASTER = "BUFx16f_ASAP7_75t_R"
+FEW_PER_PORT_SOURCE = 8
 
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["INPUT_DB"])
@@ -48,9 +50,15 @@ def in_front_of(load):
 
 
 # PORTS
-ports = sorted((bterm for bterm in block.getBTerms() if re.fullmatch(r"req\d\d_data\[\d+\]", bterm.getName())),
-               key=lambda bterm: bterm.getName())
-for bterm in ports[:per_source]:
+def input_ports(pattern):
+    return sorted((bterm for bterm in block.getBTerms() if re.fullmatch(pattern, bterm.getName())),
+                  key=lambda bterm: bterm.getName())
+
+
+ports = input_ports(r"req\d\d_data\[\d+\]")
+link_ports = input_ports(r"lnk_rx_op_data\[\d+\]")
+scan_ports = input_ports(r"scan_in\[\d+\]")
+for bterm in ports[:per_source] + link_ports[:FEW_PER_PORT_SOURCE] + scan_ports[:FEW_PER_PORT_SOURCE]:
     net = bterm.getNet()
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     buffer, output = new_buffer(loads[0].getInst())
@@ -74,5 +82,8 @@ for load in scan_pins[:per_source]:
 
 if min(len(ports), len(sram_pins), len(scan_pins)) < per_source:
     raise SystemExit(f"hold_plant: fewer than {per_source} places for a source")
+if min(len(link_ports), len(scan_ports)) < FEW_PER_PORT_SOURCE:
+    raise SystemExit(f"hold_plant: fewer than {FEW_PER_PORT_SOURCE} link or scan input ports")
 odb.write_db(db, os.environ["OUTPUT_DB"])
-print(f"hold_plant: {per_source} buffers behind ports, {per_source} at SRAM inputs, {per_source} at scan inputs")
+print(f"hold_plant: {per_source} buffers behind request inputs, {FEW_PER_PORT_SOURCE} behind link inputs,"
+      f" {FEW_PER_PORT_SOURCE} behind scan input ports, {per_source} at SRAM inputs, {per_source} at scan inputs")
