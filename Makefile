@@ -11,6 +11,7 @@ include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/power_retry.mk
 
 .PHONY: help ci check-design mutants early signoff signoff-ivh signoff-ivh-1000 hold-share-final slvt-share-final clock-report-tree clock-report-final \
   sram-clock-report-tree sram-clock-report-final clock-arrival reset-recovery sram-pins
@@ -35,7 +36,7 @@ early: $(PLACED_DB)
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the final database, each with its planted-fault run.
-OWN_CHECKS := fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails \
+OWN_CHECKS := fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails hold-share-stages \
   slvt-share-final slvt-share-fails clock-report-tree clock-report-final clock-report-fails \
   sram-clock-report-tree sram-clock-report-final sram-clock-report-fails sram-toggles sram-toggles-fails \
   check-floorplan-final check-floorplan-fails handoff-read handoff-read-fails
@@ -64,12 +65,18 @@ sram-clock-report-final: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 RECORD_READ = INPUT_DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef LIB_FILES="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
   openroad -exit -no_splash -threads 4
 
+# fclk and lclk in func, scan_clk in shift, one session for each mode and corner.
+CLOCK_ARRIVAL_LOGS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(IVH_REPORTS)/clock_arrival_$(mode)_$(corner).log))
+
 clock-arrival: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
-	CORNER=SS $(call RECORD_READ,SS) runs/clock_arrival.tcl > $(IVH_REPORTS)/clock_arrival_SS.log 2>&1 \
-	  || { tail -5 $(IVH_REPORTS)/clock_arrival_SS.log; exit 1; }
-	CORNER=FF $(call RECORD_READ,FF) runs/clock_arrival.tcl > $(IVH_REPORTS)/clock_arrival_FF.log 2>&1 \
-	  || { tail -5 $(IVH_REPORTS)/clock_arrival_FF.log; exit 1; }
-	@grep -h "^clock-arrival:" $(IVH_REPORTS)/clock_arrival_SS.log $(IVH_REPORTS)/clock_arrival_FF.log
+	@mkdir -p $(IVH_REPORTS)
+	for mode in func shift; do MODE=$$mode CORNER=SS $(call RECORD_READ,SS) runs/clock_arrival.tcl \
+	  > $(IVH_REPORTS)/clock_arrival_$${mode}_SS.log 2>&1 || { tail -5 $(IVH_REPORTS)/clock_arrival_$${mode}_SS.log; exit 1; }; done
+	for mode in func shift; do MODE=$$mode CORNER=TT $(call RECORD_READ,TT) runs/clock_arrival.tcl \
+	  > $(IVH_REPORTS)/clock_arrival_$${mode}_TT.log 2>&1 || { tail -5 $(IVH_REPORTS)/clock_arrival_$${mode}_TT.log; exit 1; }; done
+	for mode in func shift; do MODE=$$mode CORNER=FF $(call RECORD_READ,FF) runs/clock_arrival.tcl \
+	  > $(IVH_REPORTS)/clock_arrival_$${mode}_FF.log 2>&1 || { tail -5 $(IVH_REPORTS)/clock_arrival_$${mode}_FF.log; exit 1; }; done
+	@grep -h "^clock-arrival:" $(CLOCK_ARRIVAL_LOGS)
 
 reset-recovery: $(FINAL_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	$(call RECORD_READ,SS) runs/reset_recovery.tcl > $(IVH_REPORTS)/reset_recovery.log 2>&1 \

@@ -208,8 +208,11 @@ the link budgets do not.
      - 400
      - 0
 
-In ``shift`` every port has 3,000 ps maximum and 0 ps minimum against
-``scan_clk`` at both grades.
+In ``shift`` every port has 3,000 ps maximum each way against the mean
+``scan_clk`` arrival at the registers, at both grades. The request and
+partial-response inputs keep their 60 ps minimum there, because in capture the
+agents' registers launch them as in ``func``. Every other port has a 0 ps
+minimum in ``shift``.
 
 Formats
 -------

@@ -1027,14 +1027,18 @@ buffer (30) and the setup (25). Outputs lose the uncertainty, the offset, the
 clock to output (84) and the port buffer (37). The link inputs have no minimum
 delay, so each of the 132 needs about 36 ps of hold delay at FF.
 
-In ``shift`` every port has 3.0 ns each way against ``scan_clk``, with a 0 ps
-minimum, the request and partial-response inputs included. The reference
-register sits at the mean ``scan_clk`` arrival over both trees, and the lclk
-registers, whose tree is shorter (full run 10 in ``func`` at SS: 126.7 against
-341.5 ps of insertion), pull that mean early. In full
-run 10 at FF the reference arrived at 195.0 ps and the request and
-partial-response registers at 218.5 to 246.2 ps, so their inputs need hold
-delay in ``shift`` that ``func`` does not.
+In ``shift`` every port has 3.0 ns each way against ``scan_clk``. The
+request and partial-response inputs have the 60 ps minimum of ``func``, and
+every other input 0 ps. ``scan_en`` is left free in ``shift``, so the mode
+also times capture, in which the agents' registers launch these inputs on the
+same tree as in ``func``. During shift proper ``scan_en`` deselects every data
+input that they reach. The reference register sits at the mean ``scan_clk``
+arrival over both trees, and the lclk registers, whose tree is shorter (full
+run 10 in ``func`` at SS: 126.7 against 341.5 ps of insertion), pull that mean
+early. Releases up to 1.5 gave these inputs 0 ps in ``shift``. With the
+request and partial-response registers 218.5 to 246.2 ps after a reference at
+195.0 ps at FF (full run 10), each input then took about 55 ps of hold delay
+in ``shift``, two ``HB4xp67`` on the ``func`` path as well.
 
 The shift hold repair runs in sessions that time ``shift`` alone, where every
 path has nanoseconds of setup slack. Left to itself it puts the delay at the

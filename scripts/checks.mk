@@ -15,7 +15,7 @@ define need_start_db
 	@test -f $(CHECKS_START_DB) || { echo "$@: $(CHECKS_START_DB) not found, run make place first"; exit 1; }
 endef
 
-.PHONY: fourstate fourstate-fails hold-share hold-share-fails slvt-share slvt-share-fails \
+.PHONY: fourstate fourstate-fails hold-share hold-share-fails hold-share-stages slvt-share slvt-share-fails \
   clock-report clock-report-fails sram-clock-report sram-clock-report-fails sram-toggles sram-toggles-fails coverage
 
 # FOUR-STATE RESET RUN
@@ -55,6 +55,25 @@ hold-share-fails:
 	  { cat $(CHECKS_BUILD)/hold_fault/check.log; echo "hold-share-fails: no buffers counted at $$source"; exit 1; }; done
 	@grep -E "^(agent_ports|link_ports|scan_ports|sram|scan|total) |^CHECK" $(CHECKS_BUILD)/hold_fault/check.log
 	@echo "hold-share-fails: the check failed and counted the planted buffers of every source"
+
+# Hold buffers by source after every stage from the tree on, read from the stages' databases.
+HOLD_STAGES := 4_3_repair 4_4_shift 5_1_groute 5_1_shift 5_2_droute 6_1_eco_clock 6_1_eco_clock2 \
+  6_2_eco_shift 6_2_eco_shift2 6_3_eco_vt
+
+hold-share-stages: $(IVH_BUILD)/6_3_eco_vt.odb
+	@mkdir -p $(IVH_REPORTS)
+	@for stage in $(HOLD_STAGES); do \
+	  test -f $(IVH_BUILD)/$$stage.odb || { echo "hold-share-stages: $(IVH_BUILD)/$$stage.odb not found"; exit 1; }; \
+	  CHECK_DB=$(IVH_BUILD)/$$stage.odb $(CHECKS_PYTHON) scripts/hold_share.py > $(IVH_REPORTS)/hold_share_$$stage.txt 2>&1; \
+	  grep -q "^CHECK hold-share [0-9.]*%" $(IVH_REPORTS)/hold_share_$$stage.txt || \
+	    { cat $(IVH_REPORTS)/hold_share_$$stage.txt; echo "hold-share-stages: $$stage unreadable"; exit 1; }; \
+	done
+	@awk 'FNR == 1 { stage = FILENAME; sub(/.*hold_share_/, "", stage); sub(/\.txt$$/, "", stage); line = sprintf("%-16s", stage) } \
+	  /^(agent_ports|link_ports|scan_ports|other_ports|sram|scan|other|total) / { line = line sprintf(" %7s", $$2); if ($$1 == "total") line = line sprintf(" %7s", $$5) } \
+	  /^CHECK/ { print line }' \
+	  $(foreach stage,$(HOLD_STAGES),$(IVH_REPORTS)/hold_share_$(stage).txt) > $(IVH_REPORTS)/hold_share_stages.txt
+	@printf '%-16s %7s %7s %7s %7s %7s %7s %7s %7s %7s\n' stage agent link scan_in other_in sram scan other total share
+	@cat $(IVH_REPORTS)/hold_share_stages.txt
 
 # SLVT
 slvt-share:

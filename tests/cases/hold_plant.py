@@ -49,7 +49,12 @@ def in_front_of(load):
     load.connect(output)
 
 
-# PORTS
+# PLACES
+sram_pins = [iterm for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeregfile")
+             for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
+             and not iterm.getMTerm().getName().endswith("clk")]
+
+
 def input_ports(pattern):
     return sorted((bterm for bterm in block.getBTerms() if re.fullmatch(pattern, bterm.getName())),
                   key=lambda bterm: bterm.getName())
@@ -58,19 +63,19 @@ def input_ports(pattern):
 ports = input_ports(r"req\d\d_data\[\d+\]")
 link_ports = input_ports(r"lnk_rx_op_data\[\d+\]")
 scan_ports = input_ports(r"scan_in\[\d+\]")
+
+# PORTS
 for bterm in ports[:per_source] + link_ports[:FEW_PER_PORT_SOURCE] + scan_ports[:FEW_PER_PORT_SOURCE]:
     net = bterm.getNet()
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    buffer, output = new_buffer(loads[0].getInst())
+    # The scan inputs have no load before the chains are stitched, so their buffer drives nothing.
+    buffer, output = new_buffer(loads[0].getInst() if loads else sram_pins[0].getInst())
     for load in loads:
         load.disconnect()
         load.connect(output)
     buffer.findITerm("A").connect(net)
 
 # SRAM INPUTS
-sram_pins = [iterm for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeregfile")
-             for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
-             and not iterm.getMTerm().getName().endswith("clk")]
 for load in sram_pins[:per_source]:
     in_front_of(load)
 
