@@ -19,8 +19,10 @@ same outline, SRAM places and scan chain lengths, and the clock arrivals, the
 port registers' offsets and the power in this note were read on its
 database. Release 1.5 signs off the same block at two speed grades of
 ``fclk``, 900 MHz and 1,000 MHz, on one database (full run 18, commit
-f74edaf); its figures are given where they are named.
-Figures that rest on the SRAM models are estimates
+f74edaf); its figures are given where they are named. A rebuild of full run
+18 repeated its clock ECO and threshold-swap figures exactly, and the
+``scan_clk`` arrivals, the grade's models and the capture case of the hand-off
+read were read on it. Figures that rest on the SRAM models are estimates
 (see `SRAM models`_).
 
 Outline
@@ -190,13 +192,14 @@ The table gives the clock arrival at the register clock pins of each domain
 (flops and the lockup latch), counted from the first load of the clock port,
 and separately at the SRAM clock pins. Clock-gate pins are left out. We read it
 with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
-SPEF, under the ``func`` SDC with propagated clocks and without its 5% derates,
-in one session per corner with that corner's cell libraries.
+SPEF, under the mode's SDC with propagated clocks and without its 5% derates,
+in one session per mode and corner with that corner's cell libraries.
 
-.. list-table:: Clock arrival from the clock port in ps, full run 17 (commit 0aeb9c5), read by ``make clock-arrival`` (``runs/clock_arrival.tcl``)
+.. list-table:: Clock arrival from the clock port in ps, read by ``make clock-arrival`` (``runs/clock_arrival.tcl``), ``fclk`` and ``lclk`` on full run 17 (commit 0aeb9c5), ``scan_clk`` on a rebuild of full run 18 (commit f74edaf)
    :header-rows: 1
 
    * - clock
+     - mode
      - corner
      - sinks
      - pins
@@ -204,6 +207,7 @@ in one session per corner with that corner's cell libraries.
      - min
      - max
    * - ``fclk``
+     - ``func``
      - SS
      - registers
      - 12,975
@@ -211,6 +215,7 @@ in one session per corner with that corner's cell libraries.
      - 235.9
      - 295.8
    * - ``fclk``
+     - ``func``
      - SS
      - SRAM clock pins
      - 12
@@ -218,6 +223,7 @@ in one session per corner with that corner's cell libraries.
      - 268.1
      - 284.2
    * - ``fclk``
+     - ``func``
      - FF
      - registers
      - 12,975
@@ -225,6 +231,7 @@ in one session per corner with that corner's cell libraries.
      - 149.0
      - 187.7
    * - ``fclk``
+     - ``func``
      - FF
      - SRAM clock pins
      - 12
@@ -232,6 +239,7 @@ in one session per corner with that corner's cell libraries.
      - 165.9
      - 182.2
    * - ``lclk``
+     - ``func``
      - SS
      - registers
      - 517
@@ -239,6 +247,7 @@ in one session per corner with that corner's cell libraries.
      - 108.5
      - 115.1
    * - ``lclk``
+     - ``func``
      - SS
      - SRAM clock pins
      - 4
@@ -246,6 +255,7 @@ in one session per corner with that corner's cell libraries.
      - 111.4
      - 113.8
    * - ``lclk``
+     - ``func``
      - FF
      - registers
      - 517
@@ -253,12 +263,61 @@ in one session per corner with that corner's cell libraries.
      - 67.7
      - 72.7
    * - ``lclk``
+     - ``func``
      - FF
      - SRAM clock pins
      - 4
      - 69.7
      - 68.9
      - 71.0
+   * - ``scan_clk``
+     - ``shift``
+     - SS
+     - registers
+     - 13,492
+     - 334.8
+     - 285.0
+     - 375.3
+   * - ``scan_clk``
+     - ``shift``
+     - SS
+     - SRAM clock pins
+     - 16
+     - 336.2
+     - 292.3
+     - 364.7
+   * - ``scan_clk``
+     - ``shift``
+     - TT
+     - registers
+     - 13,492
+     - 248.2
+     - 200.0
+     - 280.7
+   * - ``scan_clk``
+     - ``shift``
+     - TT
+     - SRAM clock pins
+     - 16
+     - 248.7
+     - 205.5
+     - 274.9
+   * - ``scan_clk``
+     - ``shift``
+     - FF
+     - registers
+     - 13,492
+     - 201.6
+     - 153.7
+     - 230.1
+   * - ``scan_clk``
+     - ``shift``
+     - FF
+     - SRAM clock pins
+     - 16
+     - 201.8
+     - 158.4
+     - 227.6
 
 The port registers are held close to their domain's mean. Sign-off reads their
 largest offset from the mean as follows.
@@ -287,8 +346,11 @@ pin's clock gate hangs one level above their leaf. In full run 17 every pin
 lay within 17.5 ps of its latest launch flop at SS and 15.1 ps at FF
 (``make sram-clock-report``).
 
-``scan_clk`` was not measured for this note. In ``shift`` it reaches the flops
-through the same trees as ``fclk`` and ``lclk``.
+In ``shift``, ``scan_clk`` reaches the flops through the same trees as ``fclk``
+and ``lclk``, but from its own pin and over its own net to the clock muxes at
+their roots. It therefore arrives later than ``fclk`` does in ``func``. On the
+rebuild of full run 18 the mean register arrival at FF was 201.6 ps for
+``scan_clk`` in ``shift`` and 165.2 ps for ``fclk`` in ``func``.
 
 Resets
 ------
@@ -404,14 +466,63 @@ hand-off folder (below).
 
 The request and partial-response inputs must not change earlier than 60 ps
 after the mean clock arrival at their port registers, at every corner. The
-block's hold repair in ``func`` counts on this minimum, so the top must meet it
-with its own hold buffers where its paths are shorter. The link inputs were
+block's hold repair counts on this minimum, so the top must meet it with its
+own hold buffers where its paths are shorter. The link inputs were
 repaired against 0 ps. ``scan_in`` carries no budget in ``func``, where
 ``scan_en`` at 0 deselects it, and the SDC only bounds its paths by 555 ps with
 no hold check. The resets are bounded likewise (see `Resets`_).
 
-In ``shift`` every input and output has 3,000 ps maximum and 0 ps minimum
-against ``scan_clk``, the scan ports included. The resets are held at 1.
+In ``shift`` every budget counts from the mean ``scan_clk`` arrival at the
+registers (see `Clocks`_).
+
+.. list-table:: Port budgets in ``shift`` (ps)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max
+     - input min
+     - output max
+     - output min
+   * - ``reqNN_valid``, ``reqNN_data``, ``prspNN_valid``, ``prspNN_retry``
+     - ``scan_clk``
+     - 3,000
+     - 60
+     -
+     -
+   * - ``lnk_rx_*_valid``, ``lnk_rx_*_data``, ``lnk_tx_*_ready``
+     - ``scan_clk``
+     - 3,000
+     - 0
+     -
+     -
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - ``scan_clk``
+     - 3,000
+     - 0
+     -
+     -
+   * - ``frst_n``, ``lrst_n``
+     - ``scan_clk``
+     - 3,000
+     - 0
+     -
+     -
+   * - every output, ``scan_out`` included
+     - ``scan_clk``
+     -
+     -
+     - 3,000
+     - 0
+
+``test_mode`` and both resets are held at 1 in ``shift``, so their budgets
+time no path. In capture (``scan_en`` at 0) the agents' registers launch the
+request and partial-response inputs as they do in ``func``, so these inputs
+keep their minimum in ``shift``, counted from the mean ``scan_clk`` arrival.
+That arrival is later than that of ``fclk`` in ``func`` (see `Clocks`_). The
+top must deliver ``scan_clk`` to the hub early enough, or add hold delay on its
+own side where its agent registers sit close to these edges, as it must in
+``func``.
 
 Test
 ----
@@ -648,19 +759,22 @@ model takes the slow clock-to-output and hides hold misses at the top.
      - ``ivh_func.sdc``, ``ivh_shift.sdc``
    * - constraints of ``func`` at the 1,000 MHz grade, written by the timer
      - ``ivh_1000_func.sdc``
-   * - Liberty models of ``func`` and ``shift`` at SS, TT and FF
+   * - Liberty models of ``func`` at 900 MHz and ``shift`` at SS, TT and FF
      - ``ivh_func_ss.lib`` to ``ivh_shift_ff.lib``
+   * - Liberty models of ``func`` at the 1,000 MHz grade at SS, TT and FF
+     - ``ivh_1000_func_ss.lib`` to ``ivh_1000_func_ff.lib``
    * - hold-buffer share by source, on the routed netlist
      - ``ivh_hold_share.rpt``
 
 The ``shift`` SDC and models are written under ``ivh_shift.sdc``, with
-``scan_en`` free (see `Test`_). Both grades share the Liberty models, which are
-written under the 900 MHz ``func`` SDC. Their arcs do not depend on the
-``fclk`` period, and a top at the 1,000 MHz grade times them under its own
-clock. The grades' source SDCs are ``constraints/ivh_func.sdc`` and
-``constraints/ivh_1000_func.sdc``, and each sets the period and sources the
-common ``func`` constraints. The scan chain order is in
-``build/ivh/reports/scan_chains.txt``.
+``scan_en`` free (see `Test`_). Each grade's ``func`` models are written under
+that grade's SDC, so a top at the 1,000 MHz grade reads the ``ivh_1000_func``
+models with ``ivh_1000_func.sdc``. On the rebuild of full run 18 the grade's
+models had the same 424 clock-to-output arcs and 2,815 setup and hold checks as
+the 900 MHz ones, with the same delays at every corner. The grades' source SDCs
+are ``constraints/ivh_func.sdc`` and ``constraints/ivh_1000_func.sdc``, and
+each sets the period and sources the common ``func`` constraints. The scan
+chain order is in ``build/ivh/reports/scan_chains.txt``.
 
 Every model gives ``VDD`` and ``VSS`` as ``pg_pin`` groups, of type
 ``primary_power`` and ``primary_ground``, with a ``voltage_map`` at the supply of
@@ -679,23 +793,23 @@ hand-off folder.
      - ``VSS`` (V)
      - temperature (C)
    * - SS
-     - ``ivh_func_ss.lib``, ``ivh_shift_ss.lib``
+     - ``ivh_func_ss.lib``, ``ivh_1000_func_ss.lib``, ``ivh_shift_ss.lib``
      - 0.63
      - 0
      - 100
    * - TT
-     - ``ivh_func_tt.lib``, ``ivh_shift_tt.lib``
+     - ``ivh_func_tt.lib``, ``ivh_1000_func_tt.lib``, ``ivh_shift_tt.lib``
      - 0.70
      - 0
      - 25
    * - FF
-     - ``ivh_func_ff.lib``, ``ivh_shift_ff.lib``
+     - ``ivh_func_ff.lib``, ``ivh_1000_func_ff.lib``, ``ivh_shift_ff.lib``
      - 0.77
      - 0
      - 0
 
 ``make handoff-read`` reads every view once as a top would: the abstract
-against the netlist and the six models, a top level around the abstract at
+against the netlist and the nine models, a top level around the abstract at
 each corner (``tests/cases/handoff_top.v``), and the block netlist with the
 SPEF and each mode's SDC in OpenSTA, one corner a session. It fails on any
 warning that is not in its explained list, on a model whose supplies are not
@@ -731,13 +845,15 @@ counted as follows.
      - 0
      - 0
 
-``make handoff-read-fails`` plants a missing pin, a wrong corner, a ``shift``
-model with ``VDD`` as a plain pin, one with ``VDD`` at another corner's
-voltage, an unknown port, the ``shift`` SDC with ``scan_en`` held at 1
-(``tests/cases/ivh_shift_scan_en_held.sdc``) and an SRAM write enable left
-untimed in ``shift``, and each read must fail. On full
-run 10's database the held SDC failed the block read at SS, with the clock
-output of every one of the 118 clock gates untimed.
+``make handoff-read-fails`` plants a missing pin, a wrong corner, the 900 MHz
+typical model under the grade's name, a ``shift`` model with ``VDD`` as a plain
+pin, one with ``VDD`` at another corner's voltage, an unknown port, the
+``shift`` SDC with ``scan_en`` held at 1
+(``tests/cases/ivh_shift_scan_en_held.sdc``), an SRAM write enable left untimed
+in ``shift`` and a top whose agent register takes ``scan_clk`` 20 ps early
+(below), and each read must fail. On full run 10's database the held SDC failed
+the block read at SS, with the clock output of every one of the 118 clock gates
+untimed.
 
 The top's clock tree must be balanced to the block's register arrivals in
 `Clocks`_. Timed with the block's clock pins as plain sinks, the top on full
@@ -746,3 +862,18 @@ and by 80.7 ps at ``scan_in[0]`` in ``shift``. On full run 12's database the sam
 hold by up to 79.2 ps in ``func`` (at SS) and 71.6 ps in ``shift`` (at FF). The record of these reads is
 ``runs/handoff_read_10.rst``, and that of the first read, on full run 8, is
 ``runs/handoff_read.rst``.
+
+In ``shift`` at FF the top also times capture into an agent input. A top
+register on ``scan_clk`` launches ``prsp00_valid`` through one hold buffer
+(``HB4xp67_ASAP7_75t_R``). Its clock arrives at the mean ``scan_clk`` arrival
+at FF from `Clocks`_, and the block's clock pin takes the tree of the model
+back, as in the second pass above. The read fails when the pin changes sooner
+after that mean than the minimum in `Port budgets`_ allows, or when hold misses
+against the ``shift`` model. On the rebuild of full run 18 the pin changed
+70.0 ps after the mean of 201.6 ps, and hold against the model was met by
+125.5 ps. The model's hold requirement at ``prsp09_valid``, the highest of the
+agent inputs, is 8.8 ps above that at ``prsp00_valid``. With the register
+clocked 20 ps early, as ``make handoff-read-fails`` plants it, the pin changed
+50.0 ps after the mean and the read failed on the minimum, while hold against
+the model still passed by 105.5 ps. That database was repaired in ``shift``
+against 0 ps on these inputs, so its model asks less than the minimum does.

@@ -27,9 +27,10 @@ corner_libs = $(foreach vt,$(HANDOFF_VTS),\
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-# The 1,000 MHz grade differs from func only in the fclk period and the agents' budgets.
+# The 1,000 MHz grade differs from func only in the fclk period and the agents' budgets. It has
+# models of its own beside those of func at 900 MHz.
 GRADE_MODES := 1000_func
-HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES) $(GRADE_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v _power.v .spef \
   $(foreach mode,$(HANDOFF_MODES) $(GRADE_MODES),_$(mode).sdc) $(foreach model,$(HANDOFF_MODELS),_$(model).lib) _hold_share.rpt)
 
@@ -79,11 +80,15 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 # TIMING MODELS
 # One session for each mode and corner, with only that corner's libraries, because with several
 # loaded the fast model takes the slow clock-to-output.
-model_mode = $(firstword $(subst _, ,$(1)))
-model_corner = $(call upper,$(lastword $(subst _, ,$(1))))
+# The corner is the last word of a model's name and the mode all before it, since the grade's mode
+# (1000_func) holds an underscore of its own.
+model_corner_name = $(lastword $(subst _, ,$(1)))
+model_mode = $(patsubst %_$(call model_corner_name,$(1)),%,$(1))
+model_corner = $(call upper,$(call model_corner_name,$(1)))
 
 MODEL_SDC_func := constraints/ivh_func.sdc
 MODEL_SDC_shift := constraints/ivh_shift.sdc
+MODEL_SDC_1000_func := constraints/ivh_1000_func.sdc
 
 # The supplies take the voltage of the corner's kit Liberty.
 supply_lib = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
@@ -169,24 +174,32 @@ READ_LOGS := $(foreach session,$(READ_SESSIONS),$(READ_OUT)/top_$(session).log $
 handoff-read-force:
 
 handoff-read: handoff-read-models $(READ_LOGS)
-	@grep -h -E "^handoff-read: .* (worst|endpoints:|clock gates)" $(READ_LOGS) | tee $(READ_OUT)/summary.txt
+	@grep -h -E "^handoff-read: .* (worst|endpoints:|clock gates|capture)" $(READ_LOGS) | tee $(READ_OUT)/summary.txt
 
 handoff-read-models: $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
 	@mkdir -p $(READ_OUT)
 	python3 scripts/handoff_models.py --lef $(READ_VIEWS)/$(HANDOFF_DESIGN).lef --netlist $(READ_VIEWS)/$(HANDOFF_DESIGN).v \
-	  --model $(foreach session,$(READ_SESSIONS),$(subst _,:,$(session)):$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(session).lib) \
+	  --model $(foreach session,$(READ_SESSIONS),$(call model_mode,$(session)):$(call model_corner_name,$(session)):$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(session).lib) \
 	  --kit $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(call supply_lib,$(call upper,$(corner)))) \
-	  --show func:snp_sw_valid shift:scan_out[0] --config $(SIGNOFF_CONFIG) > $(READ_OUT)/models.log 2>&1 || { cat $(READ_OUT)/models.log; exit 1; }
+	  --show func:snp_sw_valid 1000_func:snp_sw_valid shift:scan_out[0] --config $(SIGNOFF_CONFIG) > $(READ_OUT)/models.log 2>&1 || { cat $(READ_OUT)/models.log; exit 1; }
 	@grep -v "^handoff-models: FAIL" $(READ_OUT)/models.log
 
 # TOP LEVEL
-# The abstract and the mode's model at one corner, with only that corner's cells.
+# The abstract and the mode's model at one corner, with only that corner's cells. In shift at FF
+# the top's agent register launches prsp00_valid at the mean scan_clk arrival at the block's
+# registers at FF, as Integration of the invalidation hub gives it (section Clocks), or
+# READ_CAPTURE_EARLY ps before it.
+READ_CAPTURE_SESSION := shift_ff
+READ_SCAN_CLK_MEAN := 201.6
+READ_CAPTURE_EARLY ?= 0
+
 $(READ_OUT)/top_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))
 	@mkdir -p $(@D)
 	@echo "handoff-read: top $*"
-	@LEF_FILES="$(READ_LEF_FILES)" BLOCK_LEF=$(READ_VIEWS)/$(HANDOFF_DESIGN).lef \
+	@$(if $(filter $*,$(READ_CAPTURE_SESSION)),CAPTURE_REFERENCE=$(READ_SCAN_CLK_MEAN) CAPTURE_EARLY=$(READ_CAPTURE_EARLY)) \
+	  LEF_FILES="$(READ_LEF_FILES)" BLOCK_LEF=$(READ_VIEWS)/$(HANDOFF_DESIGN).lef \
 	  LIB_FILES="$(call corner_libs,$(call model_corner,$*))" BLOCK_LIB=$(READ_VIEWS)/$(HANDOFF_DESIGN)_$*.lib \
-	  TOP_NETLIST=$(READ_TOP) MODE=$(call model_mode,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	  TOP_NETLIST=$(READ_TOP) MODE=$(call model_mode,$*) CORNER=$(call model_corner_name,$*) \
 	  openroad -exit -no_splash -threads 1 scripts/handoff_top.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@set -o pipefail; $(READ_WARNINGS) --mode $(call model_mode,$*) $@ | grep -v "^  explained"
 
@@ -199,17 +212,20 @@ $(READ_OUT)/block_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_
 	@echo "handoff-read: block $*"
 	@LIB_FILES="$(call corner_libs,$(call model_corner,$*)) $(MACRO_LIBS)" NETLIST=$(READ_VIEWS)/$(HANDOFF_DESIGN).v \
 	  DESIGN=$(HANDOFF_DESIGN) SDC_FILE=$(READ_VIEWS)/$(HANDOFF_DESIGN)_$(call model_mode,$*).sdc \
-	  SPEF_FILE=$(READ_VIEWS)/$(HANDOFF_DESIGN).spef MODE=$(call model_mode,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	  SPEF_FILE=$(READ_VIEWS)/$(HANDOFF_DESIGN).spef MODE=$(call model_mode,$*) CORNER=$(call model_corner_name,$*) \
 	  sta -threads 4 -no_splash -exit scripts/handoff_block.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@set -o pipefail; $(READ_WARNINGS) --mode $(call model_mode,$*) $@ | grep -v "^  explained"
 
 # Each read must fail on a copy of the views with planted faults, and name the fault: the models
-# check the missing pin, the slow model at FF and the supplies of the shift models, the top the
-# missing pin, the block the SDC port, the shift SDC that holds scan_en at 1 and, in a second copy,
-# an SRAM pin left untimed in shift.
+# check the missing pin, the slow model at FF, the 900 MHz model in the grade's place and the
+# supplies of the shift models, the top the missing pin, the block the SDC port, the shift SDC that
+# holds scan_en at 1 and, in a second copy, an SRAM pin left untimed in shift. On the views
+# themselves, the top's capture case must fail with its agent register clocked READ_EARLY_CAPTURE ps
+# before the mean scan_clk arrival.
 READ_FAULTS := build/handoff_read_faults
 READ_FAULT_MAKE := $(MAKE) -s READ_VIEWS=$(READ_FAULTS)/views READ_OUT=$(READ_FAULTS)/read
 READ_HELD_SDC := tests/cases/ivh_shift_scan_en_held.sdc
+READ_EARLY_CAPTURE := 20
 
 handoff-read-fails: $(HANDOFF_VIEWS)
 	python3 tests/cases/handoff_faults.py --views $(HANDOFF_DIR) --output $(READ_FAULTS)/views --held-sdc $(READ_HELD_SDC) \
@@ -219,6 +235,8 @@ handoff-read-fails: $(HANDOFF_VIEWS)
 	@grep "FAIL" $(READ_FAULTS)/models.log
 	@grep -q "FAIL func ff: library is named ivh_func_ss" $(READ_FAULTS)/models.log || \
 	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the slow model at FF not named"; exit 1; }
+	@grep -q "FAIL 1000_func tt: library is named ivh_func_tt" $(READ_FAULTS)/models.log || \
+	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the 900 MHz model under the grade's name not named"; exit 1; }
 	@grep -q "FAIL abstract: 1 pins missing against netlist: req00_valid" $(READ_FAULTS)/models.log || \
 	  { cat $(READ_FAULTS)/models.log; echo "handoff-read-fails: the missing pin not named"; exit 1; }
 	@grep -q "FAIL shift tt: supply VDD is a plain input pin, not a pg_pin" $(READ_FAULTS)/models.log || \
@@ -246,4 +264,10 @@ handoff-read-fails: $(HANDOFF_VIEWS)
 	  echo "handoff-read-fails: the block read passed an SRAM pin untimed in shift"; exit 1; fi
 	@grep "^handoff-read: untimed u_link.u_rx_op_ram.u_ram/wen_in" $(READ_FAULTS)/read_sram/block_shift_tt.log || \
 	  { tail -20 $(READ_FAULTS)/read_sram/block_shift_tt.log; echo "handoff-read-fails: the untimed SRAM pin not named"; exit 1; }
+	@if $(MAKE) -s READ_VIEWS=$(HANDOFF_DIR) READ_OUT=$(READ_FAULTS)/read_capture READ_CAPTURE_EARLY=$(READ_EARLY_CAPTURE) \
+	  $(READ_FAULTS)/read_capture/top_$(READ_CAPTURE_SESSION).log > $(READ_FAULTS)/top_capture.log 2>&1; then \
+	  echo "handoff-read-fails: the top level passed an agent register clocked $(READ_EARLY_CAPTURE) ps early"; exit 1; fi
+	@grep "^handoff-read: top .* capture" $(READ_FAULTS)/read_capture/top_$(READ_CAPTURE_SESSION).log
+	@grep "FLW-0048.*prsp00_valid" $(READ_FAULTS)/read_capture/top_$(READ_CAPTURE_SESSION).log || \
+	  { tail $(READ_FAULTS)/read_capture/top_$(READ_CAPTURE_SESSION).log; echo "handoff-read-fails: the early capture not named"; exit 1; }
 	@echo "handoff-read-fails: every read failed on its planted fault and named it"

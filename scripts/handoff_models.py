@@ -15,6 +15,12 @@ MODE_CLOCKS = {"func": {"fclk", "lclk"}, "shift": {"scan_clk"}}
 MODE_UNARCED = {"func": {"scan_out*"}, "shift": set()}
 MODE_UNCHECKED = {"func": {"fclk", "lclk", "scan_clk", "test_mode", "scan_en"},
                   "shift": {"fclk", "lclk", "scan_clk", "test_mode", "frst_n", "lrst_n"}}
+# Speed grades of func, whose models take func's clocks and pins.
+GRADES = {"1000_func": "func"}
+for grade, base in GRADES.items():
+    MODE_CLOCKS[grade] = MODE_CLOCKS[base]
+    MODE_UNARCED[grade] = MODE_UNARCED[base]
+    MODE_UNCHECKED[grade] = MODE_UNCHECKED[base]
 
 failures = []
 
@@ -268,6 +274,29 @@ for mode, corners in sorted(models.items()):
               f" min {min(values):.3f}, median {statistics.median(values):.3f}, max {max(values):.3f}")
     if slow:
         fail(f"{mode}: {len(slow)} arcs not {MIN_STEP:.0%} faster at each faster corner: {', '.join(slow[:3])}")
+
+# GRADES AGAINST FUNC
+# A grade's model is written under its own SDC and must have exactly the arcs and checks of func at
+# the same corner. Its values are printed against func's, not judged.
+for grade, base in sorted(GRADES.items()):
+    if grade not in models:
+        continue
+    for corner in CORNERS:
+        graded, based = models[grade].get(corner), models.get(base, {}).get(corner)
+        if graded is None or based is None:
+            fail(f"{grade} {corner}: no {base} model at {corner} to compare with")
+            continue
+        label = f"{grade} {corner}"
+        for kind, found, expected in (("arcs", set(graded["arcs"]), set(based["arcs"])),
+                                      ("checks", graded["checks"], based["checks"])):
+            if found != expected:
+                shown = ", ".join(f"{pin} from {related}" for pin, related, *_ in sorted(found ^ expected)[:3])
+                fail(f"{label}: {len(found ^ expected)} {kind} differ from the {base} model: {shown}")
+        common = set(graded["arcs"]) & set(based["arcs"])
+        if common:
+            change = [graded["arcs"][arc] - based["arcs"][arc] for arc in common]
+            print(f"handoff-models: {label} clock-to-output against {base} over {len(common)} arcs:"
+                  f" min {min(change):+.1f}, max {max(change):+.1f} ps")
 
 for entry in args.show:
     mode, pin = entry.split(":", 1)

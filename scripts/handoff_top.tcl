@@ -23,8 +23,9 @@ if {[get_lib_cells -quiet */ivh] eq ""} {
 # CLOCKS AND MODE
 set mode $::env(MODE)
 set corner $::env(CORNER)
-if {$mode eq "func"} {
-  create_clock -name fclk -period 1111 [get_ports clk]
+set fclk_periods {func 1111 1000_func 1000}
+if {[dict exists $fclk_periods $mode]} {
+  create_clock -name fclk -period [dict get $fclk_periods $mode] [get_ports clk]
   create_clock -name lclk -period 1000 [get_ports link_clk]
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
@@ -34,8 +35,21 @@ if {$mode eq "func"} {
 }
 set_load 5 [all_outputs]
 
+# AGENT REGISTER IN CAPTURE
+# The register that launches prsp00_valid takes scan_clk at the published mean arrival at the
+# block's registers, counted from the block's clock pin, less CAPTURE_EARLY. The block counts its
+# 60 ps minimum from that mean.
+set capture_inputs {}
+if {[info exists ::env(CAPTURE_REFERENCE)]} {
+  set capture_inputs {prsp00_valid}
+  source constraints/agents.sdc
+  set capture_reference $::env(CAPTURE_REFERENCE)
+  set capture_arrival [expr {$capture_reference - $::env(CAPTURE_EARLY)}]
+  set_clock_latency $capture_arrival [get_pins u_prsp_valid_q/CLK]
+}
+
 # PATHS THROUGH THE BLOCK
-if {$mode eq "func"} {
+if {[dict exists $fclk_periods $mode]} {
   set block_clocks {fclk lclk}
   set block_inputs {req00_valid lnk_rx_op_valid}
   set block_outputs {snp_sw_valid lnk_tx_op_valid}
@@ -46,7 +60,7 @@ if {$mode eq "func"} {
 }
 
 # link_design drops a connection to a pin that the abstract lacks, and says nothing.
-foreach pin [concat $block_clocks $block_inputs $block_outputs] {
+foreach pin [concat $block_clocks $block_inputs $block_outputs $capture_inputs] {
   if {[get_pins -quiet u_ivh/$pin] eq ""} {
     utl::error FLW 46 "handoff-read: u_ivh/$pin not found, the abstract has no such pin"
   }
@@ -102,5 +116,28 @@ foreach pin $block_clocks {
   puts [format "handoff-read: top %s %s u_ivh/%s tree %.1f to %.1f ps" $mode $corner $pin $latency(min) $latency(max)]
 }
 block_paths "pin-balanced " $block_inputs $block_outputs
+
+# CAPTURE HOLD AT THE AGENT INPUT
+# Timed with the block's tree restored at its clock pin, so that the agent register and the
+# block's registers sit where the top would put them.
+if {[info exists capture_reference]} {
+  set launch [get_pins u_prsp_valid_q/CLK]
+  set endpoint [get_pins u_ivh/prsp00_valid]
+  report_checks -path_delay min -from $launch -to $endpoint -format full_clock -digits 1
+  set path [find_timing_paths -path_delay min -from $launch -to $endpoint]
+  if {$path eq ""} {
+    utl::error FLW 47 "handoff-read: no hold check from u_prsp_valid_q to u_ivh/prsp00_valid"
+  }
+  set slack [get_property $path slack]
+  set earliest [expr {min([get_property $endpoint arrival_min_rise], [get_property $endpoint arrival_min_fall])}]
+  set behind [expr {$earliest - $capture_reference}]
+  puts [format "handoff-read: top %s %s capture u_prsp_valid_q clocked at %.1f ps, u_ivh/prsp00_valid changes %.1f ps after the mean %.1f ps, minimum %d ps" \
+    $mode $corner $capture_arrival $behind $capture_reference $agent_input_min]
+  puts [format "handoff-read: top %s %s capture hold u_ivh/prsp00_valid %.1f ps" $mode $corner $slack]
+  if {$behind < $agent_input_min || $slack < 0} {
+    utl::error FLW 48 [format "handoff-read: capture at u_ivh/prsp00_valid fails, %.1f ps after the mean scan_clk arrival and hold slack %.1f ps" \
+      $behind $slack]
+  }
+}
 
 puts "handoff-read: done"

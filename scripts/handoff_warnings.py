@@ -6,11 +6,11 @@ import sys
 # Each entry: a name, the modes it applies to, the message, and why it may stand. A count in the
 # message is matched exactly, so a change in it fails the read.
 EXPLAINED = [
-    ("kit arcs from an output", ("func", "shift"), r"(\[WARNING STA-1212\]|Warning 1212:) \S+asap7sc7p5t_SIMPLE_(L|R|SL)VT_(SS|TT|FF)_nldm_211120"
+    ("kit arcs from an output", ("func", "1000_func", "shift"), r"(\[WARNING STA-1212\]|Warning 1212:) \S+asap7sc7p5t_SIMPLE_(L|R|SL)VT_(SS|TT|FF)_nldm_211120"
      r"\.lib\.gz line \d+, timing group from output port\.",
      "The kit's FAx1 and HAxp5 cells give SN an arc from their own output CON, which the timer "
      "drops. Neither cell is used in the block or the top."),
-    ("16 chain heads unclocked", ("func",), r"Warning: There are 16 unconstrained endpoints\.",
+    ("16 chain heads unclocked", ("func", "1000_func"), r"Warning: There are 16 unconstrained endpoints\.",
      "The SI pins of the 16 chain heads are reached only from scan_in, which has no clock in func. "
      "The func SDC bounds them with set_max_delay 555 -ignore_clock_latency, reported in the path "
      "delay group."),

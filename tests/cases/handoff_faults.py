@@ -6,13 +6,15 @@ import sys
 
 # PLANTED FAULTS
 # The abstract loses req00_valid, the fast func model is the slow one under the fast one's name, the
-# typical shift model gives VDD as a plain input, the fast shift model maps VDD to the typical
-# voltage, the func SDC names a port that the netlist does not have, and the shift SDC holds scan_en
-# at 1. A second copy has one SRAM write enable taken out of the shift SDC's timing. Every other view
-# is linked unchanged.
+# grade's typical model is the 900 MHz one under the grade's name, the typical shift model gives VDD
+# as a plain input, the fast shift model maps VDD to the typical voltage, the func SDC names a port
+# that the netlist does not have, and the shift SDC holds scan_en at 1. A second copy has one SRAM
+# write enable taken out of the shift SDC's timing. Every other view is linked unchanged.
 MISSING_PIN = "req00_valid"
 SDC_PORT = "req00_valid"
 SDC_BAD_PORT = "req00_valid_q"
+GRADE_MODEL = "1000_func_tt"
+GRADE_SOURCE_MODEL = "func_tt"
 PLAIN_SUPPLY_MODEL = "shift_tt"
 WRONG_VOLTAGE_MODEL = "shift_ff"
 WRONG_VOLTAGE = "0.7"
@@ -59,6 +61,9 @@ replace(f"{args.design}.lef", lef)
 # SLOW MODEL UNDER THE FAST NAME
 replace(f"{args.design}_func_ff.lib", read(f"{args.design}_func_ss.lib"))
 
+# 900 MHZ MODEL UNDER THE GRADE'S NAME
+replace(f"{args.design}_{GRADE_MODEL}.lib", read(f"{args.design}_{GRADE_SOURCE_MODEL}.lib"))
+
 # SUPPLY AS A PLAIN PIN
 model = read(f"{args.design}_{PLAIN_SUPPLY_MODEL}.lib")
 model, plain = re.subn(r"^(\s*)pg_pin \(VDD\) \{\n.*?^\1\}\n",
@@ -92,6 +97,7 @@ sdc = read(f"{args.design}_shift.sdc") + f"set_false_path -to [get_pins {{{UNTIM
 replace(f"{args.design}_shift.sdc", sdc, args.sram_output)
 
 print(f"handoff-faults: {args.output}: abstract without {MISSING_PIN}, SS model as ivh_func_ff.lib,"
+      f" {GRADE_SOURCE_MODEL} model as ivh_{GRADE_MODEL}.lib,"
       f" VDD a plain pin in the {PLAIN_SUPPLY_MODEL} model, VDD at {WRONG_VOLTAGE} V in the {WRONG_VOLTAGE_MODEL}"
       f" model, func SDC with {SDC_BAD_PORT}, shift SDC {args.held_sdc}")
 print(f"handoff-faults: {args.sram_output}: shift SDC with {UNTIMED_SRAM_PIN} untimed")
