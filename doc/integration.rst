@@ -15,14 +15,15 @@ outline, SRAM places and scan chain lengths. Release 1.3 was release 1.2's
 database after one ECO (full run 15, commit b82b2e4). Release 1.4 gates each
 SRAM clock pin by its port's accesses and carries release 1.3's link reset
 change in its RTL, built from synthesis: full run 17 (commit 0aeb9c5) gave the
-same outline, SRAM places and scan chain lengths, and the clock arrivals, the
-port registers' offsets and the power in this note were read on its
-database. Release 1.5 signs off the same block at two speed grades of
+same outline, SRAM places and scan chain lengths, and the port registers'
+offsets and the power in this note were read on its database. Release 1.5 signs off the same block at two speed grades of
 ``fclk``, 900 MHz and 1,000 MHz, on one database (full run 18, commit
-f74edaf); its figures are given where they are named. A rebuild of full run
-18 repeated its clock ECO and threshold-swap figures exactly, and the
-``scan_clk`` arrivals, the grade's models and the capture case of the hand-off
-read were read on it. Figures that rest on the SRAM models are estimates
+f74edaf); its figures are given where they are named. Release 1.6 gives the
+request and partial-response inputs their 60 ps minimum in ``shift`` too. The
+clock arrivals, the grade's models and the capture case of the hand-off read
+were read on full run 20 (commit 037bc6f), which has the ports, outline, SRAM
+places and scan chain lengths of release 1.5. Figures that rest on the SRAM
+models are estimates
 (see `SRAM models`_).
 
 Outline
@@ -195,7 +196,7 @@ with OpenSTA (OpenROAD at 4 threads) on the final database and the hand-off
 SPEF, under the mode's SDC with propagated clocks and without its 5% derates,
 in one session per mode and corner with that corner's cell libraries.
 
-.. list-table:: Clock arrival from the clock port in ps, read by ``make clock-arrival`` (``runs/clock_arrival.tcl``), ``fclk`` and ``lclk`` on full run 17 (commit 0aeb9c5), ``scan_clk`` on a rebuild of full run 18 (commit f74edaf)
+.. list-table:: Clock arrival from the clock port in ps, full run 20 (commit 037bc6f), read by ``make clock-arrival`` (``runs/clock_arrival.tcl``)
    :header-rows: 1
 
    * - clock
@@ -211,113 +212,145 @@ in one session per mode and corner with that corner's cell libraries.
      - SS
      - registers
      - 12,975
-     - 266.4
-     - 235.9
-     - 295.8
+     - 266.6
+     - 239.8
+     - 305.5
    * - ``fclk``
      - ``func``
      - SS
      - SRAM clock pins
      - 12
-     - 279.1
-     - 268.1
-     - 284.2
+     - 279.8
+     - 267.3
+     - 293.2
+   * - ``fclk``
+     - ``func``
+     - TT
+     - registers
+     - 12,975
+     - 201.3
+     - 180.1
+     - 237.4
+   * - ``fclk``
+     - ``func``
+     - TT
+     - SRAM clock pins
+     - 12
+     - 213.5
+     - 202.9
+     - 225.5
    * - ``fclk``
      - ``func``
      - FF
      - registers
      - 12,975
-     - 166.1
-     - 149.0
-     - 187.7
+     - 166.4
+     - 147.9
+     - 202.2
    * - ``fclk``
      - ``func``
      - FF
      - SRAM clock pins
      - 12
-     - 175.5
-     - 165.9
-     - 182.2
+     - 178.9
+     - 169.0
+     - 190.8
    * - ``lclk``
      - ``func``
      - SS
      - registers
      - 517
-     - 111.6
-     - 108.5
-     - 115.1
+     - 112.5
+     - 107.0
+     - 120.2
    * - ``lclk``
      - ``func``
      - SS
      - SRAM clock pins
      - 4
-     - 112.1
-     - 111.4
-     - 113.8
+     - 115.5
+     - 113.9
+     - 117.2
+   * - ``lclk``
+     - ``func``
+     - TT
+     - registers
+     - 517
+     - 85.4
+     - 81.1
+     - 92.3
+   * - ``lclk``
+     - ``func``
+     - TT
+     - SRAM clock pins
+     - 4
+     - 87.2
+     - 86.1
+     - 88.5
    * - ``lclk``
      - ``func``
      - FF
      - registers
      - 517
-     - 70.3
-     - 67.7
-     - 72.7
-   * - ``lclk``
-     - ``func``
-     - FF
-     - SRAM clock pins
-     - 4
-     - 69.7
-     - 68.9
      - 71.0
+     - 67.0
+     - 77.6
+   * - ``lclk``
+     - ``func``
+     - FF
+     - SRAM clock pins
+     - 4
+     - 72.1
+     - 71.1
+     - 73.1
    * - ``scan_clk``
      - ``shift``
      - SS
      - registers
      - 13,492
-     - 334.8
-     - 285.0
-     - 375.3
+     - 327.2
+     - 280.0
+     - 367.7
    * - ``scan_clk``
      - ``shift``
      - SS
      - SRAM clock pins
      - 16
-     - 336.2
-     - 292.3
-     - 364.7
+     - 328.7
+     - 286.8
+     - 355.4
    * - ``scan_clk``
      - ``shift``
      - TT
      - registers
      - 13,492
-     - 248.2
-     - 200.0
-     - 280.7
+     - 243.4
+     - 198.6
+     - 281.2
    * - ``scan_clk``
      - ``shift``
      - TT
      - SRAM clock pins
      - 16
-     - 248.7
-     - 205.5
-     - 274.9
+     - 244.2
+     - 203.6
+     - 269.2
    * - ``scan_clk``
      - ``shift``
      - FF
      - registers
      - 13,492
-     - 201.6
-     - 153.7
-     - 230.1
+     - 197.6
+     - 154.3
+     - 234.9
    * - ``scan_clk``
      - ``shift``
      - FF
      - SRAM clock pins
      - 16
-     - 201.8
+     - 198.5
      - 158.4
-     - 227.6
+     - 223.4
 
 The port registers are held close to their domain's mean. Sign-off reads their
 largest offset from the mean as follows.
@@ -348,9 +381,9 @@ lay within 17.5 ps of its latest launch flop at SS and 15.1 ps at FF
 
 In ``shift``, ``scan_clk`` reaches the flops through the same trees as ``fclk``
 and ``lclk``, but from its own pin and over its own net to the clock muxes at
-their roots. It therefore arrives later than ``fclk`` does in ``func``. On the
-rebuild of full run 18 the mean register arrival at FF was 201.6 ps for
-``scan_clk`` in ``shift`` and 165.2 ps for ``fclk`` in ``func``.
+their roots. It therefore arrives later than ``fclk`` does in ``func``. In full
+run 20 the mean register arrival at FF was 197.6 ps for ``scan_clk`` in
+``shift`` and 166.4 ps for ``fclk`` in ``func``.
 
 Resets
 ------
@@ -869,11 +902,12 @@ register on ``scan_clk`` launches ``prsp00_valid`` through one hold buffer
 at FF from `Clocks`_, and the block's clock pin takes the tree of the model
 back, as in the second pass above. The read fails when the pin changes sooner
 after that mean than the minimum in `Port budgets`_ allows, or when hold misses
-against the ``shift`` model. On the rebuild of full run 18 the pin changed
-70.0 ps after the mean of 201.6 ps, and hold against the model was met by
-125.5 ps. The model's hold requirement at ``prsp09_valid``, the highest of the
-agent inputs, is 8.8 ps above that at ``prsp00_valid``. With the register
-clocked 20 ps early, as ``make handoff-read-fails`` plants it, the pin changed
-50.0 ps after the mean and the read failed on the minimum, while hold against
-the model still passed by 105.5 ps. That database was repaired in ``shift``
-against 0 ps on these inputs, so its model asks less than the minimum does.
+against the ``shift`` model. On full run 20 the pin changed 70.2 ps after the
+mean of 197.6 ps, and hold against the model was met by 83.4 ps. With the
+register clocked 20 ps early, as ``make handoff-read-fails`` plants it, the pin
+changed 50.2 ps after the mean and the read failed on the minimum, while hold
+against the model still passed by 63.4 ps. The model alone would therefore not
+catch that top, and the minimum is the rule the top must keep. The read times
+``prsp00_valid`` only. On the rebuild of full run 18 the model's hold
+requirement at ``prsp09_valid``, the highest of the agent inputs, was 8.8 ps
+above that at ``prsp00_valid``.

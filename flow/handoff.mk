@@ -190,7 +190,7 @@ handoff-read-models: $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS
 # registers at FF, as Integration of the invalidation hub gives it (section Clocks), or
 # READ_CAPTURE_EARLY ps before it.
 READ_CAPTURE_SESSION := shift_ff
-READ_SCAN_CLK_MEAN := 201.6
+READ_SCAN_CLK_MEAN := 197.6
 READ_CAPTURE_EARLY ?= 0
 
 $(READ_OUT)/top_%.log: handoff-read-force $(if $(filter $(HANDOFF_DIR),$(READ_VIEWS)),$(HANDOFF_VIEWS))

@@ -344,3 +344,12 @@ are estimates.
      - routing, DRC (sampled windows) and LVS pass
      - 8,863.6
      - ``full_run_19.rst``
+   * - full run 20 (release 1.6, first step), one ``make signoff`` from a clean clone (commit 037bc6f): 60 ps shift minimum on the agent inputs, shift ECO against each input's own minimum
+     - routed, clock ECO, shift ECO, threshold swaps, GDS, sign-off of ``ivh`` and ``ivh_1000``, own checks
+     - +20.4 / 0 at 1.000 ns, +83.9 / 0 at 1.111 ns (extracted, sign-off); +14.6 after repair at global route
+     - met
+     - met in both modes at SS, TT and FF, worst +5.8 ps at FF in both; ``hold-share-fails`` failed to plant (fixed in 19b6602)
+     - 0
+     - routing, DRC (sampled windows) and LVS pass; hold buffers 2.13% (agent inputs 0.38 points); SLVT 5.97%; power 28.63 mW at the grade
+     - 8,698.0
+     - ``full_run_20.rst``

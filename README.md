@@ -13,15 +13,53 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Placed design by unit, full run 18](runs/full_run_18_units.png)
+![Placed design by unit, full run 20](runs/full_run_20_units.png)
 
-The picture is the placed design of full run 18, drawn by the flow from its
+The picture is the placed design of full run 20, drawn by the flow from its
 final database (`make final-image`), with the cells coloured by unit, the
 eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
 stand in a row across the centre and the four link SRAMs in two columns at
-the east edge. Release 1.5 is the flow and design of commit f74edaf, built by
-full run 18 from a clean clone and signed off at both speed grades. Every
-figure below comes from full run 18 unless another run is named.
+the east edge. Main is release 1.6 in progress: its flow is that of commit
+037bc6f, which full run 20 built from a clean clone and the sign-off passed at
+both speed grades. Release 1.5 is the flow and design of commit f74edaf (full
+run 18) and rebuilds from it. Every figure below comes from full run 20 unless
+another run is named.
+
+## Release 1.6 (in progress)
+
+The requirements give the request and partial-response inputs a 60 ps
+minimum input delay. Up to release 1.5 the `shift` SDC gave every input 0 ps,
+and since `shift` leaves `scan_en` free it also times capture, in which the
+agents' registers launch these inputs as in `func`. That limit was harsher
+than the requirements on exactly the inputs whose hold buffers cost the most
+setup, and it put 2,008 hold buffers on them (2.34 points of the cell area).
+Release 1.6 removes them at that cause and recovers the area and power on the
+same block (ports, outline, floorplan, memories, RTL, modes and clocks
+unchanged). So far:
+
+- The `shift` SDC gives these inputs the 60 ps minimum against the mean
+  `scan_clk` arrival, written once for both modes (`constraints/agents.sdc`).
+  Both grades' limits carry it.
+- The shift ECO repairs every input against its own SDC minimum less its port
+  margin, and its second pass restores the SDC's minimums. Before, it
+  repaired every input against 0 ps and would have put the buffers back after
+  routing.
+- The hold-buffer report splits its port source into agent, link, scan and
+  other inputs, and `make hold-share-stages` counts the buffers by source
+  after every stage that adds them.
+- The hand-off has Liberty models of the 1,000 MHz grade, written under its
+  own SDC. The integration note gives the mean `scan_clk` arrival in `shift`
+  and the capture minimum against it, and `make handoff-read` checks a
+  capture case at FF against that reference.
+- `make power-retry` is a power run of our own in which retries reach the
+  replay SRAMs, beside the workload run, which reaches none.
+
+Full run 20 (commit 037bc6f) took the agent-input buffers from 2,008 to 324,
+the hold-buffer share from 3.96% to 2.13%, and the cell area from 8,865.0 to
+8,698.0 um2, with setup at the grade at +20.4 ps and hold at FF at +5.8 ps in
+both modes (`runs/full_run_20.rst`). The recovery of cells on paths with
+slack (threshold back-swaps at placement and after routing) and the shift
+ECO's func-critical list read at the grade are in trial, not on main.
 
 ## Release 1.5
 
@@ -103,37 +141,40 @@ north-east and the link logic in the south-east, and agents 4 to 7 and 12 to
 15 lie 18 to 52 um outside their eighths of their edges, a listed miss (row
 `ingress-bands` of `signoff/pending`).
 
-## Targets and results (release 1.5)
+## Targets and results (main, full run 20)
 
-Measured on full run 18 (commit f74edaf) unless the row names another run.
+Measured on full run 20 (commit 037bc6f) unless the row names another run.
 Where the grades differ, the 900 MHz figure comes from `signoff/ivh.toml` and
 the 1,000 MHz figure from `signoff/ivh_1000.toml`, both on the same database.
+Release 1.5's figures (full run 18, commit f74edaf) are in
+`runs/release_1.5.rst`.
 
 | target | specification | 900 MHz (`ivh`) | 1,000 MHz (`ivh_1000`) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` 29 passed | PASS, 28 passed; `--release` 29 passed | sign-off |
+| sign-off | SIGNOFF PASS | PASS, 27 passed (lock not applicable in the clone, passes in the project); `--release` not run on this build | same | sign-off |
 | snoop operations per cycle | 1.0 | 1.000 | 1.000 | testbench, workload run |
 | combined response after partial responses | at most 4 cycles | 3 | 3 | testbench |
 | replay latency after partial responses | at most 7 cycles | 6 | 6 | testbench |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.4 RTL, commit 537395d) | same RTL | `make depth` |
-| setup at SS (release aim at the grade: at least +10 ps) | met | fclk +61.2 ps | fclk +20.1 ps (`req15_valid`) | sign-off |
-| hold at SS, TT, FF, func (aim at FF no worse than +5 ps) | met | +20.6, +11.3, +5.4 ps | same | sign-off |
-| hold at SS, TT, FF, shift | met | +20.6, +11.3, +4.9 ps (0.1 ps under the aim) | same | sign-off |
-| power, workload run at TT (aim at most 35 mW) | | 26.20 mW (estimate) | 28.66 mW at 1.000 ns (estimate) | sign-off goal |
-| leakage at TT | | 1.207 mW (1.199 in release 1.4) | 1.207 mW | sign-off |
+| setup at SS (release 1.6 aim at the grade: at least +25 ps, no worse than +20.1 ps) | met | fclk +83.9 ps | fclk +20.4 ps (stage B bus multiplexer), aim missed by 4.6 ps | sign-off |
+| hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +16.5, +9.7, +5.8 ps | same | sign-off |
+| hold at SS, TT, FF, shift (aim at FF at least +5 ps) | met | +16.5, +9.7, +5.8 ps | same | sign-off |
+| power, workload run at TT (aim at most 35 mW) | | 26.17 mW (estimate) | 28.63 mW (estimate) | sign-off goal |
+| power, retry run at TT | | 29.36 mW, replay SRAMs 31.9% (estimates) | 32.27 mW, replay SRAMs 32.3% (estimates) | `make power-retry` |
+| leakage at TT (aim below release 1.5's 1.207 mW) | | 1.208 mW, aim missed | 1.208 mW | sign-off |
 | SRAM clock pins toggle only on access | edges equal accesses | equal on all 16 pins | equal on all 16 pins | `make sram-toggles` |
 | mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 | RTL coverage | 90% of lines and branches | 99.5% and 98.8% | 99.5% and 98.8% | sign-off |
-| cells as placed | about 48,000 | 51,614 routed (no taps or fill), 8,865.0 um2, at `INGRESS_DEPTH` 5 | same | sign-off |
+| cells as placed | about 48,000 | 49,985 routed (no taps or fill), 8,698.0 um2, at `INGRESS_DEPTH` 5 | same | sign-off |
 | floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.17% | same | sign-off goal, floorplan check |
-| hold buffers | under 8% of cell area (aim 4.5%) | 3.96% | same | `make hold-share` |
-| clock skew, SRAM pins counted | at most 80 ps | fclk 67.4 ps, lclk 14.5 ps routed | same | `make clock-report` |
-| clock insertion | at most 350 ps | fclk 317.8 ps, lclk 126.5 ps | same | `make clock-report` |
-| SRAM clock pins against their launch flops | the clock stage's aim, 40 ps | 22.1 ps at SS, 14.4 ps at FF | same | `make sram-clock-report` |
-| SLVT share | at most 28% (aim 20%) | 5.74% | same | `make slvt-share` |
-| static IR drop | at most 3% per rail | VDD 0.86%, VSS 0.73% (estimates) | VDD 0.96%, VSS 0.81% (estimates) | sign-off |
-| clock-pin slew at TT | 60 ps | 31.83 ps at registers, 23.3 ps at SRAM pins | same | sign-off, `make sram-clock-report` |
-| port register hold cells (design review S1) | the need removed at its cause | not removed: 2,095 hold buffers on port inputs (2.40% of cell area) | the grade closed with them | `make hold-share`, `runs/grade_trial.rst` |
+| hold buffers | under 8% of cell area (aim 2.0%) | 2.13%, of which agent inputs 0.38 points (aim 0.2), link inputs 0.08, SRAM inputs 0.28, scan chains 0.97 | same | `make hold-share` |
+| clock skew, SRAM pins counted | at most 80 ps | fclk 69.0 ps, lclk 13.9 ps routed | same | `make clock-report` |
+| clock insertion | at most 350 ps | fclk 320.8 ps, lclk 126.2 ps | same | `make clock-report` |
+| SRAM clock pins against their launch flops | the clock stage's aim, 40 ps | 33.4 ps at SS | same | `make sram-clock-report` |
+| SLVT share | at most 28% (release aim: no higher than 5.74%) | 5.97%, aim missed | same | `make slvt-share` |
+| static IR drop | at most 3% per rail | VDD 0.86%, VSS 0.74% (estimates) | VDD 0.96%, VSS 0.82% (estimates) | sign-off |
+| clock-pin slew at TT | 60 ps | 35.6 ps at registers, 22.9 ps at SRAM pins | same | sign-off, `make sram-clock-report` |
+| agent-input hold cells (design review S1 and T1) | the need removed at its cause | removed with the 60 ps minimum in `shift`; 324 buffers left (113 for func hold, 211 from the shift ECO's margin) | same | `make hold-share-stages` |
 | ingress bands | each agent's logic behind its own eighth of its edge | missed (listed in `signoff/pending`) | same | floorplan check |
 | DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | same | sign-off |
 | constraints | the specification's budgets | sdc, constrained and exceptions pass | same | sign-off |
@@ -144,35 +185,43 @@ the SRAMs' typical-only views.
 
 ## Status
 
-The design is signed off at release 1.5, at both speed grades. Full run 18 was
-one `make -j2 -k signoff` from a clean clone of commit f74edaf with an empty
+The last signed-off release is 1.5 (full run 18, commit f74edaf, `SIGNOFF
+PASS` 28 passed and `--release` 29 passed at both grades,
+`runs/release_1.5.rst`). Main's flow is that of commit 037bc6f. Full run 20
+was one `make -j2 -k signoff` from a clean clone of that commit with an empty
 build folder, at 8 threads, with no stage copied from another run, and gave
-`SIGNOFF PASS ivh: 28 passed` and `SIGNOFF PASS ivh_1000: 28 passed`.
-`--release` on the same build gave 29 passed for each (`runs/release_1.5.rst`).
-Setup and hold are met at SS, TT and FF in both modes at both grades, and
-every own check passed, each also failing on its planted fault. Releases 1.1
-to 1.4 stay buildable from commits df5eb39, 29477d2, b82b2e4 and 0aeb9c5.
+`SIGNOFF PASS ivh: 27 passed` and `SIGNOFF PASS ivh_1000: 27 passed`, with
+setup and hold met at SS, TT and FF in both modes at both grades. The lock
+check was not applicable there, because the clone lay outside the project's
+folder, and passes in the project. One own check, `hold-share-fails`, failed
+in that run on its own planted fault (a buffer behind an unconnected
+`scan_in` port). It was fixed in commit 19b6602 and passed by hand on the
+run's placed database. Every other own check passed, each also failing on its
+planted fault. `--release` was not run. Releases 1.1 to 1.4 stay buildable
+from commits df5eb39, 29477d2, b82b2e4 and 0aeb9c5, and release 1.5 from
+f74edaf.
 
 What stands:
 
-- The port inputs keep their shift hold cells (design review S1). The
-  capture registers are clocked after the mean `scan_clk` arrival, and
-  neither equal arrival over both trees (the `lclk` registers move the mean by
-  1.6 ps) nor lifting them up the tree (which spread them wider) removed the
-  need. The grade closed with the cells, at +20.1 ps on `req15_valid`.
-- Hold at FF in `shift` is +4.9 ps, 0.1 ps under the release's aim.
-- The shift ECO reads its list of func-critical nets under the 900 MHz SDC,
-  so a func path within 39 to 150 ps of the grade's limit is open to a shift
-  hold buffer. Full run 18 shows no such miss (+20.1 ps). Reading the list at
-  the grade (full run 19, `runs/full_run_19.rst`) gained 0.7 ps of setup and
-  lost 2.9 ps of shift hold at FF (+2.0 ps), so it was not kept.
-- The ingress bands are missed, as in releases 1.2 to 1.4 (row
+- Setup at the grade is +20.4 ps, under release 1.6's aim of +25 ps. The
+  threshold ECO still swaps setup up to 20 ps only.
+- Leakage (1.208 mW) and the SLVT share (5.97%) are not yet below release
+  1.5's, since no stage takes cells with slack back to slower flavours.
+- The agent inputs keep 324 hold buffers (0.38 points, aim 0.2), 211 of them
+  from the shift ECO's 15 ps port margin on nets with more than 150 ps of
+  func slack, and the total share is 2.13% (aim 2.0%).
+- The shift ECO reads its list of func-critical nets under the 900 MHz SDC.
+  With the port repair against each input's own minimum, the grade's list
+  left the ECO's first round at the same 226 hold buffers in a trial on full
+  run 20's database.
+- The ingress bands are missed, as in releases 1.2 to 1.5 (row
   `ingress-bands` of `signoff/pending`).
-- The power is an estimate on typical-only SRAM views, and the workload
-  reaches no replay SRAM, since every retry takes the bypass.
+- The power figures are estimates on typical-only SRAM views. The workload
+  reaches no replay SRAM, since every retry takes the bypass, so the retry run
+  (`make power-retry`) gives the replay SRAMs' share. It is an upper case
+  with the queues full for its whole window.
 - Mutants: the default draw's survivor holds an SRAM gate's test enable at 1,
   which changes only power and no port (row of `signoff/pending`).
-- The Liberty models are written under the 900 MHz SDC only.
 - A top that does not balance its tree to the block's register arrivals
   misses hold (see `doc/integration.rst`).
 
@@ -203,10 +252,12 @@ database with planted faults, which must fail).
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
 | `make eco-clock`, `make eco-shift`, `make eco-vt` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates, two rounds of shift hold and slew, each with rerouting, then threshold swaps alone, which also take func setup at SS up to 20 ps |
-| `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes and of the 1,000 MHz grade, Liberty models of both modes at SS, TT and FF, hold-buffer report |
+| `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes and of the 1,000 MHz grade, Liberty models of both modes and of the grade at SS, TT and FF, hold-buffer report |
 | `make handoff-read` | every hand-off view read once as the integrator would, with a `-fails` run on planted faults |
 | `make early` | constraints and taps judged on the placed database |
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `sram-clock-report`, `sram-toggles`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
+| `make hold-share-stages` | hold buffers by source after every stage from the tree on |
+| `make power-retry` | power at TT at both grades on a run of our own in which retries reach the replay SRAMs, with a `-fails` run without retries |
 | `make clock-arrival`, `reset-recovery`, `sram-pins`, `final-image` | figures and the picture of the run records and the integration note, read on the final database |
 | `make -j2 -k signoff` | the whole flow to GDS and the hand-off views, the sign-off command at both grades, then every own check on the final database (about three hours at 8 threads) |
 
