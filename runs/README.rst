@@ -353,3 +353,21 @@ are estimates.
      - routing, DRC (sampled windows) and LVS pass; hold buffers 2.13% (agent inputs 0.38 points); SLVT 5.97%; power 28.63 mW at the grade
      - 8,698.0
      - ``full_run_20.rst``
+   * - recovery trial A: full run 20's flow with ``repair_timing -recover_power`` on 5% of the paths at the end of placement repair
+     - global route
+     - +14.7 after repair at global route (full run 20: +14.6)
+     -
+     - 1,474 hold buffers (1.74%) after the shift stage on global routes
+     - 0
+     - 1,390 cells to slower flavours at placement
+     - 8,659.8
+     - ``recovery_trials.rst``
+   * - threshold ECO with the back-swap (40 ps floor, 25 ps aim) on full run 20's shift ECO output
+     - threshold swaps, ``--only slack`` of ``ivh_1000``
+     - +25.2 at 1.000 ns (extracted, sign-off)
+     -
+     - +5.8 at FF in both modes
+     -
+     - 4,807 cells to slower flavours
+     - 8,698.0
+     - ``recovery_trials.rst``
