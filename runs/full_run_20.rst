@@ -116,13 +116,15 @@ its 15 ps port margin, on nets with more than 150 ps of ``func`` slack. The
 agents' inputs end at 33.1 um2 (0.38 points, aim 0.2) and the total at 2.13%
 (aim 2.0%).
 
-Those 211 look unneeded. On the final database and the hand-off SPEF, under
-the ``shift`` SDC with one corner a session, the 211 inputs that took them
-have 47.5, 44.8 and 40.5 ps of hold slack at the least at SS, TT and FF
-(medians 102.7, 83.1 and 70.0 ps), while the least of all 1,328 agent inputs
-is 19.9, 23.0 and 22.3 ps. Most sit on agents 1, 10 and 2 (64, 43 and 40
-buffers). Why the ECO's session, which loads all three corners, saw them
-short was not traced.
+Each of those 211 is an ``HB4xp67``, which adds about 36 to 40 ps at FF and
+105 to 130 ps at SS. On the final database and the hand-off SPEF, under the
+``shift`` SDC with one corner a session, the inputs that took them have 47.5,
+44.8 and 40.5 ps of hold slack at the least at SS, TT and FF (medians 102.7,
+83.1 and 70.0 ps), while the least over all 1,328 agent inputs is 19.9, 23.0
+and 22.3 ps. At FF most of them would keep over 20 ps without their buffer.
+Most sit on agents 1, 10 and 2 (64, 43 and 40 buffers). We did not time them
+without the buffers at SS, so whether the ECO's session, which loads all
+three corners, needed them there was not traced.
 
 Timing
 ------
