@@ -371,3 +371,12 @@ are estimates.
      - 4,807 cells to slower flavours
      - 8,698.0
      - ``recovery_trials.rst``
+   * - full run 21, as full run 20 with the recovery steps and the grade's func-critical list (commit e7600d8, branch ``r16-recovery``)
+     - stopped in the first clock ECO round (DRT-1231, no access point on a flop's data pin)
+     - +14.7 after repair at global route
+     -
+     - 1,474 hold buffers (1.74%) after the shift stage on global routes
+     - 0 after detailed route
+     - clock ECO lifted 4 gates; nothing after it ran
+     - 8,659.8 at global route
+     - ``full_run_21.rst``

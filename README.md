@@ -58,8 +58,13 @@ Full run 20 (commit 037bc6f) took the agent-input buffers from 2,008 to 324,
 the hold-buffer share from 3.96% to 2.13%, and the cell area from 8,865.0 to
 8,698.0 um2, with setup at the grade at +20.4 ps and hold at FF at +5.8 ps in
 both modes (`runs/full_run_20.rst`). The recovery of cells on paths with
-slack (threshold back-swaps at placement and after routing) and the shift
-ECO's func-critical list read at the grade are in trial, not on main.
+slack and the shift ECO's func-critical list read at the grade are in trial,
+not on main (`runs/recovery_trials.rst`). A threshold back-swap of our own in
+the threshold ECO took setup at the grade from +20.4 to +25.2 ps on full run
+20's routed database, with hold at FF unchanged at +5.8 ps. Full run 21,
+which carried these steps from a clean clone, stopped when the router of the
+first clock ECO round found no access point on a flop's data pin
+(`runs/full_run_21.rst`), so they are not yet signed off.
 
 ## Release 1.5
 
@@ -204,7 +209,9 @@ f74edaf.
 What stands:
 
 - Setup at the grade is +20.4 ps, under release 1.6's aim of +25 ps. The
-  threshold ECO still swaps setup up to 20 ps only.
+  threshold ECO on main still swaps setup up to 20 ps only. The back-swap
+  and the 25 ps aim reached +25.2 ps in a trial, but the full run that carried
+  them stopped in the clock ECO's route.
 - Leakage (1.208 mW) and the SLVT share (5.97%) are not yet below release
   1.5's, since no stage takes cells with slack back to slower flavours.
 - The agent inputs keep 324 hold buffers (0.38 points, aim 0.2), 211 of them
