@@ -2,7 +2,7 @@ Full run 21
 ===========
 
 ``make -j2 -k signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-e7600d8 (branch ``r16-recovery``, not on main), with an empty build folder,
+e7600d8 (not on main), with an empty build folder,
 at 8 threads (04:09 to 05:33). It added to full run 20's flow the recovery
 steps of ``recovery_trials.rst``: ``repair_timing -recover_power`` on 5% of the
 paths at the end of placement repair, the threshold ECO's back-swap at a
@@ -29,3 +29,7 @@ route passed, and the main route of this run had given it access. The cause
 is not found. The threshold back-swap and the grade's func-critical list
 were therefore not judged on a database of this run, and the trials' figures
 stand for them. The flow on main stays that of full run 20.
+
+Commit e7600d8 is commit 037bc6f with the hold-share checks and documents
+that commit 19b6602 put on main, and the flow change in ``full_run_21_flow.diff`` (``git diff
+037bc6f e7600d8 -- flow/``), which ``git apply`` puts on full run 20's flow.
