@@ -26,8 +26,9 @@ gave::
    LVT / RVT / SLVT cells              22,485 / 27,450 / 2,903   (23,853 / 26,123 / 2,944)
    overflow                            0
 
-The slower flops also need fewer hold buffers. The step is in
-``flow/repair.tcl`` with ``PLACE_RECOVER_PERCENT`` 5.
+The slower flops also need fewer hold buffers. The step, with
+``PLACE_RECOVER_PERCENT`` 5, is part of full run 21's flow change
+(``full_run_21_flow.diff``), not of main's flow.
 
 Global routes
 -------------
