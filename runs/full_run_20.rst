@@ -122,9 +122,19 @@ Each of those 211 is an ``HB4xp67``, which adds about 36 to 40 ps at FF and
 44.8 and 40.5 ps of hold slack at the least at SS, TT and FF (medians 102.7,
 83.1 and 70.0 ps), while the least over all 1,328 agent inputs is 19.9, 23.0
 and 22.3 ps. At FF most of them would keep over 20 ps without their buffer.
-Most sit on agents 1, 10 and 2 (64, 43 and 40 buffers). We did not time them
-without the buffers at SS, so whether the ECO's session, which loads all
-three corners, needed them there was not traced.
+Most sit on agents 1, 10 and 2 (64, 43 and 40 buffers).
+
+The ECO's own view explains them. Its session, read again on this run's clock
+ECO output up to its repair, loads all three corners and picks one reference
+register for the port budgets. At SS that register
+(``g_ingress[9].u_ingress.entry[74]``) is clocked at 301.7 ps, 25.5 ps before
+the mean of 327.2 ps that the sign-off's SS session counts from. Against
+the ECO's 45 ps minimum the 211 inputs showed -4.9 to +4.4 ps of hold slack,
+the worst over the three corners, under its 5 ps margin. The one read in
+full, ``prsp01_retry`` into ``u_combine.captured_retry[1]`` (clocked at
+356.1 ps), missed by 3.7 ps at SS. Each took an ``HB4xp67``, which adds over
+100 ps at SS to mend a few. A repair that counts each
+corner's inputs from that corner's own mean would spare them.
 
 Timing
 ------

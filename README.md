@@ -214,9 +214,12 @@ What stands:
   them stopped in the clock ECO's route.
 - Leakage (1.208 mW) and the SLVT share (5.97%) are not yet below release
   1.5's, since no stage takes cells with slack back to slower flavours.
-- The agent inputs keep 324 hold buffers (0.38 points, aim 0.2), 211 of them
-  from the shift ECO's 15 ps port margin on nets with more than 150 ps of
-  func slack, and the total share is 2.13% (aim 2.0%).
+- The agent inputs keep 324 hold buffers (0.38 points, aim 0.2), and the
+  total share is 2.13% (aim 2.0%). 211 of them come from the shift ECO's
+  first round, whose session loads all three corners and counts the port
+  budgets from one reference register that sits 25.5 ps before the mean at
+  SS, so it mends a few ps with a cell of over 100 ps at SS. Counting each
+  corner from its own mean, as the sign-off does, would spare them.
 - The shift ECO reads its list of func-critical nets under the 900 MHz SDC.
   With the port repair against each input's own minimum, the grade's list
   left the ECO's first round at the same 226 hold buffers in a trial on full
