@@ -25,8 +25,9 @@ one level, against two in full run 20.
 The router of the ECO's own session then failed on the data pin of a flop of
 agent 1's ingress queue, far from the four gates. That flop has the same cell
 (``SDFHx1_ASAP7_75t_L``), place and orientation as in full run 20, whose ECO
-route passed, and the main route of this run had given it access. The cause
-is not found. The threshold back-swap and the grade's func-critical list
+route passed, and the main route of this run had given it access. The
+stage, run once more by hand on the same database, failed the same way at the
+same pin, so the failure repeats. The cause is not found. The threshold back-swap and the grade's func-critical list
 were therefore not judged on a database of this run, and the trials' figures
 stand for them. The flow on main stays that of full run 20.
 
