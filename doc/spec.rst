@@ -1115,12 +1115,46 @@ Scan shift needs repair only where a chain passes between leaf clusters,
 because chains are ordered after the tree. The lockup latches are not counted
 as hold buffers.
 
-The hold-buffer share script reports the routed figure by these sources.
-Full run 9 measured 349.2 um2 in all (3.94% of cell area), within the budget,
-but not within its split (full run 8: 323.7 um2). Buffers behind input ports took 217.5 um2 against
-the 50 um2 planned for the link and fabric inputs, because ``shift`` holds
-every input to a 0 ps minimum while this budget counted only the 60 ps of
-``func``. Scan shift took 80.1 um2 against 45 um2, SRAM inputs 23.2 um2 and
-other paths 28.4 um2.
+The hold-buffer share script reports the routed figure by these sources,
+with the input ports split into the agents' inputs, the link inputs, the scan
+inputs and the other inputs. Up to release 1.5 ``shift`` held every input to
+a 0 ps minimum, so the agents' inputs took the delay that ``func`` does not
+need (full run 18: 204.4 um2, 2.31 points, of 350.8 um2 in all). With the
+60 ps minimum in both modes the budget above holds for them in ``shift``
+too. Full run 20 measured 185.2 um2 in all (2.13% of cell area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - budget (um2)
+     - full run 20 (um2)
+   * - SRAM inputs
+     - 65
+     - 24.3
+   * - scan shift
+     - 45
+     - 84.4
+   * - link inputs
+     - 30
+     - 6.9
+   * - request and partial-response inputs
+     - 20
+     - 33.1
+   * - scan and other inputs
+     -
+     - 2.0
+   * - other paths
+     - 250
+     - 34.5
+   * - total
+     - 550
+     - 185.2
+
+The agents' inputs exceed their 20 um2 because the shift ECO counts their
+budget from one reference register for all three corners, which sits 25.5 ps
+before the mean at SS, and mends a few ps with an ``HB4xp67`` (211 of their
+324 buffers). Scan shift exceeds its share as in every release since full run
+9, within the reserve.
 
 .. include:: spec_protocol.rst

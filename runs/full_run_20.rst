@@ -197,7 +197,7 @@ Before and after
      - 3,445, 3.96%
      - 1,817, 2.13%
    * - on agent inputs
-     - 2,008, 2.34 points
+     - 2,008, 2.31 points
      - 324, 0.38 points
    * - SLVT share
      - 5.74%

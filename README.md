@@ -32,7 +32,7 @@ minimum input delay. Up to release 1.5 the `shift` SDC gave every input 0 ps,
 and since `shift` leaves `scan_en` free it also times capture, in which the
 agents' registers launch these inputs as in `func`. That limit was harsher
 than the requirements on exactly the inputs whose hold buffers cost the most
-setup, and it put 2,008 hold buffers on them (2.34 points of the cell area).
+setup, and it put 2,008 hold buffers on them (2.31 points of the cell area).
 Release 1.6 removes them at that cause and recovers the area and power on the
 same block (ports, outline, floorplan, memories, RTL, modes and clocks
 unchanged). So far:
