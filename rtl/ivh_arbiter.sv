@@ -275,8 +275,10 @@ module ivh_arbiter #(
     logic [3:0] level_waited;
     logic       rise;
 
-    // Everything but the final select is independent of this cycle's grant.
-    assign rise = (age_count == age_last);
+    // Everything but the final select is independent of this cycle's grant. A count at or
+    // past the last count of the step rises, so that a step lowered while a head waits
+    // takes effect at once.
+    assign rise = (age_count >= age_last);
     assign count_waited = (~age_waiting_head[r] | rise) ? 8'd0 : age_count + 8'd1;
     assign level_waited = rise ? {age_level[r][3] | age_level[r][2], age_level[r][1], age_level[r][0], 1'b0} : age_level[r];
 
@@ -330,7 +332,7 @@ module ivh_arbiter #(
     end else if (granted[COMPLETION] | (completion_count == 2'd0)) begin
       completion_wait <= 8'd0;
       completion_starved <= 1'b0;
-    end else if (completion_wait == age_last) begin
+    end else if (completion_wait >= age_last) begin
       completion_starved <= 1'b1;
     end else begin
       completion_wait <= completion_wait + 8'd1;
@@ -339,10 +341,9 @@ module ivh_arbiter #(
 
   // REPLAY BOOST
   // A replay head that came by the bypass wins its first two cycles at the head, over
-  // remote completions too, unless a replay head of a higher level waits or some head has
-  // starved a full age step at level 3. Every term is registered to keep the loop short.
+  // remote completions and replay heads of every level too, unless some head has starved
+  // a full age step at level 3. Every term is registered to keep the loop short.
   logic       starving;
-  logic [3:0] replay_above;
   logic [3:0] boost;
   logic [3:0] boost_pick;
   logic       boost_any;
@@ -356,22 +357,7 @@ module ivh_arbiter #(
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_boost
-    logic [3:0] higher;
-    logic [3:0] other_higher;
-    localparam int R = 16 + q;
-
-    assign higher = {|head_level[R][2:0], |head_level[R][1:0], head_level[R][0], 1'b0};
-
-    for (genvar p = 0; p < 4; p++) begin : g_other
-      if (p == q) begin : g_self
-        assign other_higher[p] = 1'b0;
-      end else begin : g_peer
-        assign other_higher[p] = head_present[16+p] & (|(head_level[16+p] & higher));
-      end
-    end
-
-    assign replay_above[q] = |other_higher;
-    assign boost[q] = (replay_first[q] | replay_second[q]) & ~replay_above[q] & ~starving;
+    assign boost[q] = (replay_first[q] | replay_second[q]) & ~starving;
   end
 
   assign boost_pick = boost & (~boost + 4'd1);

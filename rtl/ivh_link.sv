@@ -98,7 +98,9 @@ module ivh_link (
   // RESETS
   logic lclk_rst_n;          // lrst_n released in lclk
   logic lclk_frst_n;         // frst_n released in lclk
-  logic fclk_lrst_n;         // lclk side's release, seen in fclk
+  logic fclk_lrst_n;         // lclk side's reset in fclk: falls at once, rises on an fclk edge
+  logic fclk_lrst_sync_n;    // the same, both edges taken by two fclk flops
+  logic fclk_lrst_seen_n;    // lclk side's reset as every running fclk register sees it
   logic lclk_side_rst_n;     // lclk side of the FIFOs, emptied by either reset
   logic fclk_fifo_rst_n;     // fclk side of the FIFOs
   logic in_reset;            // lclk side in reset, seen in fclk
@@ -129,13 +131,28 @@ module ivh_link (
     .port_enable ()
   );
 
+  // fclk_lrst_n falls with no fclk edge, so the fclk registers that run through a reset of the
+  // lclk side alone see it only after two fclk flops, which take both of its edges. The signals
+  // that cross from lclk into fclk pass three fclk flops, one more than this, so that nothing that
+  // the lclk side's reset changes reaches fclk logic before in_reset. In test mode the resets
+  // bypass their synchronizers. The two flops have no reset of their own: fclk_lrst_n is low
+  // whenever frst_n is, so they are low from the second fclk edge of any reset.
+  ivh_sync #(.WIDTH(1)) u_fclk_lrst_sync (
+    .clk   (fclk),
+    .rst_n (1'b1),
+    .d     (fclk_lrst_n),
+    .q     (fclk_lrst_sync_n)
+  );
+
   assign lclk_side_rst_n = lclk_rst_n & lclk_frst_n;
-  assign fclk_fifo_rst_n = fclk_rst_n & fclk_lrst_n;
-  assign in_reset = ~fclk_lrst_n;
+  assign fclk_lrst_seen_n = test_mode ? fclk_lrst_n : fclk_lrst_sync_n;
+  assign fclk_fifo_rst_n = fclk_rst_n & fclk_lrst_seen_n;
+  assign in_reset = ~fclk_lrst_seen_n;
 
   // POINTERS CROSSING THE CLOCKS
   // Either reset clears both sides' pointers and synchronizers, so whichever
-  // side leaves reset first sees only zero pointers from the other.
+  // side leaves reset first sees only zero pointers from the other. Into fclk
+  // they pass three flops (see RESETS).
   logic [6:0] rx_op_wptr_gray;
   logic [6:0] rx_op_wptr_gray_sync;
   logic [6:0] rx_op_rptr_gray;
@@ -153,7 +170,7 @@ module ivh_link (
   logic [6:0] tx_rsp_freed_gray;
   logic [6:0] tx_rsp_freed_gray_sync;
 
-  ivh_sync #(.WIDTH(7)) u_rx_op_wptr_sync (
+  ivh_sync #(.WIDTH(7), .STAGES(3)) u_rx_op_wptr_sync (
     .clk   (fclk),
     .rst_n (fclk_fifo_rst_n),
     .d     (rx_op_wptr_gray),
@@ -167,7 +184,7 @@ module ivh_link (
     .q     (rx_op_rptr_gray_sync)
   );
 
-  ivh_sync #(.WIDTH(7)) u_rx_rsp_wptr_sync (
+  ivh_sync #(.WIDTH(7), .STAGES(3)) u_rx_rsp_wptr_sync (
     .clk   (fclk),
     .rst_n (fclk_fifo_rst_n),
     .d     (rx_rsp_wptr_gray),
@@ -188,7 +205,7 @@ module ivh_link (
     .q     (tx_op_wptr_gray_sync)
   );
 
-  ivh_sync #(.WIDTH(7)) u_tx_op_freed_sync (
+  ivh_sync #(.WIDTH(7), .STAGES(3)) u_tx_op_freed_sync (
     .clk   (fclk),
     .rst_n (fclk_fifo_rst_n),
     .d     (tx_op_freed_gray),
@@ -202,7 +219,7 @@ module ivh_link (
     .q     (tx_rsp_wptr_gray_sync)
   );
 
-  ivh_sync #(.WIDTH(7)) u_tx_rsp_freed_sync (
+  ivh_sync #(.WIDTH(7), .STAGES(3)) u_tx_rsp_freed_sync (
     .clk   (fclk),
     .rst_n (fclk_fifo_rst_n),
     .d     (tx_rsp_freed_gray),
@@ -377,7 +394,7 @@ module ivh_link (
     .q     (channel_toggle_sync)
   );
 
-  ivh_sync #(.WIDTH(1)) u_channel_seen_sync (
+  ivh_sync #(.WIDTH(1), .STAGES(3)) u_channel_seen_sync (
     .clk   (fclk),
     .rst_n (fclk_fifo_rst_n),
     .d     (channel_seen),
@@ -891,6 +908,8 @@ module ivh_link (
   logic       tx_op_drained;
   logic       tx_op_floor_q;          // purge point not yet passed by the freed count
   logic [6:0] tx_op_floor;
+  logic [6:0] tx_op_unfreed;          // words written and not yet freed, as fclk sees them
+  logic [6:0] tx_op_above_purge;      // words written after the purge point
 
   assign publish_hold = channel_busy & channel_ack_q;
   assign tx_op_write = done_global_q & send;
@@ -900,6 +919,11 @@ module ivh_link (
   assign tx_op_freed_seen = from_gray(tx_op_freed_gray_sync);
   assign tx_op_drained = (tx_op_wptr == tx_op_freed_seen);
   assign tx_op_floor = tx_op_floor_q ? channel_op_purge_q : tx_op_freed_seen;
+  // The freed count steps once per lclk cycle and fclk may sample it only every other step,
+  // so the floor ends once the count has reached or passed the purge point, never on equality.
+  // Both distances are counted back from the write pointer, which the freed count never passes.
+  assign tx_op_unfreed = tx_op_wptr - tx_op_freed_seen;
+  assign tx_op_above_purge = tx_op_wptr - channel_op_purge_q;
 
   always_ff @(posedge fclk) begin
     if (!fclk_fifo_rst_n) begin
@@ -911,7 +935,7 @@ module ivh_link (
       tx_op_wptr <= tx_op_wptr + 7'(tx_op_write);
       tx_op_published <= tx_op_published_next;
       tx_op_wptr_gray <= to_gray(tx_op_published_next);
-      tx_op_floor_q <= flush_request_seen | (tx_op_floor_q & (tx_op_freed_seen != channel_op_purge_q));
+      tx_op_floor_q <= flush_request_seen | (tx_op_floor_q & (tx_op_unfreed > tx_op_above_purge));
     end
   end
 

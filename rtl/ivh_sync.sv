@@ -1,6 +1,7 @@
-// Two-flop synchronizer for signals that cross into the clk domain.
+// Synchronizer of two or three flops for signals that cross into the clk domain.
 module ivh_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2   // 2 or 3
 ) (
   input  logic             clk,
   input  logic             rst_n,   // synchronous, active low
@@ -10,6 +11,7 @@ module ivh_sync #(
 
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] stage3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -21,6 +23,18 @@ module ivh_sync #(
     end
   end
 
-  assign q = stage2;
+  if (STAGES > 2) begin : g_third
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage3 <= '0;
+      end else begin
+        stage3 <= stage2;
+      end
+    end
+    assign q = stage3;
+  end else begin : g_two
+    assign stage3 = '0;
+    assign q = stage2;
+  end
 
 endmodule

@@ -90,6 +90,11 @@ max = 4
 figure = "bench_replay_latency_cycles"
 max = 7
 
+# A retry into an empty queue while the other three queues replay at level 3.
+[[goal]]
+figure = "bench_replay_latency_higher_heads_cycles"
+max = 7
+
 # OUTLINE
 # The outline of the 900 MHz grade: die 151.362 x 126.090 um.
 [[goal]]

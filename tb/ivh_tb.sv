@@ -1212,6 +1212,13 @@ module ivh_tb;
     lclk_reset_edge();
   endtask
 
+  // Placements of the operation taken with this key, or -1 before the hub has taken it.
+  function automatic int placements_of(int key);
+    if (!accepted_ops.exists(key))
+      return -1;
+    return accepted_ops[key].placements;
+  endfunction
+
   function automatic bit agents_empty();
     for (int a = 0; a < AGENTS; a++)
       if (agent_words[a].size() != 0 || req_valid[a])
@@ -1806,7 +1813,7 @@ module ivh_tb;
   task automatic test_link_stall();
     int        done_before;
     ivh_ref_op first_batch [$];
-    watchdog_cycles = 16000;
+    watchdog_cycles = 40000;
     start(1);
     tx_op_stall = 1'b1;
     for (int k = 0; k < 20; k++)
@@ -1868,6 +1875,25 @@ module ivh_tb;
     read_register(2, REG_LINK_STATUS);
     drain();
     global_after_flush(6);
+
+    // The partner restarts while global operations wait behind a stalled lnk_tx_op, and more are
+    // written behind the dropped ones before the port moves again. Each round then sends more
+    // operations than the outbound FIFO holds, and no rule of the FIFO may fire.
+    for (int round = 0; round < 40; round++) begin
+      tx_op_stall = 1'b1;
+      for (int a = 0; a < 3; a++)
+        send(a, global_command(), random_line());
+      wait_cycles(30);
+      remote_flush_wanted = 1'b1;
+      wait_for("the partner's session with lnk_tx_op stalled", 2000, 0);
+      for (int a = 3; a < 6; a++)
+        send(a, global_command(), random_line());
+      wait_cycles(30);
+      tx_op_stall = 1'b0;
+      for (int i = 0; i < 72; i++)
+        send(i % AGENTS, global_command(), random_line());
+      drain();
+    end
   endtask
 
   // frst_n alone in mid-traffic
@@ -2297,6 +2323,41 @@ module ivh_tb;
     end
     $display("FIGURE replay_latency_cycles %0d", model.worst_replay);
 
+    // A retry into an empty queue while the other three queues replay without pause at level 3.
+    // The requirements bound every replay at 7 cycles after its retry response.
+    begin
+      int key;
+      int latency;
+      int start_cycle;
+      int storm_keys [$];
+      bit storm_up;
+      for (int i = 0; i < 18; i++) begin
+        storm_keys.push_back((i % 12) * 1024 + int'(agent_tag[i % 12]));
+        send(i % 12, local_command(), line_in_queue(1 + i % 3), 60);
+      end
+      start_cycle = cycle;
+      storm_up = 0;
+      while (!storm_up && cycle - start_cycle < 3000) begin
+        storm_up = 1;
+        foreach (storm_keys[i])
+          if (placements_of(storm_keys[i]) < 3)
+            storm_up = 0;
+        wait_cycles(1);
+      end
+      key = 15 * 1024 + int'(agent_tag[15]);
+      send(15, local_command(), line_in_queue(0), 1);
+      start_cycle = cycle;
+      while (placements_of(key) < 2 && cycle - start_cycle < 1000)
+        wait_cycles(1);
+      if (placements_of(key) < 2) begin
+        fail("retry into an empty queue behind three replaying queues not placed again");
+      end else begin
+        latency = accepted_ops[key].placed - accepted_ops[key].presp;
+        $display("FIGURE replay_latency_higher_heads_cycles %0d", latency);
+      end
+      drain();
+    end
+
     // A retry storm in one queue holds back the retries of the other queues. Their first entries
     // bypass into the flops and the rest go to the SRAM. When the storm ends the queues drain
     // against remote completions that trickle in, and are retried again, so that retries meet
@@ -2442,6 +2503,44 @@ module ivh_tb;
         fail($sformatf("%0d of %0d waiting operations taken during the retry storm", waiting.size(), keys.size() + 1));
       if (!global_op.completed)
         fail($sformatf("remote completion of %s not placed during the storm", global_op.name()));
+      storm_on = 1'b0;
+      drain();
+    end
+
+    // AGE_STEP falls from 100 to 32 while an ingress head has waited about 60 cycles at level 0
+    // behind a storm at level 3. Having waited past the new step, the head rises at once and is
+    // placed within three new steps and a round of rotation after the write.
+    begin
+      int write_key;
+      int probe_key;
+      int after;
+      configure(0, REG_AGE_STEP, 16'd100);
+      storm_line = line_in_queue(3);
+      storm_on = 1'b1;
+      for (int a = 0; a < 12; a++)
+        for (int k = 0; k < 2; k++)
+          send(a, local_command(), storm_line);
+      wait_cycles(100);
+      write_key = 14 * 1024 + int'(agent_tag[14]);
+      config_access(14, REG_AGE_STEP, 1'b1, 16'd32);
+      wait_cycles(240);
+      probe_key = 15 * 1024 + int'(agent_tag[15]);
+      send(15, local_command(), line_in_queue(0));
+      start_cycle = cycle;
+      while (placements_of(probe_key) < 1 && cycle - start_cycle < 1500)
+        wait_cycles(1);
+      if (placements_of(write_key) < 1) begin
+        fail("AGE_STEP write behind the storm not placed");
+      end else if (placements_of(probe_key) < 1) begin
+        fail("ingress head not placed 1,500 cycles after AGE_STEP fell from 100 to 32");
+      end else begin
+        after = accepted_ops[probe_key].placed - accepted_ops[write_key].placed;
+        $display("AGE_STEP 100 to 32 with %s waiting %0d cycles: placed %0d cycles after the write",
+                 accepted_ops[probe_key].name(), accepted_ops[write_key].placed - accepted_ops[probe_key].accepted, after);
+        if (after > 3 * 32 + 60)
+          fail($sformatf("%s, waiting %0d cycles when AGE_STEP fell from 100 to 32, placed %0d cycles after the write",
+                         accepted_ops[probe_key].name(), accepted_ops[write_key].placed - accepted_ops[probe_key].accepted, after));
+      end
       storm_on = 1'b0;
       drain();
     end
