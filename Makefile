@@ -36,7 +36,7 @@ early: $(PLACED_DB)
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command, then the
 # project's own checks on the final database, each with its planted-fault run.
-OWN_CHECKS := fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails hold-share-stages \
+OWN_CHECKS := reset-crossings reset-crossings-fails fourstate fourstate-fails scan-shift scan-shift-fails hold-share-final hold-share-fails hold-share-stages \
   slvt-share-final slvt-share-fails clock-report-tree clock-report-final clock-report-fails \
   sram-clock-report-tree sram-clock-report-final sram-clock-report-fails sram-toggles sram-toggles-fails \
   check-floorplan-final check-floorplan-fails handoff-read handoff-read-fails

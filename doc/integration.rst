@@ -392,7 +392,10 @@ Resets
 are active low, asserted asynchronously and released through a synchronizer
 of their own domain. The ``func`` SDC bounds every path from the reset pins by
 1,000 ps (one ``lclk`` period) with no hold check. In ``shift`` both must be
-held at 1, and ``test_mode`` bypasses the synchronizers.
+held at 1, and ``test_mode`` bypasses the synchronizers. ``lrst_n`` must stay
+low for at least 1.5 ns, because the ``fclk`` side takes its fall through two
+``fclk`` flops and must clear the link pointers before the ``lclk`` side leaves
+reset (the specification, section Link reset sequencing).
 
 No port accepts a transfer while the logic behind it is in reset, and the
 first cycle after a reset ends, with ``ready`` at 1, accepts a transfer. The

@@ -660,7 +660,7 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer
-of their own domain. No port accepts a transfer while the logic behind it is in
+of their own domain. ``lrst_n`` must stay low for at least 1.5 ns. No port accepts a transfer while the logic behind it is in
 reset. ``reqNN_ready`` is 0 while ``frst_n`` is low and until its port
 release register rises: with E1 the first ``fclk`` edge that sees ``frst_n``
 high, the logic behind the port leaves reset at E3, and ``reqNN_ready``,

@@ -152,8 +152,8 @@ Clocks and modes
      - west edge
      - every flop in shift
 
-``fclk`` and ``lclk`` are asynchronous and cross only through the link FIFOs
-and ``ivh_sync``. An ``ivh_clock_mux`` at the root of each tree selects
+``fclk`` and ``lclk`` are asynchronous and cross only through the link FIFOs,
+``ivh_sync`` and the reset synchronizers (section Link reset sequencing). An ``ivh_clock_mux`` at the root of each tree selects
 ``scan_clk`` when ``test_mode`` is 1, and no generated clocks are declared.
 The ``func`` mode sets ``test_mode`` and ``scan_en`` to 0 and times ``fclk`` and
 ``lclk``. The ``shift`` mode sets ``test_mode`` to 1 and times ``scan_clk``
@@ -524,7 +524,46 @@ edges, also with ``LINK_CTRL.enable`` at 0.
 
 ``lclk_side_rst_n`` is formed by ``lclk`` flops and clears two ``fclk`` flops,
 so it is a reset crossing of its own, released by the synchronizer's two
-stages. The ``func`` SDC already bounds every path from ``lclk`` to ``fclk`` by
+stages. Its assertion needs no ``fclk`` edge, and many ``fclk`` registers keep
+running through a reset of the ``lclk`` side alone (the table, the response
+credits, the session state, the grant permissions and the ``fclk`` pointers).
+If they took the fall directly, one ``fclk`` edge could catch some of them in
+reset and others not, or leave one metastable. The two bits of a live table
+entry could then become FREE or QUEUED instead of ANSWER, and the two branches
+of the response count could return a wrong number of credits, both lost until
+``frst_n``. We therefore pass the synchronizer's output through two more
+``fclk`` flops (``u_link.u_fclk_lrst_sync``, without a reset of their own) and
+feed ``in_reset`` and the ``fclk`` side's FIFO reset from them, so that every
+running register sees both edges on the same ``fclk`` edge. Test mode bypasses
+them with the other synchronizers.
+
+The four synchronizers that carry ``lclk`` state into ``fclk`` (the two
+receive write pointers, the two transmit freed counts, and the return of the
+flush handshake toggle) have three stages. The ``lclk`` side's reset changes
+that state on an ``lclk`` edge after its fall, which the first stage can take
+on the first ``fclk`` edge. A third stage delays its use to the fourth
+``fclk`` edge, by which time ``in_reset`` is set, even when the first flop of
+``u_fclk_lrst_sync`` resolved late. The reads from the receive FIFOs are
+therefore held before a reset pointer can reach them, and no register that
+holds more than one bit samples the asynchronous fall. The extra stage adds one
+``fclk`` cycle to the link's latency in each direction of a FIFO's flow
+control.
+
+The ``fclk`` side clears its FIFO pointers on the fourth ``fclk`` edge after
+``lrst_n`` falls at the latest, up to three ``fclk`` periods later, and the
+``lclk`` side must not read them before that. It leaves reset two ``lclk``
+edges after ``lrst_n`` rises and takes the pointers one edge later, so
+``lrst_n`` must stay low for at least three ``fclk`` periods less two ``lclk``
+periods (1.33 ns at 900 MHz, 1.0 ns at the 1,000 MHz grade). The integration
+note asks for 1.5 ns. The testbench holds ``lrst_n`` low for at least two
+``lclk`` periods.
+
+The project's reset crossing check (``make reset-crossings``) reads the
+synthesized netlist under the ``func`` SDC and fails when a register cleared
+asynchronously from another clock reaches anything but its own chain and a
+synchronizer's first stage. The sign-off's crossings check stops at the
+asynchronous clear and leaves reset-domain crossings out, so this check stands
+in for that part. The ``func`` SDC already bounds every path from ``lclk`` to ``fclk`` by
 1,000 ps with no hold check, which covers the recovery path. The sign-off
 configuration lists the crossing with the reset scheme.
 

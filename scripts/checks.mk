@@ -15,7 +15,7 @@ define need_start_db
 	@test -f $(CHECKS_START_DB) || { echo "$@: $(CHECKS_START_DB) not found, run make place first"; exit 1; }
 endef
 
-.PHONY: fourstate fourstate-fails hold-share hold-share-fails hold-share-stages slvt-share slvt-share-fails \
+.PHONY: reset-crossings reset-crossings-fails sim-boost-rule fourstate fourstate-fails hold-share hold-share-fails hold-share-stages slvt-share slvt-share-fails \
   clock-report clock-report-fails sram-clock-report sram-clock-report-fails sram-toggles sram-toggles-fails coverage
 
 # FOUR-STATE RESET RUN
@@ -168,3 +168,48 @@ sram-toggles-fails:
 # COVERAGE
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+# BOOST RULE
+# Every bench run against a copy of the reference model whose priority check lets a boosted retry
+# beat replay heads of a higher level, as the interface states the boost. A diagnostic run outside
+# the sign-off, which runs the model as it stands.
+BOOST_RULE_BUILD := $(CHECKS_BUILD)/boost_rule
+
+sim-boost-rule:
+	@mkdir -p $(BOOST_RULE_BUILD)
+	python3 tests/cases/model_boost_rule.py model/ivh_ref.sv $(BOOST_RULE_BUILD)/ivh_ref.sv
+	@$(MAKE) --no-print-directory sim TB_BUILD=$(BOOST_RULE_BUILD) TB_SOURCES="$(BOOST_RULE_BUILD)/ivh_ref.sv tb/ivh_tb.sv"
+
+# RESET CROSSINGS
+# A register cleared asynchronously from another clock may reach only its own chain and the first
+# stage of a synchronizer (scripts/reset_crossings.tcl, on the synthesized netlist under the func SDC).
+RESET_CROSSINGS = NETLIST=$(1) SDC_FILE=constraints/ivh_func.sdc LIB_FILES="$(SS_LIBS) $(MACRO_LIBS)" \
+  sta -no_splash -exit scripts/reset_crossings.tcl
+
+reset-crossings: $(IVH_BUILD)/1_synth.v
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call RESET_CROSSINGS,$<) > $(CHECKS_BUILD)/reset_crossings.log 2>&1; status=$$?; \
+	  grep -E "^(reset-crossings|cleared|  first|RESET CROSSING|CHECK)" $(CHECKS_BUILD)/reset_crossings.log | head -40; \
+	  grep -q "^CHECK reset-crossings PASS" $(CHECKS_BUILD)/reset_crossings.log && exit $$status; exit 1
+
+# The planted fault feeds in_reset from the link reset synchronizer's own output, as before the
+# two fclk flops were added, and synthesizes that copy of the RTL.
+RESET_FAULT_BUILD := $(CHECKS_BUILD)/reset_fault
+
+reset-crossings-fails:
+	@mkdir -p $(RESET_FAULT_BUILD)/rtl
+	cp rtl/*.sv $(RESET_FAULT_BUILD)/rtl/
+	sed -i 's/assign fclk_lrst_seen_n = test_mode ? fclk_lrst_n : fclk_lrst_sync_n;/assign fclk_lrst_seen_n = fclk_lrst_n;/' \
+	  $(RESET_FAULT_BUILD)/rtl/ivh_link.sv
+	@grep -q "assign fclk_lrst_seen_n = fclk_lrst_n;" $(RESET_FAULT_BUILD)/rtl/ivh_link.sv \
+	  || { echo "reset-crossings-fails: the line to plant was not found"; exit 1; }
+	SYNTH_NETLIST=$(RESET_FAULT_BUILD)/1_synth.v SYNTH_REPORTS=$(RESET_FAULT_BUILD) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	  MACRO_LIBS="$(MACRO_LIBS)" DFF_LIB=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS) SDF* ICG*" RTL_FILES="$$(ls $(RESET_FAULT_BUILD)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  SYNTH_PERIOD=$(SYNTH_PERIOD) yosys -q -l $(RESET_FAULT_BUILD)/synth.log -c flow/synth.tcl
+	@if $(call RESET_CROSSINGS,$(RESET_FAULT_BUILD)/1_synth.v) > $(RESET_FAULT_BUILD)/check.log 2>&1; then \
+	  grep "^CHECK" $(RESET_FAULT_BUILD)/check.log; echo "reset-crossings-fails: the check passed the planted fault"; exit 1; fi
+	@grep -q "^RESET CROSSING .*reaches u_link.entry_state" $(RESET_FAULT_BUILD)/check.log \
+	  || { grep "^CHECK" $(RESET_FAULT_BUILD)/check.log; echo "reset-crossings-fails: entry_state not named"; exit 1; }
+	@grep "^CHECK" $(RESET_FAULT_BUILD)/check.log
+	@echo "reset-crossings-fails: the check failed on the planted fault and named the table's entry_state"

@@ -55,8 +55,14 @@ reason = "reserved bits of the link words are sent as zero"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.rx_op_rptr_gray", "u_link.rx_op_rptr[6]", "u_link.rx_op_wptr_gray", "u_link.rx_op_wptr[6]", "u_link.rx_rsp_rptr_gray", "u_link.rx_rsp_rptr[6]", "u_link.rx_rsp_wptr_gray", "u_link.rx_rsp_wptr[6]", "u_link.tx_op_freed_gray", "u_link.tx_op_freed[6]", "u_link.tx_op_wptr_gray", "u_link.tx_op_published[6]", "u_link.tx_rsp_freed_gray", "u_link.tx_rsp_freed[6]", "u_link.tx_rsp_wptr_gray", "u_link.tx_rsp_published[6]", "u_link.channel_toggle_q", "u_link.channel_seen"]
-reason = "Gray-coded FIFO pointers (synthesis shares each top bit with the binary pointer) and the flush handshake toggle and its return, each through a two-flop ivh_sync"
+from = ["u_link.rx_op_rptr_gray", "u_link.rx_op_rptr[6]", "u_link.rx_rsp_rptr_gray", "u_link.rx_rsp_rptr[6]", "u_link.tx_op_wptr_gray", "u_link.tx_op_published[6]", "u_link.tx_rsp_wptr_gray", "u_link.tx_rsp_published[6]", "u_link.channel_toggle_q"]
+reason = "Gray-coded FIFO pointers into lclk (synthesis shares each top bit with the binary pointer) and the flush handshake toggle, each through a two-flop ivh_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.rx_op_wptr_gray", "u_link.rx_op_wptr[6]", "u_link.rx_rsp_wptr_gray", "u_link.rx_rsp_wptr[6]", "u_link.tx_op_freed_gray", "u_link.tx_op_freed[6]", "u_link.tx_rsp_freed_gray", "u_link.tx_rsp_freed[6]", "u_link.channel_seen"]
+stages = 3
+reason = "Gray-coded FIFO pointers into fclk and the handshake toggle's return, each through a three-flop ivh_sync, one stage more than the lclk side's reset takes to reach running fclk registers, so that no change made by that reset reaches fclk logic before the reset does"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,7 +80,7 @@ scheme = "reset"
 from = ["u_link.u_lclk_reset.stage2_n", "u_link.u_lclk_fclk_reset.stage2_n"]
 to = ["u_link.u_fclk_lclk_reset.stage1_n", "u_link.u_fclk_lclk_reset.stage2_n"]
 modes = ["func"]
-reason = "the lclk side's reset (the AND of the two lclk synchronizers' outputs) clears the fclk synchronizer of the link reset asynchronously, and is released into fclk by its two stages, so that the fclk side leaves reset only after the lclk side"
+reason = "the lclk side's reset (the AND of the two lclk synchronizers' outputs) clears the fclk synchronizer of the link reset asynchronously, and its two stages release it on an fclk edge, so that the fclk side leaves reset only after the lclk side; the asynchronous fall reaches no running fclk register, because two more fclk flops (u_link.u_fclk_lrst_sync) take both edges before in_reset and the fclk side's FIFO reset, which the project's reset crossing check confirms on the synthesized netlist"
 
 # POWER
 # The workload's power at TT in func with every SRAM clock pin behind its access gate. An estimate,
