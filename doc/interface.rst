@@ -262,11 +262,12 @@ Bus operation (``snp_Q_data``):
    * - 65:62
      - retry count
 
-A configuration return carries the register's value in line address bits 15:0
-(bits 37:22 of the word) and zeros above. A remote completion carries the
-source and tag of the global operation that it completes, command and retry
-count zero, and line address bit 0 set when the remote side did not complete
-the operation (the agent must then issue it again).
+A configuration return carries command ``5'h1F``, retry count 0, and the
+register's value in line address bits 15:0 (bits 37:22 of the word) with zeros
+above. A remote completion carries the source and tag of the global operation
+that it completes, command and retry count zero, and line address bit 0 set
+when the remote side did not complete the operation (the agent must then issue
+it again). Line address bits 39:1 are zero.
 
 Combined response (``crsp_Q_data``):
 
@@ -342,7 +343,8 @@ Requests
 
 An agent may send while ``reqNN_ready`` is 1. The hub keeps each agent's words
 in an ingress queue of ``INGRESS_DEPTH`` entries (2 to 6, 5 in this design) and
-places them on the bus in arrival order, unless a credit is missing (below).
+places them on the bus in arrival order. While the head waits for a missing
+credit (below), the words behind it wait too.
 ``reqNN_ready`` never depends on ``reqNN_valid``. A single agent with no
 competition streams one word per cycle at every queue depth.
 
@@ -371,12 +373,14 @@ The step is ``RETRY_STEP`` (1 to 7, 0 reads as 1). A head that has waited
 arbiter serves the highest level and rotates within it. After a grant to
 requester i, the search at that level starts at i + 1.
 
-A retried operation that went straight into an otherwise empty replay queue is
-granted ahead of remote completions, link operations and ingress heads in its
-first two cycles at the head, unless a replay head of a higher level competes.
-This keeps the replay latency bound under load. The boost is suspended while
-any head, or a remote completion, has waited a full ``AGE_STEP`` at the top of
-its range, so every head is still served in bounded time.
+Every retried operation that bypassed the SRAM is granted ahead of remote
+completions, link operations and ingress heads in its first two cycles at the
+head, unless a replay head of a higher level competes. This includes a retry
+that reaches the head as the older head is granted. The boost keeps the replay
+latency bound under load. It is suspended while any head, or a remote
+completion, has waited a full ``AGE_STEP`` at the top of its range, so every
+head is still served in bounded time. The suspension ends one cycle after the
+last head that caused it is granted.
 
 Partial and combined responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,8 +434,9 @@ A global operation that is combined as done in this socket is sent over
 16 and answers over its ``lnk_tx_rsp`` once its own combined response is done.
 This hub then places a remote completion (kind 2) carrying the original source
 and tag, and frees the table entry. With ``LINK_CTRL.enable`` at 0 the hub is
-alone, and a global operation gets its remote completion, not marked retry, right
-after its done combined response, and nothing is sent.
+alone and nothing is sent. A global operation then gets its remote completion,
+not marked retry, on the ``snp`` pins 5 cycles after its done combined
+response when no other remote completion waits and no boosted retry competes.
 
 Operations of the remote socket
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,16 +444,19 @@ Operations of the remote socket
 A word on ``lnk_rx_op`` is snooped as source 16 with its tag. Agents answer it
 like any snoop. Once it is combined as done the hub sends a completion word
 with the same tag bits 7:0 over ``lnk_tx_rsp``. Responses never wait for
-operations, so the link cannot deadlock on itself.
+operations, so the link cannot deadlock on itself. With ``LINK_CTRL.enable``
+at 0 the hub still snoops and completes the remote hub's operations and
+acknowledges its flush requests.
 
 Configuration
 ~~~~~~~~~~~~~
 
 A configuration packet takes a bus slot like an operation and uses no credit.
-A write takes effect in its slot and returns the register's new value. A read
-returns the register's value. The return is a bus operation of kind 1 with the
-requester's source and tag. Registers that are not listed read 0 and ignore
-writes.
+A write takes effect in its slot and returns the register's new value. A write
+that clears a counter returns 0, and an event counted in the same cycle is
+cleared with it. A read returns the register's value. The return is a bus
+operation of kind 1 with the requester's source and tag. Registers that are
+not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +520,7 @@ writes.
      - 15:0
      - 0
      - read, write clears
-     - snoop slots placed, wrapping
+     - snoop slots placed, wrapping, where a read counts every snoop slot placed before its own slot
    * - 0x09
      - ``LINK_STATUS``
      - 2:0
@@ -520,23 +528,33 @@ writes.
      - read
      - bit 0 link up, bit 1 flushing (own latest request not yet acknowledged), bit 2 lclk domain in reset
 
+``LINK_STATUS`` bit 0 is 1 only while ``LINK_CTRL.enable`` is 1, the link is
+out of reset and the hub is not flushing. While the ``lclk`` domain is in
+reset only bit 2 is set.
+
 Link flush
 ~~~~~~~~~~
 
 The link carries a session. A session starts when ``LINK_CTRL.enable`` rises,
 and again when a reset of either clock domain ends while the link is enabled.
-At each start the hub answers every entry of its table with a remote completion
-marked retry and sends a flush request with the restart flag set. Until the
-remote hub acknowledges that request the hub is flushing (``LINK_STATUS``
-bit 1). While flushing it discards every incoming completion and makes no first
-grant of a global operation. Operations from the link are still granted. After
-a session start, global operations also wait until the outbound operation FIFO
-has sent every word written before the start.
+An enable written while the link is in reset starts its session when the link
+leaves reset. At each start the hub answers every entry of its table with a
+remote completion marked retry and sends a flush request with the restart flag
+set. Until the remote hub acknowledges that request the hub is flushing
+(``LINK_STATUS`` bit 1). While flushing it discards every incoming completion
+and makes no first grant of a global operation. Operations from the link are
+still granted. After a session start, global operations also wait until the
+outbound operation FIFO has sent every word written before the start.
 
 A global operation that is combined done while its hub is flushing, while the
 ``lclk`` domain is in reset, or in the cycle in which the hub takes a flush
 request, is not sent. It gets a remote completion marked retry after its done
 combined response.
+
+Clearing ``LINK_CTRL.enable`` leaves the entries of operations already sent
+waiting. Their completions are still taken, the next session start answers the
+rest with retry, and a reset of the ``lclk`` domain answers them all. A flush
+request may still be sent after the enable is cleared.
 
 Session numbers
 ^^^^^^^^^^^^^^^
@@ -599,9 +617,10 @@ The link generation (2 bits, cleared by ``frst_n``) counts the flush requests
 that the hub has taken. An incoming operation takes its generation in port
 arrival order. It counts every flush request accepted on ``lnk_rx_rsp`` before
 it, and an operation accepted at the same ``lclk`` edge as a request counts as
-older than the request. The operation is snooped with that generation in tag
-bits 9:8, and its completion is sent only if the generation still equals the
-hub's own when the operation is combined done. Completions of operations
+older than the request. A request that an ``lclk`` reset empties before the
+hub takes it does not count. The operation is snooped with that generation in
+tag bits 9:8, and its completion is sent only if the generation still equals
+the hub's own when the operation is combined done. Completions of operations
 received before the latest flush request are therefore dropped, and their
 response slots return as credits.
 

@@ -176,11 +176,13 @@ Pipeline
      - request word into the port register
    * - I1
      - ingress band
-     - queue write, registered enqueue pulse to the arbiter's local copy
+     - queue write, enqueue pulse (registered with the port register) seen by
+       the arbiter's local copy
    * - A
      - centre
      - grant: level maximum, rotating pick, pointer update, dequeue in the
-       local copy, granted requester and entry index registered
+       local copy, granted requester and entry index registered, in I1 at the
+       earliest
    * - B
      - centre
      - payload read by the registered index into the central bus register,
@@ -204,9 +206,11 @@ A stage is the cycle at whose end its registers load. The grant loop (level
 maximum, rotating pick, pointer update) closes in A. The arbiter reads only its
 local copy of each requester's occupancy, level, replay-queue select and global
 flag, because a loop through the edge bands does not fit in one cycle at SS
-(B4). The payload is read in B by the index that A registered. The entry
-cannot be rewritten before B, so a dequeue in A never shifts the wrong word
-onto the bus (O1).
+(B4). The enqueue pulse is registered with the port register, and the arbiter
+can grant a new word in I1, the cycle of its queue write. An idle hub
+therefore places a request word on the ``snp`` pins 4 cycles after its
+handshake. The payload is read in B by the index that A registered. The entry
+is written at the end of I1 and cannot be rewritten before B, so a dequeue in A never shifts the wrong word onto the bus (O1).
 
 The in-flight record keeps each slot from the central bus register until its
 combination, which is 11 slots. A retried entry leaves P1 with its retry count
@@ -313,10 +317,10 @@ The levels were chosen for these reasons:
 
 - Remote completions sit at level 4, above every operation, because they
   depend on nothing and the other socket's agents wait for them (L1).
-- A retry that went straight into an empty replay queue wins its first two
-  cycles at the head over remote completions, link operations and ingress
-  heads, and loses only to a replay head of a higher level. Without this boost
-  the sustained workload measured a replay latency of 9 cycles. The boost is
+- A retry that bypassed the SRAM wins its first two cycles at the head over
+  remote completions, link operations and ingress heads, and loses only to a
+  replay head of a higher level. Without this boost the sustained workload
+  measured a replay latency of 9 cycles. The boost is
   suspended while a head or a remote completion has waited a full ``AGE_STEP``
   at the top of its range, so a storm of retries cannot starve them (L1).
 - A replay head starts at level 1, so that a retry beats the ingress heads and
@@ -414,10 +418,11 @@ The following rules came from the second review.
 - **Link down (R4).** The link counts as down from a reset of either domain,
   or from a rising enable, until the acknowledge arrives. A global operation
   combined as done while the link is down is not sent. It gets a remote
-  completion marked retry at once. With ``LINK_CTRL.enable`` at 0 the hub is
-  alone, and the completion is not marked retry.
+  completion marked retry after its done combined response. With
+  ``LINK_CTRL.enable`` at 0 the hub is alone, and the completion is not marked
+  retry.
 
-The generation is raised only by a flush request that this hub receives. An
+The generation is raised only by a flush request that this hub takes. An
 operation keeps the generation in force when it arrived at ``lnk_rx_op``, even
 if the fclk side reads it after a later flush request, because the lclk side
 counts flush requests at the port and stores the count with every operation.

@@ -219,8 +219,9 @@ them, with a 4-bit session number, a 2-bit epoch and a 2-bit link generation:
 - Flush messages carry a session number kept in flops that neither reset
   clears. An acknowledge names the request it answers, and a hub ends its flush
   only on the acknowledge of its latest request.
-- An incoming operation takes its generation in port arrival order, counting
-  the flush requests that arrived ahead of it, not when the arbiter takes it.
+- An incoming operation takes its generation in port arrival order, not when
+  the arbiter takes it (*Interface of the invalidation hub*, section
+  Generation and epoch).
 - A global operation combined as done while its hub is flushing gets a remote
   completion marked retry and is not sent, as during an lclk reset.
 - A hub that is flushing and receives a flush request that starts a session of
