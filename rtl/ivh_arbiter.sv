@@ -341,9 +341,10 @@ module ivh_arbiter #(
 
   // REPLAY BOOST
   // A replay head that came by the bypass wins its first two cycles at the head, over
-  // remote completions and replay heads of every level too, unless some head has starved
-  // a full age step at level 3. Every term is registered to keep the loop short.
+  // remote completions too, unless a replay head of a higher level waits or some head has
+  // starved a full age step at level 3. Every term is registered to keep the loop short.
   logic       starving;
+  logic [3:0] replay_above;
   logic [3:0] boost;
   logic [3:0] boost_pick;
   logic       boost_any;
@@ -357,7 +358,22 @@ module ivh_arbiter #(
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_boost
-    assign boost[q] = (replay_first[q] | replay_second[q]) & ~starving;
+    logic [3:0] higher;
+    logic [3:0] other_higher;
+    localparam int R = 16 + q;
+
+    assign higher = {|head_level[R][2:0], |head_level[R][1:0], head_level[R][0], 1'b0};
+
+    for (genvar p = 0; p < 4; p++) begin : g_other
+      if (p == q) begin : g_self
+        assign other_higher[p] = 1'b0;
+      end else begin : g_peer
+        assign other_higher[p] = head_present[16+p] & (|(head_level[16+p] & higher));
+      end
+    end
+
+    assign replay_above[q] = |other_higher;
+    assign boost[q] = (replay_first[q] | replay_second[q]) & ~replay_above[q] & ~starving;
   end
 
   assign boost_pick = boost & (~boost + 4'd1);
