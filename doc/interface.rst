@@ -369,14 +369,17 @@ requester's head has a level:
      - 0, then ageing
 
 The step is ``RETRY_STEP`` (1 to 7, 0 reads as 1). A head that has waited
-``AGE_STEP`` cycles at its level without a grant rises one level, up to 3. The
+``AGE_STEP`` cycles at its level without a grant rises one level, up to 3. A
+step lowered below the time a head has already waited at its level raises it
+in the next cycle. The
 arbiter serves the highest level and rotates within it. After a grant to
 requester i, the search at that level starts at i + 1.
 
 Every retried operation that bypassed the SRAM is granted ahead of remote
 completions, link operations and ingress heads in its first two cycles at the
 head, unless a replay head of a higher level competes. This includes a retry
-that reaches the head as the older head is granted. The boost keeps the replay
+that reaches the head as the older head is granted. Of two boosted heads in one
+cycle, the one of the lower replay queue wins. The boost keeps the replay
 latency bound under load. It is suspended while any head, or a remote
 completion, has waited a full ``AGE_STEP`` at the top of its range, so every
 head is still served in bounded time. The suspension ends one cycle after the
@@ -404,9 +407,14 @@ Retries
 A retried operation goes to the replay queue named by line address bits 1:0,
 with its retry count raised by one and held at 15. It comes back on the bus
 with the same command, source, tag and address. If its queue holds nothing
-older and no head at its level or above competes, it is on the ``snp`` pins 6
-cycles after its partial responses, and in every case within 7 cycles when its
-queue is otherwise empty. Retries of one line stay in order among themselves.
+older and no other boosted retry competes, it is on the ``snp`` pins 6
+cycles after its partial responses. When its queue is otherwise empty it is on
+the pins within 7 cycles, unless a replay head of a higher level waits in
+another queue, the boost is suspended (section Bus slots), or boosted retries
+of two other queues take both of its boost cycles. A replay head of a higher
+level removes the boost, and the retry then waits until it has aged to that
+level, so this case misses the requirements' bound of 7 cycles (76 cycles with
+the other three queues replaying at level 3 and ``AGE_STEP`` at 64). Retries of one line stay in order among themselves.
 
 The order that the hub defines is the order in which operations are placed and
 combined as done. Once an older operation of an agent is retried, a younger one

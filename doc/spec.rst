@@ -284,13 +284,19 @@ Y reaches R in the cycle in which X's replay grant frees the head. A retried
 entry bypasses the SRAM into whichever of the head and next flops is free or
 being freed, whenever no older entry of its queue is in the SRAM or being read
 from it (R6). Y is therefore granted one cycle after X and is on the pins 6
-cycles after its own partial responses if it wins that grant, or 7 if one head
-at its level or above wins first. Through the SRAM it would take 8. The
+cycles after its own partial responses if it wins that grant, or 7 if the
+boosted retry of another queue wins first. Through the SRAM it would take 8. The
 condition on older entries keeps each queue in order.
 
-The bound of 7 holds while at most one other head at the retry's level or
-above competes for its grant. More remote completions or replay heads at
-higher levels can delay it further, and the bench reports the worst case seen.
+The bound of 7 and its conditions are stated once in the interface note,
+section Retries. The boost yields to a replay head of a higher level, so with
+the three other queues replaying at level 3 in every free slot a retry into the
+empty fourth queue ages to level 3 before it is placed (76 cycles after its
+partial responses with ``AGE_STEP`` at 64, the bench's
+``replay_latency_higher_heads_cycles``). This misses the requirements' bound.
+A boost that also wins over replay heads of a higher level would meet it (6
+cycles in the same case) and needs the reference model's priority check to
+follow that rule.
 
 Each replay queue keeps its head and next entries in flops and reads the SRAM
 whenever next is free, so one queue alone issues one operation per cycle (B2).

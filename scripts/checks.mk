@@ -15,7 +15,7 @@ define need_start_db
 	@test -f $(CHECKS_START_DB) || { echo "$@: $(CHECKS_START_DB) not found, run make place first"; exit 1; }
 endef
 
-.PHONY: reset-crossings reset-crossings-fails sim-boost-rule fourstate fourstate-fails hold-share hold-share-fails hold-share-stages slvt-share slvt-share-fails \
+.PHONY: reset-crossings reset-crossings-fails fourstate fourstate-fails hold-share hold-share-fails hold-share-stages slvt-share slvt-share-fails \
   clock-report clock-report-fails sram-clock-report sram-clock-report-fails sram-toggles sram-toggles-fails coverage
 
 # FOUR-STATE RESET RUN
@@ -168,17 +168,6 @@ sram-toggles-fails:
 # COVERAGE
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
-
-# BOOST RULE
-# Every bench run against a copy of the reference model whose priority check lets a boosted retry
-# beat replay heads of a higher level, as the interface states the boost. A diagnostic run outside
-# the sign-off, which runs the model as it stands.
-BOOST_RULE_BUILD := $(CHECKS_BUILD)/boost_rule
-
-sim-boost-rule:
-	@mkdir -p $(BOOST_RULE_BUILD)
-	python3 tests/cases/model_boost_rule.py model/ivh_ref.sv $(BOOST_RULE_BUILD)/ivh_ref.sv
-	@$(MAKE) --no-print-directory sim TB_BUILD=$(BOOST_RULE_BUILD) TB_SOURCES="$(BOOST_RULE_BUILD)/ivh_ref.sv tb/ivh_tb.sv"
 
 # RESET CROSSINGS
 # A register cleared asynchronously from another clock may reach only its own chain and the first
