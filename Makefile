@@ -110,4 +110,4 @@ signoff-ivh-1000: handoff
 	  status=$$?; $(MAKE) -k sram-toggles sram-toggles-fails SIGNOFF_OUT=$(GRADE_OUT) CHECKS_BUILD=build/checks_1000; \
 	  exit $$(( status || $$? ))
 
-ci: check-design mutants fourstate fourstate-fails place-ci early check-floorplan check-floorplan-fails
+ci: check-design mutants fourstate fourstate-fails reset-crossings place-ci early check-floorplan check-floorplan-fails

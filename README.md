@@ -251,7 +251,7 @@ netlist, within half a point of the 54% utilization (54.11% at bad166a).
 The test command is `make ci`, which CI runs from `.ci/run`. It runs the
 sign-off command on the lock, the design description, the testbench and its
 coverage, then the mutation check, the four-state reset run and its planted
-fault, the flow through detailed placement, an early sign-off of the
+fault, the reset crossing check on the synthesized netlist, the flow through detailed placement, an early sign-off of the
 constraints on the placed database at both grades, and the floorplan check (also on a
 database with planted faults, which must fail).
 
@@ -267,6 +267,7 @@ database with planted faults, which must fail).
 | `make early` | constraints and taps judged on the placed database |
 | `make fourstate`, `scan-shift`, `hold-share`, `slvt-share`, `clock-report`, `sram-clock-report`, `sram-toggles`, `check-floorplan` | own checks, each with a `-fails` run on a planted fault |
 | `make hold-share-stages` | hold buffers by source after every stage from the tree on |
+| `make reset-crossings` | every register cleared asynchronously from another clock reaches only its own chain and a synchronizer's first stage, on the synthesized netlist, with a `-fails` run on a copy of the RTL that feeds `in_reset` from the link reset synchronizer directly |
 | `make power-retry` | power at TT at both grades on a run of our own in which retries reach the replay SRAMs, with a `-fails` run without retries |
 | `make clock-arrival`, `reset-recovery`, `sram-pins`, `final-image` | figures and the picture of the run records and the integration note, read on the final database |
 | `make -j2 -k signoff` | the whole flow to GDS and the hand-off views, the sign-off command at both grades, then every own check on the final database (about three hours at 8 threads) |
