@@ -153,8 +153,9 @@ Clocks and modes
      - every flop in shift
 
 ``fclk`` and ``lclk`` are asynchronous and cross only through the link FIFOs,
-``ivh_sync`` and the reset synchronizers (section Link reset sequencing). An ``ivh_clock_mux`` at the root of each tree selects
-``scan_clk`` when ``test_mode`` is 1, and no generated clocks are declared.
+``ivh_sync`` and the reset synchronizers (section Link reset sequencing). An
+``ivh_clock_mux`` at the root of each tree selects ``scan_clk`` when
+``test_mode`` is 1, and no generated clocks are declared.
 The ``func`` mode sets ``test_mode`` and ``scan_en`` to 0 and times ``fclk`` and
 ``lclk``. The ``shift`` mode sets ``test_mode`` to 1 and times ``scan_clk``
 alone. Its SDC leaves ``scan_en`` free, so both the scan and the data input of

@@ -25,6 +25,33 @@ both speed grades. Release 1.5 is the flow and design of commit f74edaf (full
 run 18) and rebuilds from it. Every figure below comes from full run 20 unless
 another run is named.
 
+## Design faults mended on main
+
+Three faults of the RTL after release 1.5 are mended on main and built in one
+new layout, full run 22 (`runs/full_run_22.rst`):
+
+- A reset of the `lclk` domain alone reached running `fclk` registers (table
+  entries, response credits, session state, pointers) with no `fclk` edge,
+  so one edge could catch part of a multi-bit state in reset. The link reset
+  now reaches them through two `fclk` flops, and the synchronizers into `fclk`
+  have three stages. `lrst_n` must stay low for at least 1.5 ns. The sign-off's
+  crossings check stops at an asynchronous clear, so our own check
+  (`make reset-crossings`) stands in for it. It failed on the old netlist and
+  passes on the new one.
+- A lowered `AGE_STEP` left a waiting head at its level until its age count
+  wrapped. The count now rises at or past the new step.
+- The outbound operation FIFO's rule `tx_op_no_overflow` fired on legal input
+  after a flush request at 900 MHz, because the floor waited for the freed
+  count to equal the purge point. It now clears once the count has passed it.
+
+The requirements' replay bound of 7 cycles is missed when replay heads of a
+higher level stand in the other queues: a retry into an empty queue then loses
+its boost and waits until it has aged to their level (76 cycles in the bench's
+case, row of `signoff/pending`). A boost that also wins over those heads gave
+6 cycles, but the locked reference model's priority check follows the stated
+rule and failed two runs with it, which stopped the mutation and coverage
+checks. The rule stays until the model follows the other one.
+
 ## Release 1.6 (in progress)
 
 The requirements give the request and partial-response inputs a 60 ps
