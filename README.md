@@ -19,9 +19,10 @@ The picture is the placed design of full run 20, drawn by the flow from its
 final database (`make final-image`), with the cells coloured by unit, the
 eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
 stand in a row across the centre and the four link SRAMs in two columns at
-the east edge. Main is release 1.6 in progress: its flow is that of commit
-037bc6f, which full run 20 built from a clean clone and the sign-off passed at
-both speed grades. Release 1.5 is the flow and design of commit f74edaf (full
+the east edge. Main is release 1.6 in progress with three design faults mended in its RTL
+(section Design faults mended on main). Its flow is that of commit 037bc6f,
+which full run 20 built from a clean clone of the RTL before the mends, and the
+sign-off passed at both speed grades. Release 1.5 is the flow and design of commit f74edaf (full
 run 18) and rebuilds from it. Every figure below comes from full run 20 unless
 another run is named.
 
@@ -176,6 +177,10 @@ north-east and the link logic in the south-east, and agents 4 to 7 and 12 to
 ## Targets and results (main, full run 20)
 
 Measured on full run 20 (commit 037bc6f) unless the row names another run.
+Full run 20 built the RTL before the mends of the section above. Full run 22,
+the layout of the mended RTL, had not finished when this table was written
+(`runs/full_run_22.rst`), so its layout figures and sign-off are not yet
+known. The testbench rows come from the mended RTL.
 Where the grades differ, the 900 MHz figure comes from `signoff/ivh.toml` and
 the 1,000 MHz figure from `signoff/ivh_1000.toml`, both on the same database.
 Release 1.5's figures (full run 18, commit f74edaf) are in
@@ -187,6 +192,7 @@ Release 1.5's figures (full run 18, commit f74edaf) are in
 | snoop operations per cycle | 1.0 | 1.000 | 1.000 | testbench, workload run |
 | combined response after partial responses | at most 4 cycles | 3 | 3 | testbench |
 | replay latency after partial responses | at most 7 cycles | 6 | 6 | testbench |
+| replay latency behind replay heads of a higher level | at most 7 cycles | 76, missed (listed in `signoff/pending`) | 76, missed | testbench, `replay_order` run |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.4 RTL, commit 537395d) | same RTL | `make depth` |
 | setup at SS (release 1.6 aim at the grade: at least +25 ps, no worse than +20.1 ps) | met | fclk +83.9 ps | fclk +20.4 ps (stage B bus multiplexer), aim missed by 4.6 ps | sign-off |
 | hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +16.5, +9.7, +5.8 ps | same | sign-off |
@@ -219,7 +225,13 @@ the SRAMs' typical-only views.
 
 The last signed-off release is 1.5 (full run 18, commit f74edaf, `SIGNOFF
 PASS` 28 passed and `--release` 29 passed at both grades,
-`runs/release_1.5.rst`). Main's flow is that of commit 037bc6f. Full run 20
+`runs/release_1.5.rst`). Main's RTL carries the mends of three design faults
+(section Design faults mended on main) and is not signed off. Its layout,
+full run 22 from a clean clone of commit d7ee4bb, STAGE_REACHED
+(`runs/full_run_22.rst`). On the mended RTL the sign-off's lock, design,
+bench, coverage and mutation checks pass, with the higher-heads replay goal
+open as a row of `signoff/pending`, and the reset crossing check passes.
+Main's flow is that of commit 037bc6f. Full run 20
 was one `make -j2 -k signoff` from a clean clone of that commit with an empty
 build folder, at 8 threads, with no stage copied from another run, and gave
 `SIGNOFF PASS ivh: 27 passed` and `SIGNOFF PASS ivh_1000: 27 passed`, with
@@ -234,6 +246,23 @@ from commits df5eb39, 29477d2, b82b2e4 and 0aeb9c5, and release 1.5 from
 f74edaf.
 
 What stands:
+
+- The replay bound of 7 cycles is missed behind replay heads of a higher
+  level (76 cycles, section Design faults mended on main).
+- A global operation that the `fclk` side has already read into the link's
+  head and next flops keeps the generation stamped on it, which counts a flush
+  request that was still waiting in the inbound response FIFO. If a reset of
+  the `lclk` domain then empties that request, the operation counts it and the
+  hub does not, and its completion is dropped unless the hub's generation
+  catches up. The interface states that such a request does not count. This
+  was found by reading the RTL and is not mended.
+- After `LINK_CTRL.enable` is cleared during a flush, the hub still waits for
+  its acknowledge, while `LINK_STATUS` bit 1 reads 0 instead of "own latest
+  request not yet acknowledged". Found by reading the RTL, not mended.
+- `flow/scan_stitch.py` keeps a synchronizer's first stage followed by its
+  second in the chain only for names without escaped brackets, so it matches
+  no synchronizer of the database and leaves their order to the placement
+  order. The sign-off's crossings check holds `scan_en` at 0 and passes.
 
 - Setup at the grade is +20.4 ps, under release 1.6's aim of +25 ps. The
   threshold ECO on main still swaps setup up to 20 ps only. The back-swap
