@@ -1,16 +1,25 @@
 Full run 22
 ===========
 
-``make -j2 -k handoff`` and then ``make -j2 -k signoff SIGNOFF_FLAGS=--record``
-in a fresh clone of commit d7ee4bb under the project's parent folder, with an
-empty build folder, at 8 threads, with no stage copied from another run. The
-sign-off itself ran on LANDED_COMMIT, which adds only documents, sign-off
-configuration and own checks to d7ee4bb, so make rebuilt no stage for it.
-This run carries the mends of three design faults of main (commit 09bcc0e)
-in one new layout. The flow and every setting are those of commit 037bc6f
-(full run 20).
+``make -j2 -k handoff`` in a fresh clone of commit d7ee4bb beside the
+project's folder, with an empty build folder, at 8 threads, with no stage
+copied from another run, started at 19:49. This run carries the mends of three
+design faults of main (commit 09bcc0e) in one new layout, to be followed by
+``make -j2 -k signoff SIGNOFF_FLAGS=--record`` at both grades. The flow and
+every setting are those of commit 037bc6f (full run 20).
 
-RUN_SUMMARY
+The run had not finished when work stopped. It had passed detailed routing
+(0 violations) and the first round of the clock ECO, and was in the second
+round. Neither grade is signed off on the mended RTL, and the stages that
+remain are the second clock ECO round, both shift ECO rounds, the threshold
+swaps, the final database, GDS, the hand-off views and the sign-off. Every
+stage saved its database, so a later run of the same commit with the same
+build folder starts from the last one.
+
+A CI rehearsal and a sign-off of the bench and mutants shared the machine, so
+the stage times are longer than full run 20's. An earlier clone of commit
+68d98a1, whose boost rule is described below, was stopped in detailed routing
+when that rule was set back, and none of its stages was used.
 
 .. image:: full_run_22.png
 
@@ -114,4 +123,65 @@ pin of the inbound response SRAM's write clock gate held at 1). The bench's
 only failures were the two pending rows of the tried boost rule, which no
 longer matched a failing run and were removed in commit 0966689.
 
-LAYOUT_SECTIONS
+Layout so far
+-------------
+
+The picture above is the database after the first clock ECO round.
+
+.. list-table:: Stages of full run 22 (full run 20 for comparison)
+   :header-rows: 1
+
+   * - figure
+     - full run 20 (RTL before the mends)
+     - full run 22
+   * - cells after synthesis
+     - 42,076 (main's RTL, synthesized again here)
+     - 42,045
+   * - fclk setup at SS after repair at global route
+     - +14.6 ps
+     - +7.6 ps (``u_link.free_index_q[0]``)
+   * - hold buffers inserted at global route
+     -
+     - 558
+   * - cells after global route
+     -
+     - 50,004
+   * - detailed route
+     - 0 violations
+     - 0 violations, 3,018 s
+   * - routed fclk skew before the clock ECO (ECO's own measure, SRAM pins counted)
+     -
+     - 115.9 ps, sinks 318.1 to 434.0 ps
+   * - clock ECO, first round
+     -
+     - 18 gates lifted one level, none split, 11 clock nets routed again, 0 violations
+   * - routed fclk skew after the first round (ECO's measure)
+     -
+     - 91.0 ps, sinks 318.1 to 409.1 ps
+   * - clock ECO, second round
+     -
+     - 6 gates lifted, 1 gate buffer split, 9 clock nets to route again (in progress)
+
+Stage times (s): synthesis 47, floorplan 4, scan 3, grid 66, global placement
+488, placement repair 132, detailed placement 40, tree 147, stitch 7, tree
+repair 778, shift repair 195, global route 1,167, shift repair on global
+routes 228, detailed route 3,018, fill 56, clock ECO first round 1,994.
+
+The setup slack at global route is 7 ps below full run 20's, on a path into
+the table's free index in the link. It was not traced. The skew before the
+clock ECO (115.9 ps) is above full run 14's 97.2 ps on the same measure, and
+the first round left 91.0 ps against the limit of 80 ps (full run 14: 73.5 ps
+after its first round). The ECO's sink arrivals count from another reference
+than the clock report's insertion, so they are not compared with the 350 ps
+limit. Whether the second round and the shift ECO meet skew, insertion, setup
+and hold at both grades is not known.
+
+Not run or not known
+--------------------
+
+- The sign-off of both grades and every own check on the final database.
+- Timing, hold buffers by source, power, leakage, SLVT share, skew, insertion
+  and IR drop of the mended layout.
+- The mutation, coverage and bench checks of the sign-off ran on the RTL
+  only (above); the gate-level bench, equivalence and crossings checks need
+  the final netlist.
