@@ -381,11 +381,11 @@ are estimates.
      - 8,659.8 at global route
      - ``full_run_21.rst``
    * - full run 22, the design-fault mends (link reset through two fclk flops, three-stage synchronizers into fclk, ageing at or past a lowered step, outbound floor) in one new layout from a clean clone (commit d7ee4bb), flow of 037bc6f
-     - in the second clock ECO round when work stopped; no sign-off
+     - in the first shift ECO round when work stopped; no sign-off
      - +7.6 after repair at global route
      -
      - 558 hold buffers inserted at global route
      - 0 after detailed route and after the first clock ECO round
-     - routed fclk skew 115.9 ps before the clock ECO and 91.0 ps after its first round (18 gates lifted), ECO's measure
+     - fclk skew 115.9 ps before the clock ECO and 91.0 ps after its first round (ECO's measure); 77.0 ps, insertion 304.2 ps after the second (clock report, estimated parasitics)
      - not measured
      - ``full_run_22.rst``

@@ -9,10 +9,10 @@ design faults of main (commit 09bcc0e) in one new layout, to be followed by
 every setting are those of commit 037bc6f (full run 20).
 
 The run had not finished when work stopped. It had passed detailed routing
-(0 violations) and the first round of the clock ECO, and was in the second
-round. Neither grade is signed off on the mended RTL, and the stages that
-remain are the second clock ECO round, both shift ECO rounds, the threshold
-swaps, the final database, GDS, the hand-off views and the sign-off. Every
+(0 violations) and both rounds of the clock ECO, and was in the first round of
+the shift ECO. Neither grade is signed off on the mended RTL, and the stages
+that remain are both shift ECO rounds, the threshold swaps, the final
+database, GDS, the hand-off views and the sign-off. Every
 stage saved its database, so a later run of the same commit with the same
 build folder starts from the last one.
 
@@ -160,7 +160,13 @@ The picture above is the database after the first clock ECO round.
      - 91.0 ps, sinks 318.1 to 409.1 ps
    * - clock ECO, second round
      -
-     - 6 gates lifted, 1 gate buffer split, 9 clock nets to route again (in progress)
+     - 6 gates lifted, 1 gate buffer split, 9 clock nets routed again, 0 violations
+   * - fclk skew and insertion after the clock ECO (``make clock-report`` on its database, parasitics estimated from placement)
+     - 69.0 and 320.8 ps (final database, SPEF)
+     - 77.0 and 304.2 ps
+   * - lclk skew and insertion, the same reading
+     - 13.9 and 126.2 ps (final database, SPEF)
+     - 12.7 and 130.1 ps
 
 Stage times (s): synthesis 47, floorplan 4, scan 3, grid 66, global placement
 488, placement repair 132, detailed placement 40, tree 147, stitch 7, tree
@@ -171,9 +177,10 @@ The setup slack at global route is 7 ps below full run 20's, on a path into
 the table's free index in the link. It was not traced. The skew before the
 clock ECO (115.9 ps) is above full run 14's 97.2 ps on the same measure, and
 the first round left 91.0 ps against the limit of 80 ps (full run 14: 73.5 ps
-after its first round). The ECO's sink arrivals count from another reference
-than the clock report's insertion, so they are not compared with the 350 ps
-limit. Whether the second round and the shift ECO meet skew, insertion, setup
+after its first round). After the second round the clock report reads 77.0
+ps of fclk skew and 304.2 ps of insertion, within the limits of 80 and 350 ps,
+on parasitics estimated from placement and not on the extracted routes that
+the sign-off reads. Whether the final database meets skew, insertion, setup
 and hold at both grades is not known.
 
 Not run or not known

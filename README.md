@@ -227,7 +227,7 @@ The last signed-off release is 1.5 (full run 18, commit f74edaf, `SIGNOFF
 PASS` 28 passed and `--release` 29 passed at both grades,
 `runs/release_1.5.rst`). Main's RTL carries the mends of three design faults
 (section Design faults mended on main) and is not signed off. Its layout,
-full run 22 from a clean clone of commit d7ee4bb, had passed detailed routing and the first clock ECO round (fclk skew 91.0 ps on the ECO's measure, limit 80 ps) and was in the second when work stopped
+full run 22 from a clean clone of commit d7ee4bb, had passed detailed routing and both clock ECO rounds (fclk skew 77.0 ps and insertion 304.2 ps on parasitics estimated from placement) and was in the shift ECO when work stopped
 (`runs/full_run_22.rst`). On the mended RTL the sign-off's lock, design,
 bench, coverage and mutation checks pass, with the higher-heads replay goal
 open as a row of `signoff/pending`, and the reset crossing check passes.
