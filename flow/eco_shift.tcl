@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 92 "$touched more nets to route again"
 
 # WIRES ENDING ON A ROUTER WINDOW EDGE
-source flow/eco_window.tcl
+source flow/eco_pass_windows.tcl
 global_route -end_incremental -allow_congestion
 
 # ROUTE

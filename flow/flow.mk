@@ -279,13 +279,23 @@ $(IVH_BUILD)/6_1_eco_clock2.odb: $(IVH_BUILD)/6_1_eco_clock.odb $(IVH_BUILD)/6_1
 	  SKEW_TARGET=$(CLOCK_SKEW_TARGET) FLOOR_MARGIN=$(CLOCK_FLOOR_MARGIN) KEEP_SLACK=$(CLOCK_KEEP_SLACK) \
 	  $(OPENROAD) flow/eco_clock.tcl)
 
-eco-clock: $(IVH_BUILD)/6_1_eco_clock2.odb
+# Register clock pins that the tree builder hung on a branch net beside its leaf buffers come one
+# leaf stage before the rest. Those that lie more than CLOCK_SKEW_TARGET before the latest sink move
+# to the nearest leaf on their branch (see the stage's script).
+$(IVH_BUILD)/6_1_eco_sinks.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco_clock_sinks.tcl flow/eco_pass_windows.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(CLOCK_SKEW_TARGET) $(CLOCK_KEEP_SLACK))
+
+$(IVH_BUILD)/6_1_eco_sinks.odb: $(IVH_BUILD)/6_1_eco_clock2.odb $(IVH_BUILD)/6_1_eco_sinks.stamp
+	$(call run_stage,6_1_eco_sinks,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  SKEW_TARGET=$(CLOCK_SKEW_TARGET) KEEP_SLACK=$(CLOCK_KEEP_SLACK) $(OPENROAD) flow/eco_clock_sinks.tcl)
+
+eco-clock: $(IVH_BUILD)/6_1_eco_sinks.odb
 
 # Shift hold and slew once more on extracted wires, with the changed nets routed again.
 $(IVH_BUILD)/6_2_eco_shift.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_window.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN) $(ECO_CRITICAL_SLACK))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_pass_windows.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN) $(ECO_CRITICAL_SLACK))
 
-$(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_eco_clock2.odb $(IVH_BUILD)/6_2_eco_shift.stamp
+$(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_eco_sinks.odb $(IVH_BUILD)/6_2_eco_shift.stamp
 	$(call run_stage,6_2_eco_shift,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  PORT_HOLD_MARGIN=$(SHIFT_PORT_HOLD_MARGIN) CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) $(OPENROAD) flow/eco_shift.tcl)
 
@@ -295,7 +305,7 @@ $(IVH_BUILD)/6_2_eco_shift.odb: $(IVH_BUILD)/6_1_eco_clock2.odb $(IVH_BUILD)/6_2
 # fell from 15.2 to 8.0 fF. The second round changes few nets, and so moves few neighbours. Its extraction and
 # router report go to a folder of their own.
 $(IVH_BUILD)/6_2_eco_shift2.stamp: flow-stamp-force
-	$(call write_stamp,flow/eco_shift.tcl flow/eco_window.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2) $(ECO_CRITICAL_SLACK))
+	$(call write_stamp,flow/eco_shift.tcl flow/eco_pass_windows.tcl flow/eco_route.tcl flow/extract.tcl flow/func_critical.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(SHIFT_PORT_HOLD_MARGIN_2) $(ECO_CRITICAL_SLACK))
 
 $(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2_eco_shift2.stamp
 	@mkdir -p $(IVH_REPORTS)/6_2_eco_shift2

@@ -57,7 +57,7 @@ hold-share-fails:
 	@echo "hold-share-fails: the check failed and counted the planted buffers of every source"
 
 # Hold buffers by source after every stage from the tree on, read from the stages' databases.
-HOLD_STAGES := 4_3_repair 4_4_shift 5_1_groute 5_1_shift 5_2_droute 6_1_eco_clock 6_1_eco_clock2 \
+HOLD_STAGES := 4_3_repair 4_4_shift 5_1_groute 5_1_shift 5_2_droute 6_1_eco_clock 6_1_eco_clock2 6_1_eco_sinks \
   6_2_eco_shift 6_2_eco_shift2 6_3_eco_vt
 
 hold-share-stages: $(IVH_BUILD)/6_3_eco_vt.odb
