@@ -650,6 +650,16 @@ later ECO routes. In full run 14 the two rounds lifted seven entry gates of
 agents 6, 7 and 15 and split three gate buffers, and the routed skew read
 67.7 ps with 319.5 ps of insertion.
 
+The tree builder also hangs a few registers on a branch net beside the leaf
+buffers that the branch drives, and these get the branch's arrival, one leaf
+stage before the rest. In full run 22 four of them (a port release register,
+a configuration register and two ingress read pointers) were the earliest
+fclk sinks after the clock ECO, at 318.1 to 332.7 ps against 336.6 ps for the
+next, and the skew read 95.8 ps. After the clock ECO, every register above
+the leaves that lies more than 70 ps before the domain's latest sink moves to
+the nearest leaf on its branch, where the paths into it keep 10 ps of hold and
+the paths out of it 10 ps of setup beyond its later arrival.
+
 Each SRAM clock pin is driven by its own clock gate (see `SRAM clock
 gating`_), and the gate is clocked one level above the leaf of the flops that
 launch into its port, so that the pin arrives at leaf level. Before the tree

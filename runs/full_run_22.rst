@@ -1,25 +1,25 @@
 Full run 22
 ===========
 
-``make -j2 -k handoff`` in a fresh clone of commit d7ee4bb beside the
-project's folder, with an empty build folder, at 8 threads, with no stage
-copied from another run, started at 19:49. This run carries the mends of three
-design faults of main (commit 09bcc0e) in one new layout, to be followed by
-``make -j2 -k signoff SIGNOFF_FLAGS=--record`` at both grades. The flow and
-every setting are those of commit 037bc6f (full run 20).
+This run carries the mends of three design faults of main (commit 09bcc0e) in
+one new layout, with the flow and every setting of commit 037bc6f (full run
+20) up to the clock ECO. ``make -j2 -k handoff`` ran in a fresh clone of
+commit d7ee4bb beside the project's folder, with an empty build folder, at 8
+threads, from 19:49 to the first shift ECO round, and stopped there when work
+stopped. The next day the first round was run again on the same database and
+stopped in its router (below). Commit 10e41ae adds a stage after the clock
+ECO and a wider check of wire ends before the ECO routes. ``make -j2 -k
+handoff`` and then ``make -j2 -k signoff SIGNOFF_FLAGS=--record`` ran in a
+fresh clone of that commit with the same build folder. No input of the stages
+up to the second clock ECO round differs between the two commits, so make
+kept those stages' databases by their content stamps and started at the new
+stage. No stage was copied from another run.
 
-The run had not finished when work stopped. It had passed detailed routing
-(0 violations) and both rounds of the clock ECO, and was in the first round of
-the shift ECO. Neither grade is signed off on the mended RTL, and the stages
-that remain are both shift ECO rounds, the threshold swaps, the final
-database, GDS, the hand-off views and the sign-off. Every
-stage saved its database, so a later run of the same commit with the same
-build folder starts from the last one.
-
-A CI rehearsal and a sign-off of the bench and mutants shared the machine, so
-the stage times are longer than full run 20's. An earlier clone of commit
-68d98a1, whose boost rule is described below, was stopped in detailed routing
-when that rule was set back, and none of its stages was used.
+A CI rehearsal and a sign-off of the bench and mutants shared the machine
+with the first part, so its stage times are longer than full run 20's. An
+earlier clone of commit 68d98a1, whose boost rule is described below, was
+stopped in detailed routing when that rule was set back, and none of its
+stages was used.
 
 .. image:: full_run_22.png
 
@@ -123,12 +123,93 @@ pin of the inbound response SRAM's write clock gate held at 1). The bench's
 only failures were the two pending rows of the tried boost rule, which no
 longer matched a failing run and were removed in commit 0966689.
 
-Layout so far
--------------
+Skew after the clock ECO
+------------------------
 
-The picture above is the database after the first clock ECO round.
+The clock report on the second clock ECO round's database, read with the
+parasitics that the first shift ECO round extracted from it, gave::
 
-.. list-table:: Stages of full run 22 (full run 20 for comparison)
+   clock-report: fclk latest 414.0 ps at g_replay[3].u_replay.g_slot[0].slot_data[29]$_DFF_P_/CLK
+   clock-report: fclk earliest 318.1 ps at u_fclk_reset.release_port[18].u_register.released_n$_DFF_PN0_/CLK
+   CHECK clock-insertion-fclk 342.7 350 pass
+   CHECK clock-skew-fclk 95.8 80 FAIL
+
+The 77.0 ps read before on the placement estimate did not hold on the routes.
+Of the 13,018 fclk sinks only four lay before 336.6 ps: the port release
+register above (318.1 ps), ``config_index[6]`` (320.7 ps) and the read
+pointers of ingress queues 1 and 11 (325.6 and 332.7 ps). Each hung on a
+level-5 branch net (``clknet_5_*_0_fclk_root_regs``) beside the leaf buffers
+that the net drives, so it took the branch's arrival, one leaf stage early.
+Without them the spread was 77.4 ps. At the late end the latest gates were
+the slot gates of replay queue 3 (391 to 414 ps), which the clock ECO's
+second round left because lifting them would have taken the hold of the
+paths into ``u_bus.bus_entry`` and the next slot below its 10 ps margin
+(hold from 20.8 to 32.2 ps against gains of 25 to 40 ps).
+
+The new stage ``6_1_eco_sinks`` (``flow/eco_clock_sinks.tcl``) moves every
+sink above the leaves that lies more than 70 ps before the latest sink to the
+nearest leaf on its branch, where the paths into it keep 10 ps of hold and the
+paths out of it 10 ps of setup beyond the later arrival::
+
+   [INFO FLW-0133] u_fclk_reset.release_port[18].u_register.released_n$_DFF_PN0_/CLK at 318.1 ps on clknet_5_31_0_fclk_root_regs: to clknet_leaf_111_fclk_root_regs at 356.4 ps (5.8 um), hold from 91.8, setup from 200.2 ps: moved
+   [INFO FLW-0133] config_index[6]$_DFF_P_/CLK at 320.7 ps on clknet_5_11_0_fclk_root_regs: to clknet_leaf_45_fclk_root_regs at 354.6 ps (11.4 um), hold from 56.9, setup from 108.5 ps: moved
+   [INFO FLW-0133] g_ingress[1].u_ingress.read_pointer[0]$_SDFFE_PN0P_/CLK at 325.6 ps on clknet_5_8_0_fclk_root_regs: to clknet_leaf_27_fclk_root_regs at 360.9 ps (21.1 um), hold from 55.4, setup from 111.4 ps: moved
+   [INFO FLW-0133] g_ingress[11].u_ingress.read_pointer[0]$_SDFFE_PN0P_/CLK at 332.7 ps on clknet_5_1_0_fclk_root_regs: to clknet_leaf_5_fclk_root_regs at 376.2 ps (21.8 um), hold from 58.3, setup from 79.8 ps: moved
+   [INFO FLW-0134] 4 sinks moved to a leaf
+
+The shift ECO's route
+---------------------
+
+The first shift ECO round, on the second clock ECO round's database,
+repaired 77 slew misses and put 772 hold buffers at 772 endpoints (full run
+20: 226), and its router then stopped in its third pass::
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin g_ingress\[8\].u_ingress.entry\[252\]$_DFF_P_/D does not have access point
+   [ERROR FLW-0093] detailed route failed, see build/ivh/reports/6_2_eco_shift_route.log: child process exited abnormally
+
+The net's kept wire (``g_ingress[8].u_ingress.port_data[12]``) ended on M2
+with no extension at x = 17,100 nm inside the D pin, 30 global-route cells of
+570 nm from the origin. The router's windows are 7 cells wide and its third
+pass shifts them by 5 cells, so x = 17,100 is an edge of that pass's windows:
+the trap of full run 10 (``shift_eco_route.rst``), whose check looked at the
+first pass's edges alone. Full run 21 stopped the same way in the clock ECO's
+route, on ``g_ingress[1].u_ingress.entry[326]/D``, and that cause was not
+found then. ``flow/eco_pass_windows.tcl`` now destroys every kept wire that
+ends flush on any cell edge over one of its pins, which covers every pass's
+windows, and the new stage and the shift ECO source it. On the shift ECO's
+database it flagged 16 nets, the one above among them. The clock ECO keeps
+the first-pass check, so that its two rounds of this run were not built
+again.
+
+Layout and sign-off
+-------------------
+
+The picture above is the final database. Both grades' sign-off ran on it::
+
+   FAIL  clocks       11 of 13 items passed, 4116 s
+           fail slew/func/TT: 66.383 ps (at most 60), g_ingress[7].u_ingress.entry[261]$_DFF_P_/CLK; 1 of 13523 pins over
+           fail slew/shift/TT: 66.383 ps (at most 60), g_ingress[7].u_ingress.entry[261]$_DFF_P_/CLK; 1 of 13523 pins over
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail bench_replay_latency_higher_heads_cycles: 76 (at most 7) [open: ...]
+   SIGNOFF FAIL ivh_1000 (not signed off): 26 passed; failed: clocks; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL ivh (not signed off): 26 passed; failed: clocks; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed at both grades, the gate-level bench, equivalence,
+the crossings, mutants and coverage among them. Every own check of ``make
+signoff`` passed on the final database, each also failing on its planted
+fault (scan shift: 16 of 16 chains, 13,490 scan flops). One clock pin misses the
+clock slew limit at TT. ``g_ingress[7].u_ingress.entry[261]`` sits at x =
+83.2 um, 18.7 um from its leaf buffer ``clkbuf_split_67`` (a ``BUFx12`` in
+SLVT, at x = 64.5 um), which the clock stage's leaf split created. The leaf
+net reaches five registers and the tree builder's dummy load ``clkload350``
+over 26 by 19 um, and is routed with 89 um of wire, 68 um of it on M3 and M4.
+No stage looks at clock slew after routing, and the sinks stage moves only
+early sinks. The pin was not mended in this run, because a mend on the routed
+database needs an ECO route and a new sign-off of both grades. The locked
+pending list takes no row for it, so both grades read ``SIGNOFF FAIL``.
+
+.. list-table:: Stages and results of full run 22 (full run 20 for comparison)
    :header-rows: 1
 
    * - figure
@@ -143,52 +224,81 @@ The picture above is the database after the first clock ECO round.
    * - hold buffers inserted at global route
      -
      - 558
-   * - cells after global route
-     -
-     - 50,004
    * - detailed route
      - 0 violations
      - 0 violations, 3,018 s
-   * - routed fclk skew before the clock ECO (ECO's own measure, SRAM pins counted)
-     -
+   * - routed fclk skew before the clock ECO (ECO's measure)
+     - 77.6 ps
      - 115.9 ps, sinks 318.1 to 434.0 ps
    * - clock ECO, first round
-     -
-     - 18 gates lifted one level, none split, 11 clock nets routed again, 0 violations
-   * - routed fclk skew after the first round (ECO's measure)
-     -
-     - 91.0 ps, sinks 318.1 to 409.1 ps
+     - 2 gates lifted
+     - 18 gates lifted, 11 clock nets routed again, 0 violations, 1,994 s
    * - clock ECO, second round
      -
-     - 6 gates lifted, 1 gate buffer split, 9 clock nets routed again, 0 violations
-   * - fclk skew and insertion after the clock ECO (``make clock-report`` on its database, parasitics estimated from placement)
-     - 69.0 and 320.8 ps (final database, SPEF)
-     - 77.0 and 304.2 ps
-   * - lclk skew and insertion, the same reading
-     - 13.9 and 126.2 ps (final database, SPEF)
-     - 12.7 and 130.1 ps
+     - 6 gates lifted, 1 gate buffer split, 0 violations, 1,991 s
+   * - fclk skew and insertion after the clock ECO (clock report, extracted)
+     -
+     - 95.8 and 342.7 ps
+   * - sinks above the leaves
+     - (no stage)
+     - 4 sinks moved, 8 clock nets and 16 nets at window edges routed again, 0 violations, 1,766 s; skew 77.4 ps
+   * - shift ECO, first round
+     - 226 hold buffers
+     - 78 slew misses (68 buffers, 20 resized), 793 hold buffers at 795 endpoints (worst shift hold before it -23.9 ps), 927 nets routed again, 0 violations, 2,368 s
+   * - shift ECO, second round
+     -
+     - 10 slew misses (8 buffers, 1 resized), 6 hold buffers (worst shift hold before it +4.0 ps), 0 violations, 2,076 s
+   * - threshold swaps
+     -
+     - 13 cells to a faster flavour for setup, 405 s
+   * - cells (no taps or fill) and cell area
+     - 49,985, 8,698.0 um2
+     - 50,886, 8,786.8 um2
+   * - setup at SS, 1.000 ns (sign-off)
+     - +20.4 ps
+     - +25.0 ps (``g_ingress[12].u_ingress.dequeue`` to ``u_bus.bus_entry[0]``)
+   * - setup at SS, 1.111 ns (sign-off)
+     - +83.9 ps
+     - +49.5 ps (worst path, in lclk: ``u_link.tx_rsp_prefetch_count`` to ``u_link.tx_rsp_freed_gray``)
+   * - hold at SS, TT, FF, func (sign-off)
+     - +16.5, +9.7, +5.8 ps
+     - +11.0, +7.8, +5.0 ps
+   * - hold at SS, TT, FF, shift (sign-off)
+     - +16.5, +9.7, +5.8 ps
+     - +6.5, +7.8, +5.0 ps
+   * - fclk skew and insertion, final (``make clock-report``, hand-off SPEF)
+     - 69.0 and 320.8 ps
+     - 77.7 and 342.5 ps
+   * - lclk skew and insertion, final
+     - 13.9 and 126.2 ps
+     - 14.9 and 127.7 ps
+   * - clock-pin slew at TT (sign-off, limit 60 ps)
+     - 35.6 ps
+     - 66.4 ps at one pin, missed
+   * - hold buffers (``make hold-share``)
+     - 2.13%, agent inputs 324
+     - 2.68%, agent inputs 552, SRAM inputs 242, scan chains 1,033, other 395
+   * - power, workload run at TT (sign-off, estimate)
+     - 26.17 and 28.63 mW
+     - 26.32 and 28.85 mW
+   * - SLVT share
+     - 5.97%
+     - 5.94%, aim missed
 
-Stage times (s): synthesis 47, floorplan 4, scan 3, grid 66, global placement
-488, placement repair 132, detailed placement 40, tree 147, stitch 7, tree
-repair 778, shift repair 195, global route 1,167, shift repair on global
-routes 228, detailed route 3,018, fill 56, clock ECO first round 1,994.
-
-The setup slack at global route is 7 ps below full run 20's, on a path into
-the table's free index in the link. It was not traced. The skew before the
-clock ECO (115.9 ps) is above full run 14's 97.2 ps on the same measure, and
-the first round left 91.0 ps against the limit of 80 ps (full run 14: 73.5 ps
-after its first round). After the second round the clock report reads 77.0
-ps of fclk skew and 304.2 ps of insertion, within the limits of 80 and 350 ps,
-on parasitics estimated from placement and not on the extracted routes that
-the sign-off reads. Whether the final database meets skew, insertion, setup
-and hold at both grades is not known.
+The skew of the tree before the clock ECO was far above full run 20's, and
+the ECO's two rounds and the sinks stage brought it to 77.7 ps on the final
+database, 2.3 ps under the limit. The larger spread put more hold buffers on
+shift paths and port inputs in the first shift ECO round (793 against 226),
+and the hold-buffer share rose from 2.13% to 2.68%, within the 8% budget and
+above the release's 2.0% aim. Setup at the grade reached the release aim of
++25 ps without the back-swap. Why this tree came out so much more skewed than
+full run 20's was not traced.
 
 Not run or not known
 --------------------
 
-- The sign-off of both grades and every own check on the final database.
-- Timing, hold buffers by source, power, leakage, SLVT share, skew, insertion
-  and IR drop of the mended layout.
-- The mutation, coverage and bench checks of the sign-off ran on the RTL
-  only (above); the gate-level bench, equivalence and crossings checks need
-  the final netlist.
+- The clock slew miss is not mended, so neither grade is signed off.
+- ``make power-retry`` was not run on this database.
+- ``--release`` was not run.
+- Why setup at global route is 7 ps below full run 20's, and why the tree's
+  routed skew before the clock ECO is 38 ps above it, was not traced.

@@ -13,45 +13,20 @@ four two-clock SRAM FIFOs. The block is implemented flat in ASAP7, from
 SystemVerilog to GDS, with our own OpenROAD Tcl flow under make, in two modes
 (`func` and `shift`).
 
-![Placed design by unit, full run 20](runs/full_run_20_units.png)
+![Placed design by unit, full run 22](runs/full_run_22_units.png)
 
-The picture is the placed design of full run 20, drawn by the flow from its
+The picture is the placed design of full run 22, drawn by the flow from its
 final database (`make final-image`), with the cells coloured by unit, the
 eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
 stand in a row across the centre and the four link SRAMs in two columns at
-the east edge. Main is release 1.6 in progress with three design faults mended in its RTL
-(section Design faults mended on main). Its flow is that of commit 037bc6f,
-which full run 20 built from a clean clone of the RTL before the mends, and the
-sign-off passed at both speed grades. Release 1.5 is the flow and design of commit f74edaf (full
-run 18) and rebuilds from it. Every figure below comes from full run 20 unless
-another run is named.
-
-## Design faults mended on main
-
-Three faults of the RTL after release 1.5 are mended on main and built in one
-new layout, full run 22 (`runs/full_run_22.rst`):
-
-- A reset of the `lclk` domain alone reached running `fclk` registers (table
-  entries, response credits, session state, pointers) with no `fclk` edge,
-  so one edge could catch part of a multi-bit state in reset. The link reset
-  now reaches them through two `fclk` flops, and the synchronizers into `fclk`
-  have three stages. `lrst_n` must stay low for at least 1.5 ns. The sign-off's
-  crossings check stops at an asynchronous clear, so our own check
-  (`make reset-crossings`) stands in for it. It failed on the old netlist and
-  passes on the new one.
-- A lowered `AGE_STEP` left a waiting head at its level until its age count
-  wrapped. The count now rises at or past the new step.
-- The outbound operation FIFO's rule `tx_op_no_overflow` fired on legal input
-  after a flush request at 900 MHz, because the floor waited for the freed
-  count to equal the purge point. It now clears once the count has passed it.
-
-The requirements' replay bound of 7 cycles is missed when replay heads of a
-higher level stand in the other queues: a retry into an empty queue then loses
-its boost and waits until it has aged to their level (76 cycles in the bench's
-case, row of `signoff/pending`). A boost that also wins over those heads gave
-6 cycles, but the locked reference model's priority check follows the stated
-rule and failed two runs with it, which stopped the mutation and coverage
-checks. The rule stays until the model follows the other one.
+the east edge. Main is release 1.6 in progress, and it is not signed off.
+Full run 22 built main's RTL and flow (commits d7ee4bb and 10e41ae, whose
+flow inputs differ only after the clock ECO) to the final database and ran
+the sign-off at both grades. Every check passed except the clock slew at TT
+on one register's clock pin (66.4 ps against 60 ps), and the replay bound
+behind higher-level heads stays open (section What stands). Release 1.5 is
+the flow and design of commit f74edaf (full run 18) and rebuilds from it.
+Every figure below comes from full run 22 unless another run is named.
 
 ## Release 1.6 (in progress)
 
@@ -62,8 +37,8 @@ agents' registers launch these inputs as in `func`. That limit was harsher
 than the requirements on exactly the inputs whose hold buffers cost the most
 setup, and it put 2,008 hold buffers on them (2.31 points of the cell area).
 Release 1.6 removes them at that cause and recovers the area and power on the
-same block (ports, outline, floorplan, memories, RTL, modes and clocks
-unchanged). So far:
+same block (ports, outline, floorplan, memories, modes and clocks
+unchanged, and the RTL only by the mends of three faults below). So far:
 
 - The `shift` SDC gives these inputs the 60 ps minimum against the mean
   `scan_clk` arrival, written once for both modes (`constraints/agents.sdc`).
@@ -81,6 +56,21 @@ unchanged). So far:
   capture case at FF against that reference.
 - `make power-retry` is a power run of our own in which retries reach the
   replay SRAMs, beside the workload run, which reaches none.
+- The link's `fclk` registers see a reset of the `lclk` domain only through
+  two `fclk` flops behind the link reset synchronizer, and the synchronizers
+  that carry `lclk` state into `fclk` have three stages, so no running `fclk`
+  register takes the reset's assertion without an `fclk` edge. `lrst_n` must
+  stay low for at least 1.5 ns (specification, Link reset sequencing). The
+  sign-off's crossings check does not judge reset-domain crossings, so our
+  own check `make reset-crossings` stands in for it (row
+  `reset-domain-crossings` of `signoff/pending`).
+- A head's age count and the completion wait end at or past the last count of
+  `AGE_STEP`, so a step lowered while heads wait takes effect at once.
+- The floor of the outbound operation FIFO clears once the synchronized freed
+  count has reached or passed the purge point of a flush request.
+- After the clock ECO, registers that the tree builder hung on a branch net
+  above the leaves move to a leaf, and the ECO routes destroy and route again
+  every kept wire that ends flush on a router window edge of any pass.
 
 Full run 20 (commit 037bc6f) took the agent-input buffers from 2,008 to 324,
 the hold-buffer share from 3.96% to 2.13%, and the cell area from 8,865.0 to
@@ -92,7 +82,18 @@ the threshold ECO took setup at the grade from +20.4 to +25.2 ps on full run
 20's routed database, with hold at FF unchanged at +5.8 ps. Full run 21,
 which carried these steps from a clean clone, stopped when the router of the
 first clock ECO round found no access point on a flop's data pin
-(`runs/full_run_21.rst`), so they are not yet signed off.
+(`runs/full_run_21.rst`), so they are not yet signed off. Full run 22 met the
+same stop in its shift ECO and found its cause, a kept wire ending flush on a
+window edge of the router's third pass. The shift ECO and the sinks stage now
+clear such wire ends for every pass, and the clock ECO still for the first
+pass only.
+
+Full run 22 built main's RTL with this flow (`runs/full_run_22.rst`). Its tree
+came out more skewed than full run 20's (115.9 against 77.6 ps before the
+clock ECO), and the shift ECO put more hold buffers on shift paths and port
+inputs, so the agent inputs hold 552 buffers and the share is 2.68%. Setup at
+the grade reached +25.0 ps without the back-swap, and hold at FF +5.0 ps in
+both modes.
 
 ## Release 1.5
 
@@ -174,45 +175,41 @@ north-east and the link logic in the south-east, and agents 4 to 7 and 12 to
 15 lie 18 to 52 um outside their eighths of their edges, a listed miss (row
 `ingress-bands` of `signoff/pending`).
 
-## Targets and results (main, full run 20)
+## Targets and results (main, full run 22)
 
-Measured on full run 20 (commit 037bc6f) unless the row names another run.
-Full run 20 built the RTL before the mends of the section above. Full run 22,
-the layout of the mended RTL, had not finished when this table was written
-(`runs/full_run_22.rst`), so its layout figures and sign-off are not yet
-known. The testbench rows come from the mended RTL.
-Where the grades differ, the 900 MHz figure comes from `signoff/ivh.toml` and
-the 1,000 MHz figure from `signoff/ivh_1000.toml`, both on the same database.
-Release 1.5's figures (full run 18, commit f74edaf) are in
-`runs/release_1.5.rst`.
+Measured on full run 22 (commits d7ee4bb and 10e41ae, `runs/full_run_22.rst`)
+unless the row names another run. Where the grades differ, the 900 MHz figure
+comes from `signoff/ivh.toml` and the 1,000 MHz figure from
+`signoff/ivh_1000.toml`, both on the same database. Release 1.5's figures
+(full run 18, commit f74edaf) are in `runs/release_1.5.rst`.
 
 | target | specification | 900 MHz (`ivh`) | 1,000 MHz (`ivh_1000`) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 passed (lock not applicable in the clone, passes in the project); `--release` not run on this build | same | sign-off |
+| sign-off | SIGNOFF PASS | FAIL, 26 passed, failed: clocks (slew at TT), open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | FAIL, 26 passed, failed: clocks (slew at TT), open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | sign-off |
 | snoop operations per cycle | 1.0 | 1.000 | 1.000 | testbench, workload run |
 | combined response after partial responses | at most 4 cycles | 3 | 3 | testbench |
 | replay latency after partial responses | at most 7 cycles | 6 | 6 | testbench |
 | replay latency behind replay heads of a higher level | at most 7 cycles | 76, missed (listed in `signoff/pending`) | 76, missed | testbench, `replay_order` run |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.4 RTL, commit 537395d) | same RTL | `make depth` |
-| setup at SS (release 1.6 aim at the grade: at least +25 ps, no worse than +20.1 ps) | met | fclk +83.9 ps | fclk +20.4 ps (stage B bus multiplexer), aim missed by 4.6 ps | sign-off |
-| hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +16.5, +9.7, +5.8 ps | same | sign-off |
-| hold at SS, TT, FF, shift (aim at FF at least +5 ps) | met | +16.5, +9.7, +5.8 ps | same | sign-off |
-| power, workload run at TT (aim at most 35 mW) | | 26.17 mW (estimate) | 28.63 mW (estimate) | sign-off goal |
-| power, retry run at TT | | 29.36 mW, replay SRAMs 31.9% (estimates) | 32.27 mW, replay SRAMs 32.3% (estimates) | `make power-retry` |
-| leakage at TT (aim below release 1.5's 1.207 mW) | | 1.208 mW, aim missed | 1.208 mW | sign-off |
+| setup at SS (release 1.6 aim at the grade: at least +25 ps) | met | fclk +49.5 ps (worst path, in lclk: `u_link.tx_rsp_prefetch_count` to `u_link.tx_rsp_freed_gray`) | fclk +25.0 ps (ingress dequeue to the bus register), aim met | sign-off |
+| hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +11.0, +7.8, +5.0 ps | +11.0, +7.8, +5.0 ps | sign-off |
+| hold at SS, TT, FF, shift (aim at FF at least +5 ps) | met | +6.5, +7.8, +5.0 ps | +6.5, +7.8, +5.0 ps | sign-off |
+| power, workload run at TT (aim at most 35 mW) | | 26.32 mW (estimate) | 28.85 mW (estimate) | sign-off goal |
+| power, retry run at TT | | 29.36 mW, replay SRAMs 31.9% (estimates, full run 20) | 32.27 mW, replay SRAMs 32.3% (estimates, full run 20) | `make power-retry` |
+| leakage at TT (aim below release 1.5's 1.207 mW) | | 1.210 mW, aim missed | 1.210 mW, aim missed | sign-off |
 | SRAM clock pins toggle only on access | edges equal accesses | equal on all 16 pins | equal on all 16 pins | `make sram-toggles` |
 | mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 | RTL coverage | 90% of lines and branches | 99.5% and 98.8% | 99.5% and 98.8% | sign-off |
-| cells as placed | about 48,000 | 49,985 routed (no taps or fill), 8,698.0 um2, at `INGRESS_DEPTH` 5 | same | sign-off |
+| cells as placed | about 48,000 | 50,886 routed (no taps or fill), 8,786.8 um2, at `INGRESS_DEPTH` 5 | same | sign-off |
 | floorplan | 1.2:1, 54% at RTL freeze | die 151.362 x 126.090 um (19,085.2 um2), 54.17% | same | sign-off goal, floorplan check |
-| hold buffers | under 8% of cell area (aim 2.0%) | 2.13%, of which agent inputs 0.38 points (aim 0.2), link inputs 0.08, SRAM inputs 0.28, scan chains 0.97 | same | `make hold-share` |
-| clock skew, SRAM pins counted | at most 80 ps | fclk 69.0 ps, lclk 13.9 ps routed | same | `make clock-report` |
-| clock insertion | at most 350 ps | fclk 320.8 ps, lclk 126.2 ps | same | `make clock-report` |
-| SRAM clock pins against their launch flops | the clock stage's aim, 40 ps | 33.4 ps at SS | same | `make sram-clock-report` |
-| SLVT share | at most 28% (release aim: no higher than 5.74%) | 5.97%, aim missed | same | `make slvt-share` |
-| static IR drop | at most 3% per rail | VDD 0.86%, VSS 0.74% (estimates) | VDD 0.96%, VSS 0.82% (estimates) | sign-off |
-| clock-pin slew at TT | 60 ps | 35.6 ps at registers, 22.9 ps at SRAM pins | same | sign-off, `make sram-clock-report` |
-| agent-input hold cells (design review S1 and T1) | the need removed at its cause | removed with the 60 ps minimum in `shift`; 324 buffers left (113 for func hold, 211 from the shift ECO's margin) | same | `make hold-share-stages` |
+| hold buffers | under 8% of cell area (aim 2.0%) | 2.68%, of which agent inputs 0.64 points (aim 0.2), link inputs 0.08, SRAM inputs 0.28, scan chains 1.20 | same | `make hold-share` |
+| clock skew, SRAM pins counted | at most 80 ps | fclk 77.7 ps, lclk 14.9 ps routed | same | `make clock-report` |
+| clock insertion | at most 350 ps | fclk 342.5 ps, lclk 127.7 ps | same | `make clock-report` |
+| SRAM clock pins against their launch flops | the clock stage's aim, 40 ps | 39.6 ps at SS | same | `make sram-clock-report` |
+| SLVT share | at most 28% (release aim: no higher than 5.74%) | 5.94%, aim missed | same | `make slvt-share` |
+| static IR drop | at most 3% per rail | VDD 1.39%, VSS 1.15% (estimates) | VDD 1.54%, VSS 1.28% (estimates) | sign-off |
+| clock-pin slew at TT | 60 ps | 66.4 ps at one register (`g_ingress[7].u_ingress.entry[261]`), missed; 23.2 ps at SRAM pins | same | sign-off, `make sram-clock-report` |
+| agent-input hold cells (design review S1 and T1) | the need removed at its cause | removed with the 60 ps minimum in `shift`; 552 buffers left | same | `make hold-share` |
 | ingress bands | each agent's logic behind its own eighth of its edge | missed (listed in `signoff/pending`) | same | floorplan check |
 | DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | same | sign-off |
 | constraints | the specification's budgets | sdc, constrained and exceptions pass | same | sign-off |
@@ -225,30 +222,44 @@ the SRAMs' typical-only views.
 
 The last signed-off release is 1.5 (full run 18, commit f74edaf, `SIGNOFF
 PASS` 28 passed and `--release` 29 passed at both grades,
-`runs/release_1.5.rst`). Main's RTL carries the mends of three design faults
-(section Design faults mended on main) and is not signed off. Its layout,
-full run 22 from a clean clone of commit d7ee4bb, had passed detailed routing and both clock ECO rounds (fclk skew 77.0 ps and insertion 304.2 ps on parasitics estimated from placement) and was in the shift ECO when work stopped
-(`runs/full_run_22.rst`). On the mended RTL the sign-off's lock, design,
-bench, coverage and mutation checks pass, with the higher-heads replay goal
-open as a row of `signoff/pending`, and the reset crossing check passes.
-Main's flow is that of commit 037bc6f. Full run 20
-was one `make -j2 -k signoff` from a clean clone of that commit with an empty
-build folder, at 8 threads, with no stage copied from another run, and gave
-`SIGNOFF PASS ivh: 27 passed` and `SIGNOFF PASS ivh_1000: 27 passed`, with
-setup and hold met at SS, TT and FF in both modes at both grades. The lock
-check was not applicable there, because the clone lay outside the project's
-folder, and passes in the project. One own check, `hold-share-fails`, failed
-in that run on its own planted fault (a buffer behind an unconnected
-`scan_in` port). It was fixed in commit 19b6602 and passed by hand on the
-run's placed database. Every other own check passed, each also failing on its
-planted fault. `--release` was not run. Releases 1.1 to 1.4 stay buildable
-from commits df5eb39, 29477d2, b82b2e4 and 0aeb9c5, and release 1.5 from
-f74edaf.
+`runs/release_1.5.rst`). Main is not signed off. Its layout, full run 22, ran
+`make -j2 -k handoff` in a clean clone of commit d7ee4bb with an empty build
+folder up to the second clock ECO round, and then `make -j2 -k handoff` and
+`make -j2 -k signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
+10e41ae with the same build folder, at 8 threads. The stages up to the second
+clock ECO round have the same inputs in both commits, so make kept them, and
+no stage was copied from another run. It gave `SIGNOFF FAIL ivh (not signed off): 26 passed; failed: clocks; open: goals` and `SIGNOFF
+FAIL ivh_1000 (not signed off): 26 passed; failed: clocks; open: goals`. The
+one failed check is the clock slew at TT on one register's clock pin (66.4 ps
+against 60 ps). Setup and hold are met at SS, TT and FF in both modes at both
+grades. The lock check was not applicable there, because the clone lay
+outside the project's folder, and passes in the project. Every own check passed on the final
+database (reset crossings, four-state run, scan shift through all 16 chains,
+hold share, SLVT share, clock and SRAM clock reports, SRAM toggles, floorplan,
+hand-off read), each also failing on its planted fault.
+`--release` was not run. Releases 1.1 to 1.4 stay buildable from commits
+df5eb39, 29477d2, b82b2e4 and 0aeb9c5, and release 1.5 from f74edaf.
 
 What stands:
 
+- Clock slew at TT: `g_ingress[7].u_ingress.entry[261]` lies 18.7 um from
+  its leaf buffer, on a leaf net that the clock stage's split left spanning
+  26 by 19 um, and reads 66.4 ps against 60 ps. No stage checks clock slew
+  after routing. The locked pending list takes no row for it, so both grades
+  fail until the pin is mended by an ECO and signed off again.
 - The replay bound of 7 cycles is missed behind replay heads of a higher
-  level (76 cycles, section Design faults mended on main).
+  level: a retry into an empty replay queue then loses its boost and waits
+  until it has aged to their level (76 cycles in the bench's case, row of
+  `signoff/pending`). A boost that also wins over those heads gave 6 cycles,
+  but the locked reference model's priority check follows the stated rule and
+  failed two runs with it, which stopped the mutation and coverage checks.
+- The sign-off's crossings check does not judge reset-domain crossings.
+  `make reset-crossings` stands in for it (row `reset-domain-crossings` of
+  `signoff/pending`, reason starting with 'tool:').
+- The clock ECO clears kept wire ends on the first pass's window edges only.
+  Its two rounds routed clean in full run 22, but full run 21's stopped on
+  such an end of a later pass. The check of every pass
+  (`flow/eco_pass_windows.tcl`) replaces it when the stage is built again.
 - A global operation that the `fclk` side has already read into the link's
   head and next flops keeps the generation stamped on it, which counts a flush
   request that was still waiting in the inbound response FIFO. If a reset of
@@ -263,29 +274,24 @@ What stands:
   second in the chain only for names without escaped brackets, so it matches
   no synchronizer of the database and leaves their order to the placement
   order. The sign-off's crossings check holds `scan_en` at 0 and passes.
-
-- Setup at the grade is +20.4 ps, under release 1.6's aim of +25 ps. The
-  threshold ECO on main still swaps setup up to 20 ps only. The back-swap
-  and the 25 ps aim reached +25.2 ps in a trial, but the full run that carried
-  them stopped in the clock ECO's route.
-- Leakage (1.208 mW) and the SLVT share (5.97%) are not yet below release
-  1.5's, since no stage takes cells with slack back to slower flavours.
-- The agent inputs keep 324 hold buffers (0.38 points, aim 0.2), and the
-  total share is 2.13% (aim 2.0%). 211 of them come from the shift ECO's
+- The tree of full run 22 was 38 ps more skewed than full run 20's before the
+  clock ECO, and the final fclk skew (77.7 ps) and insertion (342.5 ps) lie
+  close to their limits. The cause was not traced.
+- Leakage (1.210 mW) and the SLVT share (5.94%) are not below
+  release 1.5's, since no stage takes cells with slack back to slower
+  flavours. The back-swap of `runs/recovery_trials.rst` is not on main.
+- The agent inputs keep 552 hold buffers (0.64 points, aim 0.2), and the
+  total share is 2.68% (aim 2.0%). Part of them come from the shift ECO's
   first round, whose session loads all three corners and counts the port
-  budgets from one reference register that sits 25.5 ps before the mean at
-  SS, so it mends a few ps with a cell of over 100 ps at SS. Counting each
-  corner from its own mean, as the sign-off does, would spare them.
+  budgets from one reference register instead of each corner's mean, as the
+  sign-off does.
 - The shift ECO reads its list of func-critical nets under the 900 MHz SDC.
-  With the port repair against each input's own minimum, the grade's list
-  left the ECO's first round at the same 226 hold buffers in a trial on full
-  run 20's database.
 - The ingress bands are missed, as in releases 1.2 to 1.5 (row
   `ingress-bands` of `signoff/pending`).
 - The power figures are estimates on typical-only SRAM views. The workload
   reaches no replay SRAM, since every retry takes the bypass, so the retry run
   (`make power-retry`) gives the replay SRAMs' share. It is an upper case
-  with the queues full for its whole window.
+  with the queues full for its whole window, and was not run on full run 22.
 - Mutants: the default draw's survivor holds an SRAM gate's test enable at 1,
   which changes only power and no port (row of `signoff/pending`).
 - A top that does not balance its tree to the block's register arrivals
@@ -317,7 +323,7 @@ database with planted faults, which must fail).
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
-| `make eco-clock`, `make eco-shift`, `make eco-vt` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates, two rounds of shift hold and slew, each with rerouting, then threshold swaps alone, which also take func setup at SS up to 20 ps |
+| `make eco-clock`, `make eco-shift`, `make eco-vt` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates and a move of registers hung above the leaves to a leaf, two rounds of shift hold and slew, each with rerouting, then threshold swaps alone, which also take func setup at SS up to 20 ps |
 | `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes and of the 1,000 MHz grade, Liberty models of both modes and of the grade at SS, TT and FF, hold-buffer report |
 | `make handoff-read` | every hand-off view read once as the integrator would, with a `-fails` run on planted faults |
 | `make early` | constraints and taps judged on the placed database |
