@@ -258,8 +258,9 @@ What stands:
   `signoff/pending`, reason starting with 'tool:').
 - The clock ECO clears kept wire ends on the first pass's window edges only.
   Its two rounds routed clean in full run 22, but full run 21's stopped on
-  such an end of a later pass. The check of every pass
-  (`flow/eco_pass_windows.tcl`) replaces it when the stage is built again.
+  such an end of a later pass. The shift ECO and the sinks stage source the
+  check of every pass (`flow/eco_pass_windows.tcl`); the clock ECO does not
+  yet, so that full run 22 kept its two rounds.
 - A global operation that the `fclk` side has already read into the link's
   head and next flops keeps the generation stamped on it, which counts a flush
   request that was still waiting in the inbound response FIFO. If a reset of
