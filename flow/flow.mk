@@ -88,7 +88,7 @@ define run_stage
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(IVH_LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final eco-clock eco-shift eco-vt final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
+.PHONY: synth floorplan place cts route final eco-clock eco-shift eco-vt eco-slew final-report place-report place-image final-image place-ci check-constraints check-floorplan check-floorplan-final check-floorplan-fails depth-study flow-stamp-force
 
 flow-stamp-force:
 
@@ -326,9 +326,23 @@ $(IVH_BUILD)/6_3_eco_vt.odb: $(IVH_BUILD)/6_2_eco_shift2.odb $(IVH_BUILD)/6_3_ec
 
 eco-vt: $(IVH_BUILD)/6_3_eco_vt.odb
 
+# Clock pins whose slew on the routed wires is over CLOCK_SLEW_TARGET, read at the slowest of the
+# three corners, move to a nearer leaf of their branch, and the changed leaf nets are routed again
+# (see the stage's script). The specification's limit is 60 ps at TT.
+CLOCK_SLEW_TARGET := 55
+
+$(IVH_BUILD)/6_4_eco_slew.stamp: flow-stamp-force
+	$(call write_stamp,flow/eco_clock_slew.tcl flow/eco_pass_windows.tcl flow/eco_route.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(ROUTE_ITERATIONS) $(CLOCK_SLEW_TARGET) $(CLOCK_KEEP_SLACK))
+
+$(IVH_BUILD)/6_4_eco_slew.odb: $(IVH_BUILD)/6_3_eco_vt.odb $(IVH_BUILD)/6_4_eco_slew.stamp
+	$(call run_stage,6_4_eco_slew,INPUT_DB=$< OUTPUT_DB=$@ $(LATE_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  SLEW_TARGET=$(CLOCK_SLEW_TARGET) KEEP_SLACK=$(CLOCK_KEEP_SLACK) $(OPENROAD) flow/eco_clock_slew.tcl)
+
+eco-slew: $(IVH_BUILD)/6_4_eco_slew.odb
+
 # FINAL
-# The threshold-swap ECO is part of every run: the final database is its output.
-$(IVH_BUILD)/6_final.odb: $(IVH_BUILD)/6_3_eco_vt.odb
+# The ECO stages are part of every run: the final database is the clock slew stage's output.
+$(IVH_BUILD)/6_final.odb: $(IVH_BUILD)/6_4_eco_slew.odb
 	cp $< $@
 
 $(IVH_REPORTS)/6_final_timing.rpt: $(IVH_BUILD)/6_final.odb flow/final_report.tcl flow/corners.tcl

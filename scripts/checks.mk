@@ -58,9 +58,9 @@ hold-share-fails:
 
 # Hold buffers by source after every stage from the tree on, read from the stages' databases.
 HOLD_STAGES := 4_3_repair 4_4_shift 5_1_groute 5_1_shift 5_2_droute 6_1_eco_clock 6_1_eco_clock2 6_1_eco_sinks \
-  6_2_eco_shift 6_2_eco_shift2 6_3_eco_vt
+  6_2_eco_shift 6_2_eco_shift2 6_3_eco_vt 6_4_eco_slew
 
-hold-share-stages: $(IVH_BUILD)/6_3_eco_vt.odb
+hold-share-stages: $(IVH_BUILD)/6_4_eco_slew.odb
 	@mkdir -p $(IVH_REPORTS)
 	@for stage in $(HOLD_STAGES); do \
 	  test -f $(IVH_BUILD)/$$stage.odb || { echo "hold-share-stages: $(IVH_BUILD)/$$stage.odb not found"; exit 1; }; \
