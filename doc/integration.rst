@@ -178,7 +178,7 @@ Clocks
      - every flop, through the clock mux at the root of each tree
 
 ``fclk`` and ``lclk`` are asynchronous to each other. Inside the block they
-cross only through the link FIFOs and two-flop synchronizers, bounded by one
+cross only through the link FIFOs and two- and three-flop synchronizers, bounded by one
 ``lclk`` period with no hold check, so the top must declare the two clocks
 asynchronous too. A clock mux at the root of each tree passes ``scan_clk``
 while ``test_mode`` is 1.

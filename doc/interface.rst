@@ -537,8 +537,9 @@ not listed read 0 and ignore writes.
      - bit 0 link up, bit 1 flushing (own latest request not yet acknowledged), bit 2 lclk domain in reset
 
 ``LINK_STATUS`` bit 0 is 1 only while ``LINK_CTRL.enable`` is 1, the link is
-out of reset and the hub is not flushing. While the ``lclk`` domain is in
-reset only bit 2 is set.
+out of reset and the hub is not flushing. Bit 1 is 1 only while
+``LINK_CTRL.enable`` is 1 and the hub's latest request is not yet
+acknowledged. While the ``lclk`` domain is in reset only bit 2 is set.
 
 Link flush
 ~~~~~~~~~~
@@ -552,7 +553,8 @@ set. Until the remote hub acknowledges that request the hub is flushing
 (``LINK_STATUS`` bit 1). While flushing it discards every incoming completion
 and makes no first grant of a global operation. Operations from the link are
 still granted. After a session start, global operations also wait until the
-outbound operation FIFO has sent every word written before the start.
+outbound operation FIFO has been empty once, so words written after the start
+delay them too.
 
 A global operation that is combined done while its hub is flushing, while the
 ``lclk`` domain is in reset, or in the cycle in which the hub takes a flush
@@ -626,7 +628,10 @@ that the hub has taken. An incoming operation takes its generation in port
 arrival order. It counts every flush request accepted on ``lnk_rx_rsp`` before
 it, and an operation accepted at the same ``lclk`` edge as a request counts as
 older than the request. A request that an ``lclk`` reset empties before the
-hub takes it does not count. The operation is snooped with that generation in
+hub takes it does not count. An operation that the hub has already read keeps
+its generation, which counts such a request. Its completion can then follow
+the acknowledge of a later request, and the remote hub drops it by its table
+and epoch. The operation is snooped with that generation in
 tag bits 9:8, and its completion is sent only if the generation still equals
 the hub's own when the operation is combined done. Completions of operations
 received before the latest flush request are therefore dropped, and their
@@ -709,12 +714,13 @@ link has emptied its FIFOs. Outgoing ``valid`` outputs are 0 in reset.
 - The first cycle after a reset ends, with ``ready`` at 1, accepts a transfer.
 
 The ``fclk`` side of the link leaves reset only after the ``lclk`` side has.
-Either reset clears it at once, and it is released two ``fclk`` edges after
-the ``lclk`` side, which is released two ``lclk`` edges after both resets are
+``frst_n`` clears it at once, ``lrst_n`` reaches it on the second or third
+``fclk`` edge after its fall, and it is released four ``fclk`` edges after the
+``lclk`` side, which is released two ``lclk`` edges after both resets are
 high. Until then the link counts as in reset: ``LINK_STATUS`` bit 2 is set, no
 global or link operation gets its first grant, and table entries are answered
 with retry. After ``frst_n`` with both clocks running this lasts until about
-E4 or E5. ``lclk`` may stop while either reset is asserted and after it. With
+E6 or E7. ``lclk`` may stop while either reset is asserted and after it. With
 ``lclk`` stopped after a reset, global operations wait until ``lclk`` has run
 two edges, also with ``LINK_CTRL.enable`` at 0. ``fclk`` must run while either
 reset is asserted, because the ``fclk`` side empties only on its own edges.

@@ -325,8 +325,8 @@ The levels were chosen for these reasons:
 - Remote completions sit at level 4, above every operation, because they
   depend on nothing and the other socket's agents wait for them (L1).
 - A retry that bypassed the SRAM wins its first two cycles at the head over
-  remote completions, link operations and ingress heads, and loses only to a
-  replay head of a higher level. Without this boost the sustained workload
+  remote completions, link operations and ingress heads, unless a replay head
+  of a higher level waits, which removes the boost. Without this boost the sustained workload
   measured a replay latency of 9 cycles. The boost is
   suspended while a head or a remote completion has waited a full ``AGE_STEP``
   at the top of its range, so a storm of retries cannot starve them (L1).
@@ -513,10 +513,13 @@ The ``fclk`` side of the link leaves reset only after the ``lclk`` side has:
 - ``u_link.u_fclk_lclk_reset``, the synchronizer that releases the link reset
   into ``fclk``, is cleared by ``lclk_side_rst_n`` (the AND of the ``lclk``
   releases of ``lrst_n`` and ``frst_n``) in place of ``lrst_n``. Either reset
-  still clears it at once, because both ``lclk`` synchronizers are cleared
-  asynchronously by their pins.
-- It releases two ``fclk`` edges after the ``lclk`` side. While it is low the
-  ``fclk`` side of the FIFOs is held empty and the link counts as in reset
+  clears this synchronizer at once, because both ``lclk`` synchronizers are
+  cleared asynchronously by their pins. The ``fclk`` side takes its output
+  only through ``u_fclk_lrst_sync`` (below).
+- It releases two ``fclk`` edges after the ``lclk`` side, and
+  ``u_fclk_lrst_sync`` two ``fclk`` edges later. While the ``fclk`` side's
+  reset is low the ``fclk`` side of the FIFOs is held empty and the link counts
+  as in reset
   (``LINK_STATUS`` bit 2 set, no first grant of a global or link operation,
   table entries answered with retry).
 - The ``lclk`` side never waits for ``fclk``, so the two sides cannot wait
@@ -527,10 +530,9 @@ The ``fclk`` side of the link leaves reset only after the ``lclk`` side has:
   follows ``lrst_n & frst_n``.
 
 After ``frst_n`` with both clocks running, the ``lclk`` side releases on its
-second ``lclk`` edge and the ``fclk`` synchronizer two ``fclk`` edges later, so
-the link counts as in reset until about E4 or E5 (E5 of the design review). A
-global operation accepted in the first cycle after E3 can be granted a cycle
-or two later than with both synchronizers released together. With ``lclk``
+second ``lclk`` edge and the ``fclk`` side four ``fclk`` edges later. The
+interface (Resets) gives the cycles in which the link counts as in reset and
+the ``fclk`` edge on which the fall of ``lrst_n`` reaches it. With ``lclk``
 stopped after a reset, global operations wait until ``lclk`` has run two
 edges, also with ``LINK_CTRL.enable`` at 0.
 
@@ -549,7 +551,7 @@ feed ``in_reset`` and the ``fclk`` side's FIFO reset from them, so that every
 running register sees both edges on the same ``fclk`` edge. Test mode bypasses
 them with the other synchronizers.
 
-The four synchronizers that carry ``lclk`` state into ``fclk`` (the two
+The five synchronizers that carry ``lclk`` state into ``fclk`` (the two
 receive write pointers, the two transmit freed counts, and the return of the
 flush handshake toggle) have three stages. The ``lclk`` side's reset changes
 that state on an ``lclk`` edge after its fall, which the first stage can take

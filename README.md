@@ -261,16 +261,6 @@ What stands:
   such an end of a later pass. The shift ECO and the sinks stage source the
   check of every pass (`flow/eco_pass_windows.tcl`); the clock ECO does not
   yet, so that full run 22 kept its two rounds.
-- A global operation that the `fclk` side has already read into the link's
-  head and next flops keeps the generation stamped on it, which counts a flush
-  request that was still waiting in the inbound response FIFO. If a reset of
-  the `lclk` domain then empties that request, the operation counts it and the
-  hub does not, and its completion is dropped unless the hub's generation
-  catches up. The interface states that such a request does not count. This
-  was found by reading the RTL and is not mended.
-- After `LINK_CTRL.enable` is cleared during a flush, the hub still waits for
-  its acknowledge, while `LINK_STATUS` bit 1 reads 0 instead of "own latest
-  request not yet acknowledged". Found by reading the RTL, not mended.
 - `flow/scan_stitch.py` keeps a synchronizer's first stage followed by its
   second in the chain only for names without escaped brackets, so it matches
   no synchronizer of the database and leaves their order to the placement
