@@ -662,6 +662,18 @@ the leaves that lies more than 70 ps before the domain's latest sink moves to
 the nearest leaf on its branch, where the paths into it keep 10 ps of hold and
 the paths out of it 10 ps of setup beyond its later arrival.
 
+The leaf split can still leave a sink far from its buffer. In full run 22 the
+clock pin of ``g_ingress[7].u_ingress.entry[261]`` lay 18.7 um from its leaf
+buffer and read 66.4 ps of slew at TT on the hand-off parasitics, against the
+60 ps limit. After the threshold swaps, a last stage reads the routed wires
+and moves every clock pin on a leaf net whose slew, the worst of the three
+corners, is over 55 ps to the nearest leaf buffer of its branch that lies
+nearer to it than its own. A register moves only where the checks that its new
+arrival makes worse keep 10 ps in func and in shift, and every register on the
+two leaves keeps 10 ps on all its paths, since their arrivals move with the
+changed loads. Dummy loads move on the same terms for the registers beside
+them. The stage stops with an error if a pin over 55 ps cannot move.
+
 Each SRAM clock pin is driven by its own clock gate (see `SRAM clock
 gating`_), and the gate is clocked one level above the leaf of the flops that
 launch into its port, so that the pin arrives at leaf level. Before the tree

@@ -35,7 +35,7 @@ running through a reset of the ``lclk`` domain alone and took the fall as data
 or synchronous reset, so one ``fclk`` edge could split a two-bit entry state or
 the two branches of the response count. The mend passes the synchronizer's
 output through two more ``fclk`` flops (``u_link.u_fclk_lrst_sync``) before
-anything else sees it. The four synchronizers that carry ``lclk`` state into
+anything else sees it. The five synchronizers that carry ``lclk`` state into
 ``fclk`` get a third stage, so the pointers that the ``lclk`` side's reset
 clears reach ``fclk`` logic one edge after ``in_reset`` at the earliest, and
 no register of more than one bit samples the asynchronous fall. ``lrst_n``

@@ -314,7 +314,7 @@ database with planted faults, which must fail).
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
-| `make eco-clock`, `make eco-shift`, `make eco-vt` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates and a move of registers hung above the leaves to a leaf, two rounds of shift hold and slew, each with rerouting, then threshold swaps alone, which also take func setup at SS up to 20 ps |
+| `make eco-clock`, `make eco-shift`, `make eco-vt`, `make eco-slew` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates and a move of registers hung above the leaves to a leaf, two rounds of shift hold and slew, each with rerouting, threshold swaps alone, which also take func setup at SS up to 20 ps, and last a move of clock pins over 55 ps of slew to a nearer leaf, with rerouting |
 | `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes and of the 1,000 MHz grade, Liberty models of both modes and of the grade at SS, TT and FF, hold-buffer report |
 | `make handoff-read` | every hand-off view read once as the integrator would, with a `-fails` run on planted faults |
 | `make early` | constraints and taps judged on the placed database |
