@@ -12,6 +12,7 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/power_retry.mk
+include scripts/replay_exceptions.mk
 
 .PHONY: help ci check-design mutants early signoff signoff-ivh signoff-ivh-1000 hold-share-final slvt-share-final clock-report-tree clock-report-final \
   sram-clock-report-tree sram-clock-report-final clock-arrival reset-recovery sram-pins
@@ -20,6 +21,7 @@ help:
 	@echo "make ci        checks run on every landing"
 	@echo "make sim       testbench runs in Verilator"
 	@echo "make depth     single-agent streaming at INGRESS_DEPTH 2 and 6"
+	@echo "make replay-exceptions  replay latency with the boost suspended or taken by two other queues"
 	@echo "make place     flow through detailed placement"
 	@echo "make signoff   every stage to GDS, the hand-off views and every sign-off check"
 
