@@ -410,11 +410,14 @@ with the same command, source, tag and address. If its queue holds nothing
 older and no other boosted retry competes, it is on the ``snp`` pins 6
 cycles after its partial responses. When its queue is otherwise empty it is on
 the pins within 7 cycles, unless a replay head of a higher level waits in
-another queue, the boost is suspended (section Bus slots), or boosted retries
-of two other queues take both of its boost cycles. A replay head of a higher
-level removes the boost, and the retry then waits until it has aged to that
-level, so this case misses the requirements' bound of 7 cycles (76 cycles with
-the other three queues replaying at level 3 and ``AGE_STEP`` at 64). Retries of one line stay in order among themselves.
+another queue, or its two boost cycles are lost to a suspension of the boost
+(section Bus slots) or to boosted retries of lower replay queues. A replay
+head of a higher level removes the boost, and the retry then waits until it
+has aged to that level (76 cycles with the other three queues replaying at
+level 3 and ``AGE_STEP`` at 64). A retry that has lost both boost cycles waits
+at its level like any other head, behind every later boosted retry and every
+head of a higher level. Each of these cases misses the requirements' bound of
+7 cycles. Retries of one line stay in order among themselves.
 
 The order that the hub defines is the order in which operations are placed and
 combined as done. Once an older operation of an agent is retried, a younger one

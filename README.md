@@ -188,8 +188,12 @@ comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 | sign-off | SIGNOFF PASS | FAIL, 26 passed, failed: clocks (slew at TT), open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | FAIL, 26 passed, failed: clocks (slew at TT), open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | sign-off |
 | snoop operations per cycle | 1.0 | 1.000 | 1.000 | testbench, workload run |
 | combined response after partial responses | at most 4 cycles | 3 | 3 | testbench |
-| replay latency after partial responses | at most 7 cycles | 6 | 6 | testbench |
-| replay latency behind replay heads of a higher level | at most 7 cycles | 76, missed (listed in `signoff/pending`) | 76, missed | testbench, `replay_order` run |
+| replay latency after partial responses | at most 7 cycles | 6; 7 over 76,462 retries into an otherwise empty queue under mixed traffic | same RTL | testbench; `make replay-exceptions`, seeds 1 to 4 |
+| replay latency behind replay heads of a higher level | at most 7 cycles | 76, missed (listed in `signoff/pending`); 82 under mixed traffic | same RTL | testbench, `replay_order` run; `make replay-exceptions` |
+| replay latency, both boost cycles in a suspension of the boost | at most 7 cycles | 69, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
+| replay latency, both boost cycles taken by boosted retries of two lower queues | at most 7 cycles | 52, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
+| replay latency, both boost cycles taken by boosted retries of one lower queue | at most 7 cycles | 37, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
+| replay latency, both boost cycles lost in other ways (for example one in a suspension) | at most 7 cycles | 25, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.4 RTL, commit 537395d) | same RTL | `make depth` |
 | setup at SS (release 1.6 aim at the grade: at least +25 ps) | met | fclk +49.5 ps (worst path, in lclk: `u_link.tx_rsp_prefetch_count` to `u_link.tx_rsp_freed_gray`) | fclk +25.0 ps (ingress dequeue to the bus register), aim met | sign-off |
 | hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +11.0, +7.8, +5.0 ps | +11.0, +7.8, +5.0 ps | sign-off |
@@ -253,6 +257,11 @@ What stands:
   `signoff/pending`). A boost that also wins over those heads gave 6 cycles,
   but the locked reference model's priority check follows the stated rule and
   failed two runs with it, which stopped the mutation and coverage checks.
+- The bound is also missed when a retry loses both boost cycles, to a
+  suspension of the boost or to boosted retries of lower queues (up to 69
+  cycles, `runs/replay_exceptions.rst`). The suspension keeps every head
+  served, so the rule is kept and these cases are listed as misses. No locked
+  goal measures them, so they have no row in `signoff/pending`.
 - The sign-off's crossings check does not judge reset-domain crossings.
   `make reset-crossings` stands in for it (row `reset-domain-crossings` of
   `signoff/pending`, reason starting with 'tool:').
@@ -312,6 +321,7 @@ database with planted faults, which must fail).
 |---|---|
 | `make sim` | every testbench run in Verilator |
 | `make depth` | single-agent streaming at `INGRESS_DEPTH` 2 and 6 |
+| `make replay-exceptions` | replay latency of retries into an otherwise empty queue under mixed traffic and retry storms, by the case that delays them, with a `-fails` run without the traffic that suspends the boost |
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
 | `make eco-clock`, `make eco-shift`, `make eco-vt`, `make eco-slew` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates and a move of registers hung above the leaves to a leaf, two rounds of shift hold and slew, each with rerouting, threshold swaps alone, which also take func setup at SS up to 20 ps, and last a move of clock pins over 55 ps of slew to a nearer leaf, with rerouting |
