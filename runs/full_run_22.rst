@@ -182,10 +182,10 @@ database it flagged 16 nets, the one above among them. The clock ECO keeps
 the first-pass check, so that its two rounds of this run were not built
 again.
 
-Layout and sign-off
--------------------
+First sign-off
+--------------
 
-The picture above is the final database. Both grades' sign-off ran on it::
+Both grades' sign-off ran on the threshold swaps' database::
 
    FAIL  clocks       11 of 13 items passed, 4116 s
            fail slew/func/TT: 66.383 ps (at most 60), g_ingress[7].u_ingress.entry[261]$_DFF_P_/CLK; 1 of 13523 pins over
@@ -204,10 +204,52 @@ clock slew limit at TT. ``g_ingress[7].u_ingress.entry[261]`` sits at x =
 SLVT, at x = 64.5 um), which the clock stage's leaf split created. The leaf
 net reaches five registers and the tree builder's dummy load ``clkload350``
 over 26 by 19 um, and is routed with 89 um of wire, 68 um of it on M3 and M4.
-No stage looks at clock slew after routing, and the sinks stage moves only
-early sinks. The pin was not mended in this run, because a mend on the routed
-database needs an ECO route and a new sign-off of both grades. The locked
-pending list takes no row for it, so both grades read ``SIGNOFF FAIL``.
+No stage looked at clock slew after routing, and the sinks stage moves only
+early sinks. The locked pending list takes no row for it, so both grades read
+``SIGNOFF FAIL``.
+
+Clock slew stage and second sign-off
+------------------------------------
+
+Commit c6091b5 adds the stage ``6_4_eco_slew`` (``flow/eco_clock_slew.tcl``)
+after the threshold swaps. On its own extracted wires it moves every clock pin
+on a leaf net whose slew, the worst of the three corners, is over 55 ps to the
+nearest leaf buffer of its branch that lies nearer than its own, under the
+slack bounds of the specification (Clock trees). A dry run on the threshold
+swaps' database first found no target for the pin, because the leaf beside
+it (``clkbuf_split_69``) has an inverter as its dummy load, which the first
+draft did not count as one. Then, in a fresh clone of commit c6091b5 with the
+same build folder (every earlier stage kept by its content stamp)::
+
+   [INFO FLW-0142] routed clock pins on leaf nets: worst slew 70.7 ps (worst of the corners), 2 over 55.0 ps
+   [INFO FLW-0144] g_ingress\[7\].u_ingress.entry\[261\]$_DFF_P_/CLK: slew 70.7 ps on clknet_split_67, to clknet_split_69 (3.8 um), arrival 371.7 to 351.3 ps, slacks 726.5 29.1 541.3 51.4 ps: moved
+   [INFO FLW-0144] clkload350/A: slew 69.2 ps on clknet_split_67, to clknet_split_68 (1.6 um), arrival 371.1 to 353.6 ps, dummy load: moved
+   [INFO FLW-0147] 3 clock nets to route again
+   [INFO FLW-0097] 16 more nets to route again
+
+The 16 further nets are SRAM data and mask nets whose kept wires end on a
+router window edge. The route ended with 0 violations, and the stage took
+1,653 s at 8 threads. With the clone brought to commit 43259ea, whose
+changes are documents and a testbench of our own, ``make -j2 -k signoff
+SIGNOFF_FLAGS=--record`` then wrote the hand-off and ran both grades (99
+min)::
+
+   OPEN  goals        6 of 7 items passed, 0 s
+   SIGNOFF OPEN ivh_1000 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ivh (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst clock-pin slew at TT is now 35.4 ps. An OpenSTA read of the final
+database at TT with the hand-off parasitics finds no register or SRAM clock
+pin above 45 ps. Clock-gate clock pins reach 94.0 ps there
+(``g_ingress[8].u_ingress.g_entry[1].u_entry_gate.u_icg``), which the
+sign-off's slew item does not count. Setup at the grade fell from +24.99 to
++24.91 ps, so the aim of +25 ps is missed by 0.1 ps, and hold in ``func`` at SS
+from +11.0 to +9.1 ps. Every own check of ``make signoff`` passed again on the
+final database and failed on its planted fault. The only open item is the
+replay bound behind replay heads of a higher level (76 cycles, pending), so
+neither grade is signed off.
+
+The picture above is the final database.
 
 .. list-table:: Stages and results of full run 22 (full run 20 for comparison)
    :header-rows: 1
@@ -251,18 +293,21 @@ pending list takes no row for it, so both grades read ``SIGNOFF FAIL``.
    * - threshold swaps
      -
      - 13 cells to a faster flavour for setup, 405 s
+   * - clock slew stage
+     - (no stage)
+     - 1 register clock pin and 1 dummy load moved, 3 clock nets and 16 nets at window edges routed again, 0 violations, 1,653 s
    * - cells (no taps or fill) and cell area
      - 49,985, 8,698.0 um2
      - 50,886, 8,786.8 um2
    * - setup at SS, 1.000 ns (sign-off)
      - +20.4 ps
-     - +25.0 ps (``g_ingress[12].u_ingress.dequeue`` to ``u_bus.bus_entry[0]``)
+     - +24.9 ps (first sign-off +25.0 ps, ``g_ingress[12].u_ingress.dequeue`` to ``u_bus.bus_entry[0]``)
    * - setup at SS, 1.111 ns (sign-off)
      - +83.9 ps
      - +49.5 ps (worst path, in lclk: ``u_link.tx_rsp_prefetch_count`` to ``u_link.tx_rsp_freed_gray``)
    * - hold at SS, TT, FF, func (sign-off)
      - +16.5, +9.7, +5.8 ps
-     - +11.0, +7.8, +5.0 ps
+     - +9.1, +7.8, +5.0 ps (first sign-off +11.0, +7.8, +5.0 ps)
    * - hold at SS, TT, FF, shift (sign-off)
      - +16.5, +9.7, +5.8 ps
      - +6.5, +7.8, +5.0 ps
@@ -274,7 +319,7 @@ pending list takes no row for it, so both grades read ``SIGNOFF FAIL``.
      - 14.9 and 127.7 ps
    * - clock-pin slew at TT (sign-off, limit 60 ps)
      - 35.6 ps
-     - 66.4 ps at one pin, missed
+     - 35.4 ps (first sign-off 66.4 ps at one pin, missed)
    * - hold buffers (``make hold-share``)
      - 2.13%, agent inputs 324
      - 2.68%, agent inputs 552, SRAM inputs 242, scan chains 1,033, other 395
@@ -297,7 +342,8 @@ full run 20's was not traced.
 Not run or not known
 --------------------
 
-- The clock slew miss is not mended, so neither grade is signed off.
+- Neither grade is signed off: the replay goal stays open.
+- Setup at the grade misses the release aim of +25 ps by 0.1 ps.
 - ``make power-retry`` was not run on this database.
 - ``--release`` was not run.
 - Why setup at global route is 7 ps below full run 20's, and why the tree's

@@ -20,11 +20,11 @@ final database (`make final-image`), with the cells coloured by unit, the
 eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
 stand in a row across the centre and the four link SRAMs in two columns at
 the east edge. Main is release 1.6 in progress, and it is not signed off.
-Full run 22 built main's RTL and flow (commits d7ee4bb and 10e41ae, whose
-flow inputs differ only after the clock ECO) to the final database and ran
-the sign-off at both grades. Every check passed except the clock slew at TT
-on one register's clock pin (66.4 ps against 60 ps), and the replay bound
-behind higher-level heads stays open (section What stands). Release 1.5 is
+Full run 22 built main's RTL and flow (commits d7ee4bb, 10e41ae and c6091b5,
+whose flow inputs differ only after the clock ECO and after the threshold
+swaps) to the final database and ran the sign-off at both grades. Both read
+`SIGNOFF OPEN`: every check passes, and the goal of the replay bound behind
+higher-level heads stays open (section What stands). Release 1.5 is
 the flow and design of commit f74edaf (full run 18) and rebuilds from it.
 Every figure below comes from full run 22 unless another run is named.
 
@@ -71,6 +71,9 @@ unchanged, and the RTL only by the mends of three faults below). So far:
 - After the clock ECO, registers that the tree builder hung on a branch net
   above the leaves move to a leaf, and the ECO routes destroy and route again
   every kept wire that ends flush on a router window edge of any pass.
+- After the threshold swaps, clock pins whose slew on the routed wires is over
+  55 ps move to a nearer leaf of their branch, with their leaf nets routed
+  again.
 
 Full run 20 (commit 037bc6f) took the agent-input buffers from 2,008 to 324,
 the hold-buffer share from 3.96% to 2.13%, and the cell area from 8,865.0 to
@@ -91,9 +94,11 @@ pass only.
 Full run 22 built main's RTL with this flow (`runs/full_run_22.rst`). Its tree
 came out more skewed than full run 20's (115.9 against 77.6 ps before the
 clock ECO), and the shift ECO put more hold buffers on shift paths and port
-inputs, so the agent inputs hold 552 buffers and the share is 2.68%. Setup at
-the grade reached +25.0 ps without the back-swap, and hold at FF +5.0 ps in
-both modes.
+inputs, so the agent inputs hold 552 buffers and the share is 2.68%. Its first
+sign-off missed the clock slew at TT on one register's clock pin (66.4 ps
+against 60 ps), and the clock slew stage moved that pin to a nearer leaf
+(35.4 ps after it). Setup at the grade is +24.9 ps without the back-swap, 0.1
+ps short of the aim, and hold at FF +5.0 ps in both modes.
 
 ## Release 1.5
 
@@ -177,7 +182,7 @@ north-east and the link logic in the south-east, and agents 4 to 7 and 12 to
 
 ## Targets and results (main, full run 22)
 
-Measured on full run 22 (commits d7ee4bb and 10e41ae, `runs/full_run_22.rst`)
+Measured on full run 22 (commits d7ee4bb, 10e41ae and c6091b5, `runs/full_run_22.rst`)
 unless the row names another run. Where the grades differ, the 900 MHz figure
 comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 `signoff/ivh_1000.toml`, both on the same database. Release 1.5's figures
@@ -185,7 +190,7 @@ comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 
 | target | specification | 900 MHz (`ivh`) | 1,000 MHz (`ivh_1000`) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL, 26 passed, failed: clocks (slew at TT), open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | FAIL, 26 passed, failed: clocks (slew at TT), open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | sign-off |
+| sign-off | SIGNOFF PASS | OPEN, 27 passed, open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | OPEN, 27 passed, open: goals (higher-heads replay bound); lock not applicable in the clone, passes in the project | sign-off |
 | snoop operations per cycle | 1.0 | 1.000 | 1.000 | testbench, workload run |
 | combined response after partial responses | at most 4 cycles | 3 | 3 | testbench |
 | replay latency after partial responses | at most 7 cycles | 6; 7 over 76,462 retries into an otherwise empty queue under mixed traffic | same RTL | testbench; `make replay-exceptions`, seeds 1 to 4 |
@@ -195,8 +200,8 @@ comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 | replay latency, both boost cycles taken by boosted retries of one lower queue | at most 7 cycles | 37, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
 | replay latency, both boost cycles lost in other ways (for example one in a suspension) | at most 7 cycles | 25, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.4 RTL, commit 537395d) | same RTL | `make depth` |
-| setup at SS (release 1.6 aim at the grade: at least +25 ps) | met | fclk +49.5 ps (worst path, in lclk: `u_link.tx_rsp_prefetch_count` to `u_link.tx_rsp_freed_gray`) | fclk +25.0 ps (ingress dequeue to the bus register), aim met | sign-off |
-| hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +11.0, +7.8, +5.0 ps | +11.0, +7.8, +5.0 ps | sign-off |
+| setup at SS (release 1.6 aim at the grade: at least +25 ps) | met | fclk +49.5 ps (worst path, in lclk: `u_link.tx_rsp_prefetch_count` to `u_link.tx_rsp_freed_gray`) | fclk +24.9 ps (ingress dequeue to the bus register), aim missed by 0.1 ps | sign-off |
+| hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +9.1, +7.8, +5.0 ps | +9.1, +7.8, +5.0 ps | sign-off |
 | hold at SS, TT, FF, shift (aim at FF at least +5 ps) | met | +6.5, +7.8, +5.0 ps | +6.5, +7.8, +5.0 ps | sign-off |
 | power, workload run at TT (aim at most 35 mW) | | 26.32 mW (estimate) | 28.85 mW (estimate) | sign-off goal |
 | power, retry run at TT | | 29.36 mW, replay SRAMs 31.9% (estimates, full run 20) | 32.27 mW, replay SRAMs 32.3% (estimates, full run 20) | `make power-retry` |
@@ -212,7 +217,7 @@ comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 | SRAM clock pins against their launch flops | the clock stage's aim, 40 ps | 39.6 ps at SS | same | `make sram-clock-report` |
 | SLVT share | at most 28% (release aim: no higher than 5.74%) | 5.94%, aim missed | same | `make slvt-share` |
 | static IR drop | at most 3% per rail | VDD 1.39%, VSS 1.15% (estimates) | VDD 1.54%, VSS 1.28% (estimates) | sign-off |
-| clock-pin slew at TT | 60 ps | 66.4 ps at one register (`g_ingress[7].u_ingress.entry[261]`), missed; 23.2 ps at SRAM pins | same | sign-off, `make sram-clock-report` |
+| clock-pin slew at TT | 60 ps | 35.4 ps at register pins; 23.2 ps at SRAM pins | same | sign-off, `make sram-clock-report` |
 | agent-input hold cells (design review S1 and T1) | the need removed at its cause | removed with the 60 ps minimum in `shift`; 552 buffers left | same | `make hold-share` |
 | ingress bands | each agent's logic behind its own eighth of its edge | missed (listed in `signoff/pending`) | same | floorplan check |
 | DRC, LVS, routing, antennas | clean | clean. DRC ran on the sign-off's sample of windows and left out the markers of rules that stock blocks also break. LVS traced metal to cell pins, as the kit has no LVS deck. The kit has no antenna rules. | same | sign-off |
@@ -228,15 +233,18 @@ The last signed-off release is 1.5 (full run 18, commit f74edaf, `SIGNOFF
 PASS` 28 passed and `--release` 29 passed at both grades,
 `runs/release_1.5.rst`). Main is not signed off. Its layout, full run 22, ran
 `make -j2 -k handoff` in a clean clone of commit d7ee4bb with an empty build
-folder up to the second clock ECO round, and then `make -j2 -k handoff` and
-`make -j2 -k signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
-10e41ae with the same build folder, at 8 threads. The stages up to the second
-clock ECO round have the same inputs in both commits, so make kept them, and
-no stage was copied from another run. It gave `SIGNOFF FAIL ivh (not signed off): 26 passed; failed: clocks; open: goals` and `SIGNOFF
-FAIL ivh_1000 (not signed off): 26 passed; failed: clocks; open: goals`. The
-one failed check is the clock slew at TT on one register's clock pin (66.4 ps
-against 60 ps). Setup and hold are met at SS, TT and FF in both modes at both
-grades. The lock check was not applicable there, because the clone lay
+folder up to the second clock ECO round, then `make -j2 -k handoff` and a
+sign-off in a clean clone of commit 10e41ae with the same build folder, and
+last `make -j2 -k final` in a clean clone of commit c6091b5 and `make -j2 -k
+signoff SIGNOFF_FLAGS=--record` in it at commit 43259ea, at 8 threads. Each
+commit keeps the inputs of the stages before its change, so make kept them,
+and no stage was copied from another run. The first sign-off failed on the
+clock slew at TT of one register's clock pin (66.4 ps against 60 ps). After
+the clock slew stage it gave `SIGNOFF OPEN ivh (not signed off): 27 passed;
+open: goals` and `SIGNOFF OPEN ivh_1000 (not signed off): 27 passed; open:
+goals`. The open goal is the replay bound behind replay heads of a higher
+level (row of `signoff/pending`). Setup and hold are met at SS, TT and FF in
+both modes at both grades. The lock check was not applicable there, because the clone lay
 outside the project's folder, and passes in the project. Every own check passed on the final
 database (reset crossings, four-state run, scan shift through all 16 chains,
 hold share, SLVT share, clock and SRAM clock reports, SRAM toggles, floorplan,
@@ -246,11 +254,6 @@ df5eb39, 29477d2, b82b2e4 and 0aeb9c5, and release 1.5 from f74edaf.
 
 What stands:
 
-- Clock slew at TT: `g_ingress[7].u_ingress.entry[261]` lies 18.7 um from
-  its leaf buffer, on a leaf net that the clock stage's split left spanning
-  26 by 19 um, and reads 66.4 ps against 60 ps. No stage checks clock slew
-  after routing. The locked pending list takes no row for it, so both grades
-  fail until the pin is mended by an ECO and signed off again.
 - The replay bound of 7 cycles is missed behind replay heads of a higher
   level: a retry into an empty replay queue then loses its boost and waits
   until it has aged to their level (76 cycles in the bench's case, row of
@@ -265,6 +268,13 @@ What stands:
 - The sign-off's crossings check does not judge reset-domain crossings.
   `make reset-crossings` stands in for it (row `reset-domain-crossings` of
   `signoff/pending`, reason starting with 'tool:').
+- Setup at the grade is +24.9 ps, 0.1 ps short of the release aim of +25 ps.
+  The threshold swaps aim at 20 ps, and the clock slew stage's routes after
+  them took 0.1 ps.
+- Clock-gate clock pins reach 94.0 ps of slew at TT (the entry gates of agent
+  8), against the 60 ps that register and SRAM clock pins meet. The sign-off's
+  slew item counts register clock pins, and no check of ours reads the gates'
+  pins.
 - The clock ECO clears kept wire ends on the first pass's window edges only.
   Its two rounds routed clean in full run 22, but full run 21's stopped on
   such an end of a later pass. The shift ECO and the sinks stage source the
