@@ -326,6 +326,9 @@ The picture above is the final database.
    * - power, workload run at TT (sign-off, estimate)
      - 26.17 and 28.63 mW
      - 26.32 and 28.85 mW
+   * - power, retry run at TT (``make power-retry``, estimates)
+     - 29.36 and 32.27 mW
+     - 29.68 and 32.64 mW, replay SRAMs 31.6% and 32.0%
    * - SLVT share
      - 5.97%
      - 5.94%, aim missed
@@ -344,7 +347,6 @@ Not run or not known
 
 - Neither grade is signed off: the replay goal stays open.
 - Setup at the grade misses the release aim of +25 ps by 0.1 ps.
-- ``make power-retry`` was not run on this database.
 - ``--release`` was not run.
 - Why setup at global route is 7 ps below full run 20's, and why the tree's
   routed skew before the clock ECO is 38 ps above it, was not traced.

@@ -204,7 +204,7 @@ comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 | hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +9.1, +7.8, +5.0 ps | +9.1, +7.8, +5.0 ps | sign-off |
 | hold at SS, TT, FF, shift (aim at FF at least +5 ps) | met | +6.5, +7.8, +5.0 ps | +6.5, +7.8, +5.0 ps | sign-off |
 | power, workload run at TT (aim at most 35 mW) | | 26.32 mW (estimate) | 28.85 mW (estimate) | sign-off goal |
-| power, retry run at TT | | 29.36 mW, replay SRAMs 31.9% (estimates, full run 20) | 32.27 mW, replay SRAMs 32.3% (estimates, full run 20) | `make power-retry` |
+| power, retry run at TT | | 29.68 mW, replay SRAMs 31.6% (estimates) | 32.64 mW, replay SRAMs 32.0% (estimates) | `make power-retry` |
 | leakage at TT (aim below release 1.5's 1.207 mW) | | 1.210 mW, aim missed | 1.210 mW, aim missed | sign-off |
 | SRAM clock pins toggle only on access | edges equal accesses | equal on all 16 pins | equal on all 16 pins | `make sram-toggles` |
 | mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
@@ -301,7 +301,7 @@ What stands:
 - The power figures are estimates on typical-only SRAM views. The workload
   reaches no replay SRAM, since every retry takes the bypass, so the retry run
   (`make power-retry`) gives the replay SRAMs' share. It is an upper case
-  with the queues full for its whole window, and was not run on full run 22.
+  with the queues full for its whole window.
 - Mutants: the default draw's survivor holds an SRAM gate's test enable at 1,
   which changes only power and no port (row of `signoff/pending`).
 - A top that does not balance its tree to the block's register arrivals
