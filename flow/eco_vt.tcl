@@ -18,8 +18,8 @@ report_corners
 # routed wires stay as they are and no cell moves. A path under SETUP_AIM ps of setup slack takes a
 # faster flavour, and a hold miss a slower one, on the data cell nearest its endpoint that has
 # one, as long as the other check of that cell keeps 30 ps. repair_timing -sequence vt_swap
-# crashed here. The setup aim is the release's 20 ps at SS: full run 13 ended at +11.3 ps, with
-# 5.2% of the cells in SLVT against a limit of 28%.
+# crashed here. Full run 13 ended at +11.3 ps with an aim of 20 ps, with 5.2% of the cells in
+# SLVT against a limit of 28%.
 proc faster {name} {
   if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next]} {
     return $next

@@ -315,8 +315,9 @@ $(IVH_BUILD)/6_2_eco_shift2.odb: $(IVH_BUILD)/6_2_eco_shift.odb $(IVH_BUILD)/6_2
 eco-shift: $(IVH_BUILD)/6_2_eco_shift2.odb
 
 # Threshold swaps alone after the shift ECO, which keep every wire and cell place as routed.
-# Setup is swapped up to the release's aim at SS.
-VT_SETUP_AIM := 20
+# Setup is swapped up to the release's aim of 25 ps at SS at the grade, and 2 ps beyond it for the
+# clock slew stage's routes, which took 0.1 ps from it in full run 22.
+VT_SETUP_AIM := 27
 
 $(IVH_BUILD)/6_3_eco_vt.stamp: flow-stamp-force
 	$(call write_stamp,flow/eco_vt.tcl flow/extract.tcl $(LATE_INPUTS),$(LATE_SETTINGS) $(VT_SETUP_AIM))
