@@ -621,9 +621,11 @@ it needs fewer levels. Full run 8 has 517 registers on it. The plan counted the 
 cells (about 600) as the only SLVT cells, near 1% of cells. Repair after the
 tree and the threshold swaps after routing also take SLVT where LVT is too
 slow, and full run 8 measured 4.84% of cells, against the specification's
-28%. The threshold swaps take every func path under 20 ps of setup slack at
-SS to a faster flavour where the cell keeps 30 ps of hold; full run 14 swapped
-11 cells and ended at +20.0 ps with 5.22% of the cells in SLVT.
+28%. The threshold swaps take every func path under 27 ps of setup slack at
+SS at the grade to a faster flavour where the cell keeps 30 ps of hold. The
+27 ps are the release's aim of 25 ps and 2 ps for the routes of the clock slew
+stage that follows. Full run 14 swapped 11 cells at an aim of 20 ps and ended
+at +20.0 ps with 5.22% of the cells in SLVT.
 
 The tree builder ends its H-tree at 15 sinks a leaf and leaves each leaf
 buffer at a branch point. Behind the ingress entry clock gates, whose 80 flops

@@ -243,11 +243,34 @@ database at TT with the hand-off parasitics finds no register or SRAM clock
 pin above 45 ps. Clock-gate clock pins reach 94.0 ps there
 (``g_ingress[8].u_ingress.g_entry[1].u_entry_gate.u_icg``), which the
 sign-off's slew item does not count. Setup at the grade fell from +24.99 to
-+24.91 ps, so the aim of +25 ps is missed by 0.1 ps, and hold in ``func`` at SS
-from +11.0 to +9.1 ps. Every own check of ``make signoff`` passed again on the
++24.91 ps, so the aim of +25 ps is missed by 0.1 ps, hold in ``func`` at SS
+from +11.0 to +9.1 ps, and hold in ``shift`` at SS rose from +6.5 to +7.5 ps. Every own check of ``make signoff`` passed again on the
 final database and failed on its planted fault. The only open item is the
 replay bound behind replay heads of a higher level (76 cycles, pending), so
 neither grade is signed off.
+
+Threshold swaps at 27 ps and third sign-off
+-------------------------------------------
+
+The threshold swaps aimed at 20 ps of setup at the grade, and the clock slew
+stage's routes after them took 0.1 ps from the +24.99 ps that they left, so
+the release aim of +25 ps was missed. Commit 6283b36 raises their aim to
+27 ps. In a fresh clone of that commit with a copy of the build folder, ``make
+-j2 -k signoff SIGNOFF_FLAGS=--record`` ran the threshold swaps again (18
+cells to a faster flavour, 388 s), then the clock slew stage (the same two
+moves and 16 nets at window edges, 0 violations, 2,159 s), the hand-off and
+both grades' sign-off::
+
+   SIGNOFF OPEN ivh_1000 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ivh (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at the grade is +28.5 ps (``u_arbiter.replay_two[1]`` to
+``u_arbiter.g_age[3].age_count[4]``). Hold, clock slew, cell count and area,
+power at the printed digits, leakage and IR drop read as in the second
+sign-off. Every own check of ``make signoff`` passed again on this database
+(clock report: fclk skew 77.7 ps, insertion 342.5 ps; SLVT 5.94%; hold
+buffers 2.68%) and failed on its planted fault. This is the final database of the run, and the figures in the table
+below are from it.
 
 The picture above is the final database.
 
@@ -292,16 +315,16 @@ The picture above is the final database.
      - 10 slew misses (8 buffers, 1 resized), 6 hold buffers (worst shift hold before it +4.0 ps), 0 violations, 2,076 s
    * - threshold swaps
      -
-     - 13 cells to a faster flavour for setup, 405 s
+     - aim 20 ps: 13 cells to a faster flavour for setup, 405 s; aim 27 ps: 18 cells, 388 s
    * - clock slew stage
      - (no stage)
-     - 1 register clock pin and 1 dummy load moved, 3 clock nets and 16 nets at window edges routed again, 0 violations, 1,653 s
+     - 1 register clock pin and 1 dummy load moved, 3 clock nets and 16 nets at window edges routed again, 0 violations, 1,653 s (after the swaps at 27 ps the same, 2,159 s)
    * - cells (no taps or fill) and cell area
      - 49,985, 8,698.0 um2
      - 50,886, 8,786.8 um2
    * - setup at SS, 1.000 ns (sign-off)
      - +20.4 ps
-     - +24.9 ps (first sign-off +25.0 ps, ``g_ingress[12].u_ingress.dequeue`` to ``u_bus.bus_entry[0]``)
+     - +28.5 ps (``u_arbiter.replay_two[1]`` to ``u_arbiter.g_age[3].age_count[4]``); +25.0 and +24.9 ps at the first and second sign-off (``g_ingress[12].u_ingress.dequeue`` to ``u_bus.bus_entry[0]``)
    * - setup at SS, 1.111 ns (sign-off)
      - +83.9 ps
      - +49.5 ps (worst path, in lclk: ``u_link.tx_rsp_prefetch_count`` to ``u_link.tx_rsp_freed_gray``)
@@ -310,7 +333,7 @@ The picture above is the final database.
      - +9.1, +7.8, +5.0 ps (first sign-off +11.0, +7.8, +5.0 ps)
    * - hold at SS, TT, FF, shift (sign-off)
      - +16.5, +9.7, +5.8 ps
-     - +6.5, +7.8, +5.0 ps
+     - +7.5, +7.8, +5.0 ps (first sign-off +6.5, +7.8, +5.0 ps)
    * - fclk skew and insertion, final (``make clock-report``, hand-off SPEF)
      - 69.0 and 320.8 ps
      - 77.7 and 342.5 ps
@@ -328,7 +351,7 @@ The picture above is the final database.
      - 26.32 and 28.85 mW
    * - power, retry run at TT (``make power-retry``, estimates)
      - 29.36 and 32.27 mW
-     - 29.68 and 32.64 mW, replay SRAMs 31.6% and 32.0%
+     - 29.68 and 32.64 mW, replay SRAMs 31.6% and 32.0% (database of the second sign-off)
    * - SLVT share
      - 5.97%
      - 5.94%, aim missed
@@ -346,7 +369,6 @@ Not run or not known
 --------------------
 
 - Neither grade is signed off: the replay goal stays open.
-- Setup at the grade misses the release aim of +25 ps by 0.1 ps.
 - ``--release`` was not run.
 - Why setup at global route is 7 ps below full run 20's, and why the tree's
   routed skew before the clock ECO is 38 ps above it, was not traced.

@@ -14,7 +14,7 @@ ivh,exceptions,13
 ivh,hold_slack_ns,0.005012
 ivh,max_delays_ns,1.555
 ivh,period_ns,1.111
-ivh,power_mw,26.3172
+ivh,power_mw,26.3174
 ivh,setup_slack_ns,0.049491
 ivh,synth_cells,42269
 ivh,timed_endpoints,69815
@@ -34,8 +34,8 @@ ivh_1000,exceptions,13
 ivh_1000,hold_slack_ns,0.005012
 ivh_1000,max_delays_ns,1.555
 ivh_1000,period_ns,1
-ivh_1000,power_mw,28.8533
-ivh_1000,setup_slack_ns,0.024911
+ivh_1000,power_mw,28.8535
+ivh_1000,setup_slack_ns,0.028495
 ivh_1000,synth_cells,42269
 ivh_1000,timed_endpoints,69815
 ivh_1000,wire_length_um,517877

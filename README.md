@@ -20,9 +20,9 @@ final database (`make final-image`), with the cells coloured by unit, the
 eight SRAMs outlined and the pin groups on their edges. The four replay SRAMs
 stand in a row across the centre and the four link SRAMs in two columns at
 the east edge. Main is release 1.6 in progress, and it is not signed off.
-Full run 22 built main's RTL and flow (commits d7ee4bb, 10e41ae and c6091b5,
-whose flow inputs differ only after the clock ECO and after the threshold
-swaps) to the final database and ran the sign-off at both grades. Both read
+Full run 22 built main's RTL and flow (commits d7ee4bb, 10e41ae, c6091b5 and
+6283b36, whose flow inputs differ only after the clock ECO, after the
+threshold swaps and in the swaps' aim) to the final database and ran the sign-off at both grades. Both read
 `SIGNOFF OPEN`: every check passes, and the goal of the replay bound behind
 higher-level heads stays open (section What stands). Release 1.5 is
 the flow and design of commit f74edaf (full run 18) and rebuilds from it.
@@ -97,8 +97,9 @@ clock ECO), and the shift ECO put more hold buffers on shift paths and port
 inputs, so the agent inputs hold 552 buffers and the share is 2.68%. Its first
 sign-off missed the clock slew at TT on one register's clock pin (66.4 ps
 against 60 ps), and the clock slew stage moved that pin to a nearer leaf
-(35.4 ps after it). Setup at the grade is +24.9 ps without the back-swap, 0.1
-ps short of the aim, and hold at FF +5.0 ps in both modes.
+(35.4 ps after it). With the threshold swaps aiming at 27 ps, setup at the
+grade is +28.5 ps without the back-swap, and hold at FF +5.0 ps in both
+modes.
 
 ## Release 1.5
 
@@ -182,7 +183,7 @@ north-east and the link logic in the south-east, and agents 4 to 7 and 12 to
 
 ## Targets and results (main, full run 22)
 
-Measured on full run 22 (commits d7ee4bb, 10e41ae and c6091b5, `runs/full_run_22.rst`)
+Measured on full run 22 (commits d7ee4bb, 10e41ae, c6091b5 and 6283b36, `runs/full_run_22.rst`)
 unless the row names another run. Where the grades differ, the 900 MHz figure
 comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 `signoff/ivh_1000.toml`, both on the same database. Release 1.5's figures
@@ -200,11 +201,11 @@ comes from `signoff/ivh.toml` and the 1,000 MHz figure from
 | replay latency, both boost cycles taken by boosted retries of one lower queue | at most 7 cycles | 37, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
 | replay latency, both boost cycles lost in other ways (for example one in a suspension) | at most 7 cycles | 25, missed | same RTL | `make replay-exceptions`, seeds 1 to 4 |
 | single-agent streaming at depths 2 and 6 | 1.0 per cycle | 1.000 and 1.000 (release 1.4 RTL, commit 537395d) | same RTL | `make depth` |
-| setup at SS (release 1.6 aim at the grade: at least +25 ps) | met | fclk +49.5 ps (worst path, in lclk: `u_link.tx_rsp_prefetch_count` to `u_link.tx_rsp_freed_gray`) | fclk +24.9 ps (ingress dequeue to the bus register), aim missed by 0.1 ps | sign-off |
+| setup at SS (release 1.6 aim at the grade: at least +25 ps) | met | fclk +49.5 ps (worst path, in lclk: `u_link.tx_rsp_prefetch_count` to `u_link.tx_rsp_freed_gray`) | fclk +28.5 ps (`u_arbiter.replay_two[1]` to `u_arbiter.g_age[3].age_count[4]`), aim met | sign-off |
 | hold at SS, TT, FF, func (aim at FF at least +5 ps) | met | +9.1, +7.8, +5.0 ps | +9.1, +7.8, +5.0 ps | sign-off |
-| hold at SS, TT, FF, shift (aim at FF at least +5 ps) | met | +6.5, +7.8, +5.0 ps | +6.5, +7.8, +5.0 ps | sign-off |
+| hold at SS, TT, FF, shift (aim at FF at least +5 ps) | met | +7.5, +7.8, +5.0 ps | +7.5, +7.8, +5.0 ps | sign-off |
 | power, workload run at TT (aim at most 35 mW) | | 26.32 mW (estimate) | 28.85 mW (estimate) | sign-off goal |
-| power, retry run at TT | | 29.68 mW, replay SRAMs 31.6% (estimates) | 32.64 mW, replay SRAMs 32.0% (estimates) | `make power-retry` |
+| power, retry run at TT | | 29.68 mW, replay SRAMs 31.6% (estimates, database of the second sign-off, before the swaps at 27 ps) | 32.64 mW, replay SRAMs 32.0% (estimates, same database) | `make power-retry` |
 | leakage at TT (aim below release 1.5's 1.207 mW) | | 1.210 mW, aim missed | 1.210 mW, aim missed | sign-off |
 | SRAM clock pins toggle only on access | edges equal accesses | equal on all 16 pins | equal on all 16 pins | `make sram-toggles` |
 | mutants caught | 85%, and 70% in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
@@ -235,12 +236,14 @@ PASS` 28 passed and `--release` 29 passed at both grades,
 `make -j2 -k handoff` in a clean clone of commit d7ee4bb with an empty build
 folder up to the second clock ECO round, then `make -j2 -k handoff` and a
 sign-off in a clean clone of commit 10e41ae with the same build folder, and
-last `make -j2 -k final` in a clean clone of commit c6091b5 and `make -j2 -k
-signoff SIGNOFF_FLAGS=--record` in it at commit 43259ea, at 8 threads. Each
+then `make -j2 -k final` in a clean clone of commit c6091b5 and a sign-off in
+it at commit 43259ea, and last `make -j2 -k signoff SIGNOFF_FLAGS=--record` in
+a clean clone of commit 6283b36 with a copy of that build folder, which ran
+the threshold swaps and the clock slew stage again, at 8 threads. Each
 commit keeps the inputs of the stages before its change, so make kept them,
 and no stage was copied from another run. The first sign-off failed on the
 clock slew at TT of one register's clock pin (66.4 ps against 60 ps). After
-the clock slew stage it gave `SIGNOFF OPEN ivh (not signed off): 27 passed;
+the clock slew stage, and again after the swaps at 27 ps, it gave `SIGNOFF OPEN ivh (not signed off): 27 passed;
 open: goals` and `SIGNOFF OPEN ivh_1000 (not signed off): 27 passed; open:
 goals`. The open goal is the replay bound behind replay heads of a higher
 level (row of `signoff/pending`). Setup and hold are met at SS, TT and FF in
@@ -268,9 +271,6 @@ What stands:
 - The sign-off's crossings check does not judge reset-domain crossings.
   `make reset-crossings` stands in for it (row `reset-domain-crossings` of
   `signoff/pending`, reason starting with 'tool:').
-- Setup at the grade is +24.9 ps, 0.1 ps short of the release aim of +25 ps.
-  The threshold swaps aim at 20 ps, and the clock slew stage's routes after
-  them took 0.1 ps.
 - Clock-gate clock pins reach 94.0 ps of slew at TT (the entry gates of agent
   8), against the 60 ps that register and SRAM clock pins meet. The sign-off's
   slew item counts register clock pins, and no check of ours reads the gates'
@@ -334,7 +334,7 @@ database with planted faults, which must fail).
 | `make replay-exceptions` | replay latency of retries into an otherwise empty queue under mixed traffic and retry storms, by the case that delays them, with a `-fails` run without the traffic that suspends the boost |
 | `make model` | the two Murphi protocol models, outside CI (needs Debian's `rumur`, about 65 minutes) |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/ivh/` |
-| `make eco-clock`, `make eco-shift`, `make eco-vt`, `make eco-slew` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates and a move of registers hung above the leaves to a leaf, two rounds of shift hold and slew, each with rerouting, threshold swaps alone, which also take func setup at SS up to 20 ps, and last a move of clock pins over 55 ps of slew to a nearer leaf, with rerouting |
+| `make eco-clock`, `make eco-shift`, `make eco-vt`, `make eco-slew` | the ECO stages of every run on the routed database: two rounds of fclk skew repair at clock gates and a move of registers hung above the leaves to a leaf, two rounds of shift hold and slew, each with rerouting, threshold swaps alone, which also take func setup at SS up to 27 ps, and last a move of clock pins over 55 ps of slew to a nearer leaf, with rerouting |
 | `make gds`, `make handoff` | GDS, routed database, abstract LEF, netlists, SPEF, SDC of both modes and of the 1,000 MHz grade, Liberty models of both modes and of the grade at SS, TT and FF, hold-buffer report |
 | `make handoff-read` | every hand-off view read once as the integrator would, with a `-fails` run on planted faults |
 | `make early` | constraints and taps judged on the placed database |
