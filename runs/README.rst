@@ -380,12 +380,12 @@ are estimates.
      - clock ECO lifted 4 gates; nothing after it ran
      - 8,659.8 at global route
      - ``full_run_21.rst``
-   * - full run 22, the design-fault mends (link reset through two fclk flops, three-stage synchronizers into fclk, ageing at or past a lowered step, outbound floor) in one new layout from clean clones (commit d7ee4bb to the clock ECO, commit 10e41ae after it: sinks above the leaves moved to a leaf, wire ends on every pass's window edges cleared before the ECO routes)
-     - routed, clock ECO, sinks stage, shift ECO, threshold swaps, GDS, sign-off of ``ivh`` and ``ivh_1000``, own checks
-     - +25.0 / 0 at 1.000 ns, +49.5 / 0 at 1.111 ns (worst path in lclk) (extracted, sign-off); +7.6 after repair at global route
+   * - full run 22, the design-fault mends (link reset through two fclk flops, three-stage synchronizers into fclk, ageing at or past a lowered step, outbound floor) in one new layout from clean clones (commit d7ee4bb to the clock ECO, commit 10e41ae after it: sinks above the leaves moved to a leaf, wire ends on every pass's window edges cleared before the ECO routes; commit c6091b5: clock slew stage; commit 6283b36: threshold swaps aim at 27 ps)
+     - routed, clock ECO, sinks stage, shift ECO, threshold swaps, clock slew stage, GDS, sign-off of ``ivh`` and ``ivh_1000`` three times, own checks
+     - +28.5 / 0 at 1.000 ns, +49.5 / 0 at 1.111 ns (worst path in lclk) (extracted, sign-off); +7.6 after repair at global route
      - met
      - met in both modes at SS, TT and FF, worst +5.0 ps at FF in both
      - 0
-     - sign-off FAIL at both grades on one clock pin's slew at TT (66.4 ps, limit 60); routing, DRC (sampled windows) and LVS pass; fclk skew 77.7 ps, insertion 342.5 ps; hold buffers 2.68% (agent inputs 0.64 points); power 28.85 mW at the grade; the first shift ECO round stopped once on DRT-1231 before the fix
+     - sign-off OPEN at both grades (27 passed, only the replay goal open) after the clock slew stage mended one clock pin's slew at TT (66.4 ps, limit 60, at the first sign-off; 35.4 ps after); routing, DRC (sampled windows) and LVS pass; fclk skew 77.7 ps, insertion 342.5 ps; hold buffers 2.68% (agent inputs 0.64 points); power 28.85 mW at the grade; the first shift ECO round stopped once on DRT-1231 before the fix
      - 8,786.8
      - ``full_run_22.rst``
